@@ -46,9 +46,24 @@ RANDOM_SKEW_CASES = [
 ]
 
 
+# Cases encoded with the complement of that table, so that every stored bit
+# holds a one in one table and a zero in the other. Entry 9 is read by every
+# code with m = 8 (first chunk, second inverse stage), m = 16 (forward stage
+# of distance 2) or m = 4 and k > 4 (second chunk, second inverse stage).
+# 48+16 reads every stored entry except 47, which no code reads.
+COMPLEMENT_SKEW_CASES = [
+    (48, 16,  3),
+    (13,  4,  2),
+]
+
+
 def random_skew():
     rng = random.Random(RANDOM_SKEW_SEED)
     return [rng.getrandbits(16) for _ in range(64)]
+
+
+def complement_skew():
+    return [value ^ 0xFFFF for value in random_skew()]
 
 
 def case_name(k, m, columns):
@@ -61,6 +76,10 @@ def case_seed(k, m, columns):
 
 def random_skew_case_name(k, m, columns):
     return f"random_skew_k{k}_m{m}_c{columns}.hex"
+
+
+def complement_skew_case_name(k, m, columns):
+    return f"complement_skew_k{k}_m{m}_c{columns}.hex"
 
 
 def case_lines(k, m, columns, skew=None):
@@ -95,6 +114,13 @@ def random_skew_lines():
     return lines
 
 
+def complement_skew_lines():
+    skew = complement_skew()
+    lines = [NOTICE, f"// SKEW register words 0..31, complement of the random table of seed 0x{RANDOM_SKEW_SEED:04x}"]
+    lines += [f"{skew[2 * n + 1] << 16 | skew[2 * n]:08x}" for n in range(32)]
+    return lines
+
+
 def index_lines():
     lines = [NOTICE, "// file k m columns seed"]
     for k, m, columns in CASES:
@@ -103,18 +129,24 @@ def index_lines():
     for k, m, columns in RANDOM_SKEW_CASES:
         name = random_skew_case_name(k, m, columns)
         lines.append(f"{name:<24s} {k:2d} {m:2d} {columns:2d} 0x{case_seed(k, m, columns):08x} skew_random.hex")
+    for k, m, columns in COMPLEMENT_SKEW_CASES:
+        name = complement_skew_case_name(k, m, columns)
+        lines.append(f"{name:<24s} {k:2d} {m:2d} {columns:2d} 0x{case_seed(k, m, columns):08x} skew_complement.hex")
     return lines
 
 
 def generate():
     files = {"skew.hex": skew_lines(), "skew_random.hex": random_skew_lines(),
-             "index.txt": index_lines()}
+             "skew_complement.hex": complement_skew_lines(), "index.txt": index_lines()}
     for k, m, columns in CASES:
         rs.check_code(k, m)
         files[case_name(k, m, columns)] = case_lines(k, m, columns)
     for k, m, columns in RANDOM_SKEW_CASES:
         rs.check_code(k, m)
         files[random_skew_case_name(k, m, columns)] = case_lines(k, m, columns, random_skew())
+    for k, m, columns in COMPLEMENT_SKEW_CASES:
+        rs.check_code(k, m)
+        files[complement_skew_case_name(k, m, columns)] = case_lines(k, m, columns, complement_skew())
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
 
 

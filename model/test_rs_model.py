@@ -383,10 +383,36 @@ class MdsTest(unittest.TestCase):
 # Generated vectors
 # ------------------------------------------------------------------------------
 
+TABLE_PREFIXES = {
+    "skew_random.hex":     "random_skew",
+    "skew_complement.hex": "complement_skew",
+}
+
+
 def read_hex_lines(path):
     with open(path) as handle:
         return [line.strip() for line in handle
                 if line.strip() and not line.startswith("//")]
+
+
+def read_skew_file(name):
+    table = [int(line, 16) for line in read_hex_lines(os.path.join(CASE_DIRECTORY, name))]
+    return [table[e // 2] >> (16 * (e % 2)) & 0xFFFF for e in range(64)]
+
+
+def read_index():
+    return [line.split() for line in read_hex_lines(os.path.join(CASE_DIRECTORY, "index.txt"))]
+
+
+class RecordingTable(list):
+
+    def __init__(self, values):
+        super().__init__(values)
+        self.read = set()
+
+    def __getitem__(self, entry):
+        self.read.add(entry)
+        return super().__getitem__(entry)
 
 
 class VectorFileTest(unittest.TestCase):
@@ -397,23 +423,21 @@ class VectorFileTest(unittest.TestCase):
         self.assertTrue(all(len(line) == 8 for line in lines))
 
     def test_case_files(self):
-        entries = [line.split()
-                   for line in read_hex_lines(os.path.join(CASE_DIRECTORY, "index.txt"))]
+        entries = read_index()
         self.assertGreater(len(entries), 0)
         for entry in entries:
             name = entry[0]
             skew = rs.SKEW
+            prefix = "case"
             if len(entry) > 5:
-                table = [int(line, 16)
-                         for line in read_hex_lines(os.path.join(CASE_DIRECTORY, entry[5]))]
-                skew = [table[e // 2] >> (16 * (e % 2)) & 0xFFFF for e in range(64)]
+                skew = read_skew_file(entry[5])
                 skew = [0 if ((e + 1) & e) == 0 else value for e, value in enumerate(skew)]
+                prefix = TABLE_PREFIXES.get(entry[5], "unknown table")
             with self.subTest(case=name):
                 words = [int(line, 16)
                          for line in read_hex_lines(os.path.join(CASE_DIRECTORY, name))]
                 header = words[0]
                 k, m, columns = header & 0xFF, header >> 8 & 0xFF, header >> 16 & 0xFFFF
-                prefix = "random_skew" if len(entry) > 5 else "case"
                 self.assertEqual(name, f"{prefix}_k{k}_m{m}_c{columns}.hex")
                 self.assertEqual(header >> 64, 0)
                 self.assertEqual(len(words), 1 + columns * (k + m))
@@ -424,6 +448,57 @@ class VectorFileTest(unittest.TestCase):
                     shards = data[column * k:(column + 1) * k]
                     expected = rs.encode_column(shards, m, skew=skew)
                     self.assertEqual(parity[column * m:(column + 1) * m], expected)
+
+
+class SkewTableCaseTest(unittest.TestCase):
+
+    def test_tables_are_complements(self):
+        first = read_skew_file("skew_random.hex")
+        second = read_skew_file("skew_complement.hex")
+        for entry in range(64):
+            with self.subTest(entry=entry):
+                self.assertEqual(first[entry] ^ second[entry], 0xFFFF)
+
+    # A stored bit stuck at either value must change a parity word of some
+    # case, so every bit that a code can read is flipped in turn and the
+    # first column of each case is encoded again.
+    def test_every_read_bit_changes_parity(self):
+        readable = set()
+        for m in rs.PARITY_COUNTS:
+            for k in range(1, min(rs.MAX_DATA, rs.MAX_SHARDS - m) + 1):
+                table = RecordingTable(rs.SKEW)
+                rs.encode_symbols([0] * k, m, skew=table)
+                readable |= table.read
+        readable -= set(rs.IGNORED_ENTRIES)
+
+        cases = {}
+        for entry in read_index():
+            if len(entry) > 5:
+                words = [int(line, 16)
+                         for line in read_hex_lines(os.path.join(CASE_DIRECTORY, entry[0]))]
+                k, m = int(entry[1]), int(entry[2])
+                cases.setdefault(entry[5], []).append((words[1:1 + k], m))
+        self.assertEqual(set(cases), set(TABLE_PREFIXES))
+
+        seen = {(entry, bit, value): False
+                for entry in readable for bit in range(16) for value in (0, 1)}
+        for name, table_cases in cases.items():
+            skew = read_skew_file(name)
+            for shards, m in table_cases:
+                used = RecordingTable(skew)
+                expected = rs.encode_column(shards, m, skew=used)
+                for entry in sorted(used.read & readable):
+                    for bit in range(16):
+                        stuck = (skew[entry] >> bit & 1) ^ 1
+                        if seen[entry, bit, stuck]:
+                            continue
+                        changed = list(skew)
+                        changed[entry] ^= 1 << bit
+                        if rs.encode_column(shards, m, skew=changed) != expected:
+                            seen[entry, bit, stuck] = True
+
+        missed = sorted(key for key, value in seen.items() if not value)
+        self.assertEqual(missed, [])
 
 
 if __name__ == "__main__":
