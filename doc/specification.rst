@@ -660,7 +660,9 @@ framing       wrong tuser, tlast before shard k-1, error on the first and on
               the last beat of a column
 skew_ignored  nonzero values written to the ignored entries
 random_skew   a skew table with random bits in every entry, checked against the
-              model's vectors for 32+8 and 48+16
+              model's vectors for 32+8 and 48+16, then its complement, checked
+              for 48+16 and 13+4, so that every table bit that a code reads is
+              used as a one and as a zero
 ============= =====================================================================
 
 The testbench drives the DUT from power-up, whose state the simulator
