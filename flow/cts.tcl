@@ -84,9 +84,9 @@ while {[llength $points] > $enable_top_fanout} {
   set next {}
   set index 0
   foreach group [split_points $points $limit] {
-    set name scan_en_tree_${level}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # A net may not share its buffer's name, or the netlist cannot be read.
+    set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_${level}_$index]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
