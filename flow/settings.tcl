@@ -8,7 +8,7 @@
 # ----------------------------------------------------------------------------
 
 set design_name            rs_encoder
-set thread_count           4
+set thread_count           8
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -63,8 +63,12 @@ set pin_edge_clearance     2.0
 # ----------------------------------------------------------------------------
 
 set rail_width             0.018
-set m5_strap               {width 0.120 spacing 0.072 pitch 5.40 offset 0.300}
-set m6_strap               {width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
+# Each M5 strap takes a stack of vias from every M2 rail, whose pads close
+# horizontal tracks along it. At a 5.4 um pitch that left the band short of
+# the tracks its bank buses need, so the straps stand 10.8 um apart, the M7
+# pitch.
+set m5_strap               {width 0.120 spacing 0.072 pitch 10.80 offset 0.300}
+set m6_strap               {width 0.288 spacing 0.096 pitch 10.80 offset 0.513}
 set m7_strap               {width 0.544 spacing 0.160 pitch 10.80 offset 2.000}
 set sram_m5_strap          {width 0.120 spacing 0.072 pitch 2.16 offset 1.000}
 set v6_cut_pitch           0.078
@@ -152,7 +156,10 @@ set enable_top_fanout      4
 # Global route
 # ----------------------------------------------------------------------------
 
-set route_adjustment       0.25
+# Capacity kept back for the detailed router, by layer. M2 and M3 carry the
+# cell pins and keep a quarter. The upper layers have no pins, and the band's
+# horizontal bank buses need their tracks, so they keep a tenth.
+set route_adjustments      {M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 set grt_setup_margin       5
 set grt_hold_margin        10
 
