@@ -139,6 +139,26 @@ own-checks-cases:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# The IR analysis feeds each rail where the top's M8 straps cross the M7
+# straps. The committed list is written from the power grid stage, and
+# power-sources-check fails when the grid has moved away from it.
+POWER_SOURCES    := signoff/$(DESIGN).power.toml
+
+.PHONY: power-sources power-sources-check
+
+power-sources: $(BUILD)/layout/4_pdn.odb
+	$(PYTHON) scripts/power_sources.py --def $(BUILD)/layout/4_pdn.def --out $(POWER_SOURCES)
+
+power-sources-check: $(BUILD)/layout/4_pdn.odb
+	$(PYTHON) scripts/power_sources.py --def $(BUILD)/layout/4_pdn.def --out $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) \
+	  || { echo "$(POWER_SOURCES) is out of date: run make power-sources"; exit 1; }
+	@echo "$(POWER_SOURCES) matches the power grid"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

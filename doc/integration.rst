@@ -98,7 +98,10 @@ the block's grid stops at M7. The top's M8 and M9 mesh must land on those
 straps. The block's IR analysis assumes horizontal M8 straps of each rail at
 a pitch of 25 um over the block, two straps of each rail per 50 um bump
 pitch, with a via stack at every crossing of an M7 strap of the same rail.
-The top must meet that pitch, or a denser one, over both instances.
+Measured from the block's origin, the VDD straps stand at y = 6.25 um plus
+multiples of 25 um and the VSS straps at y = 18.75 um plus multiples of
+25 um, which gives 144 VDD and 120 VSS crossings. The top must meet that
+pitch, or a denser one, over both instances.
 
 The block holds its static IR drop within 2.5% per rail, counted from those
 crossings to the cells. The drop in the top's own mesh down to the crossings

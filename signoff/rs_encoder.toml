@@ -2,7 +2,7 @@
 # rs_encoder.toml    Sign-off configuration of the erasure encoder
 # =============================================================================
 
-include = "signoff/rs_encoder.limits.toml"
+include = ["signoff/rs_encoder.limits.toml", "signoff/rs_encoder.power.toml"]
 design  = "design.json"
 
 [files]
