@@ -52,8 +52,8 @@ module rs_write_xbar (
   // Address and data registers
   // --------------------------------------------------------------------------
 
-  logic [5:0]   write_address_q [8];
-  logic [255:0] write_data_q    [8];
+  logic [7:0][5:0]   write_address_q;
+  logic [7:0][255:0] write_data_q;
 
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
     logic         bank_clk;
