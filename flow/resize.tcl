@@ -9,6 +9,15 @@ source [file join [file dirname [info script]] load.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, so that the load and drive
+# that integration sees do not depend on the logic behind it. Clock ports
+# are left to the clock trees.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 
