@@ -169,9 +169,12 @@ SIGNOFF          ?= signoff
 SIGNOFF_OUT      ?= build/signoff/full
 SIGNOFF_TIME_S   ?= 14400
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ARGS     ?=
+
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@timeout $(SIGNOFF_TIME_S) $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) \
+	@timeout $(SIGNOFF_TIME_S) $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
 	verdict=$$(tail -1 $(SIGNOFF_OUT).log); \
 	if [ $$status -eq 124 ]; then verdict="timed out after $(SIGNOFF_TIME_S) s"; fi; \
