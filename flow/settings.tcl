@@ -36,7 +36,7 @@ set plan_cell_area         8300
 
 # Standard cell area that the outline is derived from, measured at the last
 # synthesis. It is fixed at RTL freeze, and the outline never grows after it.
-set outline_cell_area      9366.7
+set outline_cell_area      9388.5
 
 # ----------------------------------------------------------------------------
 # Macros
