@@ -47,6 +47,7 @@ FORCE:
 
 include tools/tools.mk
 -include tools/layout.mk
+-include tools/views.mk
 include tools/checks.mk
 
 # ----------------------------------------------------------------------------
