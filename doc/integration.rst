@@ -118,12 +118,22 @@ the run records.
 =========== =================================================================
 View        Content
 =========== =================================================================
-GDS         full layout, standard cells and SRAMs merged
+GDS         full layout with the standard cells merged, the SRAMs as empty
+            cells (the kit has no layout of them)
 LEF         abstract with the L outline, pins, M7 power pins and
             obstructions on M1 to M7
-Liberty SS  timing model at SS, 0.63 V, 100 C
-Liberty FF  timing model at FF, 0.77 V, 0 C
-netlist     final Verilog netlist with scan chains stitched
-SPEF        parasitics extracted from the routed layout
-SDC         the block's constraints for the modes func and shift
+Liberty SS  timing model of the func mode at SS, 0.63 V, 100 C
+Liberty FF  timing model of the func mode at FF, 0.77 V, 0 C
+netlist     final Verilog netlist with scan chains stitched, without tap
+            and filler cells
+SPEF        parasitics extracted from the routed layout, one file for both
+            corners, because the platform's extraction rules hold one model
+SDC         the block's constraints for the modes func and shift, as the
+            router writes them, with each port budget referred to a named
+            register clock pin and the crossing registers listed by name
 =========== =================================================================
+
+The LEF gives the L as a polygon on the overlap layer and leaves the notch
+free on every layer. The ASAP7 technology LEF does not define the overlap
+layer, so the top's technology LEF must add it, or readers skip the outline
+with a warning.
