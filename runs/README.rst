@@ -15,17 +15,25 @@ the wires are estimated from placement, so the figures are not sign-off
 figures. Areas are of standard cells and SRAMs together, as synthesized for
 runs 1 and 2 and as placed for runs 3 to 5.
 
-=== ========= ============================ ========== ============ ========= ========== ===== ============
-Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Overflow   DRC   Area (um2)
-=== ========= ============================ ========== ============ ========= ========== ===== ============
-1   703b451   synthesis                    -999.8     -308,127.5   not run   not run    no    20,984.4
-2   542ca96   synthesis (scheduler alone)  -50.1      not read     not run   not run    no    939.1
-3   542ca96   global placement             -304.4     -15,642.9    +16.9     not run    no    22,912
-4   be2436e   global placement             -46.9      -507.4       not read  not run    no    23,060.4
-5   77fe73c   placement repair             0.0        0.0          +3.5      not run    no    23,786.0
-6   7a3943c   global route, stopped        +23.9      0.0          +15.0     278,136    no    not read
-7   1827940   global route, stopped        +15.7      0.0          +14.7     35,576     no    23,286
-=== ========= ============================ ========== ============ ========= ========== ===== ============
+=== ========= ============================ ========== ============ ========= ========== ======== ============
+Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Overflow   DRC      Area (um2)
+=== ========= ============================ ========== ============ ========= ========== ======== ============
+1   703b451   synthesis                    -999.8     -308,127.5   not run   not run    no       20,984.4
+2   542ca96   synthesis (scheduler alone)  -50.1      not read     not run   not run    no       939.1
+3   542ca96   global placement             -304.4     -15,642.9    +16.9     not run    no       22,912
+4   be2436e   global placement             -46.9      -507.4       not read  not run    no       23,060.4
+5   77fe73c   placement repair             0.0        0.0          +3.5      not run    no       23,786.0
+6   7a3943c   global route, stopped        +23.9      0.0          +15.0     278,136    no       not read
+7   1827940   global route, stopped        +15.7      0.0          +14.7     35,576     no       23,286
+8   1827940   global route, turned banks   +10.6      0.0          +14.9     2,997      no       not read
+9   ed06231   detailed route, turned,      +18.0      0.0          +9.1      4          102,676  23,910
+              stopped
+10  ed06231   detailed route, stopped      +15.7      0.0          +14.7     2,565      58,736   not read
+11  ed06231   detailed route               +12.4      0.0          +3.8      102        0        24,066
+12  a0901d5   sign-off run, stopped        +12.4      0.0          +3.8      102        0        24,066
+13  a28b700   detailed route               +17.8      0.0          +7.0      177        0        24,225
+14  8f36330   GDS and full sign-off        +12.9      0.0          +8.5      844        0        24,167
+=== ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
 leaves buffering to the layout. Runs 3 to 5 give the placed timing that the
@@ -40,3 +48,6 @@ The records are:
 * run 3 and 4: first_placement.rst
 * run 5: placement_repair.rst
 * runs 6 and 7: first_global_route.rst
+* run 8: rotated_banks_study.rst
+* runs 9 and 10: turned_banks_detailed_route.rst
+* runs 11 to 14: first_detailed_route.rst, and for run 14 signoff.csv
