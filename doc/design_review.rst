@@ -16,8 +16,8 @@ from a second review of the register ring, the skew table and the resets in
 the revised plan. Findings 15 to 22 come from a review of the specification
 after the schedule was settled, which changed the plan to eight column
 contexts and to accumulator registers apart from the result registers.
-Findings 23 to 25 come from the first global routing of the layout, which
-changed the floorplan, and finding 25 is still open.
+Findings 23 to 25 come from the first global and detailed routing of the
+layout, which changed the floorplan and the power grid.
 
 
 1 Findings
@@ -264,9 +264,13 @@ below.
        the channels against about 3,400 horizontal tracks. With the other
        wires, global routing still overflows on some 19% of the die.
      - high
-     - Open. A trial turned the SRAMs by 90 degrees so their pins face the
-       band along their long edge, with three banks in the upper row and
-       five in the lower. It cut the overflow by 92% but leaves 47%
-       utilization on the fixed outline and the egress pins below banks 6
-       and 7, and is not adopted yet.
-     - Global route runs in the run records.
+     - The core M5 and M6 straps stand 10.8 um apart in place of 5.4 um,
+       since each M5 strap's via stacks from the M2 rails close horizontal
+       tracks along it, and global routing keeps a tenth of M4 to M7 in
+       place of a quarter. Global routing then leaves about 100 gcell edges
+       one or two tracks over that reserve, all with free tracks, and the
+       detailed route closes with no violation. Turning the SRAMs by 90
+       degrees was tried and dropped, because their turned pins cannot be
+       reached without breaking the via spacing rules.
+     - Run records of the turned banks and of the first detailed route;
+       the sign-off run's routing and IR drop checks.

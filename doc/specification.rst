@@ -480,7 +480,9 @@ top-level glue and buffers       942       15        54.7
 total                            64,615    12,314    9,404.9
 ================================ ========= ========= ============
 
-The eight SRAMs add 12,139 um2. The plan's estimate was 50,000 cells and
+The synthesis of the frozen RTL (section 8.4) gives 64,586 cells, 12,314
+flops and 9,388.5 um2, within 0.2% of the table. The eight SRAMs add
+12,139 um2. The plan's estimate was 50,000 cells and
 about 9,500 flops. The lanes grew by their accumulators (1,024 flops), the
 scheduler by its eight contexts, and the ingress by its beat queue and pair
 register, and the counts above are the planned size from here on. The
@@ -507,9 +509,9 @@ SRAMs and their halos, and it does not grow afterwards.
 Each SRAM is 33.25 x 46.8 um and carries a 2 um halo. The SRAMs stand in
 facing pairs that share one 10 um pin channel in place of the halos on the
 facing sides, and halos and channels are both placement keep-outs. The
-derivation below uses the measured standard cell area of 9,366.7 um2 (the
-synthesis of commit 984c471, section 5), which the layout's settings hold
-as the fixed area that the outline is derived from. A core margin of
+derivation below uses the standard cell area of the frozen RTL's synthesis,
+9,388.5 um2 (section 8.4), which the layout's settings hold as the fixed
+area that the outline is derived from. A core margin of
 1.08 um surrounds the core.
 
 =============================== ============================================ ===============
@@ -519,17 +521,21 @@ pair footprint                  (2 + 33.25 + 10 + 33.25 + 2) x (2 + 46.8 +   80.
                                 2)
 row of two pairs                2 x 80.5 by 50.8                             161 x 50.8 um
 SRAMs with halos and channels   2 rows x 161 x 50.8                          16,358 um2
-core area                       16,358 + 9,366.7 / 0.5                       35,091 um2
-die bounding box                W = 1.6 H, core L with margins, snapped      261.5 x 163.4 um
-notch                           0.35 W x 0.45 H                              91.5 x 73.4 um
-upper arm (core)                width to the notch                           167.8 um
-lower arm (core)                height to the notch                          87.8 um
-free area                       core less SRAMs, halos and channels          18,718 um2
+core area, target               16,358 + 9,388.5 / 0.5                       35,134.6 um2
+die bounding box                W = 1.6 H, core L with margins, snapped      261.630 x 163.620 um
+notch                           0.35 W x 0.45 H, snapped                     91.584 x 73.710 um
+die area                        bounding box less notch                      36,057.2 um2
+upper arm (core)                left of the notch, above the lower arm       167.89 x 72.63 um
+lower arm (core)                full width, below the notch                  259.47 x 87.75 um
+core area                       core L                                       35,143.4 um2
+free area                       core less SRAMs, halos and channels          18,785.8 um2
 =============================== ============================================ ===============
 
-The upper arm is 6.8 um wider than its row of 161 um, so both rows keep four
-banks. Standard cells fill 50.0% of the free area at the floorplan. The
-outline is fixed at RTL freeze and does not grow after it.
+Each row of four banks is 161.0 x 50.8 um. The upper row fits its arm of
+167.89 x 72.63 um with 6.9 um to spare, so both rows keep four banks, and
+the lower row fits its arm of 259.47 x 87.75 um. Standard cells fill 50.0%
+of the free area at the floorplan. The outline is fixed at RTL freeze
+(section 8.4) and does not grow after it.
 
 6.2 Banks and datapath
 ----------------------
@@ -549,12 +555,19 @@ routing of the first floorplan"). With the rows stacked, the lower arm's
 right part, 92 x 88 um, holds the scheduler, ingress, egress and register
 logic next to the egress and ring pins.
 
-The band between the rows is 163.4 - 2 x 50.8 = 61.8 um tall and holds the
+The band between the rows is 163.6 - 2 x 50.8 = 62.0 um tall and holds the
 crossbars, both butterfly units and the twiddle units. The butterfly,
 crossbar and bank write registers are placed by script in 16-bit slices, one
 column per lane across the band, and are fixed through routing. The scan
 chains are stitched again by location after the slices are fixed and after
 placement, so that no chain hops between lane columns.
+
+A trial turned the SRAMs by 90 degrees, three banks over five, to give the
+band 27 um more height. Turned, each signal pin is a 24 x 36 nm stub of M4
+across the wire direction, reachable only by a V4 via, and the vias of
+neighbouring pins 48 nm apart break the cut spacing and end-of-line rules.
+Detailed routing left 102,676 violations on those pin edges, so the banks
+stay upright (run record "Detailed routing of the turned banks").
 
 6.3 Pins
 --------
@@ -575,8 +588,12 @@ The notch edges and the top edge of the upper arm carry no pins.
 6.4 Power grid
 --------------
 
-The grid uses M1 and M2 rails under the cell rows, M5 and M6 straps, and M7
-straps that also serve as the block's power pins. It stops at M7. The SRAMs'
+The grid uses M1 and M2 rails under the cell rows, M5 and M6 straps 10.8 um
+apart, and M7 straps at the same pitch that also serve as the block's power
+pins. It stops at M7. Every M5 strap takes a stack of vias from each M2
+rail, whose pads close horizontal tracks on M2 to M4 along it, so the M5 and
+M6 pitch was doubled from 5.4 um to give the band's bank buses their tracks
+(run record "Detailed routing of the turned banks"). The SRAMs'
 M4 supply pins are joined by M5 straps across them. The top's M8 and M9
 mesh lands on the M7 straps, and the IR analysis feeds each rail at the
 crossings with the top's M8 straps, at the pitch assumed in the integration
@@ -588,7 +605,9 @@ the cells. Each SRAM is taken at 5 mW in the analysis, an estimate.
 
 The core_clk tree is rooted in the datapath band. The bank clocks hang from
 the register tree after their clock gates. ring_clk has its own small tree
-at the right edge of the lower arm. Signals route on M1 to M7 only.
+at the right edge of the lower arm. Signals route on M1 to M7 only. Global
+routing keeps a quarter of M2 and M3, which carry the cell pins, for the
+detailed router, and a tenth of M4 to M7.
 
 
 7 Timing budgets
@@ -696,6 +715,20 @@ On every landing, CI runs the reference model's tests,
 synthesis with the constraint check, the flow through placement repair with
 the floorplan check, the equivalence checker on the placed netlist against
 the RTL, and ``signoff run --early`` on the placed layout.
+
+
+8.4 RTL freeze
+--------------
+
+The RTL is frozen at commit b154865, the last change to rtl/ and models/,
+which held the bank write registers in packed arrays so that the sign-off
+command's RTL reader could read them. Its synthesis at SS gives 64,586
+cells (64,578 standard cells and the eight SRAMs), 12,314 flops and
+9,388.5 um2 of standard cells, and the outline of section 6.1 is derived
+from that area. Every later change to the RTL must
+give its reason from a sign-off report, a review finding or a failing test,
+in its commit message and in the run record that follows it. The outline
+never grows after the freeze.
 
 
 9 Risks
