@@ -17,7 +17,11 @@ the revised plan. Findings 15 to 22 come from a review of the specification
 after the schedule was settled, which changed the plan to eight column
 contexts and to accumulator registers apart from the result registers.
 Findings 23 to 25 come from the first global and detailed routing of the
-layout, which changed the floorplan and the power grid.
+layout, which changed the floorplan and the power grid. Findings 26 to 29
+come from a review of a revised floorplan with the SRAMs turned by 90
+degrees, which was dropped. Two further findings of that review, on the
+wiring under the notch and on the band height of the turned rows, lapsed
+with it.
 
 
 1 Findings
@@ -274,3 +278,34 @@ below.
        reached without breaking the via spacing rules.
      - Run records of the turned banks and of the first detailed route;
        the sign-off run's routing and IR drop checks.
+   * - 26
+     - SRAMs turned by 90 degrees. Each signal pin becomes a 24 nm M4 stub
+       across the wire direction, 48 nm from the next, and the M4 pad of the
+       only M4 to M5 via comes within 13 nm of the neighbouring pin against
+       a 24 nm spacing rule. Pin access failed in every turned orientation
+       and at 96 offsets across a pitch.
+     - high
+     - The banks stay upright in facing pairs with pin channels, where every
+       pin is reached along its own M4 track.
+     - Run record of the turned banks (102,676 violations left, run 9).
+   * - 27
+     - The egress read path, from a bank through the fifth read port to the
+       egress buffer in the lower arm, had no row in the timing budget. Its
+       bus runs up to about 250 um, not 150 um.
+     - medium
+     - The path has its own row in the timing budget (section 7).
+     - Sign-off timing of the routed layout (run 14).
+   * - 28
+     - Utilization judged on the placed design. Scan swaps alone add
+       about 898 um2, so a placed design cannot hold 50% of the free area.
+     - medium
+     - The 50% target is judged at the floorplan on the frozen synthesis
+       area, and the placed figure is reported beside it.
+     - Own utilization check.
+   * - 29
+     - "No chain hops between lane columns" cannot hold: seven core chains
+       must cover 16 lane columns of about 456 slice flops each.
+     - low
+     - The rule reads that each chain runs through the columns in order and
+       moves only between neighbouring columns.
+     - Scan shift simulation; chain order in the layout log.

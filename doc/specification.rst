@@ -560,7 +560,8 @@ crossbars, both butterfly units and the twiddle units. The butterfly,
 crossbar and bank write registers are placed by script in 16-bit slices, one
 column per lane across the band, and are fixed through routing. The scan
 chains are stitched again by location after the slices are fixed and after
-placement, so that no chain hops between lane columns.
+placement, so that each chain runs through the lane columns in order and
+moves only between neighbouring columns.
 
 A trial turned the SRAMs by 90 degrees, three banks over five, to give the
 band 27 um more height. Turned, each signal pin is a 24 x 36 nm stub of M4
@@ -627,10 +628,13 @@ result to bank write register                   internal  500 ps   409 ps
 scheduler to SRAM address and clock-gate enable internal  450 ps   459 ps
 ingress port to skid register                   375 ps    450 ps   84 ps
 egress register to port                         420 ps    400 ps   89 ps
+SRAM to egress buffer (fifth read port)         internal  750 ps   159 ps
 =============================================== ========= ======== ========
 
 The read path holds the SRAM's clock-to-output, a bus of up to 150 um and the
-8:1 read crossbar. The product path is the AND level and the XOR tree, and
+8:1 read crossbar. The egress read path runs from any bank through the fifth
+read port's multiplexer to the egress buffer in the lower arm, up to about
+250 um from bank 0. The product path is the AND level and the XOR tree, and
 the write path is the write crossbar and the bus back to the bank.
 
 Cells are RVT and LVT by default, and SLVT is used only where a path needs
