@@ -39,8 +39,8 @@ all: sim-lint synth sdc-check equivalence
 ci:
 	bash scripts/ci.sh
 
-# the README's layout picture, halved from the latest layout's picture
-picture: $(BUILD)/layout/8_resize.png
+# the README's layout picture, halved from the routed layout's picture
+picture: $(BUILD)/layout/final.png
 	python3 scripts/shrink_png.py $< doc/images/rs_encoder_layout.png
 
 FORCE:
