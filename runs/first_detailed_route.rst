@@ -31,15 +31,17 @@ by 3.5 um only moved that column, and lowering the M2 reserve did not clear
 it, so the flow now counts these edges in 10_grt_overflow.rpt and stops on
 any violation that detailed routing leaves.
 
-The first sign-off run on this layout (run 12) stopped on three faults of
-the project's own making, which runs 13 and 14 mend:
+The first sign-off runs on these layouts, on run 11 in its scratch copy and
+on run 12, found three faults of the project's own making, which runs 13 and
+14 mend:
 
 * The scan enable tree gave its nets the names of their buffers, so the
-  routed netlist could not be read (695 nets, commit 4ad0e6e).
-* 41 ports met logic with no buffer between them (port_buffers). The
-  resize stage now runs buffer_ports (commit a28b700).
+  routed netlist of run 11 could not be read (695 nets, commit 4ad0e6e,
+  which run 12 has).
+* 41 ports met logic with no buffer between them (port_buffers, runs 11
+  and 12). The resize stage now runs buffer_ports (commit a28b700).
 * The RTL reader made a memory of the bank write registers, which are
-  written on eight gated clocks, and could not map it, so the final
+  written on eight gated clocks, and could not map it, so run 12's final
   netlist could not be compared with the RTL. The registers are now packed
   arrays (commit b154865), which froze the RTL and set the outline
   (commit 8f36330).
@@ -56,6 +58,7 @@ cells and SRAMs, routed         24,066 um2 24,066 um2 24,225 um2
 
 Timing here is the flow's own, on wires extracted by the router's rules.
 Run 12's sign-off run passed size, placement, structure, grid, design,
-crossings, LVS, macros, equivalence with synthesis, the bench and coverage
-before it was stopped for run 14, so its timing, DRC and IR checks were
-not read.
+crossings, LVS, macros, equivalence with synthesis, parasitics, slack,
+corners and coverage, failed port_buffers and could not run the RTL
+comparison. It was stopped for run 14 before its bench, power, IR, routing
+and DRC checks ended, so those were not read.
