@@ -39,8 +39,15 @@ Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
 leaves buffering to the layout. Runs 3 to 5 give the placed timing that the
 layout's reports print. Runs 6 and 7 give the timing after the clock trees
 (propagated clocks, setup at SS and hold at FF) and the total overflow of
-global routing, which stopped the flow, so no run has a DRC count yet.
-Run 7's area is that of the placement repair.
+global routing, which stopped the flow. Run 7's area is that of the
+placement repair. Runs 8 to 10 were trials in scratch copies of the layout
+scripts on the commit named. From run 9 on, the timing is the flow's own
+after detailed routing on extracted wires (run 10 after the trees, since it
+was stopped), the overflow is the tracks over the router's reserve at the
+first global route, the DRC count is the detailed router's violations left
+(run 10 after four rounds), and the area is the routed design's. Run 14 is
+the first full sign-off, whose own figures are in signoff.csv: setup
++20.0 ps and hold +7.7 ps.
 
 The records are:
 
