@@ -15,22 +15,22 @@ foreach {layer adjustment} $route_adjustments {
 }
 set firm_before [firm_places]
 
-# Overflow against the reserve is counted, not a stop. The edges over it
+# Overflow against the reserve is counted, not a stop. The gcells over it
 # still had free tracks in every run so far, and the detailed route stage
 # stops on any violation that is left.
 proc count_overflow {report} {
-  set edges 0
+  set gcells 0
   if {[file exists $report]} {
     set stream [open $report]
     foreach line [split [read $stream] \n] {
       if {[string match "violation type:*" $line]} {
-        incr edges
+        incr gcells
       }
     }
     close $stream
   }
-  puts "global route: $edges gcell edges over the reserve"
-  return $edges
+  puts "global route: $gcells gcells over the reserve"
+  return $gcells
 }
 
 # ----------------------------------------------------------------------------
@@ -70,7 +70,7 @@ repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 set report [open $reports_dir/10_grt_overflow.rpt w]
-puts $report "gcell edges over the reserve [count_overflow $congestion]"
+puts $report "gcells over the reserve [count_overflow $congestion]"
 close $report
 check_placement -verbose
 check_firm_places $firm_before
