@@ -717,8 +717,11 @@ scripts. These cover what the command does not measure:
 On every landing, CI runs the reference model's tests,
 ``signoff run signoff/rs_encoder.toml --only lock,design,bench,coverage,mutants``,
 synthesis with the constraint check, the flow through placement repair with
-the floorplan check, the equivalence checker on the placed netlist against
-the RTL, and ``signoff run --early`` on the placed layout.
+the floorplan check and the check that the IR feed points match the power
+grid, the equivalence checker on the placed netlist against the RTL, and
+``signoff run --early`` on the placed layout. The static IR drop is judged
+by the sign-off command itself, fed at the points that the integration
+notes give (section 6.4).
 
 
 8.4 RTL freeze
