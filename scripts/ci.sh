@@ -55,7 +55,7 @@ run function     signoff_partial "$LOGS/function" --only lock,design,bench,cover
 
 run synthesis    make synth sdc-check
 run layout       make layout layout-check-cases power-sources-check
-run equivalence  make equivalence EQ_NETLIST=$BUILD/layout/8_resize.v EQ_DIR=$BUILD/eqcheck_layout
+run equivalence  make equivalence EQ_NETLIST=$BUILD/layout/8_resize.v EQ_DIR=$BUILD/equivalence_layout
 run early        signoff_partial "$LOGS/early" --early "$BUILD/layout/rs_encoder.early.def" \
                    --out build/signoff/ci_early
 
