@@ -31,17 +31,13 @@ define content_stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all ci picture synth sdc-check equivalence sim-lint sim FORCE
+.PHONY: all ci synth sdc-check equivalence sim-lint sim FORCE
 
 all: sim-lint synth sdc-check equivalence
 
 # the landing checks, as continuous integration runs them
 ci:
 	bash scripts/ci.sh
-
-# the README's layout picture, halved from the routed layout's picture
-picture: $(BUILD)/layout/final.png
-	python3 scripts/shrink_png.py $< doc/images/rs_encoder_layout.png
 
 FORCE:
 
@@ -138,6 +134,23 @@ own-checks-cases:
 	  SLICE_SETTINGS=tests/cases/slices_settings.tcl; \
 	echo "own-checks-cases: $$((7 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# RUN names the run in the title, for example RUN=14.
+RUN               ?=
+RUN_NAME          := $(DESIGN)$(if $(RUN), run $(RUN))
+PICTURE_DEF       ?= $(BUILD)/layout/final.def
+PICTURE_ARGS      := --platform $(PLATFORM_DIR) --settings flow/settings.tcl
+
+.PHONY: picture
+
+picture: $(PICTURE_DEF)
+	$(PYTHON) scripts/draw_floorplan.py --def $(PICTURE_DEF) $(PICTURE_ARGS) \
+	  --title "$(RUN_NAME): standard cells by unit in $(notdir $(PICTURE_DEF))" \
+	  --out doc/images/$(DESIGN)_layout.png
 
 # ----------------------------------------------------------------------------
 # Supply feed points
