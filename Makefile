@@ -139,18 +139,45 @@ own-checks-cases:
 # Pictures
 # ----------------------------------------------------------------------------
 
-# RUN names the run in the title, for example RUN=14.
+# RUN names the run in the titles (RUN=14), and PICTURE_OUT is the file that
+# congestion-map writes.
 RUN               ?=
 RUN_NAME          := $(DESIGN)$(if $(RUN), run $(RUN))
 PICTURE_DEF       ?= $(BUILD)/layout/final.def
 PICTURE_ARGS      := --platform $(PLATFORM_DIR) --settings flow/settings.tcl
+CONGESTION_REPORT ?= $(BUILD)/layout/reports/10_grt_congestion.rpt
+CONGESTION_DEF    ?= $(BUILD)/layout/10_grt.def
 
-.PHONY: picture
+.PHONY: picture congestion-map congestion-map-cases
 
 picture: $(PICTURE_DEF)
 	$(PYTHON) scripts/draw_floorplan.py --def $(PICTURE_DEF) $(PICTURE_ARGS) \
 	  --title "$(RUN_NAME): standard cells by unit in $(notdir $(PICTURE_DEF))" \
 	  --out doc/images/$(DESIGN)_layout.png
+
+congestion-map:
+	@test -n "$(PICTURE_OUT)" || { echo "congestion-map: name the file with PICTURE_OUT=PATH"; exit 1; }
+	@mkdir -p $(dir $(PICTURE_OUT))
+	$(PYTHON) scripts/draw_congestion.py --report $(CONGESTION_REPORT) --def $(CONGESTION_DEF) $(PICTURE_ARGS) \
+	  --title "$(RUN_NAME): gcells over capacity in $(notdir $(CONGESTION_REPORT))" --out $(PICTURE_OUT)
+
+# The case is a congestion report cut off inside a record. The map must
+# refuse it with exit 1 and the reason, and write no picture.
+CONGESTION_CASE     := tests/cases/congestion_truncated.rpt
+CONGESTION_CASE_OUT := $(BUILD)/pictures/congestion_case.png
+
+congestion-map-cases:
+	@mkdir -p $(dir $(CONGESTION_CASE_OUT))
+	@rm -f $(CONGESTION_CASE_OUT)
+	@$(PYTHON) scripts/draw_congestion.py --report $(CONGESTION_CASE) --def $(CONGESTION_DEF) $(PICTURE_ARGS) \
+	  --title case --out $(CONGESTION_CASE_OUT) > $(CONGESTION_CASE_OUT:.png=.log) 2>&1; status=$$?; \
+	  cat $(CONGESTION_CASE_OUT:.png=.log); \
+	  if [ $$status -eq 1 ] && grep -q "ends inside the record" $(CONGESTION_CASE_OUT:.png=.log) \
+	     && [ ! -e $(CONGESTION_CASE_OUT) ]; then \
+	    echo "draw_congestion refused the truncated report, as it must"; \
+	  else \
+	    echo "draw_congestion did not refuse the truncated report (exit $$status)"; exit 1; \
+	  fi
 
 # ----------------------------------------------------------------------------
 # Supply feed points
