@@ -159,7 +159,7 @@ congestion-map:
 	@test -n "$(PICTURE_OUT)" || { echo "congestion-map: name the file with PICTURE_OUT=PATH"; exit 1; }
 	@mkdir -p $(dir $(PICTURE_OUT))
 	$(PYTHON) scripts/draw_congestion.py --report $(CONGESTION_REPORT) --def $(CONGESTION_DEF) $(PICTURE_ARGS) \
-	  --title "$(RUN_NAME): gcells over capacity in $(notdir $(CONGESTION_REPORT))" --out $(PICTURE_OUT)
+	  --title "$(RUN_NAME): congested gcells in $(notdir $(CONGESTION_REPORT))" --out $(PICTURE_OUT)
 
 # The case is a congestion report cut off inside a record. The map must
 # refuse it with exit 1 and the reason, and write no picture.

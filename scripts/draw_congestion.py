@@ -13,7 +13,9 @@ from layout_picture import (Floorplan, Frame, Picture, PictureError, draw_banks,
                             draw_scale_bar, LINE_HEIGHT)
 
 # The router lists only the gcells whose usage passes the capacity left
-# after its reserve, one record of four lines each.
+# after its reserve, one record of four lines each. Capacity and usage are
+# summed over the gcell, while congestion counts the tracks over on each part
+# of it, so a listed gcell can use fewer tracks in all than its capacity.
 RECORD = re.compile(r"^violation type: (Horizontal|Vertical) congestion$")
 SOURCES = re.compile(r"^\s+srcs:( \S+)*\s*$")
 COMMENT = re.compile(r"^\s+comment: capacity:(\d+) usage:(\d+) congestion:(\d+)$")
@@ -21,6 +23,7 @@ BOUNDS = re.compile(r"^\s+bbox = \((-?[\d.]+), (-?[\d.]+)\) - \((-?[\d.]+), (-?[
 
 # Usage over capacity, lower bound of each band in percent
 BANDS = [
+    (0, 0xD9F0D3),
     (100, 0xFEE391),
     (105, 0xFEC44F),
     (110, 0xFB9A29),
@@ -56,7 +59,7 @@ def read_report(path):
                 if not match:
                     raise PictureError("%s: expected capacity and usage, read '%s'" % (where, line[:60]))
                 capacity, usage, over = (int(value) for value in match.groups())
-                if capacity <= 0 or usage - capacity != over:
+                if over < 1 or over < usage - capacity:
                     raise PictureError("%s: capacity %d, usage %d and congestion %d do not agree"
                                        % (where, capacity, usage, over))
                 record.update(capacity=capacity, usage=usage)
@@ -77,6 +80,8 @@ def read_report(path):
 
 
 def band(record):
+    if record["capacity"] == 0:
+        return len(BANDS) - 1
     percent = 100.0 * record["usage"] / record["capacity"]
     index = 0
     for number, (lower, color) in enumerate(BANDS):
@@ -109,9 +114,9 @@ def main():
         for record in records:
             counts[band(record)] += 1
         horizontal = sum(1 for record in records if record["direction"] == "horizontal")
-        worst = max(records, key=lambda record: record["usage"] / record["capacity"], default=None)
+        worst = max(records, key=lambda record: record["usage"] / max(record["capacity"], 0.5), default=None)
 
-        notes = ["%d gcells over capacity" % len(records),
+        notes = ["%d gcells listed" % len(records),
                  "%d horizontal, %d vertical" % (horizontal, len(records) - horizontal)]
         if worst:
             notes.append("worst %d tracks used of %d" % (worst["usage"], worst["capacity"]))
@@ -138,7 +143,12 @@ def main():
         draw_legend_entry(picture, frame, 0, None, text, "tracks used over capacity")
         for row, ((lower, color), layer, count) in enumerate(zip(BANDS, band_layers, counts)):
             upper = BANDS[row + 1][0] if row + 1 < len(BANDS) else None
-            name = "%d to %d %%" % (lower, upper) if upper else "%d %% and over" % lower
+            if lower == 0:
+                name = "under %d %%, listed" % upper
+            elif upper:
+                name = "%d to %d %%" % (lower, upper)
+            else:
+                name = "%d %% and over" % lower
             draw_legend_entry(picture, frame, row + 1, layer, text, name, count)
         row = len(BANDS) + 2
         for note in notes:
