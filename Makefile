@@ -140,7 +140,7 @@ own-checks-cases:
 # ----------------------------------------------------------------------------
 
 # RUN names the run in the titles (RUN=14), and PICTURE_OUT is the file that
-# congestion-map writes.
+# route-picture and congestion-map write.
 RUN               ?=
 RUN_NAME          := $(DESIGN)$(if $(RUN), run $(RUN))
 PICTURE_DEF       ?= $(BUILD)/layout/final.def
@@ -148,12 +148,17 @@ PICTURE_ARGS      := --platform $(PLATFORM_DIR) --settings flow/settings.tcl
 CONGESTION_REPORT ?= $(BUILD)/layout/reports/10_grt_congestion.rpt
 CONGESTION_DEF    ?= $(BUILD)/layout/10_grt.def
 
-.PHONY: picture congestion-map congestion-map-cases
+.PHONY: picture route-picture congestion-map congestion-map-cases
 
 picture: $(PICTURE_DEF)
 	$(PYTHON) scripts/draw_floorplan.py --def $(PICTURE_DEF) $(PICTURE_ARGS) \
 	  --title "$(RUN_NAME): standard cells by unit in $(notdir $(PICTURE_DEF))" \
 	  --out doc/images/$(DESIGN)_layout.png
+
+route-picture: $(BUILD)/layout/final.png
+	@test -n "$(PICTURE_OUT)" || { echo "route-picture: name the file with PICTURE_OUT=PATH"; exit 1; }
+	@mkdir -p $(dir $(PICTURE_OUT))
+	cp $< $(PICTURE_OUT)
 
 congestion-map:
 	@test -n "$(PICTURE_OUT)" || { echo "congestion-map: name the file with PICTURE_OUT=PATH"; exit 1; }

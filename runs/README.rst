@@ -58,3 +58,26 @@ The records are:
 * run 8: rotated_banks_study.rst
 * runs 9 and 10: turned_banks_detailed_route.rst
 * runs 11 to 14: first_detailed_route.rst, and for run 14 signoff.csv
+
+The pictures in images/ are drawn from a run's layout and reports by the
+targets named in the table below, and each carries the run in its name.
+
+========================== ============================================ ==========================================
+Picture                    Content                                      Drawn from, by
+========================== ============================================ ==========================================
+route_run14.png            routed layout of run 14 with signal wiring   final.def, ``make route-picture``
+congestion_run14_first.png gcells listed after the first global route   10_grt_congestion_first.rpt, 10_grt.def,
+                           of run 14, by tracks used over capacity      ``make congestion-map RUN=14``
+congestion_run14.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
+                           14, by tracks used over capacity             ``make congestion-map RUN=14``
+========================== ============================================ ==========================================
+
+The report after the repair route of run 14 lists 844 gcells, 646 of them
+in the band between the bank rows and 198 over the banks. 418 lie in one
+column at x = 114 to 121 um, along the pin edges of banks 2 and 6, and 281
+more at x = 105 to 114 um. The first route's report lists 591 gcells in the
+same columns. Three of those use fewer tracks in all than their capacity
+and nine exactly as many, and are listed for the tracks over on part of the
+gcell. The router lists only gcells with tracks over the capacity left
+after its reserve, so the maps leave the other gcells blank and do not show
+their usage.
