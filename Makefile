@@ -31,17 +31,13 @@ define content_stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all ci picture synth sdc-check equivalence sim-lint sim FORCE
+.PHONY: all ci synth sdc-check equivalence sim-lint sim FORCE
 
 all: sim-lint synth sdc-check equivalence
 
 # the landing checks, as continuous integration runs them
 ci:
 	bash scripts/ci.sh
-
-# the README's layout picture, halved from the routed layout's picture
-picture: $(BUILD)/layout/final.png
-	python3 scripts/shrink_png.py $< doc/images/rs_encoder_layout.png
 
 FORCE:
 
@@ -138,6 +134,55 @@ own-checks-cases:
 	  SLICE_SETTINGS=tests/cases/slices_settings.tcl; \
 	echo "own-checks-cases: $$((7 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# RUN names the run in the titles (RUN=14), and PICTURE_OUT is the file that
+# route-picture and congestion-map write.
+RUN               ?=
+RUN_NAME          := $(DESIGN)$(if $(RUN), run $(RUN))
+PICTURE_DEF       ?= $(BUILD)/layout/final.def
+PICTURE_ARGS      := --platform $(PLATFORM_DIR) --settings flow/settings.tcl
+CONGESTION_REPORT ?= $(BUILD)/layout/reports/10_grt_congestion.rpt
+CONGESTION_DEF    ?= $(BUILD)/layout/10_grt.def
+
+.PHONY: picture route-picture congestion-map congestion-map-cases
+
+picture: $(PICTURE_DEF)
+	$(PYTHON) scripts/draw_floorplan.py --def $(PICTURE_DEF) $(PICTURE_ARGS) \
+	  --title "$(RUN_NAME): standard cells by unit in $(notdir $(PICTURE_DEF))" \
+	  --out doc/images/$(DESIGN)_layout.png
+
+route-picture: $(BUILD)/layout/final.png
+	@test -n "$(PICTURE_OUT)" || { echo "route-picture: name the file with PICTURE_OUT=PATH"; exit 1; }
+	@mkdir -p $(dir $(PICTURE_OUT))
+	cp $< $(PICTURE_OUT)
+
+congestion-map:
+	@test -n "$(PICTURE_OUT)" || { echo "congestion-map: name the file with PICTURE_OUT=PATH"; exit 1; }
+	@mkdir -p $(dir $(PICTURE_OUT))
+	$(PYTHON) scripts/draw_congestion.py --report $(CONGESTION_REPORT) --def $(CONGESTION_DEF) $(PICTURE_ARGS) \
+	  --title "$(RUN_NAME): congested gcells in $(notdir $(CONGESTION_REPORT))" --out $(PICTURE_OUT)
+
+# The case is a congestion report cut off inside a record. The map must
+# refuse it with exit 1 and the reason, and write no picture.
+CONGESTION_CASE     := tests/cases/congestion_truncated.rpt
+CONGESTION_CASE_OUT := $(BUILD)/pictures/congestion_case.png
+
+congestion-map-cases:
+	@mkdir -p $(dir $(CONGESTION_CASE_OUT))
+	@rm -f $(CONGESTION_CASE_OUT)
+	@$(PYTHON) scripts/draw_congestion.py --report $(CONGESTION_CASE) --def $(CONGESTION_DEF) $(PICTURE_ARGS) \
+	  --title case --out $(CONGESTION_CASE_OUT) > $(CONGESTION_CASE_OUT:.png=.log) 2>&1; status=$$?; \
+	  cat $(CONGESTION_CASE_OUT:.png=.log); \
+	  if [ $$status -eq 1 ] && grep -q "ends inside the record" $(CONGESTION_CASE_OUT:.png=.log) \
+	     && [ ! -e $(CONGESTION_CASE_OUT) ]; then \
+	    echo "draw_congestion refused the truncated report, as it must"; \
+	  else \
+	    echo "draw_congestion did not refuse the truncated report (exit $$status)"; exit 1; \
+	  fi
 
 # ----------------------------------------------------------------------------
 # Supply feed points
