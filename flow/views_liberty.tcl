@@ -36,6 +36,24 @@ set library_name ${design_name}_[string tolower [dict get $corner_liberty $corne
 write_timing_model -scene $corner -library_name $library_name $::env(VIEW_FILE)
 
 # ----------------------------------------------------------------------------
+# Clock insertion delay
+# ----------------------------------------------------------------------------
+
+# Earliest, mean and latest arrival at the register clock pins, for the top's
+# clock tree. The mean is the one that the port budgets count from.
+set file [open $::env(CLOCK_LATENCY) w]
+foreach clock {core_clk ring_clk} {
+  with_output_to_variable text { report_clock_latency -clocks $clock -scenes $corner -digits 1 }
+  if {![regexp {(-?[0-9.]+)\s+(-?[0-9.]+) latency} $text -> earliest latest]} {
+    error "no latency of $clock at $corner"
+  }
+  set mean [format %.1f [mean_clock_arrival $clock $corner]]
+  puts $file "$clock $corner $earliest $mean $latest"
+  puts "insertion delay: $clock at $corner, $earliest to $latest ps, mean $mean ps"
+}
+close $file
+
+# ----------------------------------------------------------------------------
 # Check by reading back
 # ----------------------------------------------------------------------------
 
