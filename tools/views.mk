@@ -12,8 +12,6 @@ VIEWS_WORK       := $(VIEWS_DIR)/work
 # placement estimates.
 VIEWS_STAGE      ?= 12_final
 VIEWS_DATABASE   := $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
-VIEWS_NETLIST    ?= $(LAYOUT_DIR)/final.v
-VIEWS_GDS        ?= $(LAYOUT_DIR)/final.gds
 VIEWS_PARASITICS ?= $(VIEWS_DIR)/$(DESIGN).spef
 
 VIEWS_INPUTS     := $(VIEWS_DATABASE) flow/settings.tcl flow/load.tcl
@@ -22,6 +20,8 @@ VIEWS_ENV        := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT_DIR) REPOR
 VIEWS_VERSIONS   := $(LAYPNR) -version; echo "$(VIEWS_ENV)"
 
 VIEW_FILES       := $(addprefix $(VIEWS_DIR)/$(DESIGN), .lef _ss.lib _ff.lib .spef _func.sdc _shift.sdc .v .gds)
+VIEWS_DEF        := $(VIEWS_WORK)/$(DESIGN).def
+VIEWS_CLOCKS     := $(VIEWS_DIR)/$(DESIGN)_clocks.rst
 
 # Liberty models by their timing corner
 CORNER_ss        := slow
@@ -38,17 +38,12 @@ define view_run
 	@for view in $(or $(4),$@); do test -s $$view || { echo "$$view came out empty"; exit 1; }; done
 endef
 
-# $(call view_copy,SOURCE) copies a view that the layout stages write.
-define view_copy
-	@rm -f $@
-	cp $(1) $@
-	@test -s $@ || { echo "$@ came out empty"; exit 1; }
-endef
+.PHONY: views views-check views-check-cases views-check-lef views-check-sdc views-check-netlist \
+        views-check-integration-pins integration-pins integration-pins-check
 
-.PHONY: views
-
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEWS_CLOCKS)
 	@ls -l $(VIEW_FILES)
+	@$(MAKE) --no-print-directory views-check
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -80,7 +75,19 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_WORK)/spef.sha256
 # times the ports with its own drivers.
 VIEWS_MODEL_SDC  := $(VIEWS_WORK)/$(DESIGN)_func.sdc $(VIEWS_WORK)/$(DESIGN)_shift.sdc
 
-.SECONDARY: $(VIEWS_MODEL_SDC) $(VIEWS_WORK)/liberty_ss.sha256 $(VIEWS_WORK)/liberty_ff.sha256
+# The read-back of the models drops -ignore_clock_latency from the bounds of
+# the reset and scan ports. A Liberty arc always counts the clock latency, so
+# with the option the model and the block would differ by it. The crossing
+# bounds go too, because the model has no registers, and an empty register
+# list would put them on every path.
+VIEWS_CHECK_SDC  := $(VIEWS_WORK)/$(DESIGN)_func_check.sdc
+
+.SECONDARY: $(VIEWS_MODEL_SDC) $(VIEWS_CHECK_SDC) $(VIEWS_WORK)/liberty_ss.sha256 $(VIEWS_WORK)/liberty_ff.sha256 \
+            $(addprefix $(VIEWS_WORK)/,clock_latency_ss.txt clock_latency_ff.txt block_slacks_ss.txt block_slacks_ff.txt)
+
+$(VIEWS_WORK)/%_check.sdc: $(VIEWS_WORK)/%.sdc
+	sed -e '/_registers/d' -e 's/ -ignore_clock_latency//' $< > $@
+	@if grep -nE "ignore_clock_latency|_registers" $@; then echo "$@ still ignores clock latency"; exit 1; fi
 
 $(VIEWS_WORK)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS_WORK)
@@ -91,11 +98,25 @@ $(VIEWS_WORK)/liberty_%.sha256: $(VIEWS_DATABASE) $(VIEWS_MODEL_SDC) $(VIEWS_PAR
 	$(call content_stamp,$@,$(VIEWS_INPUTS) $(VIEWS_MODEL_SDC) $(VIEWS_PARASITICS) flow/views_liberty.tcl, \
 	  $(VIEWS_VERSIONS); echo "corner $(CORNER_$*)")
 
+# Besides the model, each run writes the clock insertion delay at its corner.
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/liberty_%.sha256
 	$(call view_run,liberty_$*,views_liberty,VIEW_FILE=$@ VIEWS_CORNER=$(CORNER_$*) \
 	  SDC_FILE=$(word 1,$(VIEWS_MODEL_SDC)) SHIFT_SDC_FILE=$(word 2,$(VIEWS_MODEL_SDC)) \
-	  SPEF_FILE=$(VIEWS_PARASITICS))
-	@grep -E "^(parasitics|timing model):" $(VIEWS_WORK)/liberty_$*.log
+	  SPEF_FILE=$(VIEWS_PARASITICS) CLOCK_LATENCY=$(VIEWS_WORK)/clock_latency_$*.txt, \
+	  $@ $(VIEWS_WORK)/clock_latency_$*.txt)
+	@grep -E "^(parasitics|timing model|insertion delay):" $(VIEWS_WORK)/liberty_$*.log
+
+$(VIEWS_WORK)/clock_latency_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib ;
+
+# The block's slacks by port group, which the model must reproduce
+$(VIEWS_WORK)/block_slacks_%.txt: $(VIEWS_WORK)/liberty_%.sha256 $(VIEWS_CHECK_SDC) flow/views_liberty_block.tcl \
+                                  flow/views_ports.tcl
+	$(call view_run,block_slacks_$*,views_liberty_block,VIEWS_CORNER=$(CORNER_$*) BLOCK_SLACKS=$@ \
+	  SDC_FILE=$(VIEWS_CHECK_SDC) SHIFT_SDC_FILE=$(word 2,$(VIEWS_MODEL_SDC)) SPEF_FILE=$(VIEWS_PARASITICS))
+
+$(VIEWS_CLOCKS): $(VIEWS_WORK)/clock_latency_ss.txt $(VIEWS_WORK)/clock_latency_ff.txt scripts/integration_tables.py
+	$(PYTHON) scripts/integration_tables.py clocks --latency $(filter %.txt,$^) --output $@ \
+	  --source "as timed on $(VIEWS_STAGE).odb (sha256 $$(sha256sum $(VIEWS_DATABASE) | cut -c1-12)) with its SPEF"
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -109,20 +130,141 @@ VIEWS_SDC        := $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift
 $(VIEWS_SDC) &: $(VIEWS_WORK)/sdc.sha256
 	$(call view_run,sdc,views_sdc,SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
 	  FUNC_SDC_VIEW=$(word 1,$(VIEWS_SDC)) SHIFT_SDC_VIEW=$(word 2,$(VIEWS_SDC)),$(VIEWS_SDC))
-	@grep -E "differ as written" $(VIEWS_WORK)/sdc.log
+	@grep "^constraints:" $(VIEWS_WORK)/sdc.log
 
 # ----------------------------------------------------------------------------
 # Netlist and GDS
 # ----------------------------------------------------------------------------
 
-$(VIEWS_WORK)/netlist.sha256: $(VIEWS_NETLIST) FORCE
-	$(call content_stamp,$@,$(VIEWS_NETLIST),echo "$(VIEWS_NETLIST)")
+# The netlist and the DEF that the GDS is streamed from are written from the
+# same database as the other views, with a list of its connections for the
+# read-back.
+$(VIEWS_WORK)/netlist.sha256: $(VIEWS_DATABASE) FORCE
+	$(call content_stamp,$@,$(VIEWS_INPUTS) flow/views_netlist.tcl flow/views_connections.tcl,$(VIEWS_VERSIONS))
 
-$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_WORK)/netlist.sha256
-	$(call view_copy,$(VIEWS_NETLIST))
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DEF) $(VIEWS_WORK)/connections.txt &: $(VIEWS_WORK)/netlist.sha256
+	$(call view_run,netlist,views_netlist,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN).v DEF_FILE=$(VIEWS_DEF) \
+	  CONNECTIONS_FILE=$(VIEWS_WORK)/connections.txt,$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DEF) $(VIEWS_WORK)/connections.txt)
+	@grep "^netlist:" $(VIEWS_WORK)/netlist.log
 
-$(VIEWS_WORK)/gds.sha256: $(VIEWS_GDS) FORCE
-	$(call content_stamp,$@,$(VIEWS_GDS),echo "$(VIEWS_GDS)")
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DEF) flow/merge_gds.py
+	@rm -f $@
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(VIEWS_DEF) -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd cell_gds="$(GDS_CELLS)" -rd empty_cells='fakeram7_.*' \
+	  > $(VIEWS_WORK)/gds.log 2>&1 || { tail -20 $(VIEWS_WORK)/gds.log; exit 1; }
+	@tail -1 $(VIEWS_WORK)/gds.log
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_WORK)/gds.sha256
-	$(call view_copy,$(VIEWS_GDS))
+# ----------------------------------------------------------------------------
+# Read-backs
+# ----------------------------------------------------------------------------
+
+# Each read-back takes the view under check from a variable of its own, so
+# that the cases below can hand it a broken copy. Its last line starts with
+# pass or FAIL.
+CHECK_LEF        ?= $(VIEWS_DIR)/$(DESIGN).lef
+CHECK_LIBERTY    ?=
+CHECK_FUNC_SDC   ?= $(VIEWS_DIR)/$(DESIGN)_func.sdc
+CHECK_SHIFT_SDC  ?= $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+CHECK_NETLIST    ?= $(VIEWS_DIR)/$(DESIGN).v
+
+VIEWS_CHECKS     := lef liberty-ss liberty-ff sdc netlist
+
+# $(call check_run,NAME,SCRIPT,ENV,SUMMARY) runs one read-back in the router
+# and prints its summary line, or its error and FAIL.
+define check_run
+	@mkdir -p $(VIEWS_WORK)
+	@$(VIEWS_ENV) $(3) $(LAYPNR) -exit flow/$(2).tcl > $(VIEWS_WORK)/check_$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^$(4)" $(VIEWS_WORK)/check_$(1).log; then \
+	  grep -E "^(same|DIFF) |differ as written|^database:" $(VIEWS_WORK)/check_$(1).log || true; \
+	  echo "pass  $$(grep "^$(4)" $(VIEWS_WORK)/check_$(1).log | tail -1)"; \
+	else \
+	  grep -E "^(DIFF|only in|[a-z_]+ +(max|min) .*as written)|Error" $(VIEWS_WORK)/check_$(1).log | head -12; \
+	  echo "FAIL  $(1) read-back: exit $$status, log $(VIEWS_WORK)/check_$(1).log"; exit 1; \
+	fi
+endef
+
+views-check:
+	@failed=0; \
+	for check in $(VIEWS_CHECKS) integration-pins; do \
+	  $(MAKE) --no-print-directory views-check-$$check || failed=$$((failed + 1)); \
+	done; \
+	echo "views-check: $$(( 6 - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+views-check-integration-pins: integration-pins-check
+
+views-check-lef: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DEF)
+	@$(PYTHON) scripts/check_lef.py --lef $(CHECK_LEF) --def $(VIEWS_DEF) --tech-lef $(GDS_LEFS) \
+	  --settings flow/settings.tcl > $(VIEWS_WORK)/check_lef.log 2>&1; status=$$?; \
+	grep -vE "^Warning" $(VIEWS_WORK)/check_lef.log | head -40; exit $$status
+
+views-check-liberty-%: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_WORK)/block_slacks_%.txt \
+                       $(VIEWS_CHECK_SDC)
+	$(call check_run,liberty_$*,views_liberty_check,VIEWS_CORNER=$(CORNER_$*) \
+	  VIEW_FILE=$(or $(CHECK_LIBERTY),$(VIEWS_DIR)/$(DESIGN)_$*.lib) LEF_FILE=$(VIEWS_DIR)/$(DESIGN).lef \
+	  CHECK_SDC_FILE=$(VIEWS_CHECK_SDC) BLOCK_SLACKS=$(VIEWS_WORK)/block_slacks_$*.txt,liberty read-back)
+
+views-check-sdc: $(VIEWS_SDC) $(VIEWS_PARASITICS)
+	$(call check_run,sdc,views_sdc_check,SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+	  FUNC_SDC_VIEW=$(CHECK_FUNC_SDC) SHIFT_SDC_VIEW=$(CHECK_SHIFT_SDC) SPEF_FILE=$(VIEWS_PARASITICS),sdc read-back)
+
+views-check-netlist: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_WORK)/connections.txt
+	$(call check_run,netlist,views_netlist_check,VIEW_FILE=$(CHECK_NETLIST) \
+	  CONNECTIONS_FILE=$(VIEWS_WORK)/connections.txt,netlist read-back)
+
+# ----------------------------------------------------------------------------
+# Pin table of the integration notes
+# ----------------------------------------------------------------------------
+
+INTEGRATION_PINS := doc/integration_pins.rst
+
+integration-pins: $(VIEWS_DIR)/$(DESIGN).lef
+	$(PYTHON) scripts/integration_tables.py pins --lef $< --output $(INTEGRATION_PINS)
+
+integration-pins-check: $(VIEWS_DIR)/$(DESIGN).lef
+	@$(PYTHON) scripts/integration_tables.py pins --lef $< --output $(VIEWS_WORK)/integration_pins.rst > /dev/null
+	@cmp -s $(VIEWS_WORK)/integration_pins.rst $(INTEGRATION_PINS) \
+	  && echo "pass  $(INTEGRATION_PINS) matches the abstract" \
+	  || { echo "FAIL  $(INTEGRATION_PINS) is out of date: run make integration-pins"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Broken views
+# ----------------------------------------------------------------------------
+
+# Each case is a copy of a view with one fault, written into the work folder
+# from the current view. Its read-back must fail on the fault, shown by the
+# line named here, and not on an error of its own.
+VIEWS_CASES      := $(VIEWS_WORK)/cases
+
+views-check-cases: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_CASES)
+	@failed=0; \
+	run_case() { \
+	  name=$$1; expected=$$2; shift 2; \
+	  $(MAKE) --no-print-directory "$$@" > $(VIEWS_CASES)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qE "$$expected" $(VIEWS_CASES)/$$name.log; then \
+	    echo "pass  $$name failed as it must: $$(grep -E "$$expected" $(VIEWS_CASES)/$$name.log | head -1)"; \
+	  else \
+	    echo "FAIL  $$name did not fail on its fault (exit $$status), log $(VIEWS_CASES)/$$name.log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	$(PYTHON) scripts/views_bad_inputs.py lef --pin ring_in_valid --shift 0.048 \
+	  --input $(VIEWS_DIR)/$(DESIGN).lef --output $(VIEWS_CASES)/pin_moved.lef; \
+	run_case lef-pin-moved "^fault: pin ring_in_valid: shapes" views-check-lef CHECK_LEF=$(VIEWS_CASES)/pin_moved.lef; \
+	$(PYTHON) scripts/views_bad_inputs.py liberty --pin m_axis_tready --arc setup_rising --offset 50 \
+	  --input $(VIEWS_DIR)/$(DESIGN)_ss.lib --output $(VIEWS_CASES)/arc_edited_ss.lib; \
+	run_case liberty-arc-edited "^DIFF  egress_in +max" views-check-liberty-ss \
+	  CHECK_LIBERTY=$(VIEWS_CASES)/arc_edited_ss.lib; \
+	$(PYTHON) scripts/views_bad_inputs.py sdc --pattern "^set_output_delay .* -max .*m_axis_tdata" \
+	  --input $(VIEWS_DIR)/$(DESIGN)_func.sdc --output $(VIEWS_CASES)/line_dropped_func.sdc; \
+	run_case sdc-line-dropped "slack [-0-9.]+, as written none" views-check-sdc \
+	  CHECK_FUNC_SDC=$(VIEWS_CASES)/line_dropped_func.sdc; \
+	$(PYTHON) scripts/views_bad_inputs.py netlist --pattern "^input" \
+	  --input $(VIEWS_DIR)/$(DESIGN).v --output $(VIEWS_CASES)/instance_removed.v; \
+	run_case netlist-instance-removed "^only in the database: instance input" views-check-netlist \
+	  CHECK_NETLIST=$(VIEWS_CASES)/instance_removed.v; \
+	echo "views-check-cases: $$((4 - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
