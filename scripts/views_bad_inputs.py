@@ -23,6 +23,23 @@ def moved_pin(text, pin, shift):
     return text[:block.start()] + moved + text[block.end():], f"pin {pin} moved by {shift} um in y"
 
 
+def notch_obstruction(text, layer):
+    """Adds a 1 um square obstruction on one layer in the middle of the notch."""
+    outline = re.search(r"(LAYER OVERLAP ;\s*POLYGON ([^;]+);\n)", text)
+    if not outline:
+        sys.exit("no overlap polygon")
+    values = [float(value) for value in outline.group(2).split()]
+    xs = sorted(set(values[0::2]))
+    ys = sorted(set(values[1::2]))
+    if len(xs) != 3 or len(ys) != 3:
+        sys.exit("the outline is not an L with one notch")
+    x = (xs[1] + xs[2]) / 2
+    y = (ys[1] + ys[2]) / 2
+    square = f"    LAYER {layer} ;\n      RECT {x - 0.5:.3f} {y - 0.5:.3f} {x + 0.5:.3f} {y + 0.5:.3f} ;\n"
+    end = outline.end(1)
+    return text[:end] + square + text[end:], f"1 um2 obstruction on {layer} at {x:.3f} {y:.3f} in the notch"
+
+
 def edited_arc(text, pin, kind, offset):
     """Adds offset ps to every value of the constraint tables of the pin's
     timing groups of one type."""
@@ -72,6 +89,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--pin", help="pin of the LEF or Liberty to change")
     parser.add_argument("--shift", type=float, default=0.048, help="um that a LEF pin moves")
+    parser.add_argument("--notch-layer", help="layer of an obstruction put into the notch, in place of a moved pin")
     parser.add_argument("--arc", default="setup_rising", help="timing type of the Liberty arcs to edit")
     parser.add_argument("--offset", type=float, default=50.0, help="ps added to the arcs")
     parser.add_argument("--pattern", help="line of the SDC or instance of the netlist to remove")
@@ -79,7 +97,9 @@ def main():
 
     with open(args.input) as file:
         text = file.read()
-    if args.kind == "lef":
+    if args.kind == "lef" and args.notch_layer:
+        text, fault = notch_obstruction(text, args.notch_layer)
+    elif args.kind == "lef":
         text, fault = moved_pin(text, args.pin, args.shift)
     elif args.kind == "liberty":
         text, fault = edited_arc(text, args.pin, args.arc, args.offset)
