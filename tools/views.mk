@@ -254,6 +254,10 @@ views-check-cases: $(VIEW_FILES)
 	$(PYTHON) scripts/views_bad_inputs.py lef --pin ring_in_valid --shift 0.048 \
 	  --input $(VIEWS_DIR)/$(DESIGN).lef --output $(VIEWS_CASES)/pin_moved.lef; \
 	run_case lef-pin-moved "^fault: pin ring_in_valid: shapes" views-check-lef CHECK_LEF=$(VIEWS_CASES)/pin_moved.lef; \
+	$(PYTHON) scripts/views_bad_inputs.py lef --notch-layer M5 \
+	  --input $(VIEWS_DIR)/$(DESIGN).lef --output $(VIEWS_CASES)/notch_obstructed.lef; \
+	run_case lef-notch-obstructed "^fault: M5: .* 1.000 um2 in the notch" views-check-lef \
+	  CHECK_LEF=$(VIEWS_CASES)/notch_obstructed.lef; \
 	$(PYTHON) scripts/views_bad_inputs.py liberty --pin m_axis_tready --arc setup_rising --offset 50 \
 	  --input $(VIEWS_DIR)/$(DESIGN)_ss.lib --output $(VIEWS_CASES)/arc_edited_ss.lib; \
 	run_case liberty-arc-edited "^DIFF  egress_in +max" views-check-liberty-ss \
@@ -266,5 +270,5 @@ views-check-cases: $(VIEW_FILES)
 	  --input $(VIEWS_DIR)/$(DESIGN).v --output $(VIEWS_CASES)/instance_removed.v; \
 	run_case netlist-instance-removed "^only in the database: instance input" views-check-netlist \
 	  CHECK_NETLIST=$(VIEWS_CASES)/instance_removed.v; \
-	echo "views-check-cases: $$((4 - failed)) passed, $$failed failed"; \
+	echo "views-check-cases: $$((5 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
