@@ -25,4 +25,27 @@ module fakeram7_64x256 (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Reads of unwritten words
+  // --------------------------------------------------------------------------
+
+  // The enables are not reset until the block's reset has reached them, so
+  // the first edges after power-up are not judged.
+  localparam int POWER_UP_EDGES = 4;
+
+  bit written [64] = '{default: 1'b0};
+  int edges = 0;
+
+  always @(posedge clk) begin
+    if (edges < POWER_UP_EDGES) begin
+      edges <= edges + 1;
+    end else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
+      assert (written[addr_in])
+        else $error("%m: read of word %0d, which was never written", addr_in);
+    end
+    if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
+      written[addr_in] <= 1'b1;
+    end
+  end
+
 endmodule
