@@ -17,4 +17,8 @@ module rs_clock_gate (
     .GCLK (gated_clk)
   );
 
+  // No pulse without an enable
+  assert property (@(posedge gated_clk) enable !== 1'b0 || test_enable !== 1'b0)
+    else $error("%m: gated clock pulsed with enable and test_enable low");
+
 endmodule
