@@ -107,16 +107,21 @@ $(SIM_DIR)/sim.sha256: FORCE
 	$(call content_stamp,$@,$(RTL_FILES) $(MODEL_FILES) $(TB_FILES) $(TB_DATA), \
 	  $(POPPY) --version; echo "tests $(SIM_TESTS) seed $(SIM_SEED)")
 
-# The bench prints BENCH PASS or BENCH FAIL as its last line and exits 0 either way.
+# The bench prints BENCH PASS or BENCH FAIL as its last line. Poppy carries on
+# after a failed assertion or $error of the RTL or the SRAM model, prints it as
+# an ERROR line and exits 1 at the end, so a run passes only with both.
 $(SIM_DIR)/sim.passed: $(SIM_DIR)/sim.sha256
 	rm -f $@
 	@failed=""; \
 	for test in $(SIM_TESTS); do \
 	  $(POPPY_SIM) --top $(TB_TOP) --seed $(SIM_SEED) $(TB_FILES) $(RTL_FILES) $(MODEL_FILES) \
 	    -v $(CELL_MODELS) +test=$$test > $(SIM_DIR)/$$test.log 2>&1; \
+	  status=$$?; \
 	  result=$$(tail -1 $(SIM_DIR)/$$test.log); \
-	  echo "$$test: $$result"; \
-	  case "$$result" in "BENCH PASS") ;; *) failed="$$failed $$test" ;; esac; \
+	  errors=$$(grep -c "^ERROR: " $(SIM_DIR)/$$test.log); \
+	  echo "$$test: $$result (exit $$status, $$errors simulator errors)"; \
+	  grep -m 3 "^ERROR: " $(SIM_DIR)/$$test.log; \
+	  case "$$status $$errors $$result" in "0 0 BENCH PASS") ;; *) failed="$$failed $$test" ;; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 	grep -h -e "^BENCH" -e "^FIGURE" $(addprefix $(SIM_DIR)/,$(addsuffix .log,$(SIM_TESTS))) > $@
