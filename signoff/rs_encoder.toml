@@ -60,3 +60,20 @@ scheme = "qualified"
 from   = ["u_regs.response_data", "u_regs.response_status"]
 to     = ["u_ring.ring_out_data"]
 reason = "the response is held from the acknowledge toggle until the next request, and the ring node reads it only after its synchronizer shows the acknowledge"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/bank_map_shared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_write_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_unsynchronized.patch"
+build = "make synth layout-1_floorplan && cp build/rs_encoder/layout/1_floorplan.def build/rs_encoder/layout/final.def"
+fails = "crossings:synchroniser/u_regs.acknowledge_toggle"
