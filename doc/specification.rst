@@ -693,8 +693,46 @@ leaves unknown or random, and the both_resets run is repeated from a random
 start state. The sign-off command repeats every run on the
 synthesized and the final netlists from three random start states and from
 all ones. The RTL asserts that no bank sees two accesses in a cycle, that no
-read issues before its producer's write and that no word is overwritten
-before its last read.
+read issues before its producer's write, that no word is overwritten
+before its last read and that a clock gate passes an edge only while its
+enable or test enable is high (section 4.5). The SRAM model asserts that
+every read from its fifth clock edge on is of a word written since
+power-up. The schedule never reads any other word, so an SRAM enable
+without a scheduled access fails it. The first four edges are left out
+because the bank enables are unknown until the reset reaches them. Both
+the sign-off command and ``make sim`` fail a run on any of these
+assertions.
+
+The sign-off command's mutants check simulates a netlist read from the RTL
+without its assertions, so only the testbench and the SRAM model can catch
+a mutant there. On commit fd242af it caught 29 of 30 mutants drawn over all
+modules and 20 of 20 in control logic. Mutant 7 survived, and the command
+proved mutants 14 and 98 equivalent. A proof that is not found in about a
+minute leaves its mutant a survivor, so the reasons why none of the three
+changes an output of the block are given in the table below. They are
+arguments, not proofs. The clock gate assertion catches mutant 7 in RTL
+simulation.
+
+====== ================================= =================================================
+Mutant Change                            Why no output differs
+====== ================================= =================================================
+7      The test enable of unit 0's       The product registers load at edge 2 of every
+       product register gate is inverted butterfly in both designs, from the same operand
+       at the cell, so the gate passes   and matrix registers, and the result and
+       every edge.                       accumulator registers take them at edge 3. The
+                                         extra loads fall in cycles whose values nothing
+                                         takes.
+14     The second flop of the ring       The 1 lasts for one ring_clk cycle after the
+       node's acknowledge synchronizer   handshake reset ends. The node compares the
+       resets to 1.                      acknowledge only while an access is outstanding,
+                                         and none is then. A ring reset clears the
+                                         outstanding access, and a core reset ends it with
+                                         ERROR at its first edge and lets none start.
+98     Bit 1 of fill_q - 1, the context  fill_q is cleared by reset, loaded with 2 at
+       fill count of the scheduler, is   allocation and counted down only while it is not
+       stuck at 0.                       zero. It holds only 0, 1 and 2, so the difference
+                                         is 1 or 0 and its bit 1 is already 0.
+====== ================================= =================================================
 
 8.3 Sign-off
 ------------
@@ -723,19 +761,38 @@ grid, the equivalence checker on the placed netlist against the RTL, and
 by the sign-off command itself, fed at the points that the integration
 notes give (section 6.4).
 
+The full sign-off also plants the faults of this design listed below, each
+a patch in tests/faults/ applied to a copy of the project, and requires the
+named check to fail on it. The crossings fault synthesizes the patched RTL
+and takes the floorplan's DEF as the final one, because that check reads
+its netlist from the DEF.
+
+=========================== =================================================== =========================
+Patch                       Fault                                               Fails
+=========================== =================================================== =========================
+bank_map_shared             bank bit 0 leaves out bit 0 of the word index, so   bench, on the write
+                            both words of a distance-1 butterfly share a bank   crossbar's source check
+bank_write_late             a second bank write register, so that writes land   bench, on the bank's
+                            six edges after their reads (section 3.4)           read and write check
+request_unsynchronized      request toggle into the core domain without its     crossings, item of the
+                            synchronizer (section 4.3)                          handshake synchronizers
+=========================== =================================================== =========================
+
 
 8.4 RTL freeze
 --------------
 
-The RTL is frozen at commit b154865, the last change to rtl/ and models/,
-which held the bank write registers in packed arrays so that the sign-off
-command's RTL reader could read them. Its synthesis at SS gives 64,586
-cells (64,578 standard cells and the eight SRAMs), 12,314 flops and
-9,388.5 um2 of standard cells, and the outline of section 6.1 is derived
-from that area. Every later change to the RTL must
-give its reason from a sign-off report, a review finding or a failing test,
-in its commit message and in the run record that follows it. The outline
-never grows after the freeze.
+The RTL is frozen at commit b154865, the last change to the logic of rtl/
+and models/, which held the bank write registers in packed arrays so that
+the sign-off command's RTL reader could read them. Its synthesis at SS
+gives 64,586 cells (64,578 standard cells and the eight SRAMs), 12,314
+flops and 9,388.5 um2 of standard cells, and the outline of section 6.1 is
+derived from that area. Later commits add assertions only, to the clock
+gate wrapper and the SRAM model, and leave the synthesized netlist the same
+(run record "Mutant survivors and design faults"). Every later change to
+the RTL must give its reason from a sign-off report, a review finding or a
+failing test, in its commit message and in the run record that follows it.
+The outline never grows after the freeze.
 
 
 9 Risks
