@@ -58,3 +58,6 @@ The records are:
 * run 8: rotated_banks_study.rst
 * runs 9 and 10: turned_banks_detailed_route.rst
 * runs 11 to 14: first_detailed_route.rst, and for run 14 signoff.csv
+
+The record mutants_and_faults.rst follows the sign-off command's mutants
+and faults checks on the frozen RTL, which needed no layout run.
