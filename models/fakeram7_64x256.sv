@@ -30,16 +30,19 @@ module fakeram7_64x256 (
   // --------------------------------------------------------------------------
 
   // The enables are not reset until the block's reset has reached them, so
-  // the first edges after power-up are not judged.
+  // the first edges after power-up are not judged. Scan shift drives the
+  // enables with its patterns, so the scan shift check turns this one off
+  // with +sram_reads_unchecked.
   localparam int POWER_UP_EDGES = 4;
 
   bit written [64] = '{default: 1'b0};
+  bit judged = !$test$plusargs("sram_reads_unchecked");
   int edges = 0;
 
   always @(posedge clk) begin
     if (edges < POWER_UP_EDGES) begin
       edges <= edges + 1;
-    end else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
+    end else if (judged && ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
       assert (written[addr_in])
         else $error("%m: read of word %0d, which was never written", addr_in);
     end
