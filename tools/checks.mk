@@ -31,6 +31,10 @@ $(CELL_VT_MODELS): scripts/cell_variants.py $(CELL_RVT_MODELS)
 # Scan shift
 # ----------------------------------------------------------------------------
 
+# The shift patterns pass through the bank enable flops, so the banks read
+# words that were never written, and the SRAM model's check of such reads is
+# turned off here.
+
 .PHONY: check-scan-shift check-reset-x check-reset-x-rtl check-reset-x-netlist
 
 check-scan-shift: $(CELL_VT_MODELS)
@@ -39,7 +43,8 @@ check-scan-shift: $(CELL_VT_MODELS)
 	@lengths=$$($(PYTHON) scripts/scan_lengths.py --chains $(SCAN_CHAIN_LIST) --count $(SCAN_CHAIN_COUNT)) \
 	  || { echo "FAIL  scan shift: cannot read $(SCAN_CHAIN_LIST)"; exit 1; }; \
 	timeout $(CHECK_TIMEOUT_S) env $(POPPY_GATES) --top scan_shift_tb tests/scan_shift_tb.sv \
-	  $(FINAL_NETLIST) $(MODEL_FILES) $(GATE_MODELS) $$lengths > $(CHECKS_DIR)/scan_shift.log 2>&1; \
+	  $(FINAL_NETLIST) $(MODEL_FILES) $(GATE_MODELS) $$lengths +sram_reads_unchecked \
+	  > $(CHECKS_DIR)/scan_shift.log 2>&1; \
 	status=$$?; \
 	grep -E "^chain [0-9]+:" $(CHECKS_DIR)/scan_shift.log | head -$$(( $(SCAN_CHAIN_COUNT) * 6 )); \
 	if [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(CHECKS_DIR)/scan_shift.log; then \
