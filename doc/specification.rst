@@ -699,13 +699,14 @@ enable or test enable is high (section 4.5). The SRAM model asserts that
 every read from its fifth clock edge on is of a word written since
 power-up. The schedule never reads any other word, so an SRAM enable
 without a scheduled access fails it. The first four edges are left out
-because the bank enables are unknown until the reset reaches them. Both
-the sign-off command and ``make sim`` fail a run on any of these
-assertions.
+because the bank enables are unknown until the reset reaches them, and the
+scan shift check turns the model's check off because its patterns drive the
+bank enables. Both the sign-off command and ``make sim`` fail a run on any
+of these assertions.
 
 The sign-off command's mutants check simulates a netlist read from the RTL
 without its assertions, so only the testbench and the SRAM model can catch
-a mutant there. On commit fd242af it caught 29 of 30 mutants drawn over all
+a mutant there. On commit 2fc08cb it caught 29 of 30 mutants drawn over all
 modules and 20 of 20 in control logic. Mutant 7 survived, and the command
 proved mutants 14 and 98 equivalent. A proof that is not found in about a
 minute leaves its mutant a survivor, so the reasons why none of the three
