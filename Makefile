@@ -140,6 +140,43 @@ own-checks-cases:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Worst paths of a sign-off run
+# ----------------------------------------------------------------------------
+
+# The record is written from the timing folder of a sign-off run. The layout
+# that the run timed is not in its output, so SIGNOFF_LAYOUT must name it,
+# for example SIGNOFF_LAYOUT="the routed layout of run 14".
+SIGNOFF_DIR      ?= build/signoff/$(DESIGN)
+SIGNOFF_LAYOUT   ?=
+OUT              ?= runs/worst_paths.rst
+WORST_PATHS_DIR  ?= build/worst_paths
+WORST_CASE_DIR   := build/worst_paths_case
+
+.PHONY: worst-paths worst-paths-case
+
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --signoff-dir $(SIGNOFF_DIR) --layout "$(SIGNOFF_LAYOUT)" \
+	  --config signoff/$(DESIGN).toml --top $(DESIGN) --work $(WORST_PATHS_DIR) --out $(OUT)
+
+# A copy of the sign-off folder, linked file by file, with the func SS
+# sta.tsv cut short. The script must stop on it with its own message.
+worst-paths-case:
+	@rm -rf $(WORST_CASE_DIR) && mkdir -p $(WORST_CASE_DIR)
+	@cp -rs $(abspath $(SIGNOFF_DIR))/. $(WORST_CASE_DIR)/signoff
+	@rm $(WORST_CASE_DIR)/signoff/timing/func/SS/sta.tsv
+	@head -n 20000 $(SIGNOFF_DIR)/timing/func/SS/sta.tsv > $(WORST_CASE_DIR)/signoff/timing/func/SS/sta.tsv
+	@$(PYTHON) scripts/worst_paths.py --signoff-dir $(WORST_CASE_DIR)/signoff --layout "a cut copy" \
+	  --config signoff/$(DESIGN).toml --top $(DESIGN) --work $(WORST_CASE_DIR)/work \
+	  --out $(WORST_CASE_DIR)/worst_paths.rst > $(WORST_CASE_DIR)/case.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "sta.tsv: no end line, the file is cut short" $(WORST_CASE_DIR)/case.log; then \
+	  echo "pass  worst paths failed as it must: $$(tail -1 $(WORST_CASE_DIR)/case.log)"; \
+	else \
+	  echo "FAIL  worst paths did not stop on the cut sta.tsv (exit $$status), log $(WORST_CASE_DIR)/case.log"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
 
