@@ -58,3 +58,5 @@ The records are:
 * run 8: rotated_banks_study.rst
 * runs 9 and 10: turned_banks_detailed_route.rst
 * runs 11 to 14: first_detailed_route.rst, and for run 14 signoff.csv
+* run 14's sign-off timing, worst paths by class: worst_paths.rst, written
+  by ``make worst-paths``
