@@ -58,7 +58,16 @@ The records are:
 * run 8: rotated_banks_study.rst
 * runs 9 and 10: turned_banks_detailed_route.rst
 * runs 11 to 14: first_detailed_route.rst, and for run 14 signoff.csv
+* run 14's sign-off timing, worst paths by class: worst_paths.rst, written
+  by ``make worst-paths``
 
+The record mutants_and_faults.rst follows the sign-off command's mutants
+and faults checks on the frozen RTL, which needed no layout run.
+
+The pictures in images/ are drawn from a run's layout and reports by the
+targets named in the table below, and each carries the run in its name.
+
+========================== ============================================ ==========================================
 Picture                    Content                                      Drawn from, by
 ========================== ============================================ ==========================================
 route_run14.png            routed layout of run 14 with signal wiring   final.def, ``make route-picture``
@@ -77,11 +86,3 @@ and nine exactly as many, and are listed for the tracks over on part of the
 gcell. The router lists only gcells with tracks over the capacity left
 after its reserve, so the maps leave the other gcells blank and do not show
 their usage.
-=======
-The record mutants_and_faults.rst follows the sign-off command's mutants
-and faults checks on the frozen RTL, which needed no layout run.
-
-The pictures in images/ are drawn from a run's layout and reports by the
-targets named in the table below, and each carries the run in its name.
-
-========================== ============================================ ===================================
