@@ -184,6 +184,35 @@ $(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/12_final.sha256 | $(LAYOUT_DIR)/11_drt
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/12_final.odb
 
 # ----------------------------------------------------------------------------
+# Clock tree by sink group
+# ----------------------------------------------------------------------------
+
+# Each corner is reported from a session of its own, on the stage's saved
+# database with the parasitics that the stage timed with.
+CLOCK_GROUP_STAGES  ?= 9_cts 10_grt 11_drt
+CLOCK_GROUP_REPORTS := $(foreach stage,$(CLOCK_GROUP_STAGES),\
+                         $(foreach corner,slow fast,$(LAYOUT_DIR)/reports/$(stage)_clock_groups_$(corner).rpt))
+
+define clock_groups
+	$(LAYOUT_ENV) CLOCK_STAGE=$(1) CLOCK_CORNER=$(2) $(LAYPNR) -exit flow/clock_report.tcl \
+	  > $(LAYOUT_DIR)/logs/$(1)_clock_groups_$(2).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/$(1)_clock_groups_$(2).log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/reports/%_clock_groups_slow.rpt: $(LAYOUT_DIR)/%.odb flow/clock_report.tcl
+	$(call clock_groups,$*,slow)
+
+$(LAYOUT_DIR)/reports/%_clock_groups_fast.rpt: $(LAYOUT_DIR)/%.odb flow/clock_report.tcl
+	$(call clock_groups,$*,fast)
+
+.PHONY: clock-groups
+
+clock-groups: $(CLOCK_GROUP_REPORTS)
+	@for report in $(CLOCK_GROUP_REPORTS); do \
+	  awk 'NR == 1 { print } /^## / { show = /^## Insertion/ } show && NF' $$report; \
+	done
+
+# ----------------------------------------------------------------------------
 # Merged GDS and the routed picture
 # ----------------------------------------------------------------------------
 
