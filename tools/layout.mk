@@ -152,12 +152,17 @@ ROUTE_STAGES    := 9_cts 10_grt 11_drt 12_final
 
 $(foreach stage,$(ROUTE_STAGES),$(eval layout-$(stage): $(LAYOUT_DIR)/$(stage).odb))
 
-$(LAYOUT_DIR)/9_cts.sha256: $(LAYOUT_DIR)/8_resize.sha256 FORCE
-	$(call content_stamp,$@,$(LAYOUT_DIR)/8_resize.sha256 $(SDC_SHIFT) flow/cts.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+# Options of the layout tool's own tree builder, which the clock tree stage
+# passes on. Gates whose registers lie far apart are copied next to them.
+CLOCK_TREE_OPTIONS := -clone_clock_gates
 
+$(LAYOUT_DIR)/9_cts.sha256: $(LAYOUT_DIR)/8_resize.sha256 FORCE
+	$(call content_stamp,$@,$(LAYOUT_DIR)/8_resize.sha256 $(SDC_SHIFT) flow/cts.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS); echo "$(CLOCK_TREE_OPTIONS)")
+
+$(LAYOUT_DIR)/9_cts.odb: private LAYOUT_ENV += CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)"
 $(LAYOUT_DIR)/9_cts.odb: $(LAYOUT_DIR)/9_cts.sha256 | $(LAYOUT_DIR)/8_resize.odb
 	$(call layout_stage,cts,9_cts)
-	@grep -E "^scan enable tree:|^core_clk root|^slice registers|^(slow|fast|shift_slow|shift_fast) +setup" \
+	@grep -E "^scan enable tree:|^slice registers|^(slow|fast|shift_slow|shift_fast) +setup" \
 	  $(LAYOUT_DIR)/logs/9_cts.log
 
 $(LAYOUT_DIR)/10_grt.sha256: $(LAYOUT_DIR)/9_cts.sha256 FORCE
