@@ -121,31 +121,19 @@ detailed_placement
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# The core_clk port lies at the lower left corner. Its tree is rooted in the
-# middle of the datapath band, between the bank rows, so that the branches
-# to both rows and to the lane slices start level.
-set edges [die_edges]
-dict with edges {}
-set band_bottom -Inf
-set band_top Inf
-foreach keepout [sram_keepouts] {
-  lassign $keepout x1 y1 x2 y2
-  if {$y1 < $lower_top} {
-    set band_bottom [expr {max($band_bottom, $y2)}]
-  } else {
-    set band_top [expr {min($band_top, $y1)}]
-  }
-}
-set root_x [expr {($die_left + $upper_right) / 2.0}]
-set root_y [expr {($band_bottom + $band_top) / 2.0}]
-set root [insert_buffer -net core_clk -buffer_cell $clock_root_cell -location [list $root_x $root_y] \
-  -buffer_name core_clk_root -net_name core_clk_root]
-set_dont_touch $root
-puts [format "core_clk root: %s at %.2f %.2f um" [get_full_name $root] $root_x $root_y]
-
-# ring_clk keeps its own tree, built from its port on the right edge of the
-# lower arm, where its registers are.
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -max_skew $clock_max_skew
+# Both trees start at their ports, ring_clk's on the right edge of the lower
+# arm, where its registers are. A core_clk root fixed in the middle of the
+# band made the tree come back from the far end of the lower arm and pad the
+# near registers with detours, some 30 ps more insertion delay.
+#
+# The butterfly and write-register gates each clock registers across the
+# whole band, so the net under one gate ran up to 90 um each way, and its
+# delay nearly doubled at global routing. The layout tool's options in
+# CLOCK_TREE_OPTIONS let the tree builder copy such gates next to their
+# registers.
+set tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : {}}]
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -max_skew $clock_max_skew \
+  {*}$tree_options
 report_cts -out_file $reports_dir/9_cts_tree.rpt
 
 # ----------------------------------------------------------------------------

@@ -139,8 +139,10 @@ set corner_liberty         {slow SS fast FF}
 # The platform estimates clock wires at 51 ohm/um, and the trees route on
 # M5 at 19 ohm/um.
 set clock_wire_layer       M5
-set clock_root_cell        BUFx24_ASAP7_75t_L
-set clock_tree_cells       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# SLVT clock cells take about a tenth off the insertion delay, and with it the
+# share of the 5% derates in the skew. They are 0.5% of the cells.
+set clock_root_cell        BUFx24_ASAP7_75t_SL
+set clock_tree_cells       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew         30
 set cts_setup_margin       10
 set cts_hold_margin        15
