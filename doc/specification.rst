@@ -604,11 +604,21 @@ the cells. Each SRAM is taken at 5 mW in the analysis, an estimate.
 6.5 Clock trees and routing
 ---------------------------
 
-The core_clk tree is rooted in the datapath band. The bank clocks hang from
-the register tree after their clock gates. ring_clk has its own small tree
-at the right edge of the lower arm. Signals route on M1 to M7 only. Global
-routing keeps a quarter of M2 and M3, which carry the cell pins, for the
-detailed router, and a tenth of M4 to M7.
+Each clock tree is built from its own port. The core_clk tree starts at the
+left edge beside the band and reaches the far corner of the lower arm in
+five levels of SLVT buffers. The tree builder copies the clock gates, so
+that each copy sits by a local group of the gate's registers and shares its
+enable and test enable. This matters most for the butterfly stage gates and
+the bank write-register gates, whose registers span the band. The bank
+clocks hang from the register tree after their clock gates. ring_clk has
+its own small tree at the right edge of the lower arm.
+
+The skew of each clock, taken over every register and SRAM clock pin with
+the 5% derates included, is bounded at 10% of its functional period. The
+derates alone take about a tenth of the insertion delay from that bound.
+Signals route on M1 to M7 only. Global routing keeps a quarter of M2 and
+M3, which carry the cell pins, for the detailed router, and a tenth of M4
+to M7.
 
 
 7 Timing budgets
