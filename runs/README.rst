@@ -33,6 +33,7 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 12  a0901d5   sign-off run, stopped        +12.4      0.0          +3.8      102        0        24,066
 13  a28b700   detailed route               +17.8      0.0          +7.0      177        0        24,225
 14  8f36330   GDS and full sign-off        +12.9      0.0          +8.5      844        0        24,167
+15  ddbc37c   detailed route, clock tree   +10.7      0.0          +12.7     169        0        24,016
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -47,7 +48,8 @@ was stopped), the overflow is the tracks over the router's reserve at the
 first global route, the DRC count is the detailed router's violations left
 (run 10 after four rounds), and the area is the routed design's. Run 14 is
 the first full sign-off, whose own figures are in signoff.csv: setup
-+20.0 ps and hold +7.7 ps.
++20.0 ps and hold +7.7 ps. Run 15 rebuilt the clock trees, and its overflow
+counts the gcells over the reserve at the first global route.
 
 The records are:
 
@@ -58,3 +60,4 @@ The records are:
 * run 8: rotated_banks_study.rst
 * runs 9 and 10: turned_banks_detailed_route.rst
 * runs 11 to 14: first_detailed_route.rst, and for run 14 signoff.csv
+* run 15: clock_tree_skew.rst
