@@ -152,12 +152,17 @@ ROUTE_STAGES    := 9_cts 10_grt 11_drt 12_final
 
 $(foreach stage,$(ROUTE_STAGES),$(eval layout-$(stage): $(LAYOUT_DIR)/$(stage).odb))
 
-$(LAYOUT_DIR)/9_cts.sha256: $(LAYOUT_DIR)/8_resize.sha256 FORCE
-	$(call content_stamp,$@,$(LAYOUT_DIR)/8_resize.sha256 $(SDC_SHIFT) flow/cts.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+# Options of the layout tool's own tree builder, which the clock tree stage
+# passes on. Gates whose registers lie far apart are copied next to them.
+CLOCK_TREE_OPTIONS := -clone_clock_gates
 
+$(LAYOUT_DIR)/9_cts.sha256: $(LAYOUT_DIR)/8_resize.sha256 FORCE
+	$(call content_stamp,$@,$(LAYOUT_DIR)/8_resize.sha256 $(SDC_SHIFT) flow/cts.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS); echo "$(CLOCK_TREE_OPTIONS)")
+
+$(LAYOUT_DIR)/9_cts.odb: private LAYOUT_ENV += CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)"
 $(LAYOUT_DIR)/9_cts.odb: $(LAYOUT_DIR)/9_cts.sha256 | $(LAYOUT_DIR)/8_resize.odb
 	$(call layout_stage,cts,9_cts)
-	@grep -E "^scan enable tree:|^core_clk root|^slice registers|^(slow|fast|shift_slow|shift_fast) +setup" \
+	@grep -E "^scan enable tree:|^slice registers|^(slow|fast|shift_slow|shift_fast) +setup" \
 	  $(LAYOUT_DIR)/logs/9_cts.log
 
 $(LAYOUT_DIR)/10_grt.sha256: $(LAYOUT_DIR)/9_cts.sha256 FORCE
@@ -182,6 +187,35 @@ $(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/12_final.sha256 | $(LAYOUT_DIR)/11_drt
 	$(call layout_stage,final,12_final)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/12_final.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree by sink group
+# ----------------------------------------------------------------------------
+
+# Each corner is reported from a session of its own, on the stage's saved
+# database with the parasitics that the stage timed with.
+CLOCK_GROUP_STAGES  ?= 9_cts 10_grt 11_drt
+CLOCK_GROUP_REPORTS := $(foreach stage,$(CLOCK_GROUP_STAGES),\
+                         $(foreach corner,slow fast,$(LAYOUT_DIR)/reports/$(stage)_clock_groups_$(corner).rpt))
+
+define clock_groups
+	$(LAYOUT_ENV) CLOCK_STAGE=$(1) CLOCK_CORNER=$(2) $(LAYPNR) -exit flow/clock_report.tcl \
+	  > $(LAYOUT_DIR)/logs/$(1)_clock_groups_$(2).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/$(1)_clock_groups_$(2).log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/reports/%_clock_groups_slow.rpt: $(LAYOUT_DIR)/%.odb flow/clock_report.tcl
+	$(call clock_groups,$*,slow)
+
+$(LAYOUT_DIR)/reports/%_clock_groups_fast.rpt: $(LAYOUT_DIR)/%.odb flow/clock_report.tcl
+	$(call clock_groups,$*,fast)
+
+.PHONY: clock-groups
+
+clock-groups: $(CLOCK_GROUP_REPORTS)
+	@for report in $(CLOCK_GROUP_REPORTS); do \
+	  awk 'NR == 1 { print } /^## / { show = /^## Insertion/ } show && NF' $$report; \
+	done
 
 # ----------------------------------------------------------------------------
 # Merged GDS and the routed picture
