@@ -151,6 +151,18 @@ Run 15 has 0 router and 0 antenna violations, 76,974 cells (79,057 in
 run 14, with fewer hold buffers) and 9.4% SLVT. ``make check-clock-tree``
 passed with core_clk at 65.4 ps (bound 93.8).
 
+The sign-off command's timing groups then ran on the final DEF of run 15
+(``make layout-12_final``, then ``signoff run signoff/rs_encoder.toml --only
+clocks,slack --out build/signoff/clock -j 4``). Setup fell by 2.1 ps and
+hold rose by 4.5 ps against run 14's sign-off.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 392 s
+   PASS  clocks       16 of 16 items passed, 1004 s
+   figures: period_ns=0.9375 setup_slack_ns=0.01785 hold_slack_ns=0.012254
+   SIGNOFF PARTIAL rs_encoder (not signed off): 2 passed; not run: ...
+
 Open
 ====
 
@@ -162,5 +174,7 @@ and the bank SRAMs, which arrive 12 ps before the mean. The global route
 estimate of clock wires is the weakest part, and no change tried here made
 it agree with extraction. Setup at global routing is -50.2 ps, against
 -19.5 ps in run 14, and closed to +10.65 ps after detailed routing. The gate
-copies are new cells after the equivalence check of the placed netlist, so
-only the sign-off run proves them.
+copies are new cells after the equivalence check of the placed netlist.
+Only the slack and clocks groups of the sign-off command were run, so the
+copies are not yet proven by its equivalence, rtl and gate simulation
+checks, and the GDS, DRC and LVS of run 15 were not made.
