@@ -533,10 +533,8 @@ free area                       core less SRAMs, halos and channels          18,
 
 Each row of four banks is 161.0 x 50.8 um. The upper row fits its arm of
 167.89 x 72.63 um with 6.9 um to spare, so both rows keep four banks, and
-the lower row fits its arm of 259.47 x 87.75 um. Both rows stand 0.162 um
-right of the upper arm's centre, so that no pin edge of a channel lies on a
-boundary of the global router's 0.57 um gcells (run record "Global routing
-overflow"). Standard cells fill 50.0% of the free area at the floorplan. The outline is fixed at RTL freeze
+the lower row fits its arm of 259.47 x 87.75 um. Standard cells fill 50.0%
+of the free area at the floorplan. The outline is fixed at RTL freeze
 (section 8.4) and does not grow after it.
 
 6.2 Banks and datapath

@@ -129,7 +129,7 @@ if {$row_height > $lower_top - $die_bottom - 2 * $m} {
 # straight across the band to the lanes. Right-aligned, the lower row's buses
 # had to cross the bend and overflowed global routing there.
 set site_width [expr {double([[lindex [$block getRows] 0] getSpacing]) / $dbu}]
-set upper_left [snap [expr {$die_left + $m + ($upper_arm_width - $upper_width) / 2.0 + $bank_row_shift}] $site_width]
+set upper_left [snap [expr {$die_left + $m + ($upper_arm_width - $upper_width) / 2.0}] $site_width]
 set upper_bottom [expr {$die_top - $m - $row_height}]
 set lower_left $upper_left
 set lower_bottom [expr {$die_bottom + $m}]

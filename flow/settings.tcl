@@ -45,13 +45,6 @@ set outline_cell_area      9388.5
 set sram_count             8
 set sram_halo              2.0
 set pin_channel            10.0
-
-# Both rows stand 0.162 um right of the arm's centre. Centred, the pin edge
-# of banks 2 and 6 lay 16 nm past a boundary of the global router's 0.57 um
-# gcells, so their pins fell in gcells wholly inside the SRAM and every wire
-# to them counted as overflow. Shifted, each channel's pin edges lie with
-# two thirds or more of their gcell in the channel.
-set bank_row_shift         0.162
 set upper_row_orients      {MY R0}
 set lower_row_orients      {R180 MX}
 set tap_distance           25
