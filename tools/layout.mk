@@ -44,7 +44,8 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval layout-$(stage): $(LAYOUT_DIR)/$(stage).
 # Stages
 # ----------------------------------------------------------------------------
 
-$(LAYOUT_DIR)/1_floorplan.sha256: FORCE
+# The netlist is a prerequisite, so that a clean checkout synthesizes first.
+$(LAYOUT_DIR)/1_floorplan.sha256: $(LAYOUT_NETLIST) FORCE
 	$(call content_stamp,$@,$(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
