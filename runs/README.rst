@@ -33,7 +33,15 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 12  a0901d5   sign-off run, stopped        +12.4      0.0          +3.8      102        0        24,066
 13  a28b700   detailed route               +17.8      0.0          +7.0      177        0        24,225
 14  8f36330   GDS and full sign-off        +12.9      0.0          +8.5      844        0        24,167
-15  ddbc37c   detailed route, clock tree   +10.7      0.0          +12.7     169        0        24,016
+15  ddbc37c   detailed route, clock tree   +10.7      0.0          +12.7     195        0        24,016
+16  3ed6b86   global route, M5 straps      not read   not read     not read  3,138      no       not read
+              21.6 um apart, stopped
+17  3ed6b86   global route, routability-   -229.2     -18,597.6    -17.6     1,318      no       24,325
+              driven placement, stopped
+18  3ed6b86   global route, lane logic in  -226.8     -21,524.3    not read  20,000     no       not read
+              a region, stopped
+19  3e07c42   detailed route, bank rows    +7.1       0.0          +9.3      700        0        24,081
+              shifted
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -46,7 +54,11 @@ scripts on the commit named. From run 9 on, the timing is the flow's own
 after detailed routing on extracted wires (run 10 after the trees, since it
 was stopped), the overflow is the tracks over the router's reserve at the
 first global route, the DRC count is the detailed router's violations left
-(run 10 after four rounds), and the area is the routed design's. Run 14 is
+(run 10 after four rounds), and the area is the routed design's. From run
+14 on, the overflow is the count of gcells over the reserve after the
+repair route, as 10_grt_overflow.rpt gives it (run 18: after the first
+route, where the report stops at 20,000), and runs 16 to 18 give the timing
+at global route (run 18 after placement repair). Run 14 is
 the first full sign-off, whose own figures are in signoff.csv: setup
 +20.0 ps and hold +7.7 ps. Run 15 rebuilt the clock trees, and its overflow
 counts the gcells over the reserve at the first global route.
@@ -63,6 +75,7 @@ The records are:
 * run 14's sign-off timing, worst paths by class: worst_paths.rst, written
   by ``make worst-paths``
 * run 15: clock_tree_skew.rst
+* runs 16 to 19, and the overflow of run 15: global_route_overflow.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
