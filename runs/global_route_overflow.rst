@@ -85,4 +85,4 @@ the band. It frees tracks in the band and shortens the wires that repair
 buffers, and global routing ended with 195 gcells over the reserve, 113 of
 them in the column over the pin edge of banks 2 and 6. That is the best
 figure of the trials, and it stands in signoff/pending under
-rs_encoder:global_route_overflow.
+flow:global_route_overflow.
