@@ -28,9 +28,12 @@ Nearly all are horizontal. The band carries every bank bus from the
 channels to the lane columns, and in run 14 also the wires of part of unit
 1's lanes and of its twiddle unit, which the placer put in the lower arm.
 Over an SRAM, M1 to M4 are obstructed and M6 is the only horizontal layer,
-so a gcell there holds about 8 tracks. Routes that leave the second channel
-over bank 2 or 6 on M6, to avoid the band, crowd the first gcells over the
-bank's edge.
+so a gcell there holds about 8 tracks, and the column's gcells over the
+banks are listed with capacities of 8. Why the column forms at banks 2 and
+6 only, and why it reaches the die's top and bottom edges there, was not
+established. Routes that leave the second channel on M6 over the banks to
+avoid the band would explain the part over the banks, but no route was
+traced to show it.
 
 From run 13 to run 14 only the outline changed, by 21.8 um2 of cell area
 (commit 8f36330), and the overflow went from 266 to 844. The trials below
@@ -75,8 +78,8 @@ placer could spread, and both timing and routing failed.
 Run 19 moved the pin edge of banks 2 and 6 off a boundary of the router's
 0.57 um gcells, where it lay 16 nm inside, on the view that their pins fell
 in gcells wholly inside the SRAM. The count fell from 844 to 700, but the
-column over the banks' edge stayed, since it comes from the M6 routes over
-the banks and not from the pins. With the rebuilt clock tree the shift gave
+column over the banks' edge stayed, so it does not come from the pins'
+gcells. With the rebuilt clock tree the shift gave
 347 against 195 without it, so it was taken out again (commit 90a6115).
 
 The rebuilt core_clk tree of run 15 copies each clock gate next to its
