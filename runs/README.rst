@@ -42,6 +42,9 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               a region, stopped
 19  3e07c42   detailed route, bank rows    +7.1       0.0          +9.3      700        0        24,081
               shifted
+20  2ba593a   GDS and full sign-off,       +10.7      0.0          +12.7     195        0        24,016
+              stopped on gatesim
+21  a91e56d   GDS and full sign-off        +10.7      0.0          +12.7     195        0        24,016
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -59,9 +62,10 @@ first global route, the DRC count is the detailed router's violations left
 repair route, as 10_grt_overflow.rpt gives it (run 18: after the first
 route, where the report stops at 20,000), and runs 16 to 18 give the timing
 at global route (run 18 after placement repair). Run 14 is
-the first full sign-off, whose own figures are in signoff.csv: setup
-+20.0 ps and hold +7.7 ps. Run 15 rebuilt the clock trees, and its overflow
-counts the gcells over the reserve at the first global route.
+the first full sign-off, whose own figures were setup +20.0 ps and hold
++7.7 ps. Run 15 rebuilt the clock trees. Runs 20 and 21 give the flow's
+timing after detailed routing, and run 21's sign-off figures are those now
+in signoff.csv: setup +17.9 ps and hold +12.3 ps.
 
 The records are:
 
@@ -71,11 +75,12 @@ The records are:
 * runs 6 and 7: first_global_route.rst
 * run 8: rotated_banks_study.rst
 * runs 9 and 10: turned_banks_detailed_route.rst
-* runs 11 to 14: first_detailed_route.rst, and for run 14 signoff.csv
-* run 14's sign-off timing, worst paths by class: worst_paths.rst, written
+* runs 11 to 14: first_detailed_route.rst, and for run 14 first_signoff.rst
+* run 21's sign-off timing, worst paths by class: worst_paths.rst, written
   by ``make worst-paths``
 * run 15: clock_tree_skew.rst
 * runs 16 to 19, and the overflow of run 15: global_route_overflow.rst
+* runs 20 and 21: closing_signoff.rst, and for run 21 signoff.csv
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
@@ -91,6 +96,11 @@ congestion_run14_first.png gcells listed after the first global route   10_grt_c
                            of run 14, by tracks used over capacity      ``make congestion-map RUN=14``
 congestion_run14.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
                            14, by tracks used over capacity             ``make congestion-map RUN=14``
+route_run21.png            routed layout of run 21 with signal wiring   final.def, ``make route-picture``
+congestion_run21_first.png gcells listed after the first global route   10_grt_congestion_first.rpt, 10_grt.def,
+                           of run 21, by tracks used over capacity      ``make congestion-map RUN=21``
+congestion_run21.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
+                           21, by tracks used over capacity             ``make congestion-map RUN=21``
 ========================== ============================================ ==========================================
 
 The report after the repair route of run 14 lists 844 gcells, 646 of them

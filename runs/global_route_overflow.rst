@@ -89,3 +89,8 @@ buffers, and global routing ended with 195 gcells over the reserve, 113 of
 them in the column over the pin edge of banks 2 and 6. That is the best
 figure of the trials, and it stands in signoff/pending under
 flow:global_route_overflow.
+
+The closing sign-off, run 21, reproduced run 15's layout byte for byte and
+with it the 195 gcells (images/congestion_run21.png). The column along the
+pin edge of banks 2 and 6 holds 113 of them, and most of the rest lie in
+the band at x = 76 and 105 to 121 um.
