@@ -700,7 +700,9 @@ random_skew   a skew table with random bits in every entry, checked against the
 
 The testbench drives the DUT from power-up, whose state the simulator
 leaves unknown or random, and the both_resets run is repeated from a random
-start state. The sign-off command repeats every run on the
+start state. An egress beat before the power-on reset has held for four
+core_clk edges comes from that state and is not counted, the allowance
+that the port checks of the reset window also give. The sign-off command repeats every run on the
 synthesized and the final netlists from three random start states and from
 all ones. The RTL asserts that no bank sees two accesses in a cycle, that no
 read issues before its producer's write, that no word is overwritten
