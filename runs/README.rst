@@ -45,6 +45,7 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 20  2ba593a   GDS and full sign-off,       +10.7      0.0          +12.7     195        0        24,016
               stopped on gatesim
 21  a91e56d   GDS and full sign-off        +10.7      0.0          +12.7     195        0        24,016
+22  e5185d2   release sign-off and views   +10.7      0.0          +12.7     195        0        24,016
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -65,7 +66,8 @@ at global route (run 18 after placement repair). Run 14 is
 the first full sign-off, whose own figures were setup +20.0 ps and hold
 +7.7 ps. Run 15 rebuilt the clock trees. Runs 20 and 21 give the flow's
 timing after detailed routing, and run 21's sign-off figures are those now
-in signoff.csv: setup +17.9 ps and hold +12.3 ps.
+in signoff.csv: setup +17.9 ps and hold +12.3 ps. Run 22, the release
+run, repeated them.
 
 The records are:
 
@@ -81,6 +83,7 @@ The records are:
 * run 15: clock_tree_skew.rst
 * runs 16 to 19, and the overflow of run 15: global_route_overflow.rst
 * runs 20 and 21: closing_signoff.rst, and for run 21 signoff.csv
+* run 22, release 1.0: release_1_0.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
