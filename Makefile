@@ -242,6 +242,41 @@ power-sources-check: $(BUILD)/layout/4_pdn.odb
 	@echo "$(POWER_SOURCES) matches the power grid"
 
 # ----------------------------------------------------------------------------
+# Release 1.1 sources
+# ----------------------------------------------------------------------------
+
+# Release 1.1 is an ECO on the routed database of release 1.0. rtl/ and tb/
+# stay as released, so that make still rebuilds that database, and the
+# changes are patches that are applied to copies in $(ECO_DIR).
+ECO_DIR        := build/eco
+ECO_PATCHES    := eco/skew_read_rtl.patch
+ECO_RTL_FILES  := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_TB_FILES   := $(addprefix $(ECO_DIR)/,$(TB_FILES))
+ECO_SIM_TESTS  := $(SIM_TESTS) skew_readback
+
+.PHONY: eco-sources eco-sim
+
+eco-sources: $(ECO_DIR)/sources.applied
+
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES),patch --version | head -1)
+
+$(ECO_DIR)/sources.applied: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	cp $(TB_FILES) $(ECO_DIR)/tb/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	touch $@
+
+# The bench of release 1.1 on its RTL, in a build folder of its own
+eco-sim: $(ECO_DIR)/sources.applied
+	$(MAKE) --no-print-directory sim BUILD=$(ECO_DIR)/design RTL_FILES="$(ECO_RTL_FILES)" \
+	  TB_FILES="$(ECO_TB_FILES)" SIM_TESTS="$(ECO_SIM_TESTS)"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -223,7 +223,7 @@ Address     Name      Access Reset        Content
 0x06        ERRORS    RO     0x00000000   ingress framing errors
 0x07        STALLS    RO     0x00000000   ingress stall cycles
 0x08-0x1F   none                          not mapped
-0x20-0x3F   SKEW      WO     none         skew table, two entries per word
+0x20-0x3F   SKEW      RW     none         skew table, two entries per word
 =========== ========= ====== ============ ===========================================
 
 4.2 Control, code and status
@@ -293,6 +293,15 @@ contents through a reset of either domain, so software must write all 32
 words before the first stripe. The block computes with the table as it was
 loaded.
 
+A read of word n returns entries 2n and 2n+1 as they are stored, in the
+same halves as the write. The halves that hold the entries that are not
+stored read as 0. A read of SKEW is accepted whatever enable and idle are,
+because it does not disturb the datapath, and a read during a stripe
+returns the table that the stripe computes with. A read of a word that has
+not been written since power-up returns an undefined value. Software can
+therefore check the table after loading it, and after any write that was
+answered with ERROR.
+
 4.5 Refused accesses
 --------------------
 
@@ -303,7 +312,7 @@ Access                                             Status   Data
 ================================================== ======== ======
 request while the node is busy (section 3.3)       BUSY     0
 request while the core is in reset (section 3.3)   ERROR    0
-read of 0x08 to 0x3F                               ERROR    0
+read of 0x08 to 0x1F                               ERROR    0
 write of 0x02 to 0x1F                              ERROR    0
 write of CODE or SKEW while enable is 1            ERROR    0
 write of CODE or SKEW while idle is 0              ERROR    0
@@ -362,8 +371,8 @@ reset. When both are seen in the same cycle, the reset wins and the answer
 is ERROR. A core reset also clears the core's acknowledge flag, and that
 change can only arrive together with the reset or after it, so it is never
 taken for an acknowledgment. A write answered with ERROR may or may not have
-been performed, and the only register that keeps such a write is SKEW, so
-software must write the SKEW word again. No access is performed twice or in
+been performed, and the only register that keeps such a write is SKEW.
+Software reads the SKEW word back, or writes it again. No access is performed twice or in
 part.
 
 After the reset, s_axis_tready stays 0 until software sets enable. The first
@@ -380,7 +389,8 @@ cleared as well, so the core performs an access only if its request reached
 the core before the reset did. In both cases no
 response is sent and the requester recovers by its time-out, after which it
 repeats the access. A read or a write of any register can be repeated
-safely, and SKEW, which cannot be read back, is simply written again. Streams, registers, counters and the skew table
+safely, and a SKEW word can be read back to see whether its write was
+performed. Streams, registers, counters and the skew table
 are not affected.
 
 5.4 Both resets
@@ -458,8 +468,16 @@ address or resource, or states that their order is free.
    * - CODE write of an invalid (k, m)
      - ERROR, no effect.
    * - write to SKEW entries 0, 1, 3, 7, 15, 31 or 63
-     - The half is ignored and the entry reads as zero in the datapath. The
-       other half of the word is stored.
+     - The half is ignored, and the entry reads as zero in the datapath and
+       in a read of SKEW. The other half of the word is stored.
+   * - SKEW read during a stripe, or while enable is 1
+     - OK with the stored word. The datapath's reads of the table are not
+       disturbed.
+   * - SKEW read after a SKEW write refused for enable or idle
+     - OK with the word as it was before the refused write.
+   * - SKEW read after an accepted SKEW write of the same word
+     - OK with the new word. The table is written before the write's
+       response leaves the node.
    * - clear_counters and a counted event in one cycle
      - The clear wins.
    * - counter read in a cycle in which it counts
@@ -474,3 +492,22 @@ address or resource, or states that their order is free.
    * - egress stalled
      - Ingress stops once no column can be held. Nothing is lost, and
        STALLS counts the cycles.
+
+
+8 Changes in release 1.1
+========================
+
+Release 1.1 makes SKEW readable. In release 1.0 a read of 0x20 to 0x3F was
+refused with ERROR, so software had to write all 32 words blind after
+power-up, after a write answered with ERROR and after a ring reset. The
+changes are given below. Writes, the datapath, the throughput and every
+other access are as in release 1.0.
+
+=================================== ===================================== =========================================
+Item                                Release 1.0                           Release 1.1
+=================================== ===================================== =========================================
+read of SKEW (0x20 to 0x3F)         ERROR, data 0                         OK with the stored word (section 4.4),
+                                                                          whatever enable and idle are
+SKEW access in the map              WO                                    RW
+refused reads                       0x08 to 0x3F                          0x08 to 0x1F
+=================================== ===================================== =========================================
