@@ -277,6 +277,43 @@ eco-sim: $(ECO_DIR)/sources.applied
 	  TB_FILES="$(ECO_TB_FILES)" SIM_TESTS="$(ECO_SIM_TESTS)"
 
 # ----------------------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------------------
+
+# The patched RTL is synthesized as release 1.0 was, and the cones of the
+# registers that the patch changes are copied from that netlist into the
+# routed database. Only the response word's registers load the read data.
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_REGISTERS     := u_regs.response_data* u_regs.response_status*
+ECO_CELLS         := $(ECO_DIR)/eco_cells.tcl
+ECO_LEFS          := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                     $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+.PHONY: eco eco-synth eco-cells
+
+# Release 1.0's layout first, then the patched netlist, then the ECO stages
+eco:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
+
+eco-synth: $(ECO_DIR)/sources.applied
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-cells: $(ECO_CELLS)
+
+$(ECO_DIR)/cells.sha256: FORCE
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/final.v scripts/eco_cones.py,\
+	  echo "registers $(ECO_REGISTERS)")
+
+$(ECO_CELLS): $(ECO_DIR)/cells.sha256
+	$(PYTHON) scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	  --database $(LAYOUT_DIR)/final.v $(addprefix --lef ,$(ECO_LEFS)) \
+	  $(addprefix --registers ,$(ECO_REGISTERS)) --out $@
+
+-include tools/eco.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
