@@ -249,7 +249,7 @@ power-sources-check: $(BUILD)/layout/4_pdn.odb
 # stay as released, so that make still rebuilds that database, and the
 # changes are patches that are applied to copies in $(ECO_DIR).
 ECO_DIR        := build/eco
-ECO_PATCHES    := eco/skew_read_rtl.patch
+ECO_PATCHES    := eco/skew_read_rtl.patch eco/skew_read_tb.patch
 ECO_RTL_FILES  := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_TB_FILES   := $(addprefix $(ECO_DIR)/,$(TB_FILES))
 ECO_SIM_TESTS  := $(SIM_TESTS) skew_readback
