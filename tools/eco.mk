@@ -8,6 +8,12 @@
 ECO_LAYOUT      := $(ECO_DIR)/layout
 ECO_ENV         := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_LAYOUT)/reports \
                    SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) ECO_CELLS=$(ECO_CELLS)
+
+# Options of the layout tool's own repair, which the ECO placement stage
+# passes on: no cell moves, no second placement and no rebuilt logic, since
+# every released cell must stay as it is.
+ECO_REPAIR_OPTIONS := -skip_cell_moves -skip_placing_again -skip_remap
+ECO_ENV         += ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
 ECO_VERSIONS    := $(LAYPNR) -version; echo "$(ECO_ENV)"
 ECO_STAGES      := eco_1_place eco_2_route eco_3_final
 
