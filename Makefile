@@ -317,23 +317,82 @@ $(ECO_CELLS): $(ECO_DIR)/cells.sha256
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The final layout is built first, then the sign-off command runs in full,
-# then the own checks. SIGNOFF OPEN leaves only misses on the pending list,
-# so it does not fail this target.
+# The final layout of release 1.0 is built first, then the sign-off command
+# runs on it in full, then the own checks. The ECO of release 1.1 follows on
+# that database, with its own sign-off configuration, its equivalence proof
+# and the own checks on its layout. SIGNOFF OPEN leaves only misses on the
+# pending list, so it does not fail this target.
 SIGNOFF          ?= signoff
 SIGNOFF_OUT      ?= build/signoff/full
+SIGNOFF_ECO_OUT  ?= build/signoff/eco
 SIGNOFF_TIME_S   ?= 14400
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS     ?=
 
-signoff: final
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@timeout $(SIGNOFF_TIME_S) $(SIGNOFF) run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
-	verdict=$$(tail -1 $(SIGNOFF_OUT).log); \
+# $(call signoff_run,CONFIGURATION,OUT) runs the command in full and prints
+# its verdict. Only a pass or an open verdict succeeds.
+define signoff_run
+	@mkdir -p $(dir $(2))
+	@timeout $(SIGNOFF_TIME_S) $(SIGNOFF) run $(1) -j 4 --out $(2) $(SIGNOFF_ARGS) > $(2).log 2>&1; status=$$?; \
+	verdict=$$(tail -1 $(2).log); \
 	if [ $$status -eq 124 ]; then verdict="timed out after $(SIGNOFF_TIME_S) s"; fi; \
-	echo "sign-off command: $$verdict (exit $$status), log $(SIGNOFF_OUT).log"; \
-	case "$$status $$verdict" in "0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ok=1 ;; *) ok=0 ;; esac; \
+	echo "sign-off command, $(1): $$verdict (exit $$status), log $(2).log"; \
+	case "$$status $$verdict" in "0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; *) exit 1 ;; esac
+endef
+
+ECO_CHECKS_DIR   := build/checks_eco
+ECO_CHECK_VARS   := FINAL_DEF=$(ECO_DIR)/layout/final.def FINAL_NETLIST=$(ECO_DIR)/layout/final.v \
+                    CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+                    CLOCK_REPORTS="$(BUILD)/layout/reports/9_cts_clocks.rpt $(ECO_DIR)/layout/reports/eco_route_clocks.rpt"
+
+.PHONY: signoff signoff-release signoff-eco eco-equivalence eco-own-checks
+
+signoff:
+	@ok=1; \
+	$(MAKE) --no-print-directory signoff-release || ok=0; \
+	$(MAKE) --no-print-directory signoff-eco || ok=0; \
+	[ $$ok -eq 1 ]
+
+signoff-release: final
+	@ok=1; \
+	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN).toml OUT=$(SIGNOFF_OUT) || ok=0; \
 	$(MAKE) --no-print-directory own-checks || ok=0; \
 	[ $$ok -eq 1 ]
+
+signoff-eco: eco
+	@ok=1; \
+	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_eco.toml OUT=$(SIGNOFF_ECO_OUT) || ok=0; \
+	$(MAKE) --no-print-directory eco-equivalence || ok=0; \
+	$(MAKE) --no-print-directory eco-own-checks || ok=0; \
+	[ $$ok -eq 1 ]
+
+.PHONY: signoff-run
+signoff-run:
+	$(call signoff_run,$(CONFIGURATION),$(OUT))
+
+# The ECO's netlist against the patched RTL, guided by its synthesis. The
+# proof runs on a copy of the netlist in the ECO's own build folder, so that
+# the patched sources never reach a target of release 1.0.
+ECO_EQ_NETLIST   := $(ECO_DIR)/equivalence_input/final.v
+
+eco-equivalence: $(ECO_DIR)/sources.applied $(ECO_DIR)/layout/final.v
+	@mkdir -p $(dir $(ECO_EQ_NETLIST))
+	cmp -s $(ECO_DIR)/layout/final.v $(ECO_EQ_NETLIST) || cp $(ECO_DIR)/layout/final.v $(ECO_EQ_NETLIST)
+	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	  EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_DIR=$(ECO_DIR)/equivalence
+
+# Hand-off views of release 1.1, from a copy of the ECO's final database in
+# a build folder of its own, so that no rule of release 1.0 can run there
+ECO_VIEWS_BUILD  := build/eco_views
+ECO_VIEWS_DB     := $(ECO_VIEWS_BUILD)/layout/eco_3_final.odb
+
+.PHONY: eco-views
+
+eco-views: $(ECO_DIR)/layout/eco_3_final.odb
+	@mkdir -p $(dir $(ECO_VIEWS_DB))
+	cmp -s $< $(ECO_VIEWS_DB) || cp $< $(ECO_VIEWS_DB)
+	$(MAKE) --no-print-directory views BUILD=$(ECO_VIEWS_BUILD) VIEWS_STAGE=eco_3_final
+
+eco-own-checks: $(ECO_DIR)/sources.applied
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)

@@ -106,8 +106,9 @@ Entries +0     +1     +2     +3     +4     +5     +6     +7
 ======= ====== ====== ====== ====== ====== ====== ====== ======
 
 Entries 0, 1, 3, 7, 15, 31 and 63 (e = 2^i - 1) are zero by construction.
-They are not stored, both read ports return 0 for them, and software need
-not write them. The forward transform still reads entries 0, 1, 3 and 7, in
+They are not stored, both read ports of the datapath and the register read
+of release 1.1 (section 10) return 0 for them, and software need not write
+them. The forward transform still reads entries 0, 1, 3 and 7, in
 the first group of each of its stages, and gets the zero it needs. The
 inverse transforms never read an entry of the form 2^i - 1.
 
@@ -401,6 +402,11 @@ handshake. The ring end is also cleared by the core reset, and the core end
 by the ring reset, so a reset of either domain leaves both ends in their
 reset state. No access is then performed twice, in part, or without a
 request.
+
+From release 1.1 a read of SKEW takes its word from a third read port of
+the skew table, a 32-bit word multiplexer selected by the request address,
+and the response register holds it as it holds every other read value
+(section 10).
 
 Every path between the domains, and every path from a reset port, is
 bounded by a set_max_delay of 0.9375 ns with clock latency ignored and no
@@ -696,7 +702,20 @@ random_skew   a skew table with random bits in every entry, checked against the
               model's vectors for 32+8 and 48+16, then its complement, checked
               for 48+16 and 13+4, so that every table bit that a code reads is
               used as a one and as a zero
+skew_readback release 1.1 only: every SKEW word read back after a full load and
+              its complement, the unstored halves, reads during stripes and in
+              every combination of enable and idle, a read in the first ring
+              slot after each reset ends, reads right after writes refused for
+              enable and for idle and after accepted writes
 ============= =====================================================================
+
+The testbench of release 1.0 stays as released, and the testbench change of
+release 1.1 is a patch in eco/. It adds skew_readback and changes the
+registers run to expect SKEW reads to be accepted. A SKEW word that has not
+been written since power-up reads as an undefined value, so the ring check
+accepts unknown data bits in that response only. The bench allows twelve
+runs, so the sign-off configuration of release 1.1 runs both_resets only
+from the random start state, and ``make eco-sim`` runs all thirteen.
 
 The testbench drives the DUT from power-up, whose state the simulator
 leaves unknown or random, and the both_resets run is repeated from a random
@@ -774,6 +793,10 @@ grid, the equivalence checker on the placed netlist against the RTL, and
 by the sign-off command itself, fed at the points that the integration
 notes give (section 6.4).
 
+Release 1.1 has a configuration of its own,
+``signoff/rs_encoder_eco.toml`` (section 10), with the same limits. CI also
+runs ``--only lock,design,bench`` on it.
+
 The full sign-off also plants the faults of this design listed below, each
 a patch in tests/faults/ applied to a copy of the project, and requires the
 named check to fail on it. The crossings fault synthesizes the patched RTL
@@ -783,6 +806,8 @@ its netlist from the DEF.
 =========================== =================================================== =========================
 Patch                       Fault                                               Fails
 =========================== =================================================== =========================
+skew_read_swapped           release 1.1 only: the SKEW read-back returns entry  bench, on skew_readback
+                            2n in bits [31:16] and 2n+1 in bits [15:0]
 bank_map_shared             bank bit 0 leaves out bit 0 of the word index, so   bench, on the write
                             both words of a distance-1 butterfly share a bank   crossbar's source check
 bank_write_late             a second bank write register, so that writes land   bench, on the bank's
@@ -825,3 +850,53 @@ bank conflicts and stage hazards                     eight column contexts, sche
 twiddle fanout to 256 AND gates a unit               matrix expanded and replicated ahead of the data
 SLVT cap of 25%                                      shallow multiplier, RVT and LVT first
 ==================================================== =================================================
+
+
+10 Release 1.1
+==============
+
+Release 1.1 makes SKEW readable, as the interface specification gives it
+(sections 4.4 and 8 there). Writes, the datapath and the throughput are as
+in release 1.0.
+
+10.1 Logic
+----------
+
+rs_skew_table gets a third read port, the word of entries 2n and 2n+1 for
+the request address's low five bits, and rs_regs returns it for a read of
+0x20 to 0x3F with status OK, whatever enable and idle are. The change is
+eco/skew_read_rtl.patch. No register is added, so the clock tree and the
+scan chains are those of release 1.0. The read port is a 32-bit, 32-way
+multiplexer behind the ring node's request address, which the core reads
+only after the request toggle has passed its synchronizer (section 4.3). Its
+paths from the address are bounded by the set_max_delay of the crossing,
+and those from the table registers are core_clk paths into the response
+register.
+
+10.2 ECO
+--------
+
+Release 1.0 is signed off and handed over, so release 1.1 is made as an ECO
+on its routed database. rtl/, tb/ and the layout scripts stay as released,
+and make still rebuilds that database from them. ``make eco`` then:
+
+1. applies the patches in eco/ to copies in build/eco,
+2. synthesizes the patched RTL with the script of release 1.0,
+3. copies the cones of the response registers from that netlist into the
+   database (scripts/eco_cones.py), taking the register outputs and every
+   net whose cone is unchanged from the database,
+4. removes the gates that drive nothing afterwards, and lists them,
+5. places the new cells beside the pins that they connect to, with every
+   released cell locked,
+6. repairs slew, load and timing on the new cells and the touched nets
+   only, with every other cell and net held,
+7. routes the touched nets incrementally, repairs antennas, fills and
+   writes the database, DEF, netlist and merged GDS.
+
+The stages are flow/eco_place.tcl, eco_route.tcl and eco_final.tcl, which a
+later ECO reuses with a new cell list. The sign-off configuration freezes
+ports, pins, pin order, outline, placement and clock tree against release
+1.0's routed layout, and holds cells_moved to 0 and cells_added to twice the
+size of the patch in synthesis. The patched RTL synthesizes to 65,592
+cells, 1,006 more than release 1.0, so cells_added may be 2,012 at most.
+The figures of the ECO are in the run record "Release 1.1 ECO".

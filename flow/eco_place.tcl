@@ -303,8 +303,10 @@ set_dont_touch [get_nets *]
 unset_dont_touch [get_nets [exact [dict keys $touched]]]
 set cells_before [llength [$block getInsts]]
 
-# Released cells stay locked through repair, and repair neither moves
-# cells nor rebuilds logic, so that no released cell changes.
+# Released cells stay locked through repair. The layout tool's own options
+# in ECO_REPAIR_OPTIONS keep its repair from moving cells or rebuilding
+# logic, so that no released cell changes.
+set repair_options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : {}}]
 lock_released
 global_route -start_incremental
 foreach mode {shift func} {
@@ -312,9 +314,8 @@ foreach mode {shift func} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 }
 set_mode func
-repair_timing -setup -setup_margin $grt_setup_margin -skip_cell_moves -skip_placing_again \
-  -skip_last_gasp -skip_remap -skip_gate_cloning
-repair_timing -hold -hold_margin $grt_hold_margin -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp -skip_gate_cloning {*}$repair_options
+repair_timing -hold -hold_margin $grt_hold_margin {*}$repair_options
 detailed_placement
 release_locks
 check_placement -verbose

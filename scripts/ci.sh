@@ -32,9 +32,10 @@ run() {
 # A sign-off run passes here only with its PARTIAL verdict: no check that it
 # ran may fail, and an open one must stand in signoff/pending.
 signoff_partial() {
-  local log=$1
-  shift
-  signoff run signoff/rs_encoder.toml "$@" -j 4 > "$log.out" 2>&1
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run "$config" "$@" -j 4 > "$log.out" 2>&1
   local status=$?
   cat "$log.out"
   [ $status -eq 0 ] && tail -1 "$log.out" | grep -q '^SIGNOFF PARTIAL'
@@ -46,8 +47,17 @@ signoff_partial() {
 
 run model        python3 -m unittest discover -s model -p 'test_*.py'
 run lock         signoff lock
-run function     signoff_partial "$LOGS/function" --only lock,design,bench,coverage,mutants \
+run function     signoff_partial signoff/rs_encoder.toml "$LOGS/function" --only lock,design,bench,coverage,mutants \
                    --out build/signoff/ci_function
+
+# The bench of release 1.1 on its patched sources
+eco_function() {
+  make eco-sources &&
+    signoff_partial signoff/rs_encoder_eco.toml "$LOGS/eco_function" --only lock,design,bench \
+      --out build/signoff/ci_eco_function
+}
+
+run eco_function eco_function
 
 # -----------------------------------------------------------------------------
 # Flow through placement
@@ -56,7 +66,7 @@ run function     signoff_partial "$LOGS/function" --only lock,design,bench,cover
 run synthesis    make synth sdc-check
 run layout       make layout layout-check-cases power-sources-check
 run equivalence  make equivalence EQ_NETLIST=$BUILD/layout/8_resize.v EQ_DIR=$BUILD/equivalence_layout
-run early        signoff_partial "$LOGS/early" --early "$BUILD/layout/rs_encoder.early.def" \
+run early        signoff_partial signoff/rs_encoder.toml "$LOGS/early" --early "$BUILD/layout/rs_encoder.early.def" \
                    --out build/signoff/ci_early
 
 echo "ci: $passed passed, $failed failed"

@@ -583,6 +583,22 @@ def spoken_list(words):
     return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
 
 
+def project_folder(path):
+    """A run's folder as the project names it, from the checkout's root.
+
+    A folder inside this checkout is named relative to it. One of another
+    checkout (a clean clone, say) is named from its build folder on, which is
+    where every run of the project writes.
+    """
+    relative = os.path.relpath(os.path.realpath(path), os.path.realpath(os.getcwd()))
+    if not relative.startswith(".."):
+        return relative
+    parts = os.path.normpath(path).split(os.sep)
+    if "build" in parts:
+        return "/".join(parts[parts.index("build"):])
+    return os.path.basename(os.path.normpath(path))
+
+
 def literal(text):
     return f"``{text}``"
 
@@ -647,10 +663,10 @@ def write_record(args, context):
         run_text = f"in a run of the checks {', '.join(checks) or 'none'}"
     original = context["original_folder"]
     if os.path.realpath(args.signoff_dir) == os.path.realpath(original):
-        source_text = f"the sign-off command's output in {literal(args.signoff_dir)}"
+        source_text = f"the sign-off command's output in {literal(project_folder(args.signoff_dir))}"
     else:
-        source_text = (f"{literal(args.signoff_dir)}, a copy of the output that the sign-off "
-                       f"command wrote to {literal(original)}")
+        source_text = (f"{literal(project_folder(args.signoff_dir))}, a copy of the output that the "
+                       f"sign-off command wrote to {literal(project_folder(original))}")
     lines.append(
         f"This record lists the paths of least slack in the sign-off timing of "
         f"{args.layout}. It is read from {source_text} {run_text} (verdict "
