@@ -313,6 +313,23 @@ $(ECO_CELLS): $(ECO_DIR)/cells.sha256
 
 -include tools/eco.mk
 
+# The cells that the ECO's sweep removed stand in the [frozen] table of its
+# sign-off configuration. eco-removed-check fails when the ECO has removed
+# other cells than the committed list names.
+ECO_REMOVED      := signoff/$(DESIGN)_eco.removed.toml
+
+.PHONY: eco-removed eco-removed-check
+
+eco-removed: $(ECO_DIR)/layout/eco_1_place.odb
+	$(PYTHON) scripts/eco_removed.py --report $(ECO_DIR)/layout/reports/eco_removed.rpt --out $(ECO_REMOVED)
+
+eco-removed-check: $(ECO_DIR)/layout/eco_1_place.odb
+	$(PYTHON) scripts/eco_removed.py --report $(ECO_DIR)/layout/reports/eco_removed.rpt \
+	  --out $(ECO_DIR)/removed.toml
+	@cmp -s $(ECO_DIR)/removed.toml $(ECO_REMOVED) \
+	  || { echo "$(ECO_REMOVED) is out of date: run make eco-removed"; exit 1; }
+	@echo "$(ECO_REMOVED) matches the ECO's removed cells"
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -362,6 +379,7 @@ signoff-release: final
 
 signoff-eco: eco
 	@ok=1; \
+	$(MAKE) --no-print-directory eco-removed-check || ok=0; \
 	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_eco.toml OUT=$(SIGNOFF_ECO_OUT) || ok=0; \
 	$(MAKE) --no-print-directory eco-equivalence || ok=0; \
 	$(MAKE) --no-print-directory eco-own-checks || ok=0; \

@@ -10,15 +10,14 @@
 
 This record lists the paths of least slack in the sign-off timing of the
 routed layout of run 21. It is read from the sign-off command's output in
-``/var/cache/rs_encoder/closure/main/build/signoff/full`` in a run of the
-checks lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, frozen, placement, macros, grid, routing, antenna,
-power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-constrained, exceptions, rebuilt, levels, goals, faults, record (verdict
-PASS). The sign-off timed the flat netlist ``layout/final.v`` on the
-extracted parasitics of each corner (``parasitics/CORNER.spef``), with
-propagated clocks and the constraints of each mode. Setup is read at SS and
-hold at FF, in the modes func and shift.
+``build/signoff/full`` in a run of the checks lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement,
+macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels,
+goals, faults, record (verdict PASS). The sign-off timed the flat netlist
+``layout/final.v`` on the extracted parasitics of each corner
+(``parasitics/CORNER.spef``), with propagated clocks and the constraints of
+each mode. Setup is read at SS and hold at FF, in the modes func and shift.
 
 The ten worst paths are the ten endpoints of least slack, one path each,
 whatever their path group, so a set_max_delay path and a clocked path

@@ -2,7 +2,8 @@
 # rs_encoder_eco.toml    Sign-off configuration of the release 1.1 ECO
 # =============================================================================
 
-include = ["signoff/rs_encoder.limits.toml", "signoff/rs_encoder.power.toml"]
+include = ["signoff/rs_encoder.limits.toml", "signoff/rs_encoder.power.toml",
+           "signoff/rs_encoder_eco.removed.toml"]
 name    = "rs_encoder-eco"
 design  = "eco/design.json"
 
@@ -69,7 +70,7 @@ reason = "the response is held from the acknowledge toggle until the next reques
 [frozen]
 start  = "build/rs_encoder/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is an ECO on the routed layout of release 1.0, which no released cell may leave"
+reason = "release 1.1 is an ECO on the routed layout of release 1.0, so no released cell may move. The cells that the ECO removed are listed in rs_encoder_eco.removed.toml"
 
 # -----------------------------------------------------------------------------
 # Goals of the ECO

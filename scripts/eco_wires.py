@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco_wires.py    Nets whose wiring an ECO changed
+# =============================================================================
+"""Compare the routed nets of two DEF files and sort the changes: nets that
+the ECO added or removed, nets whose pins changed, and nets whose pins are
+the same but whose wires differ. The last kind is what the router changed
+beyond the edit. The ECO stage's list of the nets it touched tells those
+apart from the nets that the router moved on its own."""
+
+import argparse
+import re
+import sys
+
+
+def read_nets(path):
+    """name -> (pins, wiring) of the NETS section."""
+    with open(path) as stream:
+        text = stream.read()
+    start = re.search(r"^NETS \d+ ;", text, re.M)
+    end = text.find("\nEND NETS", start.end() if start else 0)
+    if not start or end < 0:
+        raise SystemExit(f"{path}: no NETS section")
+    nets = {}
+    for record in text[start.end():end].split(";"):
+        record = record.strip()
+        if not record:
+            continue
+        if not record.startswith("- "):
+            raise SystemExit(f"{path}: unparsed net record: {record[:60]}")
+        head, _, wiring = record[2:].partition("+ ROUTED")
+        words = head.split()
+        name = words[0]
+        pins = tuple(sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)))
+        nets[name] = (pins, " ".join(wiring.split()))
+    return nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--before", required=True, help="routed DEF of the start")
+    parser.add_argument("--after", required=True, help="routed DEF after the ECO")
+    parser.add_argument("--touched", required=True, help="nets that the ECO stage routed again, one a line")
+    parser.add_argument("--list", type=int, default=20, help="names to print of each kind")
+    args = parser.parse_args()
+
+    before = read_nets(args.before)
+    after = read_nets(args.after)
+    with open(args.touched) as stream:
+        touched = {line.strip() for line in stream if line.strip()}
+
+    added = sorted(set(after) - set(before))
+    removed = sorted(set(before) - set(after))
+    pins_changed = sorted(name for name in set(before) & set(after) if before[name][0] != after[name][0])
+    rewired = sorted(name for name in set(before) & set(after)
+                     if before[name][0] == after[name][0] and before[name][1] != after[name][1])
+    rewired_touched = [name for name in rewired if name in touched]
+    rewired_other = [name for name in rewired if name not in touched]
+
+    print(f"nets before {len(before)}, after {len(after)}")
+    print(f"added                       {len(added)}")
+    print(f"removed                     {len(removed)}")
+    print(f"pins changed                {len(pins_changed)}")
+    print(f"same pins, wires changed    {len(rewired)}")
+    print(f"  touched by the ECO stage  {len(rewired_touched)}")
+    print(f"  changed by the router     {len(rewired_other)}")
+    for name in rewired_other[:args.list]:
+        print(f"    {name}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
