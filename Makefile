@@ -303,11 +303,11 @@ eco-synth: $(ECO_DIR)/sources.applied
 eco-cells: $(ECO_CELLS)
 
 $(ECO_DIR)/cells.sha256: FORCE
-	$(call content_stamp,$@,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/final.v scripts/eco_cones.py,\
+	$(call content_stamp,$@,$(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/final.v scripts/eco_cones.py,\
 	  echo "registers $(ECO_REGISTERS)")
 
 $(ECO_CELLS): $(ECO_DIR)/cells.sha256
-	$(PYTHON) scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	$(PYTHON) scripts/eco_cones.py --new $(ECO_SYNTH_NETLIST) \
 	  --database $(LAYOUT_DIR)/final.v $(addprefix --lef ,$(ECO_LEFS)) \
 	  $(addprefix --registers ,$(ECO_REGISTERS)) --out $@
 

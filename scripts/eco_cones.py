@@ -3,19 +3,22 @@
 # eco_cones.py    Changed register cones between two netlists
 # =============================================================================
 """Write the cells that an ECO adds to the routed database, as a Tcl file,
-from the synthesized netlists of two releases.
+from the synthesized netlist of the patched RTL.
 
 An endpoint is an input pin of a register, clock gate or macro (its clock pin
 aside). Its cone is the logic back to register and macro outputs and input
 ports. The endpoints of the registers named on the command line take the
-cones of the new netlist. Synthesis restructures the whole netlist after a
-small change, so cones are not compared to find the changed registers. The
-ECO's equivalence proof against the new RTL fails if one was left out.
+cones of the new netlist, which are copied whole. Synthesis restructures the
+whole netlist after a small change, so cones are not compared to find the
+changed registers. The ECO's equivalence proof against the new RTL fails if
+one was left out.
 
-A net of a copied cone whose cone equals that of a net in the old netlist
-(the same cells, pins and leaves, with registers matched by instance name)
-is taken from the database by its old name, provided the database still has
-it driven by the same instance. Every other cell of the cone is copied.
+Only register outputs and input ports are taken from the database. Its
+inner nets are not reused, even where one has the name, driver and cone of
+a net of the new netlist, because the layout's repair rebuilds logic with
+the freedom that the released design allows. A first trial that reused 89
+such nets gave three response registers another next state than the
+patched RTL.
 """
 
 import argparse
@@ -134,46 +137,6 @@ class Netlist:
             points[("", port)] = port
         return points
 
-    def signatures(self, outputs):
-        """Signature of every net's cone, computed without recursion."""
-        signature = {}
-
-        def leaf(net):
-            if net in self.inputs:
-                return ("port", net)
-            if net not in self.driver:
-                return ("undriven", net)
-            cell, pin = self.driver[net]
-            if self.is_sequential(cell):
-                return ("register", cell, pin)
-            return None
-
-        for start in list(self.driver) + list(self.inputs):
-            if start in signature:
-                continue
-            stack = [start]
-            while stack:
-                net = stack[-1]
-                if net in signature:
-                    stack.pop()
-                    continue
-                value = leaf(net)
-                if value is not None:
-                    signature[net] = hash(value)
-                    stack.pop()
-                    continue
-                cell, out_pin = self.driver[net]
-                master, pins = self.cells[cell]
-                inputs = sorted((pin, source) for pin, source in pins.items()
-                                if pin.split("[")[0] not in outputs[master])
-                missing = [source for _, source in inputs if source not in signature]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                signature[net] = hash((master, out_pin, tuple((pin, signature[source]) for pin, source in inputs)))
-                stack.pop()
-        return signature
-
 
 def tcl_word(text):
     if re.search(r"[{}\\\s]", text):
@@ -188,7 +151,6 @@ def new_name(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--old", required=True, help="synthesized netlist of the released RTL")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--database", required=True, help="netlist written from the routed database")
     parser.add_argument("--lef", action="append", required=True)
@@ -198,37 +160,21 @@ def main():
     args = parser.parse_args()
 
     outputs = read_lef_directions(args.lef)
-    old = Netlist(args.old, outputs)
     new = Netlist(args.new, outputs)
-    old_signature = old.signatures(outputs)
-    new_signature = new.signatures(outputs)
 
     database = Netlist(args.database, outputs)
-    database_driver = {net: cell for net, (cell, _) in database.driver.items()}
 
     # Endpoints of the changed registers
-    old_points = old.endpoints(outputs)
-    new_points = new.endpoints(outputs)
     changed = []
-    for point, net in sorted(new_points.items()):
+    for point, net in sorted(new.endpoints(outputs).items()):
         cell, _ = point
-        if not any(fnmatch.fnmatchcase(cell, pattern) for pattern in args.registers):
-            continue
-        if point not in old_points:
-            raise SystemExit(f"new endpoint {point}: added registers are not supported")
-        changed.append((point, net))
+        if any(fnmatch.fnmatchcase(cell, pattern) for pattern in args.registers):
+            if cell not in database.cells:
+                raise SystemExit(f"register {cell} of the new netlist is not in the database")
+            changed.append((point, net))
     for pattern in args.registers:
         if not any(fnmatch.fnmatchcase(cell, pattern) for (cell, _), _ in changed):
             raise SystemExit(f"--registers {pattern} matches no register of the new netlist")
-    same = sum(new_signature[net] == old_signature[old_points[point]] for point, net in changed)
-
-    # Old nets by cone, for reuse, where the database still has them
-    reusable = {}
-    for net, value in old_signature.items():
-        if net in old.driver and database_driver.get(net) == old.driver[net][0]:
-            reusable.setdefault(value, net)
-        elif net in old.inputs and net in database.inputs:
-            reusable.setdefault(value, net)
 
     # Walk the changed cones of the new netlist
     copied = {}
@@ -239,12 +185,13 @@ def main():
         net = stack.pop()
         if net in reused or net in copied or net in leaves:
             continue
-        value = new_signature[net]
-        if value in reusable:
-            reused[net] = reusable[value]
+        if net in new.inputs:
+            if net not in database.inputs:
+                raise SystemExit(f"input port {net} is not in the database")
+            reused[net] = net
             continue
-        if net in new.inputs or net not in new.driver:
-            raise SystemExit(f"leaf net {net} has no equal in the database")
+        if net not in new.driver:
+            raise SystemExit(f"net {net} of a changed cone has no driver")
         cell, pin = new.driver[net]
         if new.is_sequential(cell):
             if cell not in database.cells:
@@ -260,7 +207,7 @@ def main():
     cells = sorted(set(copied.values()))
     with open(args.out, "w") as stream:
         stream.write("# Generated by scripts/eco_cones.py from\n")
-        stream.write(f"#   {args.old}\n#   {args.new}\n# Do not edit.\n\n")
+        stream.write(f"#   {args.new}\n# Do not edit.\n\n")
         stream.write("set eco_endpoints {\n")
         for (cell, pin), net in changed:
             target = reused.get(net, new_name(net))
@@ -280,12 +227,10 @@ def main():
         stream.write("}\n")
 
     masters = Counter(new.cells[cell][0] for cell in cells)
-    print(f"endpoints: {len(new_points)}, of changed registers {len(changed)}, "
-          f"{same} of them with a cone equal to the old one")
+    print(f"endpoints of changed registers: {len(changed)}")
     for (cell, pin), _ in changed[:8]:
         print(f"  changed {cell}/{pin}")
-    print(f"cells copied: {len(cells)}, nets taken from the database: {len(set(reused.values()))}, "
-          f"register outputs: {len(leaves)}")
+    print(f"cells copied: {len(cells)}, input ports: {len(reused)}, register outputs: {len(leaves)}")
     print("masters: " + ", ".join(f"{name} {count}" for name, count in masters.most_common()))
     print(f"wrote {args.out}")
 
