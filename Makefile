@@ -377,11 +377,16 @@ signoff-release: final
 	$(MAKE) --no-print-directory own-checks || ok=0; \
 	[ $$ok -eq 1 ]
 
+# The equivalence proof of the routed netlist is slow (a trial had not ended
+# after 17 minutes), so it
+# runs beside the sign-off command, with its log in the ECO's folder.
 signoff-eco: eco
 	@ok=1; \
 	$(MAKE) --no-print-directory eco-removed-check || ok=0; \
+	$(MAKE) --no-print-directory eco-equivalence > $(ECO_DIR)/equivalence.log 2>&1 & proof=$$!; \
 	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_eco.toml OUT=$(SIGNOFF_ECO_OUT) || ok=0; \
-	$(MAKE) --no-print-directory eco-equivalence || ok=0; \
+	if wait $$proof; then result=passed; else result=FAILED; ok=0; fi; \
+	echo "ECO equivalence proof $$result: $$(grep -h Verdict $(ECO_DIR)/equivalence.log | tail -1), log $(ECO_DIR)/equivalence.log"; \
 	$(MAKE) --no-print-directory eco-own-checks || ok=0; \
 	[ $$ok -eq 1 ]
 
