@@ -378,8 +378,8 @@ signoff-release: final
 	[ $$ok -eq 1 ]
 
 # The equivalence proof of the routed netlist is slow (a trial had not ended
-# after 17 minutes), so it
-# runs beside the sign-off command, with its log in the ECO's folder.
+# after 17 minutes), so it runs beside the sign-off command, with its log in
+# the ECO's folder.
 signoff-eco: eco
 	@ok=1; \
 	$(MAKE) --no-print-directory eco-removed-check || ok=0; \
