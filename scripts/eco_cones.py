@@ -16,7 +16,7 @@ one was left out.
 Only register outputs and input ports are taken from the database. Its
 inner nets are not reused, even where one has the name, driver and cone of
 a net of the new netlist, because the layout's repair rebuilds logic with
-the freedom that the released design allows. A first trial that reused 89
+the freedom that the released design allows. A first trial that reused
 such nets gave three response registers another next state than the
 patched RTL.
 """

@@ -36,6 +36,21 @@ def read_nets(path):
     return nets
 
 
+def wire_box(wiring):
+    """Bounding box of a net's wiring, in database units, or None."""
+    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", wiring)]
+    if not points:
+        return None
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def overlaps(box, boxes):
+    return any(box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]
+               for other in boxes)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--before", required=True, help="routed DEF of the start")
@@ -64,6 +79,14 @@ def main():
     print(f"same pins, wires changed    {len(rewired)}")
     print(f"  touched by the ECO stage  {len(rewired_touched)}")
     print(f"  changed by the router     {len(rewired_other)}")
+    # Where the router's own changes lie, against the wires of the touched
+    # and added nets after the ECO
+    edited = [wire_box(after[name][1]) for name in set(touched) | set(added) if name in after]
+    edited = [box for box in edited if box]
+    near = [name for name in rewired_other
+            if (box := wire_box(before[name][1])) and overlaps(box, edited)]
+    clocks = [name for name in rewired_other if "clk" in name]
+    print(f"    crossing an edited net's box {len(near)}, clock nets {len(clocks)}")
     for name in rewired_other[:args.list]:
         print(f"    {name}")
 
