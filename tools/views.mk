@@ -38,10 +38,12 @@ define view_run
 	@for view in $(or $(4),$@); do test -s $$view || { echo "$$view came out empty"; exit 1; }; done
 endef
 
-.PHONY: views views-check views-check-cases views-check-lef views-check-sdc views-check-netlist \
+.PHONY: database-views views-check views-check-cases views-check-lef views-check-sdc views-check-netlist \
         views-check-integration-pins integration-pins integration-pins-check
 
-views: $(VIEW_FILES) $(VIEWS_CLOCKS)
+# The views of the database that VIEWS_STAGE names under BUILD. The
+# Makefile's views target picks the database of the release.
+database-views: $(VIEW_FILES) $(VIEWS_CLOCKS)
 	@ls -l $(VIEW_FILES)
 	@$(MAKE) --no-print-directory views-check
 
