@@ -403,17 +403,23 @@ eco-equivalence: $(ECO_DIR)/sources.applied $(ECO_DIR)/layout/final.v
 	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
 	  EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_DIR=$(ECO_DIR)/equivalence
 
-# Hand-off views of release 1.1, from a copy of the ECO's final database in
-# a build folder of its own, so that no rule of release 1.0 can run there
+# Hand-off views of the release, 1.1, from a copy of the ECO's final
+# database in a build folder of its own, so that no rule of release 1.0 can
+# run there. views-1.0 builds those of release 1.0 from its own database.
 ECO_VIEWS_BUILD  := build/eco_views
 ECO_VIEWS_DB     := $(ECO_VIEWS_BUILD)/layout/eco_3_final.odb
 
-.PHONY: eco-views
+.PHONY: views views-1.0 eco-views
+
+views: eco-views
+
+views-1.0:
+	$(MAKE) --no-print-directory database-views
 
 eco-views: $(ECO_DIR)/layout/eco_3_final.odb
 	@mkdir -p $(dir $(ECO_VIEWS_DB))
 	cmp -s $< $(ECO_VIEWS_DB) || cp $< $(ECO_VIEWS_DB)
-	$(MAKE) --no-print-directory views BUILD=$(ECO_VIEWS_BUILD) VIEWS_STAGE=eco_3_final
+	$(MAKE) --no-print-directory database-views BUILD=$(ECO_VIEWS_BUILD) VIEWS_STAGE=eco_3_final
 
 eco-own-checks: $(ECO_DIR)/sources.applied
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
