@@ -46,6 +46,12 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               stopped on gatesim
 21  a91e56d   GDS and full sign-off        +10.7      0.0          +12.7     195        0        24,016
 22  e5185d2   release sign-off and views   +10.7      0.0          +12.7     195        0        24,016
+23  0136270   ECO trials, full sign-off of +7.4       0.0          +12.7     195        0        24,092
+              the ECO stopped
+24  80b8bb9   sign-off of release 1.0 and  +7.5       0.0          +12.7     195        0        24,093
+              of the ECO, recorded
+25  35650c9   release sign-off of both     +7.5       0.0          +12.7     195        0        24,093
+              layouts and views
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -67,7 +73,11 @@ the first full sign-off, whose own figures were setup +20.0 ps and hold
 +7.7 ps. Run 15 rebuilt the clock trees. Runs 20 and 21 give the flow's
 timing after detailed routing, and run 21's sign-off figures are those now
 in signoff.csv: setup +17.9 ps and hold +12.3 ps. Run 22, the release
-run, repeated them.
+run, repeated them. Runs 23 to 25 give the flow's timing of the release 1.1
+ECO after its incremental detailed route, on the flow's own extraction, and
+the area of the ECO's routed design. The ECO routes globally only the nets
+that it touched, so the overflow is release 1.0's. Run 24's sign-off
+figures of both configurations are those now in signoff.csv.
 
 The records are:
 
@@ -84,6 +94,8 @@ The records are:
 * runs 16 to 19, and the overflow of run 15: global_route_overflow.rst
 * runs 20 and 21: closing_signoff.rst, and for run 21 signoff.csv
 * run 22, release 1.0: release_1_0.rst
+* runs 23 to 25, the release 1.1 ECO: release_1_1_eco.rst, and for the
+  ECO layout's sign-off timing worst_paths_eco.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
