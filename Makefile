@@ -10,8 +10,13 @@ THREADS       ?= 4
 
 RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
 MODEL_FILES   ?= $(sort $(wildcard models/*.sv))
-SDC_FUNC      := constraints/$(DESIGN)_func.sdc
-SDC_SHIFT     := constraints/$(DESIGN)_shift.sdc
+# Synthesis and layout close against the 1.2 GHz grade's constraints, the
+# tighter of the two grades (see Speed grades below).
+GRADES        := $(DESIGN) $(DESIGN)_1200
+GRADE_MODES   := func shift
+FLOW_GRADE    := $(DESIGN)_1200
+SDC_FUNC      := constraints/$(FLOW_GRADE)_func.sdc
+SDC_SHIFT     := constraints/$(FLOW_GRADE)_shift.sdc
 
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -60,6 +65,7 @@ SLICE_SETTINGS   ?= flow/settings.tcl
 SCAN_CHAIN_LIST  ?= $(BUILD)/layout/scan_chains.txt
 CLOCK_REPORTS    ?= $(addprefix $(BUILD)/layout/reports/,9_cts_clocks.rpt 11_drt_clocks.rpt)
 CLOCK_CORNERS    ?= slow fast
+DESIGN_FILE      ?= design.json
 
 OWN_CHECKS       := scan-shift reset-x slvt utilization clock-tree bank-latency slices
 
@@ -73,7 +79,7 @@ check-utilization:
 	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
 check-clock-tree:
-	$(PYTHON) scripts/check_clock_tree.py $(addprefix --report ,$(CLOCK_REPORTS)) --design design.json \
+	$(PYTHON) scripts/check_clock_tree.py $(addprefix --report ,$(CLOCK_REPORTS)) --design $(DESIGN_FILE) \
 	  $(addprefix --corner ,$(CLOCK_CORNERS))
 
 check-bank-latency:
@@ -243,63 +249,83 @@ power-sources-check: $(BUILD)/layout/4_pdn.odb
 	@echo "$(POWER_SOURCES) matches the power grid"
 
 # ----------------------------------------------------------------------------
-# Release 1.1 sources
+# Speed grades
 # ----------------------------------------------------------------------------
 
-# Release 1.1 is an ECO on the routed database of release 1.0. rtl/ and tb/
-# stay as released, so that make still rebuilds that database, and the
-# changes are patches that are applied to copies in $(ECO_DIR).
-ECO_DIR        := build/eco
-ECO_PATCHES    := eco/skew_read_rtl.patch eco/skew_read_tb.patch
-ECO_RTL_FILES  := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
-ECO_TB_FILES   := $(addprefix $(ECO_DIR)/,$(TB_FILES))
-ECO_SIM_TESTS  := $(SIM_TESTS) skew_readback
+# One layout serves two grades: the specification's (rs_encoder, 937.5 ps) and
+# the 1.2 GHz grade (rs_encoder_1200, 833.3 ps). Each grade's func and shift
+# SDC is written from its locked limits by scripts/grade_sdc.py, and
+# sdc-grades-check fails when a committed SDC differs from what the limits
+# give. Synthesis and layout close against the 1.2 GHz grade.
+GRADE_SDC_DIR    ?= constraints
+GRADE_WORK       := $(BUILD)/grade_sdc
+GRADE_CASE_DIR   := $(BUILD)/grade_sdc_case
 
-.PHONY: eco-sources eco-sim
+.PHONY: sdc-grades sdc-grades-check sdc-grades-check-case
 
-eco-sources: $(ECO_DIR)/sources.applied
+# $(call grade_sdcs,OUTDIR) writes every grade's SDCs into OUTDIR
+define grade_sdcs
+	@mkdir -p $(1)
+	@for grade in $(GRADES); do for mode in $(GRADE_MODES); do \
+	  $(PYTHON) scripts/grade_sdc.py --limits signoff/$$grade.limits.toml --template constraints/$$mode.sdc.in \
+	    --mode $$mode --out $(1)/$${grade}_$$mode.sdc || exit 1; \
+	done; done
+endef
 
-$(ECO_DIR)/sources.sha256: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES),patch --version | head -1)
+sdc-grades:
+	$(call grade_sdcs,constraints)
 
-$(ECO_DIR)/sources.applied: $(ECO_DIR)/sources.sha256
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	cp $(RTL_FILES) $(ECO_DIR)/rtl/
-	cp $(TB_FILES) $(ECO_DIR)/tb/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch -r - < $$patch || exit 1; \
-	done
-	touch $@
+sdc-grades-check:
+	$(call grade_sdcs,$(GRADE_WORK))
+	@failed=0; for grade in $(GRADES); do for mode in $(GRADE_MODES); do \
+	  if cmp -s $(GRADE_WORK)/$${grade}_$$mode.sdc $(GRADE_SDC_DIR)/$${grade}_$$mode.sdc; then \
+	    echo "pass  $(GRADE_SDC_DIR)/$${grade}_$$mode.sdc matches signoff/$$grade.limits.toml"; \
+	  else \
+	    echo "FAIL  $(GRADE_SDC_DIR)/$${grade}_$$mode.sdc differs from what signoff/$$grade.limits.toml gives:"; \
+	    diff $(GRADE_WORK)/$${grade}_$$mode.sdc $(GRADE_SDC_DIR)/$${grade}_$$mode.sdc | head -6; failed=1; \
+	  fi; \
+	done; done; [ $$failed -eq 0 ]
 
-# The bench of release 1.1 on its RTL, in a build folder of its own
-eco-sim: $(ECO_DIR)/sources.applied
-	$(MAKE) --no-print-directory sim BUILD=$(ECO_DIR)/design RTL_FILES="$(ECO_RTL_FILES)" \
-	  TB_FILES="$(ECO_TB_FILES)" SIM_TESTS="$(ECO_SIM_TESTS)"
+# The case is a copy of the SDCs with the 1.2 GHz grade's period edited. The
+# check must fail on it, and name that file.
+sdc-grades-check-case:
+	@rm -rf $(GRADE_CASE_DIR) && mkdir -p $(GRADE_CASE_DIR)
+	@cp constraints/*.sdc $(GRADE_CASE_DIR)/
+	@sed -i 's/-period 833.3 /-period 900 /' $(GRADE_CASE_DIR)/$(DESIGN)_1200_func.sdc
+	@if $(MAKE) --no-print-directory sdc-grades-check GRADE_SDC_DIR=$(GRADE_CASE_DIR) > $(GRADE_CASE_DIR)/case.log 2>&1; then \
+	  echo "FAIL  sdc-grades-check passed an edited period"; exit 1; \
+	elif grep -q "^FAIL  $(GRADE_CASE_DIR)/$(DESIGN)_1200_func.sdc differs" $(GRADE_CASE_DIR)/case.log; then \
+	  echo "pass  sdc-grades-check failed as it must on the edited period"; \
+	else \
+	  echo "FAIL  sdc-grades-check failed for another reason, log $(GRADE_CASE_DIR)/case.log"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
-# Release 1.1 ECO
+# ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# The patched RTL is synthesized as release 1.0 was, and the cones of the
-# registers that the patch changes are copied from that netlist into the
-# routed database. Only the response word's registers load the read data.
+# An ECO synthesizes rtl/ apart, in $(ECO_DIR), and copies the whole fan-in
+# cones of the registers that ECO_REGISTERS names from that netlist into the
+# routed database of $(BUILD); every other cell stays where it is, and the
+# ECO stages place, repair and route only what is new. Release 1.1 was made
+# so (its commit holds the patches and its sign-off configuration).
+ECO_DIR           := build/eco
+ECO_REGISTERS     ?=
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_REGISTERS     := u_regs.response_data* u_regs.response_status*
 ECO_CELLS         := $(ECO_DIR)/eco_cells.tcl
 ECO_LEFS          := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                      $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 .PHONY: eco eco-synth eco-cells
 
-# Release 1.0's layout first, then the patched netlist, then the ECO stages
 eco:
+	@test -n "$(ECO_REGISTERS)" || { echo "eco: name the changed registers with ECO_REGISTERS=..."; exit 1; }
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-layout
 
-eco-synth: $(ECO_DIR)/sources.applied
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+eco-synth:
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)
 
 eco-cells: $(ECO_CELLS)
 
@@ -314,35 +340,17 @@ $(ECO_CELLS): $(ECO_DIR)/cells.sha256
 
 -include tools/eco.mk
 
-# The cells that the ECO's sweep removed stand in the [frozen] table of its
-# sign-off configuration. eco-removed-check fails when the ECO has removed
-# other cells than the committed list names.
-ECO_REMOVED      := signoff/$(DESIGN)_eco.removed.toml
-
-.PHONY: eco-removed eco-removed-check
-
-eco-removed: $(ECO_DIR)/layout/eco_1_place.odb
-	$(PYTHON) scripts/eco_removed.py --report $(ECO_DIR)/layout/reports/eco_removed.rpt --out $(ECO_REMOVED)
-
-eco-removed-check: $(ECO_DIR)/layout/eco_1_place.odb
-	$(PYTHON) scripts/eco_removed.py --report $(ECO_DIR)/layout/reports/eco_removed.rpt \
-	  --out $(ECO_DIR)/removed.toml
-	@cmp -s $(ECO_DIR)/removed.toml $(ECO_REMOVED) \
-	  || { echo "$(ECO_REMOVED) is out of date: run make eco-removed"; exit 1; }
-	@echo "$(ECO_REMOVED) matches the ECO's removed cells"
-
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The final layout of release 1.0 is built first, then the sign-off command
-# runs on it in full, then the own checks. The ECO of release 1.1 follows on
-# that database, with its own sign-off configuration and the own checks on
-# its layout. SIGNOFF OPEN leaves only misses on the pending list, so it does
-# not fail this target.
+# The final layout is built first, then the sign-off command runs on it in
+# full with each grade's configuration, then the own checks at each grade's
+# period. SIGNOFF OPEN leaves only misses on the pending list, so it does not
+# fail this target.
 SIGNOFF          ?= signoff
 SIGNOFF_OUT      ?= build/signoff/full
-SIGNOFF_ECO_OUT  ?= build/signoff/eco
+SIGNOFF_1200_OUT ?= build/signoff/full_1200
 SIGNOFF_TIME_S   ?= 14400
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
@@ -359,67 +367,33 @@ define signoff_run
 	case "$$status $$verdict" in "0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; *) exit 1 ;; esac
 endef
 
-ECO_CHECKS_DIR   := build/checks_eco
-ECO_CHECK_VARS   := FINAL_DEF=$(ECO_DIR)/layout/final.def FINAL_NETLIST=$(ECO_DIR)/layout/final.v \
-                    CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-                    CLOCK_REPORTS="$(BUILD)/layout/reports/9_cts_clocks.rpt $(ECO_DIR)/layout/reports/eco_route_clocks.rpt"
+.PHONY: signoff signoff-run own-checks-grades
 
-.PHONY: signoff signoff-release signoff-eco eco-equivalence eco-own-checks
-
-signoff:
-	@ok=1; \
-	$(MAKE) --no-print-directory signoff-release || ok=0; \
-	$(MAKE) --no-print-directory signoff-eco || ok=0; \
-	[ $$ok -eq 1 ]
-
-signoff-release: final
+signoff: final
 	@ok=1; \
 	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN).toml OUT=$(SIGNOFF_OUT) || ok=0; \
-	$(MAKE) --no-print-directory own-checks || ok=0; \
+	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_1200.toml OUT=$(SIGNOFF_1200_OUT) || ok=0; \
+	$(MAKE) --no-print-directory own-checks-grades || ok=0; \
 	[ $$ok -eq 1 ]
 
-signoff-eco: eco
-	@ok=1; \
-	$(MAKE) --no-print-directory eco-removed-check || ok=0; \
-	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_eco.toml OUT=$(SIGNOFF_ECO_OUT) || ok=0; \
-	$(MAKE) --no-print-directory eco-own-checks || ok=0; \
-	[ $$ok -eq 1 ]
-
-.PHONY: signoff-run
 signoff-run:
 	$(call signoff_run,$(CONFIGURATION),$(OUT))
 
-# The ECO's netlist against the patched RTL, guided by its synthesis. The
-# proof runs on a copy of the netlist in the ECO's own build folder, so that
-# the patched sources never reach a target of release 1.0. On routed
-# netlists, release 1.0's too, the checker ends inconclusive, finding no
-# relation between the registers, so make signoff leaves it out and the
-# sign-off command's equiv and rtl checks prove the ECO netlist.
-ECO_EQ_NETLIST   := $(ECO_DIR)/equivalence_input/final.v
+# The own checks at each grade's period: the clock-tree bound is 10% of the
+# period that the grade's design file gives.
+own-checks-grades:
+	@ok=1; \
+	echo "own checks at 937.5 ps (design.json)"; \
+	$(MAKE) --no-print-directory own-checks DESIGN_FILE=design.json CHECKS_DIR=build/checks || ok=0; \
+	echo "own checks at 833.3 ps (design_1200.json)"; \
+	$(MAKE) --no-print-directory own-checks DESIGN_FILE=design_1200.json CHECKS_DIR=build/checks_1200 || ok=0; \
+	[ $$ok -eq 1 ]
 
-eco-equivalence: $(ECO_DIR)/sources.applied $(ECO_DIR)/layout/final.v
-	@mkdir -p $(dir $(ECO_EQ_NETLIST))
-	cmp -s $(ECO_DIR)/layout/final.v $(ECO_EQ_NETLIST) || cp $(ECO_DIR)/layout/final.v $(ECO_EQ_NETLIST)
-	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_DIR=$(ECO_DIR)/equivalence
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-# Hand-off views of the release, 1.1, from a copy of the ECO's final
-# database in a build folder of its own, so that no rule of release 1.0 can
-# run there. views-1.0 builds those of release 1.0 from its own database.
-ECO_VIEWS_BUILD  := build/eco_views
-ECO_VIEWS_DB     := $(ECO_VIEWS_BUILD)/layout/eco_3_final.odb
+.PHONY: views
 
-.PHONY: views views-1.0 eco-views
-
-views: eco-views
-
-views-1.0:
+views:
 	$(MAKE) --no-print-directory database-views
-
-eco-views: $(ECO_DIR)/layout/eco_3_final.odb
-	@mkdir -p $(dir $(ECO_VIEWS_DB))
-	cmp -s $< $(ECO_VIEWS_DB) || cp $< $(ECO_VIEWS_DB)
-	$(MAKE) --no-print-directory database-views BUILD=$(ECO_VIEWS_BUILD) VIEWS_STAGE=eco_3_final
-
-eco-own-checks: $(ECO_DIR)/sources.applied
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)

@@ -62,10 +62,10 @@
       "+test=disable",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets",
       "+test=framing",
       "+test=skew_ignored",
       "+test=random_skew",
+      "+test=skew_readback",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },

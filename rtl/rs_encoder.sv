@@ -103,6 +103,7 @@ module rs_encoder (
   logic        skew_write;
   logic [4:0]  skew_word;
   logic [31:0] skew_data;
+  logic [31:0] skew_read_data;
   logic        idle;
   logic        stripe_open;
   logic        count_stripe;
@@ -128,6 +129,7 @@ module rs_encoder (
     .skew_write         (skew_write),
     .skew_word          (skew_word),
     .skew_data          (skew_data),
+    .skew_read_data     (skew_read_data),
     .idle               (idle),
     .stripe_open        (stripe_open),
     .count_stripe       (count_stripe),
@@ -254,7 +256,9 @@ module rs_encoder (
     .read_index_0 (issue_twiddle[0]),
     .read_value_0 (twiddle[0]),
     .read_index_1 (issue_twiddle[1]),
-    .read_value_1 (twiddle[1])
+    .read_value_1 (twiddle[1]),
+    .read_word    (request_address[4:0]),
+    .word_value   (skew_read_data)
   );
 
   // ---------------------------------------------------------------------------

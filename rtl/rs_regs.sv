@@ -22,6 +22,7 @@ module rs_regs (
   output logic        skew_write,
   output logic [4:0]  skew_word,
   output logic [31:0] skew_data,
+  input  logic [31:0] skew_read_data,
 
   input  logic        idle,
   input  logic        stripe_open,
@@ -222,6 +223,8 @@ module rs_regs (
       end else if (request_address != ADDRESS_CONTROL) begin
         accepted = 1'b0;
       end
+    end else if (request_address[5]) begin
+      read_value = skew_read_data;
     end else begin
       case (request_address)
         ADDRESS_CONTROL: read_value = {31'd0, enable};

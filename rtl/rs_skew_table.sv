@@ -1,6 +1,6 @@
 // ============================================================================
 // rs_skew_table.sv
-// Skew factor table with two read ports
+// Skew factor table with two read ports and a word read
 // ============================================================================
 
 module rs_skew_table (
@@ -11,7 +11,9 @@ module rs_skew_table (
   input  logic [5:0]  read_index_0,
   output logic [15:0] read_value_0,
   input  logic [5:0]  read_index_1,
-  output logic [15:0] read_value_1
+  output logic [15:0] read_value_1,
+  input  logic [4:0]  read_word,
+  output logic [31:0] word_value
 );
 
   logic [15:0] entry [64];
@@ -35,5 +37,8 @@ module rs_skew_table (
 
   assign read_value_0 = entry[read_index_0];
   assign read_value_1 = entry[read_index_1];
+
+  // Register read of one SKEW word, entries 2n and 2n+1
+  assign word_value      = {entry[{read_word, 1'b1}], entry[{read_word, 1'b0}]};
 
 endmodule

@@ -47,20 +47,20 @@ signoff_partial() {
 
 run model        python3 -m unittest discover -s model -p 'test_*.py'
 run lock         signoff lock
+run sdc_grades   make sdc-grades-check sdc-grades-check-case
+
+# Both grades' benches; coverage and mutants once, since the RTL is one
 run function     signoff_partial signoff/rs_encoder.toml "$LOGS/function" --only lock,design,bench,coverage,mutants \
                    --out build/signoff/ci_function
+run function_1200 signoff_partial signoff/rs_encoder_1200.toml "$LOGS/function_1200" --only lock,design,bench \
+                   --out build/signoff/ci_function_1200
 
-# The bench of release 1.1 on its patched sources
-eco_function() {
-  make eco-sources &&
-    signoff_partial signoff/rs_encoder_eco.toml "$LOGS/eco_function" --only lock,design,bench \
-      --out build/signoff/ci_eco_function
-}
-
-run eco_function eco_function
+# The locked testbench's test that the sign-off bench leaves out (it allows
+# twelve runs): both_resets from the zero start state
+run both_resets  make sim SIM_TESTS=both_resets BUILD=build/ci_sim
 
 # -----------------------------------------------------------------------------
-# Flow through placement
+# Flow through placement, against the 1.2 GHz grade's constraints
 # -----------------------------------------------------------------------------
 
 run synthesis    make synth sdc-check
@@ -68,6 +68,8 @@ run layout       make layout layout-check-cases power-sources-check
 run equivalence  make equivalence EQ_NETLIST=$BUILD/layout/8_resize.v EQ_DIR=$BUILD/equivalence_layout
 run early        signoff_partial signoff/rs_encoder.toml "$LOGS/early" --early "$BUILD/layout/rs_encoder.early.def" \
                    --out build/signoff/ci_early
+run early_1200   signoff_partial signoff/rs_encoder_1200.toml "$LOGS/early_1200" \
+                   --early "$BUILD/layout/rs_encoder.early.def" --out build/signoff/ci_early_1200
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

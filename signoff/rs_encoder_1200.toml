@@ -1,16 +1,16 @@
 # =============================================================================
-# rs_encoder_eco.toml    Sign-off configuration of the release 1.1 ECO
+# rs_encoder_1200.toml    Sign-off configuration of the 1.2 GHz grade
 # =============================================================================
 
-include = ["signoff/rs_encoder.limits.toml", "signoff/rs_encoder.power.toml",
-           "signoff/rs_encoder_eco.removed.toml"]
-name    = "rs_encoder-eco"
-design  = "eco/design.json"
+# The same layout as rs_encoder.toml, judged at core_clk 833.3 ps with the
+# 1.2 GHz grade's limits, constraints and bench period.
+include = ["signoff/rs_encoder_1200.limits.toml", "signoff/rs_encoder.power.toml"]
+design  = "design_1200.json"
 
 [files]
-synth = "build/eco/synth/rs_encoder.v"
-def   = "build/eco/layout/final.def"
-gds   = "build/eco/layout/final.gds"
+synth = "build/rs_encoder/synth/rs_encoder.v"
+def   = "build/rs_encoder/layout/final.def"
+gds   = "build/rs_encoder/layout/final.gds"
 
 [[macro]]
 name  = "fakeram7_64x256"
@@ -22,11 +22,11 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/rs_encoder_func.sdc"]
+sdc  = ["constraints/rs_encoder_1200_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/rs_encoder_shift.sdc"]
+sdc  = ["constraints/rs_encoder_1200_shift.sdc"]
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -64,33 +64,22 @@ to     = ["u_ring.ring_out_data"]
 reason = "the response is held from the acknowledge toggle until the next request, and the ring node reads it only after its synchronizer shows the acknowledge"
 
 # -----------------------------------------------------------------------------
-# Frozen layout of release 1.0
-# -----------------------------------------------------------------------------
-
-[frozen]
-start  = "build/rs_encoder/layout/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is an ECO on the routed layout of release 1.0, so no released cell may move. The cells that the ECO removed are listed in rs_encoder_eco.removed.toml"
-
-# -----------------------------------------------------------------------------
-# Goals of the ECO
-# -----------------------------------------------------------------------------
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# Twice the 1,006 cells by which the patched RTL's synthesis exceeds that of
-# release 1.0 (65,592 against 64,586)
-[[goal]]
-figure = "cells_added"
-max    = 2012
-
-# -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 
 [[fault]]
-patch = "tests/faults/skew_read_swapped.patch"
-build = "make eco-sources"
+patch = "tests/faults/bank_map_shared.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_write_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/skew_read_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_unsynchronized.patch"
+build = "make synth layout-1_floorplan && cp build/rs_encoder/layout/1_floorplan.def build/rs_encoder/layout/final.def"
+fails = "crossings:synchroniser/u_regs.acknowledge_toggle"
