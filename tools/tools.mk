@@ -53,22 +53,23 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Both modes are read on the synthesized netlist. A name that matches nothing
 # or a finding of check_setup fails the check; timing is only reported.
 SDC_DIR      := $(BUILD)/sdc
-SDC_MODES    := func shift
+SDC_GRADES   := $(foreach grade,$(GRADES),$(foreach mode,$(GRADE_MODES),constraints/$(grade)_$(mode).sdc))
 
 sdc-check: $(SDC_DIR)/checked
 
 $(SDC_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$@,$(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) constraints/check_sdc.tcl, \
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(SDC_GRADES) constraints/check_sdc.tcl, \
 	  $(LAYPNR) -version; echo "vt $(SYNTH_VT)")
 
 $(SDC_DIR)/checked: $(SDC_DIR)/inputs.sha256
 	rm -f $@
-	@for mode in $(SDC_MODES); do \
+	@for sdc in $(SDC_GRADES); do \
+	  name=$$(basename $$sdc .sdc); \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(SYNTH_VT)" NETLIST=$(SYNTH_NETLIST) \
-	    SDC=constraints/$(DESIGN)_$$mode.sdc $(LAYPNR) -exit constraints/check_sdc.tcl \
-	    > $(SDC_DIR)/$$mode.log 2>&1 || { tail -20 $(SDC_DIR)/$$mode.log; exit 1; }; \
-	  if grep -E "^\[(WARNING|ERROR)|^(Warning|Error)" $(SDC_DIR)/$$mode.log; then exit 1; fi; \
-	  echo "$$mode: $$(grep -E "^(wns|tns|worst)" $(SDC_DIR)/$$mode.log | tr '\n' ' ')"; \
+	    SDC=$$sdc $(LAYPNR) -exit constraints/check_sdc.tcl \
+	    > $(SDC_DIR)/$$name.log 2>&1 || { tail -20 $(SDC_DIR)/$$name.log; exit 1; }; \
+	  if grep -E "^\[(WARNING|ERROR)|^(Warning|Error)" $(SDC_DIR)/$$name.log; then exit 1; fi; \
+	  echo "$$name: $$(grep -E "^(wns|tns|worst)" $(SDC_DIR)/$$name.log | tr '\n' ' ')"; \
 	done
 	touch $@
 
