@@ -142,6 +142,27 @@ layout-check-cases:
 	  fi
 
 # ----------------------------------------------------------------------------
+# Placed timing at each grade
+# ----------------------------------------------------------------------------
+
+# Every endpoint's worst path on a placed database, against one grade's func
+# SDC. PLACED_DB can name another layout's database, for example a trial's.
+PLACED_DB       ?= $(LAYOUT_DIR)/8_resize.odb
+PLACED_DIR      ?= $(BUILD)/placed_timing
+
+.PRECIOUS: $(PLACED_DIR)/%.sha256 $(PLACED_DIR)/%.tsv
+
+$(PLACED_DIR)/%.sha256: $(PLACED_DB) FORCE
+	$(call content_stamp,$@,$(PLACED_DB) constraints/$*_func.sdc flow/placed_timing.tcl flow/settings.tcl,\
+	  $(LAYPNR) -version; echo "$(PLATFORM_DIR)")
+
+$(PLACED_DIR)/%.tsv: $(PLACED_DIR)/%.sha256
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PLACED_DB=$(PLACED_DB) PLACED_SDC=constraints/$*_func.sdc \
+	  TIMING_FILE=$@ $(LAYPNR) -exit flow/placed_timing.tcl > $(PLACED_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(PLACED_DIR)/$*.log; exit 1; }
+	@grep -E "^endpoints|^slow setup wns" $(PLACED_DIR)/$*.log
+
+# ----------------------------------------------------------------------------
 # Clock tree, routing and final stages
 # ----------------------------------------------------------------------------
 
