@@ -229,6 +229,46 @@ worst-paths-case:
 	fi
 
 # ----------------------------------------------------------------------------
+# Placed timing by class
+# ----------------------------------------------------------------------------
+
+# The class table of every grade's placed timing (PLACED_DB, see
+# tools/layout.mk), each grade headed by its core_clk period. OUT must be
+# named, since its default is the worst-path record.
+PLACED_TSVS      := $(foreach grade,$(GRADES),$(PLACED_DIR)/$(grade).tsv)
+PLACED_CASE_DIR  := $(BUILD)/placed_classes_case
+grade_period      = $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' constraints/$(1)_func.sdc)
+
+.PHONY: placed-classes placed-classes-case
+
+placed-classes: $(PLACED_TSVS)
+	@test "$(origin OUT)" != file || { echo "placed-classes: name the table with OUT=PATH"; exit 1; }
+	$(PYTHON) scripts/placed_classes.py \
+	  $(foreach grade,$(GRADES),--grade "$(call grade_period,$(grade)) ps" $(PLACED_DIR)/$(grade).tsv) --out $(OUT)
+
+# Two bad copies of the 1.2 GHz grade's lines, one cut short and one with a
+# slack that is no number. The script must refuse each with its own message
+# and write no table.
+placed-classes-case: $(PLACED_DIR)/$(FLOW_GRADE).tsv
+	@rm -rf $(PLACED_CASE_DIR) && mkdir -p $(PLACED_CASE_DIR)
+	@head -n 20000 $< > $(PLACED_CASE_DIR)/cut.tsv
+	@awk -F'\t' -v OFS='\t' '!done && $$1 == "setup" { $$2 = "n/a"; done = 1 } 1' $< > $(PLACED_CASE_DIR)/malformed.tsv
+	@failed=0; \
+	for case in "cut:no end line, the file is cut short" "malformed:slack 'n/a' is no number"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  $(PYTHON) scripts/placed_classes.py --grade "$(call grade_period,$(FLOW_GRADE)) ps" $(PLACED_CASE_DIR)/$$name.tsv \
+	    --out $(PLACED_CASE_DIR)/$$name.rst > $(PLACED_CASE_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qF "$$expected" $(PLACED_CASE_DIR)/$$name.log && [ ! -e $(PLACED_CASE_DIR)/$$name.rst ]; then \
+	    echo "pass  placed classes refused the $$name copy: $$(tail -1 $(PLACED_CASE_DIR)/$$name.log)"; \
+	  else \
+	    echo "FAIL  placed classes did not refuse the $$name copy (exit $$status), log $(PLACED_CASE_DIR)/$$name.log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
 
