@@ -52,6 +52,8 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               of the ECO, recorded
 25  35650c9   release sign-off of both     +7.5       0.0          +12.7     195        0        24,093
               layouts and views
+26  c189672   trial at 833.3 ps,           -34.0      -2,850.0     -0.1      none       none     23,440
+              placement repair
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -77,7 +79,10 @@ run, repeated them. Runs 23 to 25 give the flow's timing of the release 1.1
 ECO after its incremental detailed route, on the flow's own extraction, and
 the area of the ECO's routed design. The ECO routes globally only the nets
 that it touched, so the overflow is release 1.0's. Run 24's sign-off
-figures of both configurations are those now in signoff.csv.
+figures of both configurations are those now in signoff.csv. Run 26 is
+the placed trial of release 2.0 at 833.3 ps (trial_1200.rst), with ideal
+clocks and placement parasitics, hold at FF before the clock trees, and
+the area of the whole design with the SRAMs from the resize stage.
 
 The records are:
 

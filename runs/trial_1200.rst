@@ -21,8 +21,8 @@ class at both grades is the starting point of the release 2.0 timing work.
 The trial was built from commit c189672 in the main work tree, by the
 make recipes of synthesis, the constraint check and the layout up to the
 resize stage (``8_resize``), with its picture, early DEF and floorplan
-check. The log, ``/var/cache/rs_encoder/logs/trial_layout.log``, ends with
-``rc=0``, and the build took 1 min 18 s of wall time. The log names no
+check. It is run 26 of the run table. The build ended with exit 0 and took
+1 min 18 s of wall time. The log names no
 commit. Its constraint check reports the func and shift SDCs of both grades
 (``rs_encoder_1200_func: wns max -290.15 ...``), which is the recipe of
 c189672. Its parent d10398c differs only in that recipe, so synthesis and
