@@ -29,6 +29,12 @@ dict for {corner tag} $corner_liberty {
 # Design, constraints and parasitics
 # ----------------------------------------------------------------------------
 
+# TIMING_CLOCKS=propagated times a database with its clock trees built, on
+# placement parasitics, and the port budgets then count from the tree's mean
+# arrival as the SDC reads it back.
+set clocks [expr {[info exists ::env(TIMING_CLOCKS)] ? $::env(TIMING_CLOCKS) : "ideal"}]
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+
 read_db $::env(PLACED_DB)
 read_sdc $::env(PLACED_SDC)
 source $platform_dir/setRC.tcl
@@ -36,7 +42,11 @@ estimate_parasitics -placement
 
 # Clocks stay ideal before the tree, as the resize stage times them for its
 # own wns. The port budgets then count from the clock edge itself.
-unset_propagated_clock [all_clocks]
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+} else {
+  unset_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Registers and their clocks
