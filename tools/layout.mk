@@ -149,15 +149,17 @@ layout-check-cases:
 # SDC. PLACED_DB can name another layout's database, for example a trial's.
 PLACED_DB       ?= $(LAYOUT_DIR)/8_resize.odb
 PLACED_DIR      ?= $(BUILD)/placed_timing
+TIMING_CLOCKS   ?= ideal
 
 .PRECIOUS: $(PLACED_DIR)/%.sha256 $(PLACED_DIR)/%.tsv
 
 $(PLACED_DIR)/%.sha256: $(PLACED_DB) FORCE
-	$(call content_stamp,$@,$(PLACED_DB) constraints/$*_func.sdc flow/placed_timing.tcl flow/settings.tcl,\
+	$(call content_stamp,$@,$(PLACED_DB) constraints/$*_func.sdc flow/placed_timing.tcl flow/settings.tcl,echo "clocks $(TIMING_CLOCKS)";\
 	  $(LAYPNR) -version; echo "$(PLATFORM_DIR)")
 
 $(PLACED_DIR)/%.tsv: $(PLACED_DIR)/%.sha256
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PLACED_DB=$(PLACED_DB) PLACED_SDC=constraints/$*_func.sdc \
+	  TIMING_CLOCKS=$(TIMING_CLOCKS) \
 	  TIMING_FILE=$@ $(LAYPNR) -exit flow/placed_timing.tcl > $(PLACED_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(PLACED_DIR)/$*.log; exit 1; }
 	@grep -E "^endpoints|^slow setup wns" $(PLACED_DIR)/$*.log
