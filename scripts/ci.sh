@@ -64,7 +64,8 @@ run both_resets  make sim SIM_TESTS=both_resets BUILD=build/ci_sim
 # -----------------------------------------------------------------------------
 
 run synthesis    make synth sdc-check
-run layout       make layout layout-check-cases power-sources-check
+run layout       make layout layout-check-cases power-sources-check placed-classes placed-classes-case \
+                   OUT=$LOGS/placed_classes.rst
 run equivalence  make equivalence EQ_NETLIST=$BUILD/layout/8_resize.v EQ_DIR=$BUILD/equivalence_layout
 run early        signoff_partial signoff/rs_encoder.toml "$LOGS/early" --early "$BUILD/layout/rs_encoder.early.def" \
                    --out build/signoff/ci_early
