@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import dataclasses
 import sys
 
 CONTEXTS = 8
@@ -13,8 +14,40 @@ INGRESS_DEPTH = 4
 EGRESS_DEPTH = 2
 ISSUE_WIDTH = 1
 PAIR_SPACING = 2
-# a group's successor may read from the edge after the group's writes
-RELEASE_DELAY = WRITE_LATENCY + 1
+
+
+# -----------------------------------------------------------------------------
+# Issue pipelines
+# -----------------------------------------------------------------------------
+
+@dataclasses.dataclass(frozen=True)
+class Pipeline:
+    """Timing of the issue decision against the bank accesses it orders.
+
+    Cycles are counted at the decision. An operation decided in cycle d
+    reads at d + read_delay and writes WRITE_LATENCY later. It sits in
+    scheduler stage s during cycle d + 1 + read_delay + s, so the stage
+    that holds the writes of the read edge is 4 - read_delay."""
+    name: str
+    read_delay: int
+    landing_stage: int
+    release_stage: int
+    pair_lookahead: bool
+    skip_taken: bool = True
+    stale_pair_mask: bool = False
+
+    def release_delay(self):
+        return 2 + self.read_delay + self.release_stage
+
+    def landing_offset(self):
+        return 4 - self.landing_stage
+
+
+RELEASE_1_1 = Pipeline("1.1", read_delay=0, landing_stage=4, release_stage=4,
+                       pair_lookahead=False)
+RELEASE_2_0 = Pipeline("2.0", read_delay=1, landing_stage=3, release_stage=3,
+                       pair_lookahead=True)
+PIPELINES = {p.name: p for p in (RELEASE_1_1, RELEASE_2_0)}
 
 
 # -----------------------------------------------------------------------------
@@ -136,11 +169,15 @@ class Context:
         self.pending_writes = []
         self.start = None
         self.done = None
+        self.taken = None
+        self.repeat = None
 
     def ingress_done(self):
         return self.pair_next == len(self.pairs)
 
     def head(self):
+        if self.repeat is not None:
+            return self.repeat
         if self.group >= len(self.groups):
             return None
         return self.groups[self.group][3][self.op]
@@ -149,6 +186,8 @@ class Context:
         op = self.head()
         if op is None:
             return False
+        if self.repeat is not None:
+            return True
         if self.groups_written < self.group:
             return False
         kind = self.groups[self.group][0]
@@ -158,7 +197,8 @@ class Context:
             return self.chunks_written == len(self.pairs) // (self.m // 2)
         return True
 
-    def advance(self):
+    def advance(self, cycle):
+        self.taken = (cycle, self.head())
         self.op += 1
         closed = False
         if self.op == len(self.groups[self.group][3]):
@@ -177,7 +217,11 @@ class HazardError(Exception):
 
 
 def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
-             check=True, trace=False):
+             check=True, trace=False, pipeline=RELEASE_1_1):
+    read_delay = pipeline.read_delay
+    write_delay = read_delay + WRITE_LATENCY
+    release_delay = pipeline.release_delay()
+    landing_offset = pipeline.landing_offset()
     source_gaps = source_gaps or (lambda cycle: False)
     sink_gaps = sink_gaps or (lambda cycle: False)
 
@@ -200,6 +244,8 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
     parity_out = 0
     first_beat = None
     last_parity = None
+    last_pair_banks = []
+    read_to_write = set()
 
     word_written = {}
     unread = {}
@@ -214,7 +260,9 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
             raise HazardError("word %d of context %d read twice" % (word, context.number))
         unread[key] = False
 
-    def write_word(context, word, cycle):
+    def write_word(context, word, cycle, read_cycle=None):
+        if read_cycle is not None:
+            read_to_write.add(cycle - read_cycle)
         key = (context.number, word)
         if unread.get(key):
             raise HazardError("word %d of context %d overwritten at %d before its read"
@@ -237,7 +285,14 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
             else:
                 context.groups_written += 1
 
-        landing = writes_at.get(cycle, {})
+        # without the skip, a context taken last cycle offers that operation again
+        for context in context_order:
+            context.repeat = None
+            if (not pipeline.skip_taken and context.taken is not None
+                    and context.taken[0] == cycle - 1):
+                context.repeat = context.taken[1]
+
+        landing = writes_at.get(cycle + landing_offset, {})
         read_banks = set()
         write_banks_next = {}
 
@@ -252,6 +307,7 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                 egress_fifo += 1
 
         # ingress source
+        queued = ingress_fifo
         accepted = False
         if beats_in < beats_total and not source_gaps(cycle):
             if ingress_context is None and contexts[next_context] is None:
@@ -288,10 +344,10 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
             if bank not in landing:
                 read_banks.add(bank)
                 if check:
-                    use_bank(cycle, bank, "egress")
-                    read_word(egress_context, op["reads"][0], cycle)
-                egress_inflight.append(cycle + 1)
-                if egress_context.advance():
+                    use_bank(cycle + read_delay, bank, "egress")
+                    read_word(egress_context, op["reads"][0], cycle + read_delay)
+                egress_inflight.append(cycle + 1 + read_delay)
+                if egress_context.advance(cycle):
                     egress_context.done = cycle
                     contexts[egress_context.number] = None
                     context_order.remove(egress_context)
@@ -302,28 +358,31 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
             pair = pair_context.pairs[pair_context.pair_next]
             column_beats_seen = (pair_context.column < column_in
                                  or pair_context is not ingress_context)
-            have = ingress_fifo >= pair["beats"]
+            # the look-ahead pair register sees only beats queued before this cycle
+            have = (queued if pipeline.pair_lookahead else ingress_fifo) >= pair["beats"]
             if have:
                 banks = [word_place(pair_context.number, m, w)[0] for w in pair["words"]]
                 for unit in (0, 1):
                     if units[unit] is None:
                         units[unit] = ("pair", pair_context, pair, banks)
-                        for b in banks:
+                        blocked = last_pair_banks if pipeline.stale_pair_mask else banks
+                        for b in blocked:
                             write_banks_next[b] = "pair"
+                        last_pair_banks = banks
                         ingress_fifo -= pair["beats"]
                         pair_allowed = cycle + PAIR_SPACING
                         pair_context.pair_next += 1
                         if pair["last_of_chunk"]:
-                            completions_at.setdefault(cycle + RELEASE_DELAY, []).append(
+                            completions_at.setdefault(cycle + release_delay, []).append(
                                 (pair_context, "chunk", None))
                         if check:
                             for w, b in zip(pair["words"], banks):
-                                writes_at.setdefault(cycle + WRITE_LATENCY, {})[b] = "pair"
-                                use_bank(cycle + WRITE_LATENCY, b, "pair write")
-                                write_word(pair_context, w, cycle + WRITE_LATENCY)
+                                writes_at.setdefault(cycle + write_delay, {})[b] = "pair"
+                                use_bank(cycle + write_delay, b, "pair write")
+                                write_word(pair_context, w, cycle + write_delay)
                         else:
                             for b in banks:
-                                writes_at.setdefault(cycle + WRITE_LATENCY, {})[b] = "pair"
+                                writes_at.setdefault(cycle + write_delay, {})[b] = "pair"
                         break
 
         # bank operations, oldest context first, in order, up to ISSUE_WIDTH each
@@ -335,8 +394,9 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                 if op["kind"] == "egress":
                     break
                 if op["kind"] == "accumulate" and not op["first"]:
-                    unit = next(u for u in (0, 1) if accumulator[u] == (context, op["run"]))
-                    if units[unit] is not None:
+                    unit = next((u for u in (0, 1) if accumulator[u] == (context, op["run"])),
+                                None)
+                    if unit is None or units[unit] is not None:
                         break
                 elif op["kind"] == "accumulate":
                     unit = next((u for u in (0, 1)
@@ -359,20 +419,20 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                 for b in banks:
                     read_banks.add(b)
                     if check:
-                        use_bank(cycle, b, "read")
+                        use_bank(cycle + read_delay, b, "read")
                 for w in op["reads"]:
                     if check:
-                        read_word(context, w, cycle)
+                        read_word(context, w, cycle + read_delay)
                 for w, p in zip(op["writes"], write_places):
                     write_banks_next[p[0]] = "op"
-                    writes_at.setdefault(cycle + WRITE_LATENCY, {})[p[0]] = "op"
+                    writes_at.setdefault(cycle + write_delay, {})[p[0]] = "op"
                     if check:
-                        use_bank(cycle + WRITE_LATENCY, p[0], "write")
-                        write_word(context, w, cycle + WRITE_LATENCY)
+                        use_bank(cycle + write_delay, p[0], "write")
+                        write_word(context, w, cycle + write_delay, cycle + read_delay)
                 if op["kind"] == "accumulate":
                     accumulator[unit] = None if op["last"] else (context, op["run"])
-                if context.advance():
-                    completions_at.setdefault(cycle + RELEASE_DELAY, []).append(
+                if context.advance(cycle):
+                    completions_at.setdefault(cycle + release_delay, []).append(
                         (context, "group", None))
                     break
 
@@ -381,7 +441,8 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
 
         if parity_out == columns * m and beats_in == beats_total:
             return dict(cycles=cycle + 1, first_beat=first_beat, last_parity=last_parity,
-                        beats=beats_total)
+                        beats=beats_total, read_to_write=sorted(read_to_write),
+                        decision_to_write=write_delay)
     raise RuntimeError("no progress within %d cycles for k=%d m=%d" % (limit, k, m))
 
 
@@ -392,28 +453,39 @@ def valid_codes():
                 yield k, m
 
 
+def cycles_per_beat(result):
+    return (result["last_parity"] - result["first_beat"] + 1) / result["beats"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--k", type=int, default=32)
     parser.add_argument("--m", type=int, default=8)
     parser.add_argument("--columns", type=int, default=64)
+    parser.add_argument("--pipeline", choices=sorted(PIPELINES), default="1.1")
     parser.add_argument("--all", action="store_true")
     parser.add_argument("--trace", action="store_true")
     args = parser.parse_args()
+    pipeline = PIPELINES[args.pipeline]
 
     if args.all:
         worst = 0.0
+        distances = set()
         for k, m in valid_codes():
-            result = simulate(k, m, 24)
-            ratio = (result["last_parity"] - result["first_beat"] + 1) / result["beats"]
+            result = simulate(k, m, 24, pipeline=pipeline)
+            ratio = cycles_per_beat(result)
             worst = max(worst, ratio)
+            distances.update(result["read_to_write"])
             print("k=%2d m=%2d cycles/beat %.3f" % (k, m, ratio))
-        print("worst %.3f" % worst)
+        print("pipeline %s worst %.3f read to write %s decision to write %d"
+              % (pipeline.name, worst, "/".join(str(d) for d in sorted(distances)),
+                 result["decision_to_write"]))
         return 0
 
-    result = simulate(args.k, args.m, args.columns, trace=args.trace)
-    ratio = (result["last_parity"] - result["first_beat"] + 1) / result["beats"]
-    print("k=%d m=%d columns=%d cycles/beat %.3f" % (args.k, args.m, args.columns, ratio))
+    result = simulate(args.k, args.m, args.columns, trace=args.trace, pipeline=pipeline)
+    print("pipeline %s k=%d m=%d columns=%d cycles/beat %.3f read to write %s decision to write %d"
+          % (pipeline.name, args.k, args.m, args.columns, cycles_per_beat(result),
+             "/".join(str(d) for d in result["read_to_write"]), result["decision_to_write"]))
     return 0
 
 
