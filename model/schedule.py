@@ -33,6 +33,7 @@ class Pipeline:
     landing_stage: int
     release_stage: int
     pair_lookahead: bool
+    free_delay: int = 0
     skip_taken: bool = True
     stale_pair_mask: bool = False
 
@@ -45,8 +46,9 @@ class Pipeline:
 
 RELEASE_1_1 = Pipeline("1.1", read_delay=0, landing_stage=4, release_stage=4,
                        pair_lookahead=False)
+# the allocation flag of the pair register sees a freed context a cycle late
 RELEASE_2_0 = Pipeline("2.0", read_delay=1, landing_stage=3, release_stage=3,
-                       pair_lookahead=True)
+                       pair_lookahead=True, free_delay=1)
 PIPELINES = {p.name: p for p in (RELEASE_1_1, RELEASE_2_0)}
 
 
@@ -245,6 +247,7 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
     first_beat = None
     last_parity = None
     last_pair_banks = []
+    freed_at = {}
     read_to_write = set()
 
     word_written = {}
@@ -278,6 +281,9 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
         bank_use[key] = what
 
     for cycle in range(limit):
+        for number in freed_at.pop(cycle, []):
+            contexts[number] = None
+
         # completions of writes at this edge
         for context, kind, payload in completions_at.pop(cycle, []):
             if kind == "chunk":
@@ -349,7 +355,8 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                 egress_inflight.append(cycle + 1 + read_delay)
                 if egress_context.advance(cycle):
                     egress_context.done = cycle
-                    contexts[egress_context.number] = None
+                    freed_at.setdefault(cycle + 1 + pipeline.free_delay, []).append(
+                        egress_context.number)
                     context_order.remove(egress_context)
 
         # ingress pair
