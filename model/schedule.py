@@ -47,7 +47,7 @@ class Pipeline:
 RELEASE_1_1 = Pipeline("1.1", read_delay=0, landing_stage=4, release_stage=4,
                        pair_lookahead=False)
 # the allocation flag of the pair register sees a freed context a cycle late
-RELEASE_2_0 = Pipeline("2.0", read_delay=1, landing_stage=3, release_stage=3,
+RELEASE_2_0 = Pipeline("2.0", read_delay=1, landing_stage=3, release_stage=4,
                        pair_lookahead=True, free_delay=1)
 PIPELINES = {p.name: p for p in (RELEASE_1_1, RELEASE_2_0)}
 
