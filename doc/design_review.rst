@@ -21,7 +21,10 @@ layout, which changed the floorplan and the power grid. Findings 26 to 29
 come from a review of a revised floorplan with the SRAMs turned by 90
 degrees, which was dropped. Two further findings of that review, on the
 wiring under the notch and on the band height of the turned rows, lapsed
-with it.
+with it. Findings 30 to 33
+come from a review of the plan of release 2.0 (the 1.2 GHz grade) against
+the requirements, the records of release 1.1 and the draft limits at
+833.3 ps.
 
 
 1 Findings
@@ -309,3 +312,50 @@ below.
      - The rule reads that each chain runs through the columns in order and
        moves only between neighbouring columns.
      - Scan shift simulation; chain order in the layout log.
+   * - 30
+     - A placement region for every lane. The band is about 62 x 168 um
+       (10,400 um2), and both units with the read multiplexers and the
+       write crossbar take about 7,690 um2 as routed (74%), 85% with
+       ingress. The same rule failed in run 18, with 20,000 gcells over the
+       reserve and setup at -227 ps after repair.
+     - high
+     - The rule is dropped. Part of unit 1 may stay in the lower arm, and
+       any region constraint is judged at global route against run 18.
+     - First global route of the 1.2 GHz layout, beside run 18. Not run.
+   * - 31
+     - ``u_ingress.active_q`` to ``u_scheduler.bank_read_address[38]`` has
+       +17.3 ps at 937.5 ps, so -83.8 ps at 833.3 ps. A clock tree without
+       skew returns at most 36.9 ps, and the start flop and the next stages
+       are already SLVT.
+     - high
+     - The issue decision is split from the bank address selection, and
+       ingress presents the pair from registers (release 2.0 scheduler
+       and ingress changes).
+     - Schedule model over every valid (k, m) with and without stalls
+       (run, pipeline 2.0). Placed timing of the scheduler issue class at
+       833.3 ps, not run.
+   * - 32
+     - From run 24's class slacks less 101.1 ps: clock gate enables
+       -66.5 ps, multiplier XOR tree -59.3 ps, registers and counters
+       -22.2 ps and read crossbar select -21.4 ps, with no lever. SLVT on
+       every product cone would take about 15,900 cells against the 11,900
+       that the 25% cap leaves.
+     - high
+     - Every class under 101.1 ps has a lever. The context gate enables
+       come from registers, the stages around the product register are
+       rebalanced or a stage is added within 7 cycles, and the crossbar
+       selects are replicated.
+     - Schedule model of the context shift one edge after its choice
+       (run). Placed timing of every class at 833.3 ps and the bank
+       latency check, not run. The multiplier choice is not yet modelled.
+   * - 33
+     - Release 1.1's 32:1 SKEW word multiplexer feeds
+       ``u_regs.response_data`` from the skew table in core_clk. The
+       registers and counters class fell from +101.2 ps to +78.9 ps with
+       it, so -22.2 ps at 833.3 ps.
+     - medium
+     - The multiplexer output is registered in core_clk before the
+       response register, and the request is held for two core_clk edges
+       before the access.
+     - Locked testbench's skew_readback run and the class's setup slack at
+       both grades, not run.
