@@ -12,7 +12,6 @@ BANKS = 8
 WRITE_LATENCY = 5
 INGRESS_DEPTH = 4
 EGRESS_DEPTH = 2
-ISSUE_WIDTH = 1
 PAIR_SPACING = 2
 
 
@@ -22,33 +21,32 @@ PAIR_SPACING = 2
 
 @dataclasses.dataclass(frozen=True)
 class Pipeline:
-    """Timing of the issue decision against the bank accesses it orders.
+    """Timing of the scheduler's choices against the bank accesses they order.
 
-    Cycles are counted at the decision. An operation decided in cycle d
-    reads at d + read_delay and writes WRITE_LATENCY later. It sits in
-    scheduler stage s during cycle d + 1 + read_delay + s, so the stage
-    that holds the writes of the read edge is 4 - read_delay."""
+    Cycles are counted at the read edge of the butterflies and pairs chosen
+    in the cycle, which write WRITE_LATENCY edges later. An egress read is
+    chosen egress_lead cycles ahead of its read edge. The pair logic sees a
+    beat ingress_lag cycles after the cycle that accepted it, and the
+    allocation of a column start sees a freed context free_delay cycles
+    late."""
     name: str
-    read_delay: int
-    landing_stage: int
-    release_stage: int
-    pair_lookahead: bool
-    free_delay: int = 0
-    skip_taken: bool = True
+    ingress_lag: int
+    egress_lead: int
+    free_delay: int
+    release_stage: int = 4
+    pair_clear: bool = True
+    egress_credit_lead: bool = True
+    egress_landing_at_read: bool = True
+    egress_bank_reserved: bool = True
     stale_pair_mask: bool = False
 
     def release_delay(self):
-        return 2 + self.read_delay + self.release_stage
-
-    def landing_offset(self):
-        return 4 - self.landing_stage
+        return 2 + self.release_stage
 
 
-RELEASE_1_1 = Pipeline("1.1", read_delay=0, landing_stage=4, release_stage=4,
-                       pair_lookahead=False)
-# the allocation flag of the pair register sees a freed context a cycle late
-RELEASE_2_0 = Pipeline("2.0", read_delay=1, landing_stage=3, release_stage=4,
-                       pair_lookahead=True, free_delay=1)
+RELEASE_1_1 = Pipeline("1.1", ingress_lag=1, egress_lead=0, free_delay=0)
+# pair register, egress choice register and allocation flag, each one cycle
+RELEASE_2_0 = Pipeline("2.0", ingress_lag=2, egress_lead=1, free_delay=1)
 PIPELINES = {p.name: p for p in (RELEASE_1_1, RELEASE_2_0)}
 
 
@@ -171,15 +169,11 @@ class Context:
         self.pending_writes = []
         self.start = None
         self.done = None
-        self.taken = None
-        self.repeat = None
 
     def ingress_done(self):
         return self.pair_next == len(self.pairs)
 
     def head(self):
-        if self.repeat is not None:
-            return self.repeat
         if self.group >= len(self.groups):
             return None
         return self.groups[self.group][3][self.op]
@@ -188,8 +182,6 @@ class Context:
         op = self.head()
         if op is None:
             return False
-        if self.repeat is not None:
-            return True
         if self.groups_written < self.group:
             return False
         kind = self.groups[self.group][0]
@@ -199,8 +191,7 @@ class Context:
             return self.chunks_written == len(self.pairs) // (self.m // 2)
         return True
 
-    def advance(self, cycle):
-        self.taken = (cycle, self.head())
+    def advance(self):
         self.op += 1
         closed = False
         if self.op == len(self.groups[self.group][3]):
@@ -220,35 +211,36 @@ class HazardError(Exception):
 
 def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
              check=True, trace=False, pipeline=RELEASE_1_1):
-    read_delay = pipeline.read_delay
-    write_delay = read_delay + WRITE_LATENCY
+    write_delay = WRITE_LATENCY
     release_delay = pipeline.release_delay()
-    landing_offset = pipeline.landing_offset()
+    lead = pipeline.egress_lead
     source_gaps = source_gaps or (lambda cycle: False)
     sink_gaps = sink_gaps or (lambda cycle: False)
 
     beats_total = columns * k
     beats_in = 0
-    ingress_fifo = 0
+    queued = []
     contexts = [None] * CONTEXTS
     context_order = []
     next_context = 0
-    column_in = 0
-    ingress_context = None
-    ingress_shard = 0
+    column_pairs = 0
+    free_at = [0] * CONTEXTS
 
     writes_at = {}
     completions_at = {}
     accumulator = [None, None]
     pair_allowed = 0
-    egress_fifo = 0
-    egress_inflight = []
+    last_take = None
+    last_pair_banks = []
+    egress_reserved = {}
+    egress_reads = []
+    skid = []
     parity_out = 0
     first_beat = None
     last_parity = None
-    last_pair_banks = []
-    freed_at = {}
-    read_to_write = set()
+    pair_takes = []
+    egress_decisions = []
+    column_done = []
 
     word_written = {}
     unread = {}
@@ -263,9 +255,7 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
             raise HazardError("word %d of context %d read twice" % (word, context.number))
         unread[key] = False
 
-    def write_word(context, word, cycle, read_cycle=None):
-        if read_cycle is not None:
-            read_to_write.add(cycle - read_cycle)
+    def write_word(context, word, cycle):
         key = (context.number, word)
         if unread.get(key):
             raise HazardError("word %d of context %d overwritten at %d before its read"
@@ -281,175 +271,169 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
         bank_use[key] = what
 
     for cycle in range(limit):
-        for number in freed_at.pop(cycle, []):
-            contexts[number] = None
-
-        # completions of writes at this edge
-        for context, kind, payload in completions_at.pop(cycle, []):
+        for context, kind in completions_at.pop(cycle, []):
             if kind == "chunk":
                 context.chunks_written += 1
             else:
                 context.groups_written += 1
 
-        # without the skip, a context taken last cycle offers that operation again
-        for context in context_order:
-            context.repeat = None
-            if (not pipeline.skip_taken and context.taken is not None
-                    and context.taken[0] == cycle - 1):
-                context.repeat = context.taken[1]
-
-        landing = writes_at.get(cycle + landing_offset, {})
-        read_banks = set()
+        landing = writes_at.get(cycle, {})
+        read_banks = set(egress_reserved.pop(cycle, ()))
         write_banks_next = {}
 
-        # egress sink
-        if egress_fifo and not sink_gaps(cycle):
-            egress_fifo -= 1
+        # egress skid: a word enters at its arrival edge and leaves when the
+        # sink takes it, and the scheduler's credit counts both
+        for arrival in [a for a in egress_reads if a == cycle]:
+            present = sum(1 for a in skid if a < cycle)
+            if present >= EGRESS_DEPTH:
+                raise HazardError("egress buffer overflow at %d" % cycle)
+            skid.append(arrival)
+            egress_reads.remove(arrival)
+        if skid and skid[0] <= cycle and not sink_gaps(cycle):
+            skid.pop(0)
             parity_out += 1
             last_parity = cycle
-        for ready_cycle in list(egress_inflight):
-            if ready_cycle == cycle:
-                egress_inflight.remove(ready_cycle)
-                egress_fifo += 1
+            popped = True
+        else:
+            popped = False
+        occupancy = len(skid) + (1 if popped else 0)
+        counted_reads = [a for a in egress_reads
+                         if pipeline.egress_credit_lead or a - cycle < 2 + lead]
+        credit_used = occupancy + len(counted_reads)
 
-        # ingress source
-        queued = ingress_fifo
-        accepted = False
-        if beats_in < beats_total and not source_gaps(cycle):
-            if ingress_context is None and contexts[next_context] is None:
-                ingress_context = Context(next_context, column_in, k, m)
-                contexts[next_context] = ingress_context
-                context_order.append(ingress_context)
-                next_context = (next_context + 1) % CONTEXTS
-                ingress_shard = 0
-            if ingress_context is not None and ingress_fifo < INGRESS_DEPTH:
-                ingress_fifo += 1
-                beats_in += 1
-                accepted = True
-                if first_beat is None:
-                    first_beat = cycle
-                if ingress_context.start is None:
-                    ingress_context.start = cycle
-                ingress_shard += 1
-                if ingress_shard == k:
-                    ingress_shard = 0
-                    column_in += 1
-                    ingress_context = None
+        # ingress source, refused only by a full beat queue
+        if beats_in < beats_total and not source_gaps(cycle) and len(queued) < INGRESS_DEPTH:
+            queued.append(cycle)
+            beats_in += 1
+            if first_beat is None:
+                first_beat = cycle
 
-        units = [None, None]
-
-        # egress read
+        # egress read of the oldest context, for the read edge lead cycles on
         egress_context = context_order[0] if context_order else None
         if egress_context is not None and (egress_context.head() is None
                                            or egress_context.head()["kind"] != "egress"):
             egress_context = None
         if (egress_context is not None and egress_context.head_ready()
-                and egress_fifo + len(egress_inflight) < EGRESS_DEPTH):
+                and credit_used < EGRESS_DEPTH):
             op = egress_context.head()
+            read_edge = cycle + lead
             bank, row = word_place(egress_context.number, m, op["reads"][0])
-            if bank not in landing:
-                read_banks.add(bank)
+            landing_check = writes_at.get(read_edge if pipeline.egress_landing_at_read else cycle, {})
+            if bank not in landing_check and bank not in read_banks:
+                if lead == 0:
+                    read_banks.add(bank)
+                elif pipeline.egress_bank_reserved:
+                    egress_reserved.setdefault(read_edge, set()).add(bank)
                 if check:
-                    use_bank(cycle + read_delay, bank, "egress")
-                    read_word(egress_context, op["reads"][0], cycle + read_delay)
-                egress_inflight.append(cycle + 1 + read_delay)
-                if egress_context.advance(cycle):
+                    use_bank(read_edge, bank, "egress")
+                    read_word(egress_context, op["reads"][0], read_edge)
+                egress_reads.append(cycle + 3 + lead)
+                egress_decisions.append(cycle)
+                if egress_context.advance():
                     egress_context.done = cycle
-                    freed_at.setdefault(cycle + 1 + pipeline.free_delay, []).append(
-                        egress_context.number)
+                    column_done.append(cycle)
+                    free_at[egress_context.number] = cycle + 1 + pipeline.free_delay
                     context_order.remove(egress_context)
 
-        # ingress pair
+        units = [None, None]
+
+        # ingress pair on unit 0, from the columns in arrival order
         pair_context = next((c for c in context_order if not c.ingress_done()), None)
-        if pair_context is not None and cycle >= pair_allowed:
-            pair = pair_context.pairs[pair_context.pair_next]
-            column_beats_seen = (pair_context.column < column_in
-                                 or pair_context is not ingress_context)
-            # the look-ahead pair register sees only beats queued before this cycle
-            have = (queued if pipeline.pair_lookahead else ingress_fifo) >= pair["beats"]
-            if have:
+        column_start = pair_context is None and column_pairs < columns
+        if column_start and free_at[next_context] > cycle:
+            column_start = False
+        # a pair register left standing after its take offers that pair again
+        if not pipeline.pair_clear and last_take is not None and last_take[0] == cycle - 1:
+            raise HazardError("pair %d of context %d taken twice at %d"
+                              % (last_take[2], last_take[1].number, cycle))
+        if (pair_context is not None or column_start) and cycle >= pair_allowed:
+            if column_start:
+                pair = ingress_pairs(k, m)[0]
+            else:
+                pair = pair_context.pairs[pair_context.pair_next]
+            seen = sum(1 for t in queued if t <= cycle - pipeline.ingress_lag)
+            if seen >= pair["beats"]:
+                if column_start:
+                    pair_context = Context(next_context, column_pairs, k, m)
+                    pair_context.start = cycle
+                    free_at[next_context] = limit
+                    contexts[next_context] = pair_context
+                    context_order.append(pair_context)
+                    next_context = (next_context + 1) % CONTEXTS
+                    column_pairs += 1
                 banks = [word_place(pair_context.number, m, w)[0] for w in pair["words"]]
-                for unit in (0, 1):
-                    if units[unit] is None:
-                        units[unit] = ("pair", pair_context, pair, banks)
-                        blocked = last_pair_banks if pipeline.stale_pair_mask else banks
-                        for b in blocked:
-                            write_banks_next[b] = "pair"
-                        last_pair_banks = banks
-                        ingress_fifo -= pair["beats"]
-                        pair_allowed = cycle + PAIR_SPACING
-                        pair_context.pair_next += 1
-                        if pair["last_of_chunk"]:
-                            completions_at.setdefault(cycle + release_delay, []).append(
-                                (pair_context, "chunk", None))
-                        if check:
-                            for w, b in zip(pair["words"], banks):
-                                writes_at.setdefault(cycle + write_delay, {})[b] = "pair"
-                                use_bank(cycle + write_delay, b, "pair write")
-                                write_word(pair_context, w, cycle + write_delay)
-                        else:
-                            for b in banks:
-                                writes_at.setdefault(cycle + write_delay, {})[b] = "pair"
-                        break
-
-        # bank operations, oldest context first, in order, up to ISSUE_WIDTH each
-        for context in list(context_order):
-            for _ in range(ISSUE_WIDTH):
-                if not context.head_ready():
-                    break
-                op = context.head()
-                if op["kind"] == "egress":
-                    break
-                if op["kind"] == "accumulate" and not op["first"]:
-                    unit = next((u for u in (0, 1) if accumulator[u] == (context, op["run"])),
-                                None)
-                    if unit is None or units[unit] is not None:
-                        break
-                elif op["kind"] == "accumulate":
-                    unit = next((u for u in (0, 1)
-                                 if accumulator[u] is None and units[u] is None), None)
-                    if unit is None:
-                        break
-                else:
-                    unit = next((u for u in (0, 1) if units[u] is None), None)
-                    if unit is None:
-                        break
-                places = [word_place(context.number, m, w) for w in op["reads"]]
-                banks = [p[0] for p in places]
-                if any(b in landing or b in read_banks for b in banks):
-                    break
-                write_places = [word_place(context.number, m, w) for w in op["writes"]]
-                if any(p[0] in write_banks_next for p in write_places):
-                    break
-
-                units[unit] = ("op", context, op, banks)
-                for b in banks:
-                    read_banks.add(b)
-                    if check:
-                        use_bank(cycle + read_delay, b, "read")
-                for w in op["reads"]:
-                    if check:
-                        read_word(context, w, cycle + read_delay)
-                for w, p in zip(op["writes"], write_places):
-                    write_banks_next[p[0]] = "op"
-                    writes_at.setdefault(cycle + write_delay, {})[p[0]] = "op"
-                    if check:
-                        use_bank(cycle + write_delay, p[0], "write")
-                        write_word(context, w, cycle + write_delay, cycle + read_delay)
-                if op["kind"] == "accumulate":
-                    accumulator[unit] = None if op["last"] else (context, op["run"])
-                if context.advance(cycle):
+                units[0] = ("pair", pair_context, pair, banks)
+                blocked = last_pair_banks if pipeline.stale_pair_mask else banks
+                for b in blocked:
+                    write_banks_next[b] = "pair"
+                last_pair_banks = banks
+                del queued[:pair["beats"]]
+                pair_allowed = cycle + PAIR_SPACING
+                last_take = (cycle, pair_context, pair_context.pair_next)
+                pair_takes.append((cycle, column_start))
+                pair_context.pair_next += 1
+                if pair["last_of_chunk"]:
                     completions_at.setdefault(cycle + release_delay, []).append(
-                        (context, "group", None))
-                    break
+                        (pair_context, "chunk"))
+                for w, b in zip(pair["words"], banks):
+                    writes_at.setdefault(cycle + write_delay, {})[b] = "pair"
+                    if check:
+                        use_bank(cycle + write_delay, b, "pair write")
+                        write_word(pair_context, w, cycle + write_delay)
+
+        # bank operations, oldest context first, one each
+        for context in list(context_order):
+            if not context.head_ready():
+                continue
+            op = context.head()
+            if op["kind"] == "egress":
+                continue
+            if op["kind"] == "accumulate" and not op["first"]:
+                unit = next((u for u in (0, 1) if accumulator[u] == (context, op["run"])), None)
+                if unit is None or units[unit] is not None:
+                    continue
+            elif op["kind"] == "accumulate":
+                unit = next((u for u in (0, 1)
+                             if accumulator[u] is None and units[u] is None), None)
+                if unit is None:
+                    continue
+            else:
+                unit = next((u for u in (0, 1) if units[u] is None), None)
+                if unit is None:
+                    continue
+            banks = [word_place(context.number, m, w)[0] for w in op["reads"]]
+            if any(b in landing or b in read_banks for b in banks):
+                continue
+            write_banks = [word_place(context.number, m, w)[0] for w in op["writes"]]
+            if any(b in write_banks_next for b in write_banks):
+                continue
+
+            units[unit] = ("op", context, op, banks)
+            for b in banks:
+                read_banks.add(b)
+                if check:
+                    use_bank(cycle, b, "read")
+            for w in op["reads"]:
+                if check:
+                    read_word(context, w, cycle)
+            for w, b in zip(op["writes"], write_banks):
+                write_banks_next[b] = "op"
+                writes_at.setdefault(cycle + write_delay, {})[b] = "op"
+                if check:
+                    use_bank(cycle + write_delay, b, "write")
+                    write_word(context, w, cycle + write_delay)
+            if op["kind"] == "accumulate":
+                accumulator[unit] = None if op["last"] else (context, op["run"])
+            if context.advance():
+                completions_at.setdefault(cycle + release_delay, []).append((context, "group"))
 
         if trace:
             print(cycle, [u and (u[0], u[1].column, u[2].get("kind", "pair")) for u in units])
 
         if parity_out == columns * m and beats_in == beats_total:
             return dict(cycles=cycle + 1, first_beat=first_beat, last_parity=last_parity,
-                        beats=beats_total, read_to_write=sorted(read_to_write),
-                        decision_to_write=write_delay)
+                        beats=beats_total, pair_takes=pair_takes,
+                        egress_decisions=egress_decisions, column_done=column_done)
     raise RuntimeError("no progress within %d cycles for k=%d m=%d" % (limit, k, m))
 
 
@@ -469,7 +453,7 @@ def main():
     parser.add_argument("--k", type=int, default=32)
     parser.add_argument("--m", type=int, default=8)
     parser.add_argument("--columns", type=int, default=64)
-    parser.add_argument("--pipeline", choices=sorted(PIPELINES), default="1.1")
+    parser.add_argument("--pipeline", choices=sorted(PIPELINES), default="2.0")
     parser.add_argument("--all", action="store_true")
     parser.add_argument("--trace", action="store_true")
     args = parser.parse_args()
@@ -477,22 +461,16 @@ def main():
 
     if args.all:
         worst = 0.0
-        distances = set()
         for k, m in valid_codes():
-            result = simulate(k, m, 24, pipeline=pipeline)
-            ratio = cycles_per_beat(result)
+            ratio = cycles_per_beat(simulate(k, m, 24, pipeline=pipeline))
             worst = max(worst, ratio)
-            distances.update(result["read_to_write"])
             print("k=%2d m=%2d cycles/beat %.3f" % (k, m, ratio))
-        print("pipeline %s worst %.3f read to write %s decision to write %d"
-              % (pipeline.name, worst, "/".join(str(d) for d in sorted(distances)),
-                 result["decision_to_write"]))
+        print("pipeline %s worst %.3f" % (pipeline.name, worst))
         return 0
 
     result = simulate(args.k, args.m, args.columns, trace=args.trace, pipeline=pipeline)
-    print("pipeline %s k=%d m=%d columns=%d cycles/beat %.3f read to write %s decision to write %d"
-          % (pipeline.name, args.k, args.m, args.columns, cycles_per_beat(result),
-             "/".join(str(d) for d in result["read_to_write"]), result["decision_to_write"]))
+    print("pipeline %s k=%d m=%d columns=%d cycles/beat %.3f"
+          % (pipeline.name, args.k, args.m, args.columns, cycles_per_beat(result)))
     return 0
 
 

@@ -11,23 +11,49 @@ import schedule
 cycles_per_beat = schedule.cycles_per_beat
 
 
+def source_gaps(cycle):
+    return cycle % 3 == 0
+
+
+def sink_gaps(cycle):
+    return cycle % 5 < 3
+
+
 class ScheduleTest(unittest.TestCase):
+    pipeline = schedule.RELEASE_1_1
 
     def test_every_code_keeps_the_hazard_rules(self):
         for k, m in schedule.valid_codes():
             with self.subTest(k=k, m=m):
-                schedule.simulate(k, m, 6)
-
-    def test_sustained_32_8_throughput(self):
-        result = schedule.simulate(32, 8, 64)
-        self.assertLessEqual(cycles_per_beat(result), 1.25)
+                schedule.simulate(k, m, 6, pipeline=self.pipeline)
 
     def test_stalls_on_both_sides(self):
-        for k, m in ((32, 8), (1, 16), (48, 16), (5, 4)):
+        for k, m in schedule.valid_codes():
             with self.subTest(k=k, m=m):
-                schedule.simulate(k, m, 8,
-                                  source_gaps=lambda cycle: cycle % 3 == 0,
-                                  sink_gaps=lambda cycle: cycle % 5 < 3)
+                schedule.simulate(k, m, 4, pipeline=self.pipeline,
+                                  source_gaps=source_gaps, sink_gaps=sink_gaps)
+
+    def test_sustained_32_8_throughput(self):
+        result = schedule.simulate(32, 8, 64, pipeline=self.pipeline)
+        self.assertLessEqual(cycles_per_beat(result), 1.25)
+
+    # timing effects of the pipeline, each seen in the schedule
+    def test_first_pair_waits_for_the_ingress_lag(self):
+        result = schedule.simulate(32, 8, 1, pipeline=self.pipeline)
+        first_pair = result["pair_takes"][0][0]
+        self.assertEqual(first_pair - result["first_beat"], 1 + self.pipeline.ingress_lag)
+
+    def test_freed_context_is_reused_after_the_free_delay(self):
+        with mock.patch.object(schedule, "CONTEXTS", 1):
+            result = schedule.simulate(8, 8, 2, pipeline=self.pipeline)
+        second_start = [cycle for cycle, start in result["pair_takes"] if start][1]
+        self.assertEqual(second_start - result["column_done"][0], 1 + self.pipeline.free_delay)
+
+    def test_egress_credit_is_held_until_the_sink_takes_the_word(self):
+        result = schedule.simulate(1, 16, 1, pipeline=self.pipeline)
+        reads = result["egress_decisions"]
+        spacing = min(later - earlier for earlier, later in zip(reads, reads[2:]))
+        self.assertEqual(spacing, 4 + self.pipeline.egress_lead)
 
     # the checks themselves must catch a broken schedule
     def test_bank_map_without_parity_bit_is_caught(self):
@@ -35,59 +61,42 @@ class ScheduleTest(unittest.TestCase):
             return 0, context * 8 + (word & 7)
         with mock.patch.object(schedule, "word_place", single_bank_pair):
             with self.assertRaises(schedule.HazardError):
-                schedule.simulate(32, 8, 2)
-
-    def test_early_release_is_caught(self):
-        early = dataclasses.replace(schedule.RELEASE_1_1, release_stage=1)
-        with self.assertRaises(schedule.HazardError):
-            schedule.simulate(32, 8, 2, pipeline=early)
-
-
-class LookAheadTest(unittest.TestCase):
-    pipeline = schedule.RELEASE_2_0
-
-    def test_every_code_keeps_the_hazard_rules(self):
-        for k, m in schedule.valid_codes():
-            with self.subTest(k=k, m=m):
-                result = schedule.simulate(k, m, 6, pipeline=self.pipeline)
-                self.assertEqual(result["read_to_write"], [schedule.WRITE_LATENCY])
-
-    def test_stalls_on_both_sides(self):
-        for k, m in schedule.valid_codes():
-            with self.subTest(k=k, m=m):
-                schedule.simulate(k, m, 4, pipeline=self.pipeline,
-                                  source_gaps=lambda cycle: cycle % 3 == 0,
-                                  sink_gaps=lambda cycle: cycle % 5 < 3)
-
-    def test_sustained_32_8_throughput(self):
-        result = schedule.simulate(32, 8, 64, pipeline=self.pipeline)
-        self.assertLessEqual(cycles_per_beat(result), 1.25)
-
-    def test_read_to_write_within_limit(self):
-        result = schedule.simulate(32, 8, 4, pipeline=self.pipeline)
-        self.assertLessEqual(max(result["read_to_write"]), 7)
-        self.assertEqual(result["decision_to_write"], 6)
-
-    # each stale register of the look-ahead must be caught
-    def test_landing_from_the_old_stage_is_caught(self):
-        stale = dataclasses.replace(self.pipeline, landing_stage=4)
-        with self.assertRaises(schedule.HazardError):
-            schedule.simulate(32, 8, 2, pipeline=stale)
-
-    def test_context_offering_its_taken_operation_is_caught(self):
-        stale = dataclasses.replace(self.pipeline, skip_taken=False)
-        with self.assertRaises(schedule.HazardError):
-            schedule.simulate(32, 8, 2, pipeline=stale)
-
-    def test_stale_pair_mask_is_caught(self):
-        stale = dataclasses.replace(self.pipeline, stale_pair_mask=True)
-        with self.assertRaises(schedule.HazardError):
-            schedule.simulate(32, 8, 2, pipeline=stale)
+                schedule.simulate(32, 8, 2, pipeline=self.pipeline)
 
     def test_early_release_is_caught(self):
         early = dataclasses.replace(self.pipeline, release_stage=1)
-        with self.assertRaises(schedule.HazardError):
+        with self.assertRaisesRegex(schedule.HazardError, "before its write"):
             schedule.simulate(5, 4, 4, pipeline=early)
+
+    def test_stale_pair_mask_is_caught(self):
+        stale = dataclasses.replace(self.pipeline, stale_pair_mask=True)
+        with self.assertRaisesRegex(schedule.HazardError, "used twice"):
+            schedule.simulate(32, 8, 2, pipeline=stale)
+
+
+class Release20Test(ScheduleTest):
+    pipeline = schedule.RELEASE_2_0
+
+    # each register of the look-ahead must be caught when it is wrong
+    def test_pair_register_left_standing_is_caught(self):
+        stale = dataclasses.replace(self.pipeline, pair_clear=False)
+        with self.assertRaisesRegex(schedule.HazardError, "taken twice"):
+            schedule.simulate(32, 8, 1, pipeline=stale)
+
+    def test_egress_landing_checked_at_the_choice_edge_is_caught(self):
+        early = dataclasses.replace(self.pipeline, egress_landing_at_read=False)
+        with self.assertRaisesRegex(schedule.HazardError, "egress"):
+            schedule.simulate(32, 8, 8, pipeline=early)
+
+    def test_egress_bank_not_reserved_is_caught(self):
+        loose = dataclasses.replace(self.pipeline, egress_bank_reserved=False)
+        with self.assertRaisesRegex(schedule.HazardError, "egress"):
+            schedule.simulate(32, 8, 8, pipeline=loose)
+
+    def test_egress_credit_without_the_choice_register_is_caught(self):
+        short = dataclasses.replace(self.pipeline, egress_credit_lead=False)
+        with self.assertRaisesRegex(schedule.HazardError, "egress buffer overflow"):
+            schedule.simulate(1, 16, 2, pipeline=short, sink_gaps=lambda cycle: cycle % 20 < 15)
 
 
 if __name__ == "__main__":
