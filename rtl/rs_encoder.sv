@@ -152,6 +152,10 @@ module rs_encoder (
   logic [2:0]   pair_index;
   logic         pair_stripe_end;
   logic         pair_take;
+  logic         pair_ahead_column_start;
+  logic [1:0]   pair_ahead_m_code;
+  logic [3:0]   pair_ahead_chunk;
+  logic [2:0]   pair_ahead_index;
   logic [255:0] pair_data_a;
   logic [255:0] pair_data_b;
   logic         ingress_idle;
@@ -176,6 +180,10 @@ module rs_encoder (
     .pair_index        (pair_index),
     .pair_stripe_end   (pair_stripe_end),
     .pair_take         (pair_take),
+    .pair_ahead_column_start (pair_ahead_column_start),
+    .pair_ahead_m_code       (pair_ahead_m_code),
+    .pair_ahead_chunk        (pair_ahead_chunk),
+    .pair_ahead_index        (pair_ahead_index),
     .pair_data_a       (pair_data_a),
     .pair_data_b       (pair_data_b),
     .stripe_open       (stripe_open),
@@ -222,6 +230,10 @@ module rs_encoder (
     .pair_index        (pair_index),
     .pair_stripe_end   (pair_stripe_end),
     .pair_take         (pair_take),
+    .pair_ahead_column_start (pair_ahead_column_start),
+    .pair_ahead_m_code       (pair_ahead_m_code),
+    .pair_ahead_chunk        (pair_ahead_chunk),
+    .pair_ahead_index        (pair_ahead_index),
     .issue_valid       (issue_valid),
     .issue_ingress     (issue_ingress),
     .issue_forward     (issue_forward),

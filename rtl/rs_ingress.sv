@@ -28,6 +28,10 @@ module rs_ingress (
   output logic [2:0]   pair_index,
   output logic         pair_stripe_end,
   input  logic         pair_take,
+  output logic         pair_ahead_column_start,
+  output logic [1:0]   pair_ahead_m_code,
+  output logic [3:0]   pair_ahead_chunk,
+  output logic [2:0]   pair_ahead_index,
   output logic [255:0] pair_data_a,
   output logic [255:0] pair_data_b,
 
@@ -191,55 +195,88 @@ module rs_ingress (
 
   logic [1:0] head;
   logic [1:0] next;
-  logic       use_a;
-  logic       use_b;
-  logic       closes;
+  logic       form_valid;
+  logic       form_use_a;
+  logic       form_use_b;
+  logic       form_closes;
+  logic       form_stripe_end;
+  logic [1:0] form_pop;
   logic [2:0] last_index;
 
   always_comb begin
     head = read_q;
     next = read_q + 2'd1;
-    use_a = 1'b0;
-    use_b = 1'b0;
-    pop = '0;
-    closes = 1'b0;
-    pair_stripe_end = 1'b0;
-    pair_valid = 1'b0;
+    form_valid = 1'b0;
+    form_use_a = 1'b0;
+    form_use_b = 1'b0;
+    form_pop = '0;
+    form_closes = 1'b0;
+    form_stripe_end = 1'b0;
 
     if (active_q && closed_q) begin
-      pair_valid = 1'b1;
+      form_valid = 1'b1;
     end else if (count_q != 3'd0) begin
       if (close_q[head]) begin
-        pair_valid = 1'b1;
-        closes = 1'b1;
-        pair_stripe_end = 1'b1;
-        pop = 2'd1;
+        form_valid = 1'b1;
+        form_closes = 1'b1;
+        form_stripe_end = 1'b1;
+        form_pop = 2'd1;
       end else if (column_end_q[head]) begin
-        pair_valid = 1'b1;
-        use_a = 1'b1;
-        closes = 1'b1;
-        pair_stripe_end = stripe_end_q[head];
-        pop = 2'd1;
+        form_valid = 1'b1;
+        form_use_a = 1'b1;
+        form_closes = 1'b1;
+        form_stripe_end = stripe_end_q[head];
+        form_pop = 2'd1;
       end else if (count_q >= 3'd2) begin
-        pair_valid = 1'b1;
-        use_a = 1'b1;
-        use_b = !close_q[next];
-        closes = column_end_q[next];
-        pair_stripe_end = stripe_end_q[next];
-        pop = 2'd2;
+        form_valid = 1'b1;
+        form_use_a = 1'b1;
+        form_use_b = !close_q[next];
+        form_closes = column_end_q[next];
+        form_stripe_end = stripe_end_q[next];
+        form_pop = 2'd2;
       end
     end
-    if (!pair_take)
-      pop = '0;
-
-    pair_column_start = !active_q;
-    pair_k = active_q ? column_k_q : k_q[head];
-    pair_m_code = active_q ? column_m_code_q : m_code_q[head];
-    pair_chunk = active_q ? chunk_q : 4'd0;
-    pair_index = active_q ? index_q : 3'd0;
-    last_index = 3'((5'd2 << pair_m_code) - 5'd1);
-    pair_chunks = active_q ? chunks_q : chunks_tag_q[head];
   end
+
+  // The pair register is formed from the queue and pair state of the cycle
+  // before and cleared by a take, so the scheduler's decision starts from
+  // flops. The next pair is formed in the cycle after a take, which keeps
+  // pairs two cycles apart and the pair words stable until the operand
+  // registers take them.
+  logic       pair_use_a_q;
+  logic       pair_use_b_q;
+  logic       pair_closes_q;
+  logic [1:0] pair_pop_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pair_valid <= 1'b0;
+    else
+      pair_valid <= form_valid && !pair_take;
+  end
+
+  // The scheduler takes the next pair's banks from these, a cycle ahead.
+  assign pair_ahead_column_start = !active_q;
+  assign pair_ahead_m_code = active_q ? column_m_code_q : m_code_q[head];
+  assign pair_ahead_chunk = active_q ? chunk_q : 4'd0;
+  assign pair_ahead_index = active_q ? index_q : 3'd0;
+
+  always_ff @(posedge clk) begin
+    pair_use_a_q <= form_use_a;
+    pair_use_b_q <= form_use_b;
+    pair_closes_q <= form_closes;
+    pair_pop_q <= form_pop;
+    pair_stripe_end <= form_stripe_end;
+    pair_column_start <= pair_ahead_column_start;
+    pair_k <= active_q ? column_k_q : k_q[head];
+    pair_m_code <= pair_ahead_m_code;
+    pair_chunks <= active_q ? chunks_q : chunks_tag_q[head];
+    pair_chunk <= pair_ahead_chunk;
+    pair_index <= pair_ahead_index;
+  end
+
+  assign pop = pair_take ? pair_pop_q : 2'd0;
+  assign last_index = 3'((5'd2 << pair_m_code) - 5'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -256,7 +293,7 @@ module rs_ingress (
         closed_q <= 1'b0;
       end else begin
         active_q <= 1'b1;
-        closed_q <= closed_q || closes;
+        closed_q <= closed_q || pair_closes_q;
         if (pair_index == last_index) begin
           index_q <= '0;
           chunk_q <= pair_chunk + 4'd1;
@@ -271,11 +308,34 @@ module rs_ingress (
   // pair words stay until the operand registers take them
   always_ff @(posedge clk) begin
     if (pair_take) begin
-      pair_data_a <= use_a ? data_q[head] : '0;
-      pair_data_b <= use_b ? data_q[next] : '0;
+      pair_data_a <= pair_use_a_q ? data_q[head] : '0;
+      pair_data_b <= pair_use_b_q ? data_q[next] : '0;
     end
   end
 
   assign ingress_idle = !open_q && !discard_q && count_q == 3'd0 && !active_q;
+
+  // ---------------------------------------------------------------------------
+  // Pair rules
+  // ---------------------------------------------------------------------------
+
+  logic pair_taken_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pair_taken_q <= 1'b0;
+    else
+      pair_taken_q <= pair_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!pair_take || pair_valid)
+        else $error("pair taken while the pair register is empty");
+      // the operand registers load the pair words one edge after the take
+      assert (!(pair_taken_q && pair_take))
+        else $error("pair words replaced before the operand registers took them");
+    end
+  end
 
 endmodule

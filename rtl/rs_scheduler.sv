@@ -17,6 +17,10 @@ module rs_scheduler (
   input  logic [2:0]        pair_index,
   input  logic              pair_stripe_end,
   output logic              pair_take,
+  input  logic              pair_ahead_column_start,
+  input  logic [1:0]        pair_ahead_m_code,
+  input  logic [3:0]        pair_ahead_chunk,
+  input  logic [2:0]        pair_ahead_index,
 
   // unit issue, cycle before edge 0
   output logic [1:0]        issue_valid,
@@ -303,52 +307,109 @@ module rs_scheduler (
   logic [4:0][1:0]          stage_group_end_q;
   logic [4:0][1:0]          stage_chunk_end_q;
 
-  logic [7:0] landing;
+  // The writes of stage 3 land at the read edge of the next cycle's choice.
+  // They are registered as a bank mask, which the butterflies of that cycle
+  // read, and checked directly by the egress choice, which is a cycle ahead.
+  logic [7:0] landing_next;
+  logic [7:0] landing_q;
 
   always_comb begin
-    landing = '0;
+    landing_next = '0;
     for (int u = 0; u < 2; u++) begin
-      if (stage_valid_q[4][u] && stage_write_q[4][u]) begin
-        landing[stage_bank_a_q[4][u]] = 1'b1;
-        landing[stage_bank_b_q[4][u]] = 1'b1;
+      if (stage_valid_q[3][u] && stage_write_q[3][u]) begin
+        landing_next[stage_bank_a_q[3][u]] = 1'b1;
+        landing_next[stage_bank_b_q[3][u]] = 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      landing_q <= '0;
+    else
+      landing_q <= landing_next;
+  end
+
   // ---------------------------------------------------------------------------
-  // Egress read from the oldest context
+  // Egress choice, one cycle ahead of the other choices
   // ---------------------------------------------------------------------------
 
+  // oldest context, also as a mask of the contexts from it upwards
+  logic [CONTEXTS-1:0] oldest_one_hot;
+  logic [CONTEXTS-1:0] age_mask_q;
+
+  always_comb begin
+    for (int x = 0; x < CONTEXTS; x++)
+      oldest_one_hot[x] = oldest_q == 3'(x);
+  end
+
+  logic       egress_choice_q;
+  logic [7:0] egress_mask_q;
+  logic [2:0] egress_bank_q;
+  logic [5:0] egress_row_q;
+  logic [5:0] egress_index_choice_q;
+  logic       egress_last_choice_q;
   logic       egress_issue_q;
   logic       egress_stage_q;
   logic [5:0] egress_index_issue_q;
   logic       egress_last_issue_q;
 
   logic       egress_take;
-  logic [7:0] egress_mask;
+  logic       egress_candidate;
   logic [2:0] egress_bank;
+  logic       egress_end;
+  logic [7:0] egress_mask_next;
 
   always_comb begin
-    logic [1:0] credit_used;
-    credit_used = egress_occupancy + 2'(egress_issue_q) + 2'(egress_stage_q);
+    logic [2:0] credit_used;
+    credit_used = 3'(egress_occupancy) + 3'(egress_choice_q) + 3'(egress_issue_q) + 3'(egress_stage_q);
+    egress_candidate = head_ready[oldest_q] && head_q[oldest_q].kind == EGRESS;
     egress_bank = head_q[oldest_q].bank_a;
-    egress_take = head_ready[oldest_q] && head_q[oldest_q].kind == EGRESS
-                  && credit_used < 2'd2 && !landing[egress_bank];
-    egress_mask = egress_take ? (8'd1 << egress_bank) : '0;
+    egress_end = head_q[oldest_q].group_end;
+    egress_take = egress_candidate && credit_used < 3'd2 && !landing_next[egress_bank];
+    egress_mask_next = egress_take ? (8'd1 << egress_bank) : '0;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      egress_choice_q <= 1'b0;
+      egress_mask_q <= '0;
+      egress_issue_q <= 1'b0;
+      egress_stage_q <= 1'b0;
+    end else begin
+      egress_choice_q <= egress_take;
+      egress_mask_q <= egress_mask_next;
+      egress_issue_q <= egress_choice_q;
+      egress_stage_q <= egress_issue_q;
+    end
+  end
+
+  // Address and tags travel with the choice, since the oldest context may
+  // already have moved on when the read is issued.
+  always_ff @(posedge clk) begin
+    egress_bank_q <= egress_bank;
+    egress_row_q <= {oldest_q, head_q[oldest_q].row_a};
+    egress_index_choice_q <= {2'b00, head_q[oldest_q].step};
+    egress_last_choice_q <= egress_end && last_column_q[oldest_q];
+    egress_index_issue_q <= egress_index_choice_q;
+    egress_last_issue_q <= egress_last_choice_q;
+    egress_data_index <= egress_index_issue_q;
+    egress_data_last <= egress_last_issue_q;
+  end
+
+  assign egress_data_valid = egress_stage_q;
 
   // ---------------------------------------------------------------------------
   // Ingress pair on unit 0
   // ---------------------------------------------------------------------------
 
-  logic       pair_spacing_q;
+  // Busy flag of the context that the next column start takes. It sees a
+  // freed context one cycle late, which only delays the start.
+  logic       allocate_busy_q;
   logic [2:0] pair_context;
   logic [5:0] pair_word_a;
   logic [5:0] pair_word_b;
-  logic [2:0] pair_bank_a;
-  logic [2:0] pair_bank_b;
   logic [5:0] pair_twiddle;
-  logic [7:0] pair_mask;
   logic [4:0] pair_m;
 
   always_comb begin
@@ -357,10 +418,37 @@ module rs_scheduler (
     pair_word_a = (6'(pair_chunk) << (3'(pair_m_code) + 3'd2)) | {2'b00, pair_index, 1'b0};
     pair_word_b = pair_word_a | 6'd1;
     pair_twiddle = pair_word_a + 6'(pair_m);
-    pair_bank_a = word_bank(pair_context, pair_m_code, pair_word_a);
-    pair_bank_b = word_bank(pair_context, pair_m_code, pair_word_b);
-    pair_take = pair_valid && !pair_spacing_q && !(pair_column_start && busy_q[allocate_q]);
-    pair_mask = pair_take ? ((8'd1 << pair_bank_a) | (8'd1 << pair_bank_b)) : '0;
+    pair_take = pair_valid && !(pair_column_start && allocate_busy_q);
+  end
+
+  // The pair's banks are registered beside the pair register, from the pair
+  // that ingress forms and the context that it will take.
+  logic [2:0] allocate_next;
+  logic [2:0] pair_context_next;
+  logic [2:0] pair_ahead_context;
+  logic [5:0] pair_ahead_word;
+  logic [2:0] pair_ahead_bank_a;
+  logic [2:0] pair_ahead_bank_b;
+  logic [7:0] pair_ahead_banks;
+  logic [2:0] pair_bank_a;
+  logic [2:0] pair_bank_b;
+  logic [7:0] pair_banks;
+
+  always_comb begin
+    allocate_next = allocate_q + 3'(pair_take && pair_column_start);
+    pair_context_next = pair_take && pair_column_start ? allocate_q : pair_context_q;
+    pair_ahead_context = pair_ahead_column_start ? allocate_next : pair_context_next;
+    pair_ahead_word = (6'(pair_ahead_chunk) << (3'(pair_ahead_m_code) + 3'd2))
+                      | {2'b00, pair_ahead_index, 1'b0};
+    pair_ahead_bank_a = word_bank(pair_ahead_context, pair_ahead_m_code, pair_ahead_word);
+    pair_ahead_bank_b = word_bank(pair_ahead_context, pair_ahead_m_code, pair_ahead_word | 6'd1);
+    pair_ahead_banks = (8'd1 << pair_ahead_bank_a) | (8'd1 << pair_ahead_bank_b);
+  end
+
+  always_ff @(posedge clk) begin
+    pair_bank_a <= pair_ahead_bank_a;
+    pair_bank_b <= pair_ahead_bank_b;
+    pair_banks <= pair_ahead_banks;
   end
 
   // ---------------------------------------------------------------------------
@@ -370,18 +458,29 @@ module rs_scheduler (
   logic [1:0]      accumulator_busy_q;
   logic [1:0][2:0] accumulator_context_q;
 
-  // first set bit of a vector in age order, counted from the oldest context
-  function automatic logic [3:0] oldest_set(input logic [CONTEXTS-1:0] vector,
-                                            input logic [2:0] oldest);
-    logic [2*CONTEXTS-1:0] doubled;
-    logic [CONTEXTS-1:0]   rotated;
-    logic [3:0]            result;
-    doubled = {vector, vector} >> oldest;
-    rotated = doubled[CONTEXTS-1:0];
+  // First set bit in age order, as a one-hot vector: the first at or above
+  // the oldest context, else the first from context 0.
+  function automatic logic [CONTEXTS-1:0] age_first(input logic [CONTEXTS-1:0] vector,
+                                                     input logic [CONTEXTS-1:0] age_mask);
+    logic [CONTEXTS-1:0] upper;
+    logic [CONTEXTS-1:0] result;
+    logic                seen_upper;
+    logic                seen_all;
+    upper = vector & age_mask;
     result = '0;
-    for (int offset = CONTEXTS - 1; offset >= 0; offset--) begin
-      if (rotated[offset])
-        result = {1'b1, oldest + 3'(offset)};
+    seen_upper = 1'b0;
+    seen_all = 1'b0;
+    for (int x = 0; x < CONTEXTS; x++) begin
+      if (upper[x] && !seen_upper)
+        result[x] = 1'b1;
+      seen_upper = seen_upper | upper[x];
+    end
+    if (!seen_upper) begin
+      for (int x = 0; x < CONTEXTS; x++) begin
+        if (vector[x] && !seen_all)
+          result[x] = 1'b1;
+        seen_all = seen_all | vector[x];
+      end
     end
     return result;
   endfunction
@@ -389,13 +488,14 @@ module rs_scheduler (
   logic [1:0]                         free_units;
   logic [CONTEXTS-1:0][1:0]           usable;
   logic [CONTEXTS-1:0]                first_unit;
+  logic [CONTEXTS-1:0]                read_blocked_q;
+  logic [CONTEXTS-1:0]                pair_conflict_q;
+  logic [CONTEXTS-1:0]                pair_blocked;
   logic [CONTEXTS-1:0]                eligible;
   logic [CONTEXTS-1:0][CONTEXTS-1:0]  companion;
-  logic [CONTEXTS-1:0][3:0]           second_choice;
-  logic                               first_take;
-  logic [2:0]                         first_context;
-  logic                               second_take;
-  logic [2:0]                         second_context;
+  logic [CONTEXTS-1:0][CONTEXTS-1:0]  second_choice;
+  logic [CONTEXTS-1:0]                first_pick;
+  logic [CONTEXTS-1:0]                second_pick;
 
   always_comb begin
     free_units = {1'b1, !pair_take};
@@ -410,10 +510,10 @@ module rs_scheduler (
           usable[x][u] = 1'b1;
       end
       first_unit[x] = !(free_units[0] && usable[x][0]);
+      pair_blocked[x] = pair_take && pair_conflict_q[x];
       eligible[x] = head_ready[x] && head_q[x].kind != EGRESS
                     && (free_units & usable[x]) != 2'b00
-                    && (read_mask[x] & (landing | egress_mask)) == 8'd0
-                    && (write_mask[x] & pair_mask) == 8'd0;
+                    && !read_blocked_q[x] && !pair_blocked[x];
     end
 
     // A second butterfly needs the unit that the first leaves and banks
@@ -425,37 +525,59 @@ module rs_scheduler (
                           && (read_mask[x] & read_mask[y]) == 8'd0
                           && (write_mask[x] & write_mask[y]) == 8'd0;
       end
-      second_choice[x] = oldest_set(companion[x], oldest_q);
+      second_choice[x] = age_first(companion[x], age_mask_q);
     end
 
-    {first_take, first_context} = oldest_set(eligible, oldest_q);
-    {second_take, second_context} = first_take ? second_choice[first_context] : 4'd0;
+    first_pick = age_first(eligible, age_mask_q);
+    second_pick = '0;
+    for (int x = 0; x < CONTEXTS; x++) begin
+      if (first_pick[x])
+        second_pick = second_pick | second_choice[x];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Issue register
   // ---------------------------------------------------------------------------
 
-  logic [1:0]      take;
-  logic [1:0][2:0] take_context;
-  logic [1:0]      take_pair;
+  // The picks select by AND-OR on one-hot vectors, one per unit. Each
+  // first pick brings its own unit and its companion's, so the units'
+  // vectors need no select after the second pick.
+  logic [1:0][CONTEXTS-1:0] unit_pick;
+  logic [1:0]               take;
+  logic [1:0]               take_pair;
+  logic [1:0][2:0]          take_context;
+  operation_t [1:0]         unit_operation;
 
   always_comb begin
-    take = '0;
-    take_context = '0;
-    take_pair = '0;
-    if (pair_take) begin
-      take[0] = 1'b1;
-      take_pair[0] = 1'b1;
-      take_context[0] = pair_context;
+    unit_pick = '0;
+    for (int x = 0; x < CONTEXTS; x++) begin
+      if (first_pick[x]) begin
+        unit_pick[first_unit[x]] = unit_pick[first_unit[x]] | (CONTEXTS'(1) << x);
+        unit_pick[!first_unit[x]] = unit_pick[!first_unit[x]] | second_choice[x];
+      end
     end
-    if (first_take) begin
-      take[first_unit[first_context]] = 1'b1;
-      take_context[first_unit[first_context]] = first_context;
+    take_pair = {1'b0, pair_take};
+    for (int u = 0; u < 2; u++) begin
+      take[u] = unit_pick[u] != '0 || take_pair[u];
+      take_context[u] = take_pair[u] ? pair_context : '0;
+      unit_operation[u] = '0;
+      for (int x = 0; x < CONTEXTS; x++) begin
+        if (unit_pick[u][x]) begin
+          take_context[u] = take_context[u] | 3'(x);
+          unit_operation[u] = unit_operation[u] | head_q[x];
+        end
+      end
     end
-    if (second_take) begin
-      take[!first_unit[first_context]] = 1'b1;
-      take_context[!first_unit[first_context]] = second_context;
+  end
+
+  // Each context's read rows by bank, ready before the picks
+  logic [CONTEXTS-1:0][7:0][2:0] bank_row;
+
+  always_comb begin
+    for (int x = 0; x < CONTEXTS; x++) begin
+      for (int n = 0; n < 8; n++)
+        bank_row[x][n] = head_q[x].bank_a == 3'(n) ? head_q[x].row_a : head_q[x].row_b;
     end
   end
 
@@ -465,34 +587,27 @@ module rs_scheduler (
   logic [7:0]      read_twice;
 
   always_comb begin
-    logic [7:0] seen;
-    read_enable_d = '0;
+    logic [CONTEXTS-1:0] picked;
+    picked = first_pick | second_pick;
+    read_enable_d = egress_mask_q;
     read_address_d = '0;
-    read_select_d = '0;
     read_twice = '0;
-    seen = '0;
-    for (int u = 0; u < 2; u++) begin
-      operation_t operation;
-      logic [2:0] x;
-      x = take_context[u];
-      operation = head_q[x];
-      if (take[u] && !take_pair[u]) begin
-        read_twice = read_twice | (seen & read_mask[x]);
-        seen = seen | read_mask[x];
-        read_enable_d[operation.bank_a] = 1'b1;
-        read_enable_d[operation.bank_b] = 1'b1;
-        read_address_d[operation.bank_a] = {x, operation.row_a};
-        read_address_d[operation.bank_b] = {x, operation.row_b};
-        read_select_d[2 * u] = operation.bank_a;
-        read_select_d[2 * u + 1] = operation.bank_b;
+    for (int n = 0; n < 8; n++) begin
+      if (egress_mask_q[n])
+        read_address_d[n] = egress_row_q;
+      for (int x = 0; x < CONTEXTS; x++) begin
+        if (picked[x] && read_mask[x][n]) begin
+          read_twice[n] = read_twice[n] | read_enable_d[n];
+          read_enable_d[n] = 1'b1;
+          read_address_d[n] = read_address_d[n] | {3'(x), bank_row[x][n]};
+        end
       end
     end
-    if (egress_take) begin
-      read_twice = read_twice | (seen & egress_mask);
-      read_enable_d[egress_bank] = 1'b1;
-      read_address_d[egress_bank] = {oldest_q, head_q[oldest_q].row_a};
-      read_select_d[4] = egress_bank;
+    for (int u = 0; u < 2; u++) begin
+      read_select_d[2 * u] = unit_operation[u].bank_a;
+      read_select_d[2 * u + 1] = unit_operation[u].bank_b;
     end
+    read_select_d[4] = egress_choice_q ? egress_bank_q : 3'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -525,7 +640,7 @@ module rs_scheduler (
       operation_t operation;
       logic [2:0] x;
       x = take_context[u];
-      operation = head_q[x];
+      operation = unit_operation[u];
       forward_d[u] = 1'b0;
       accumulate_d[u] = 1'b0;
       hold_d[u] = 1'b0;
@@ -608,41 +723,18 @@ module rs_scheduler (
     end
   end
 
-  // egress tags follow the read by two edges
-  always_ff @(posedge clk) begin
-    egress_index_issue_q <= {2'b00, head_q[oldest_q].step};
-    egress_last_issue_q <= head_q[oldest_q].group_end && last_column_q[oldest_q];
-    egress_data_index <= egress_index_issue_q;
-    egress_data_last <= egress_last_issue_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      egress_issue_q <= 1'b0;
-      egress_stage_q <= 1'b0;
-    end else begin
-      egress_issue_q <= egress_take;
-      egress_stage_q <= egress_issue_q;
-    end
-  end
-
-  assign egress_data_valid = egress_stage_q;
-
   // ---------------------------------------------------------------------------
   // Context updates
   // ---------------------------------------------------------------------------
 
   logic [CONTEXTS-1:0] advance;
+  logic [CONTEXTS-1:0] start;
   position_t           start_position;
 
   always_comb begin
-    advance = '0;
-    if (first_take)
-      advance[first_context] = 1'b1;
-    if (second_take)
-      advance[second_context] = 1'b1;
-    if (egress_take)
-      advance[oldest_q] = 1'b1;
+    advance = first_pick | second_pick | (egress_take ? oldest_one_hot : '0);
+    for (int x = 0; x < CONTEXTS; x++)
+      start[x] = pair_take && pair_column_start && allocate_q == 3'(x);
 
     start_position.phase = pair_m_code == 2'd0 ? ACCUMULATE : MIDDLE;
     start_position.chunk = '0;
@@ -650,24 +742,36 @@ module rs_scheduler (
     start_position.step = '0;
   end
 
+  // Column allocation and the egress end move the context pointers. The
+  // egress end is the only event that frees a context or moves the oldest.
+  logic [2:0] oldest_next;
+
+  assign oldest_next = oldest_q + 3'(egress_take && egress_end);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_q <= '0;
       barrier_q <= '0;
       oldest_q <= '0;
+      age_mask_q <= '1;
       allocate_q <= '0;
+      allocate_busy_q <= 1'b0;
       pair_context_q <= '0;
-      pair_spacing_q <= 1'b0;
       accumulator_busy_q <= '0;
     end else begin
-      pair_spacing_q <= pair_take;
+      allocate_q <= allocate_next;
+      allocate_busy_q <= busy_q[allocate_next];
+      oldest_q <= oldest_next;
+      for (int x = 0; x < CONTEXTS; x++)
+        age_mask_q[x] <= 3'(x) >= oldest_next;
 
-      // allocation at the first pair of a column
       if (pair_take && pair_column_start) begin
         busy_q[allocate_q] <= 1'b1;
         pair_context_q <= allocate_q;
-        allocate_q <= allocate_q + 3'd1;
       end
+
+      if (egress_take && egress_end)
+        busy_q[oldest_q] <= 1'b0;
 
       // write completions release the next group
       for (int u = 0; u < 2; u++) begin
@@ -677,21 +781,15 @@ module rs_scheduler (
 
       // accumulator ownership
       for (int u = 0; u < 2; u++) begin
-        if (take[u] && !take_pair[u] && head_q[take_context[u]].kind == ACCUMULATE) begin
-          accumulator_busy_q[u] <= !head_q[take_context[u]].last;
+        if (unit_pick[u] != '0 && unit_operation[u].kind == ACCUMULATE) begin
+          accumulator_busy_q[u] <= !unit_operation[u].last;
           accumulator_context_q[u] <= take_context[u];
         end
       end
 
       for (int x = 0; x < CONTEXTS; x++) begin
-        if (advance[x]) begin
-          if (head_q[x].group_end && head_q[x].kind != EGRESS)
-            barrier_q[x] <= 1'b1;
-          if (head_q[x].group_end && head_q[x].kind == EGRESS) begin
-            busy_q[x] <= 1'b0;
-            oldest_q <= oldest_q + 3'd1;
-          end
-        end
+        if (advance[x] && head_q[x].group_end && head_q[x].kind != EGRESS)
+          barrier_q[x] <= 1'b1;
       end
     end
   end
@@ -706,7 +804,7 @@ module rs_scheduler (
           written = written + 2'd1;
       end
 
-      if (pair_take && pair_column_start && allocate_q == 3'(x)) begin
+      if (start[x]) begin
         m_code_q[x] <= pair_m_code;
         chunks_q[x] <= pair_chunks;
         chunks_written_q[x] <= '0;
@@ -725,7 +823,7 @@ module rs_scheduler (
       fill_q <= '0;
     end else begin
       for (int x = 0; x < CONTEXTS; x++) begin
-        if (pair_take && pair_column_start && allocate_q == 3'(x))
+        if (start[x])
           fill_q[x] <= 2'd2;
         else if (fill_q[x] != 2'd0)
           fill_q[x] <= fill_q[x] - 2'd1;
@@ -733,19 +831,23 @@ module rs_scheduler (
     end
   end
 
-  // Each context's operations shift on their own gated clock, which takes
-  // the wide select off the issue decision.
+  // Each context's operations shift on their own gated clock. The gate opens
+  // for every context that could shift in the cycle, from flops alone (ready,
+  // filling, or the allocation target of a column start in the pair
+  // register), and the shift itself selects the flops' inputs.
+  logic [CONTEXTS-1:0] shift;
+  logic [CONTEXTS-1:0] gate_enable;
+
   for (genvar x = 0; x < CONTEXTS; x++) begin : gen_context
-    logic start;
-    logic shift;
     logic clk_context;
 
-    assign start = pair_take && pair_column_start && allocate_q == 3'(x);
-    assign shift = advance[x] || fill_q[x] != 2'd0 || start;
+    assign shift[x] = advance[x] || fill_q[x] != 2'd0 || start[x];
+    assign gate_enable[x] = ready_q[x] || fill_q[x] != 2'd0
+                            || (pair_valid && pair_column_start && allocate_q == 3'(x));
 
     rs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (shift || rst),
+      .enable      (gate_enable[x] || rst),
       .test_enable (test_enable),
       .gated_clk   (clk_context)
     );
@@ -757,9 +859,11 @@ module rs_scheduler (
     // a start shifts the stale operations along as well, which is harmless
     // because the context is not ready until its fill is done
     always_ff @(posedge clk_context) begin
-      head_context_q <= next_context_q;
-      next_context_q <= ahead_operation[x];
-      ahead_context_q <= start ? start_position : ahead_next[x];
+      if (shift[x]) begin
+        head_context_q <= next_context_q;
+        next_context_q <= ahead_operation[x];
+        ahead_context_q <= start[x] ? start_position : ahead_next[x];
+      end
     end
 
     assign head_q[x] = head_context_q;
@@ -801,7 +905,7 @@ module rs_scheduler (
         move_ready = 1'b0;
 
       ready_d[x] = advance[x] ? move_ready : stay_ready;
-      if (fill_q[x] != 2'd0 || (pair_take && pair_column_start && allocate_q == 3'(x)))
+      if (fill_q[x] != 2'd0 || start[x])
         ready_d[x] = 1'b0;
     end
   end
@@ -813,7 +917,22 @@ module rs_scheduler (
       ready_q <= ready_d;
   end
 
-  assign contexts_idle = busy_q == '0 && stage_valid_q == '0 && !egress_issue_q && !egress_stage_q;
+  // Bank conflicts of each context's head in the next cycle, for both
+  // outcomes of this cycle's shift: its reads against the writes landing and
+  // the egress read at that read edge, and its writes against the next pair.
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < CONTEXTS; x++) begin
+      logic [7:0] read_next;
+      logic [7:0] write_next;
+      read_next = shift[x] ? next_q[x].read_mask : head_q[x].read_mask;
+      write_next = shift[x] ? next_q[x].write_mask : head_q[x].write_mask;
+      read_blocked_q[x] <= (read_next & (landing_next | egress_mask_next)) != 8'd0;
+      pair_conflict_q[x] <= (write_next & pair_ahead_banks) != 8'd0;
+    end
+  end
+
+  assign contexts_idle = busy_q == '0 && stage_valid_q == '0
+                         && !egress_choice_q && !egress_issue_q && !egress_stage_q;
 
   // ---------------------------------------------------------------------------
   // Schedule rules
@@ -838,6 +957,18 @@ module rs_scheduler (
     end
   end
 
+  logic [7:0] landing;
+
+  always_comb begin
+    landing = '0;
+    for (int u = 0; u < 2; u++) begin
+      if (stage_valid_q[4][u] && stage_write_q[4][u]) begin
+        landing[stage_bank_a_q[4][u]] = 1'b1;
+        landing[stage_bank_b_q[4][u]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int n = 0; n < 8; n++) begin
@@ -852,6 +983,21 @@ module rs_scheduler (
         // no value is overwritten before it is read
         assert (!write_valid[w] || !unread_q[write_bank[w]][write_address[w]])
           else $error("bank %0d row %0d overwritten before its read", write_bank[w], write_address[w]);
+      end
+      // the pair's banks registered a cycle ahead match the pair
+      assert (!pair_valid
+              || (pair_bank_a == word_bank(pair_context, pair_m_code, pair_word_a)
+                  && pair_bank_b == word_bank(pair_context, pair_m_code, pair_word_b)))
+        else $error("pair banks registered for another pair");
+      for (int x = 0; x < CONTEXTS; x++) begin
+        // the conflicts registered a cycle ahead match the head's masks
+        assert (!ready_q[x]
+                || (read_blocked_q[x] == ((read_mask[x] & (landing | egress_mask_q)) != 8'd0)
+                    && (!pair_valid || pair_conflict_q[x] == ((write_mask[x] & pair_banks) != 8'd0))))
+          else $error("context %0d bank conflict registered wrongly", x);
+        // a context shifts only while its gate is open
+        assert (!shift[x] || gate_enable[x])
+          else $error("context %0d shifts with its clock gate closed", x);
       end
     end
   end
