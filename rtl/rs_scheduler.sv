@@ -308,10 +308,9 @@ module rs_scheduler (
   logic [4:0][1:0]          stage_chunk_end_q;
 
   // The writes of stage 3 land at the read edge of the next cycle's choice.
-  // They are registered as a bank mask, which the butterflies of that cycle
-  // read, and checked directly by the egress choice, which is a cycle ahead.
+  // The egress choice, which is a cycle ahead, checks them directly, and so
+  // do the context conflicts registered for the next cycle.
   logic [7:0] landing_next;
-  logic [7:0] landing_q;
 
   always_comb begin
     landing_next = '0;
@@ -321,13 +320,6 @@ module rs_scheduler (
         landing_next[stage_bank_b_q[3][u]] = 1'b1;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      landing_q <= '0;
-    else
-      landing_q <= landing_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -432,7 +424,6 @@ module rs_scheduler (
   logic [7:0] pair_ahead_banks;
   logic [2:0] pair_bank_a;
   logic [2:0] pair_bank_b;
-  logic [7:0] pair_banks;
 
   always_comb begin
     allocate_next = allocate_q + 3'(pair_take && pair_column_start);
@@ -448,7 +439,6 @@ module rs_scheduler (
   always_ff @(posedge clk) begin
     pair_bank_a <= pair_ahead_bank_a;
     pair_bank_b <= pair_ahead_bank_b;
-    pair_banks <= pair_ahead_banks;
   end
 
   // ---------------------------------------------------------------------------
@@ -993,7 +983,8 @@ module rs_scheduler (
         // the conflicts registered a cycle ahead match the head's masks
         assert (!ready_q[x]
                 || (read_blocked_q[x] == ((read_mask[x] & (landing | egress_mask_q)) != 8'd0)
-                    && (!pair_valid || pair_conflict_q[x] == ((write_mask[x] & pair_banks) != 8'd0))))
+                    && (!pair_valid || pair_conflict_q[x]
+                                       == ((write_mask[x] & ((8'd1 << pair_bank_a) | (8'd1 << pair_bank_b))) != 8'd0))))
           else $error("context %0d bank conflict registered wrongly", x);
         // a context shifts only while its gate is open
         assert (!shift[x] || gate_enable[x])
