@@ -22,8 +22,9 @@ butterfly decision from flops:
 * The egress read is chosen one cycle ahead of the other choices, into an
   egress choice register that carries its bank, row, parity index and last
   flag to the bank address and to the egress tags.
-* The pair's banks, the banks written at the next read edge, and each
-  context's bank conflicts for the next cycle are registered a cycle ahead.
+* The pair's banks and each context's bank conflicts for the next cycle
+  (its reads against the writes landing and the egress read, its writes
+  against the next pair) are registered a cycle ahead.
 * The age order is a mask register of the contexts at or above the oldest,
   and both picks are one-hot vectors that select the issue fields and the
   bank rows by AND-OR, with each context's rows by bank ready before the
@@ -90,11 +91,10 @@ rs_ingress ``pair_valid``          -2     0           a pair can be formed from 
                                                       pair state, and no pair was taken in the cycle
 rs_ingress pair fields             -2     none        column start, stripe end, k, m, chunks,
 (``pair_*``, ``pair_*_q``)                            chunk, index, words used and beats popped
-``pair_bank_a``, ``pair_bank_b``,  -2     none        banks of the pair in the pair register, from
-``pair_banks``                                        the pair being formed and its context
+``pair_bank_a``, ``pair_bank_b``  -2     none        banks of the pair in the pair register, from
+                                                      the pair being formed and its context
 ``allocate_busy_q``                -2     0           busy flag of the context that the next column
                                                       start takes, one cycle late
-``landing_q``                      -2     0           banks written at the next read edge (stage 3)
 ``read_blocked_q``,                -2     none        per context, the next head's reads meet a
 ``pair_conflict_q``                                   landing write or the egress read, or its
                                                       writes meet the next pair's banks
@@ -249,3 +249,26 @@ those of its head                                      shift
 the registered pair banks are those of the pair        pair index left out of the formed pair's word
 register
 ====================================================== ===============================================
+
+
+7 Timing
+========
+
+The change was built to the clock tree stage and timed by class at both
+grades (run 27, runs/scheduler_2_0_timing.rst). The three classes that it
+addresses are listed below in ps, after the clock tree on propagated clocks
+with placement parasitics.
+
+====================== ============ ============ ============ ============
+Class                  Before,      Before,      After,       After,
+                       937.5 ps     833.3 ps     937.5 ps     833.3 ps
+====================== ============ ============ ============ ============
+scheduler issue        +49.2        -51.9        +131.1       +30.1
+clock gate enables     +57.7        -43.4        +196.7       +95.7
+registers and counters +94.6        -6.4         +245.8       +144.7
+====================== ============ ============ ============ ============
+
+Every other class also has +30 ps or more at 833.3 ps on that layout. The
+worst scheduler path is now the operation that a context works out from
+its position (``m_code_q`` to ``next_context_q``), which takes a whole
+cycle and was not changed. Paths through the picks end at +47 ps or more.

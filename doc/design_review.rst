@@ -24,7 +24,11 @@ wiring under the notch and on the band height of the turned rows, lapsed
 with it. Findings 30 to 33
 come from a review of the plan of release 2.0 (the 1.2 GHz grade) against
 the requirements, the records of release 1.1 and the draft limits at
-833.3 ps.
+833.3 ps. Findings 34 to 42 come from a review of the first design of the
+release 2.0 scheduler and ingress change, which split the issue decision
+with a choice register. The change was revised to the design in the note
+rs_encoder 2.0 scheduler and ingress changes, and the findings below give
+what each became.
 
 
 1 Findings
@@ -333,7 +337,7 @@ below.
        and ingress changes).
      - Schedule model over every valid (k, m) with and without stalls
        (run, pipeline 2.0). Placed timing of the scheduler issue class at
-       833.3 ps, not run.
+       833.3 ps after the clock tree (run, finding 35).
    * - 32
      - From run 24's class slacks less 101.1 ps: clock gate enables
        -66.5 ps, multiplier XOR tree -59.3 ps, registers and counters
@@ -345,9 +349,10 @@ below.
        come from registers, the stages around the product register are
        rebalanced or a stage is added within 7 cycles, and the crossbar
        selects are replicated.
-     - Schedule model of the context shift one edge after its choice
-       (run). Placed timing of every class at 833.3 ps and the bank
-       latency check, not run. The multiplier choice is not yet modelled.
+     - Context gate enables from flops, with the RTL assertion that a
+       context shifts only with its gate open (run). Placed timing of every
+       class at 833.3 ps after the clock tree (run, finding 35). The bank
+       latency check and the multiplier choice, not run.
    * - 33
      - Release 1.1's 32:1 SKEW word multiplexer feeds
        ``u_regs.response_data`` from the skew table in core_clk. The
@@ -359,3 +364,106 @@ below.
        before the access.
      - Locked testbench's skew_readback run and the class's setup slack at
        both grades, not run.
+   * - 34
+     - Ingress pair words overwritten before the operand registers take
+       them. With the take moved to the choice edge (-2) and pairs two
+       cycles apart, the next pair's take falls at this pair's edge 0,
+       before the operand load at edge 1.
+     - high
+     - The take stays in the cycle before edge -1 and the pair words are
+       loaded at edge -1 as in release 1.1. The pair register is cleared
+       by a take, so the next take loads at edge +1 at the earliest.
+     - RTL assertion that no pair is taken in the cycle after a take, seen
+       to fire with the register not cleared. Codes, workload and
+       backpressure runs at both grades (run). Model variant of a pair
+       register not cleared (run).
+   * - 35
+     - Registers at the end of the decision cone still fail: run 24's
+       slacks less 101.1 ps give -72.8 to -28.1 ps at ``oldest_q``,
+       ``accumulator_context_q``, ``accumulator_busy_q``, ``busy_q``,
+       ``ready_q`` and ``barrier_q``, and -23.7 ps at
+       ``gen_context[*].next_context_q``.
+     - high
+     - Every input of the butterfly decision comes from flops: the pair
+       register and its banks, the egress choice a cycle ahead, each
+       context's registered bank conflicts, and an age mask instead of
+       the rotation by ``oldest_q``. The picks select by one-hot AND-OR.
+       ``busy_q`` and ``oldest_q`` change at an egress choice only.
+     - Placed timing at 833.3 ps and 937.5 ps of every class, at placement
+       and after the clock tree (run 27): every class +30.1 ps or more at
+       833.3 ps after the tree (run).
+   * - 36
+     - A registered gate enable moves the fill shifts one edge later. The
+       first shift then takes a stale next position, and the first
+       operation issues one cycle early (word 0 of context 0 read at 8
+       before its write).
+     - medium
+     - The shift stays at the edge after the decision. The gate enable
+       comes from flops as a superset of the shift (ready, filling, or
+       the next column start's context), and the shift selects the flops'
+       inputs, so fill, start and readiness are those of release 1.1.
+     - RTL assertion that a context shifts only with its gate open, seen
+       to fire without the ready flag. Codes run (first column of each m
+       after reset and after idle) and workload run (contexts reused under
+       load) at both grades (run).
+   * - 37
+     - The model does not model the change: it sees beats one cycle early,
+       frees the egress credit at skid entry, allocates at the first beat,
+       and two of its tests (read to write 5, decision to write 6) cannot
+       fail. With the RTL's lag, credit and allocation, 32+8 gives 1.257
+       cycles per beat.
+     - medium
+     - The model takes the ingress lag, the egress lead and the free delay
+       as parameters, counts the skid as the RTL does and allocates at the
+       first pair. Release 2.0 gives 1.246 for 32+8. The two tests are
+       replaced by tests of each effect and of its wrong variant, and read
+       to write is left to the bank latency check.
+     - Model tests (run). Bank latency check on the placed netlist of run
+       27, 5 to 6 cycles (run). The bank_write_late fault, caught by the
+       workload run's bank assertion (run).
+   * - 38
+     - Egress rate misstated: with the choice register a read holds its
+       credit four cycles (three in release 1.1), so egress reads two
+       words in five cycles, not two in three.
+     - low
+     - Stated so in the change note and the interface specification.
+     - Model test of the read spacing of a 1+16 column (run). Workload run
+       and the backpressure run's 1+16 stripe with sink stalls at both
+       grades (run).
+   * - 39
+     - Egress tag and last flag sampled from ``head_q[oldest_q]`` in the
+       address cycle: after a column's last egress choice ``oldest_q`` has
+       moved, so the last parity beat carries the next context's index and
+       loses tlast.
+     - medium
+     - The egress choice register carries the row, parity index and last
+       flag, and the tags follow it by two further registers.
+     - Codes and framing runs with sink stalls, and the backpressure run,
+       at both grades (run).
+   * - 40
+     - Reset and scan of the new registers not stated. A registered gate
+       enable without ``| rst`` leaves the gate open one edge after reset,
+       and the valid bits of the new registers need a reset.
+     - low
+     - Every gate keeps ``| rst``. The new registers are listed with their
+       reset values and chains in the change note. Valid bits, masks and
+       the allocation flag are reset, and the age mask resets to all ones.
+     - Four-state reset run on the RTL and on the placed netlist of run 27,
+       core_reset and both_resets runs at both grades, and scan shift
+       simulation of the eight chains on that netlist (run).
+   * - 41
+     - The failing cases quoted for the draft rows do not reproduce on the
+       committed model.
+     - low
+     - The wrong variants and their reports in the change note were
+       regenerated from the committed model, and each is a test.
+     - Model tests (run).
+   * - 42
+     - The note puts the pair register and the allocation flag at edge -2
+       where they are at -3, and names no section of the specification.
+     - low
+     - Edges are given for the revised registers (the pair register, the
+       allocation flag and the egress choice at -2), and sections 3.3,
+       3.4 and 4.5 of the specification and the egress section of the
+       interface specification are updated.
+     - Document change, no test.

@@ -110,6 +110,12 @@ held. m_axis_tvalid falls without a transfer only when the core domain
 enters reset. A stalled sink holds up egress only, and ingress stops when
 the block has no room left for another column. No beat is lost.
 
+The block reads a parity word only while its two egress entries have room
+for every read in flight, so with m_axis_tready held at 1 it sends at most
+two parity beats in any five core_clk cycles (two in four in release 1.1). In the
+schedule model, the last parity beat of a lone 32+8 column leaves 120
+cycles after its first data beat (115 in release 1.1).
+
 2.3 Throughput
 --------------
 

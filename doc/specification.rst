@@ -230,6 +230,8 @@ timing need it.
 ====== ================================================ ==========================================
 Edge   Registers                                        Work in the cycle before the edge
 ====== ================================================ ==========================================
+-2     ingress pair register and its banks, egress      pair forming, egress choice, conflicts of
+       choice, context conflicts, allocation flag       each context's next head
 -1     scheduler issue (unit operations, bank           issue decision
        addresses, twiddle index, read selects)
 0      SRAM address and enable, twiddle, unit control   skew table read, address to the SRAM pins
@@ -240,6 +242,11 @@ Edge   Registers                                        Work in the cycle before
 4      bank write registers                             write crossbar and bus to the bank
 5      SRAM write                                       none
 ====== ================================================ ==========================================
+
+Every input of the issue decision comes from flops written at edge -2 or
+earlier. The egress read of a word is chosen one cycle before the
+butterflies that read at the same edge, so its choice register sits at
+edge -2 and its bank address at edge -1.
 
 The operand registers take their words either from the read crossbar or,
 in the first inverse stage, from the ingress pair. A bank never sees a read
@@ -302,10 +309,14 @@ whose accumulator is free.
 In every cycle the scheduler makes its choices for the read edge two cycles
 later, in the following order of priority.
 
-1. An egress read of the oldest context, when egress has a free entry
-   counting the reads in flight, and the bank is not written at that edge.
-2. An ingress pair on unit 0. The pair register holds a pair until its
-   operands are taken, so at most one pair is issued every two cycles.
+1. An egress read of the oldest context, chosen one cycle earlier, when
+   egress has a free entry counting the reads in flight and the choice
+   register, and the bank is not written at that edge. The choice register
+   carries the word's row, parity index and last flag.
+2. An ingress pair on unit 0. The pair register is formed from the beats
+   queued by the cycle before and is emptied by a take, so at most one
+   pair is issued every two cycles and the pair words stay until the
+   operand registers take them.
 3. One butterfly from each context in age order, oldest first, while a unit
    is free. A butterfly is taken only if neither of its banks is written at
    its read edge or read by an earlier choice, and neither of its write
@@ -335,7 +346,10 @@ Contexts  32+8       48+16       48+4
 8         1.225      1.766       1.031
 ========= ========== =========== ==========
 
-Eight contexts keep 32+8 under the model's bar of 1.25 cycles per beat. A
+Eight contexts keep 32+8 under the model's bar of 1.25 cycles per beat.
+These figures are those of release 1.1. Release 2.0 gives 1.246, 1.805 and
+1.036 for the three codes with eight contexts, mostly because an egress
+read holds its credit one cycle longer. A
 32+8 column is resident for about 170 cycles under load, so fewer contexts
 leave the ingress waiting for a free one. Without the separate accumulators
 an accumulation would hold its unit for the whole run, and the model then
@@ -449,8 +463,10 @@ result registers               valid of edge 2, unless the butterfly continues
 accumulator registers          valid of edge 2 for a chunk of an accumulation
                                other than its last
 bank write register            a write to that bank
-context head operations        an issue from that context, or its fill after
-(scheduler, one per context)   allocation
+context head operations        the context is ready, filling after allocation,
+(scheduler, one per context)   or the next column start's context in the pair
+                               register (the shift itself selects the flops'
+                               inputs)
 ============================== ================================================
 
 Valid bits live in flops that are never gated, and the synchronized reset

@@ -54,6 +54,8 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               layouts and views
 26  c189672   trial at 833.3 ps,           -34.0      -2,850.0     -0.1      none       none     23,440
               placement repair
+27  b1adab7   scheduler change at          +30.1      0.0          +14.4     none       none     24,049
+              833.3 ps, clock tree
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -82,7 +84,10 @@ that it touched, so the overflow is release 1.0's. Run 24's sign-off
 figures of both configurations are those now in signoff.csv. Run 26 is
 the placed trial of release 2.0 at 833.3 ps (trial_1200.rst), with ideal
 clocks and placement parasitics, hold at FF before the clock trees, and
-the area of the whole design with the SRAMs from the resize stage.
+the area of the whole design with the SRAMs from the resize stage. Run 27
+is the release 2.0 scheduler change at 833.3 ps (scheduler_2_0_timing.rst),
+timed after the clock trees on propagated clocks with placement
+parasitics, with the area of the clock tree stage.
 
 The records are:
 
@@ -101,6 +106,7 @@ The records are:
 * run 22, release 1.0: release_1_0.rst
 * runs 23 to 25, the release 1.1 ECO: release_1_1_eco.rst, and for the
   ECO layout's sign-off timing worst_paths_eco.rst
+* run 27, the release 2.0 scheduler change: scheduler_2_0_timing.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
