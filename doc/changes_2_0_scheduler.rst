@@ -272,3 +272,33 @@ Every other class also has +30 ps or more at 833.3 ps on that layout. The
 worst scheduler path is now the operation that a context works out from
 its position (``m_code_q`` to ``next_context_q``), which takes a whole
 cycle and was not changed. Paths through the picks end at +47 ps or more.
+
+
+8 Verification
+==============
+
+The results of the checks run on the change are listed below.
+
+================================== ===================================================================
+Check                              Result
+================================== ===================================================================
+locked testbench, 833.3 ps         16 of 16 items pass, bench_cycles_per_beat 1.1949 (1.1903 before)
+locked testbench, 937.5 ps         16 of 16 items pass, bench_cycles_per_beat 1.1949
+coverage                           passes, 5 points not reached (the counters' upper-half steps)
+mutants                            28 of 30 caught over all modules, 20 of 20 in control logic
+faults                             bank_write_late, bank_map_shared and skew_read_swapped caught
+four-state reset                   passes on the RTL and on the placed netlist of run 27
+scan shift                         8 chains, 0 mismatches, on the placed netlist of run 27
+equivalence of the synthesized     equivalent
+netlist
+bank read to bank write            5 to 6 cycles on the placed netlist of run 27 (limit 7)
+schedule model                     22 tests pass
+================================== ===================================================================
+
+The two surviving mutants are a clock gate's test enable inverted, which
+shows only in scan, and the reset term of a context gate's enable stuck at
+0. The context flops hold no state that a reset must clear, since a
+column start fills them before the context is ready, so no run can see the
+second one. The faults check could not judge request_unsynchronized,
+because the clock-domain crossing check does not run in that partial run
+with or without the fault.
