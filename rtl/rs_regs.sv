@@ -158,78 +158,49 @@ module rs_regs (
   // Counters
   // --------------------------------------------------------------------------
 
-  // Each counter's upper half steps on a flag that is set while the lower
-  // half is all ones, so no carry runs through all 32 bits in one cycle and
-  // the count stays exact at every edge.
   logic [31:0] stripe_count_q;
   logic [31:0] beat_count_q;
   logic [31:0] parity_count_q;
   logic [31:0] error_count_q;
   logic [31:0] stall_count_q;
 
-  logic        stripe_low_full_q;
-  logic        beat_low_full_q;
-  logic        parity_low_full_q;
-  logic        error_low_full_q;
-  logic        stall_low_full_q;
-
   always_ff @(posedge clk) begin
     if (rst || clear_counters) begin
       stripe_count_q <= '0;
-      stripe_low_full_q <= 1'b0;
     end else if (count_stripe) begin
-      stripe_count_q[15:0] <= stripe_count_q[15:0] + 16'd1;
-      stripe_low_full_q <= stripe_count_q[15:0] == 16'hfffe;
-      if (stripe_low_full_q)
-        stripe_count_q[31:16] <= stripe_count_q[31:16] + 16'd1;
+      stripe_count_q <= stripe_count_q + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear_counters) begin
       beat_count_q <= '0;
-      beat_low_full_q <= 1'b0;
     end else if (count_beat) begin
-      beat_count_q[15:0] <= beat_count_q[15:0] + 16'd1;
-      beat_low_full_q <= beat_count_q[15:0] == 16'hfffe;
-      if (beat_low_full_q)
-        beat_count_q[31:16] <= beat_count_q[31:16] + 16'd1;
+      beat_count_q <= beat_count_q + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear_counters) begin
       parity_count_q <= '0;
-      parity_low_full_q <= 1'b0;
     end else if (count_parity) begin
-      parity_count_q[15:0] <= parity_count_q[15:0] + 16'd1;
-      parity_low_full_q <= parity_count_q[15:0] == 16'hfffe;
-      if (parity_low_full_q)
-        parity_count_q[31:16] <= parity_count_q[31:16] + 16'd1;
+      parity_count_q <= parity_count_q + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear_counters) begin
       error_count_q <= '0;
-      error_low_full_q <= 1'b0;
     end else if (count_error) begin
-      error_count_q[15:0] <= error_count_q[15:0] + 16'd1;
-      error_low_full_q <= error_count_q[15:0] == 16'hfffe;
-      if (error_low_full_q)
-        error_count_q[31:16] <= error_count_q[31:16] + 16'd1;
+      error_count_q <= error_count_q + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear_counters) begin
       stall_count_q <= '0;
-      stall_low_full_q <= 1'b0;
     end else if (count_stall) begin
-      stall_count_q[15:0] <= stall_count_q[15:0] + 16'd1;
-      stall_low_full_q <= stall_count_q[15:0] == 16'hfffe;
-      if (stall_low_full_q)
-        stall_count_q[31:16] <= stall_count_q[31:16] + 16'd1;
+      stall_count_q <= stall_count_q + 32'd1;
     end
   end
 
