@@ -146,11 +146,19 @@ module rs_butterfly (
   // Operand source and lanes
   // --------------------------------------------------------------------------
 
+  logic [255:0] bank_x;
+  logic [255:0] ingress_x;
   logic [255:0] operand_a;
-  logic [255:0] operand_b;
+  logic [255:0] operand_x;
 
+  // The multiplicand x is formed ahead of the operand registers to shorten
+  // the product cycle: b in the forward transform, a ^ b in the inverse. It
+  // is formed on each source before the source select, so that the select,
+  // which fans out to 512 bits, stays the last level.
+  assign bank_x    = forward_e0_q ? bank_b : bank_a ^ bank_b;
+  assign ingress_x = forward_e0_q ? ingress_b : ingress_a ^ ingress_b;
   assign operand_a = ingress_e0_q ? ingress_a : bank_a;
-  assign operand_b = ingress_e0_q ? ingress_b : bank_b;
+  assign operand_x = ingress_e0_q ? ingress_x : bank_x;
 
   for (genvar i = 0; i < 16; i++) begin : gen_lane
     rs_butterfly_lane u_lane (
@@ -159,9 +167,8 @@ module rs_butterfly (
       .clk_result      (clk_result),
       .clk_accumulator (clk_accumulator),
       .a_in          (operand_a[16 * i +: 16]),
-      .b_in          (operand_b[16 * i +: 16]),
+      .x_in          (operand_x[16 * i +: 16]),
       .matrix        (matrix),
-      .forward_e1    (forward_e1_q),
       .forward_e2    (forward_e2_q),
       .accumulate_e2 (accumulate_e2_q),
       .fold_e3       (fold_e3_q),

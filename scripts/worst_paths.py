@@ -161,7 +161,7 @@ CLASSES = [
     },
     {
         "name": "operand capture",
-        "end": LANE + r"operand_[ab]_q",
+        "end": LANE + r"operand_[abx]_q",
         "setup": "The ingress pair and the unit's control reach all lanes, so a buffer tree "
                  "placed by lane would widen it.",
         "hold": "A delay cell ahead of the operand register would widen it.",
