@@ -158,49 +158,72 @@ module rs_regs (
   // Counters
   // --------------------------------------------------------------------------
 
-  logic [31:0] stripe_count_q;
-  logic [31:0] beat_count_q;
-  logic [31:0] parity_count_q;
-  logic [31:0] error_count_q;
-  logic [31:0] stall_count_q;
+  localparam int COUNT_STRIPES = 0;
+  localparam int COUNT_BEATS   = 1;
+  localparam int COUNT_PARITY  = 2;
+  localparam int COUNT_ERRORS  = 3;
+  localparam int COUNT_STALLS  = 4;
+
+  logic [4:0]       count_event;
+  logic [4:0][31:0] counter;
+
+  assign count_event = {count_stall, count_error, count_parity, count_beat, count_stripe};
+
+  // Each counter is two 16-bit halves. low_full_q is set exactly while the
+  // lower half is all ones, so the upper half steps on the same event as a
+  // single 32-bit counter would, without a carry chain through all 32 bits.
+  for (genvar n = 0; n < 5; n++) begin : gen_counter
+    logic [15:0] low_q;
+    logic [15:0] high_q;
+    logic        low_full_q;
+
+    always_ff @(posedge clk) begin
+      if (rst || clear_counters) begin
+        low_q      <= '0;
+        low_full_q <= 1'b0;
+      end else if (count_event[n]) begin
+        low_q      <= low_q + 16'd1;
+        low_full_q <= low_q == 16'hFFFE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || clear_counters) begin
+        high_q <= '0;
+      end else if (count_event[n] && low_full_q) begin
+        high_q <= high_q + 16'd1;
+      end
+    end
+
+    assign counter[n] = {high_q, low_q};
+  end
+
+  // --------------------------------------------------------------------------
+  // SKEW word read
+  // --------------------------------------------------------------------------
+
+  // The 32:1 word multiplexer of the table is registered at the access and
+  // answered one cycle later, to keep it off the response register's path.
+  // The table is written one cycle after a SKEW write is acknowledged, long
+  // before the ring can bring the next request, so a read of the same word
+  // returns the new value.
+  logic        skew_read;
+  logic        skew_read_q;
+  logic [31:0] skew_word_q;
+
+  assign skew_read = access && !request_write && request_address[5];
 
   always_ff @(posedge clk) begin
-    if (rst || clear_counters) begin
-      stripe_count_q <= '0;
-    end else if (count_stripe) begin
-      stripe_count_q <= stripe_count_q + 32'd1;
+    if (access) begin
+      skew_word_q <= skew_read_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear_counters) begin
-      beat_count_q <= '0;
-    end else if (count_beat) begin
-      beat_count_q <= beat_count_q + 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || clear_counters) begin
-      parity_count_q <= '0;
-    end else if (count_parity) begin
-      parity_count_q <= parity_count_q + 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || clear_counters) begin
-      error_count_q <= '0;
-    end else if (count_error) begin
-      error_count_q <= error_count_q + 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || clear_counters) begin
-      stall_count_q <= '0;
-    end else if (count_stall) begin
-      stall_count_q <= stall_count_q + 32'd1;
+    if (handshake_reset) begin
+      skew_read_q <= 1'b0;
+    end else begin
+      skew_read_q <= skew_read;
     end
   end
 
@@ -223,18 +246,16 @@ module rs_regs (
       end else if (request_address != ADDRESS_CONTROL) begin
         accepted = 1'b0;
       end
-    end else if (request_address[5]) begin
-      read_value = skew_read_data;
-    end else begin
+    end else if (!request_address[5]) begin
       case (request_address)
         ADDRESS_CONTROL: read_value = {31'd0, enable};
         ADDRESS_CODE:    read_value = {19'd0, code_m, 2'd0, code_k};
         ADDRESS_STATUS:  read_value = {29'd0, stripe_open, enable, idle};
-        ADDRESS_STRIPES: read_value = stripe_count_q;
-        ADDRESS_BEATS:   read_value = beat_count_q;
-        ADDRESS_PARITY:  read_value = parity_count_q;
-        ADDRESS_ERRORS:  read_value = error_count_q;
-        ADDRESS_STALLS:  read_value = stall_count_q;
+        ADDRESS_STRIPES: read_value = counter[COUNT_STRIPES];
+        ADDRESS_BEATS:   read_value = counter[COUNT_BEATS];
+        ADDRESS_PARITY:  read_value = counter[COUNT_PARITY];
+        ADDRESS_ERRORS:  read_value = counter[COUNT_ERRORS];
+        ADDRESS_STALLS:  read_value = counter[COUNT_STALLS];
         default:         accepted   = 1'b0;
       endcase
     end
@@ -246,14 +267,21 @@ module rs_regs (
   always_ff @(posedge clk) begin
     if (access) begin
       response_status <= accepted ? STATUS_OK : STATUS_ERROR;
-      response_data   <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skew_read_q) begin
+      response_data <= skew_word_q;
+    end else if (access) begin
+      response_data <= read_value;
     end
   end
 
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
       acknowledge_toggle <= 1'b0;
-    end else if (access) begin
+    end else if ((access && !skew_read) || skew_read_q) begin
       acknowledge_toggle <= !acknowledge_toggle;
     end
   end
