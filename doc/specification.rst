@@ -165,8 +165,8 @@ rs_scheduler       eight column contexts, butterfly issue for both units, bank  
 rs_skew_table      57 stored 16-bit twiddles, one write port, two read ports    912 flops  
 rs_twiddle         matrix expansion of a twiddle, one per unit                  2 x 256 flops
 rs_butterfly       butterfly unit of 16 lanes, control pipeline, stage gates    control only
-rs_butterfly_lane  product by the broadcast matrix, butterfly, accumulation     32 x 144 flops
-rs_read_xbar       8 banks to 5 ports (a and b of each unit, egress), 8:1 a bit none
+rs_butterfly_lane  product by the broadcast matrix, butterfly, accumulation     32 x 160 flops
+rs_read_xbar       8 banks to 5 ports (a and b of each unit, egress), 8:1 a bit 5 x 8 x 3 flops
 rs_write_xbar      4 result ports to 8 banks, write register at each bank       8 x 256 flops
 rs_bank            fakeram7_64x256 and its clock gate                           SRAM
 rs_egress          2-entry skid and AXI4-Stream master                          2 x 264 flops
@@ -197,15 +197,19 @@ twiddle stream depends only on the schedule, so the matrix and its fanout to
 256 AND gates a unit have their own pipeline stages ahead of the data and
 take no cycle of the read-to-write budget.
 
-A lane holds 144 flops and works on one symbol of each operand word
-(lane i takes bits [16i+15:16i]). The lane's steps are listed below, with the
-register written at each edge.
+A lane holds 160 flops and works on one symbol of each operand word
+(lane i takes bits [16i+15:16i]). The multiplicand x = forward ? b : a ^ b
+is formed ahead of the operand registers, in the cycle of the read
+crossbar, and the product M_t x is registered as two halves, pl over
+columns 0 to 7 of the matrix and ph over columns 8 to 15, which the
+butterfly XOR joins. The lane's steps are listed below, with the register
+written at each edge.
 
 =========== ================================== ==================================================
 Edge        Register                           Logic in the cycle after it
 =========== ================================== ==================================================
-1           op_a, op_b                         x = forward ? op_b : op_a ^ op_b, p = M_t x
-2           pa = op_a, px = x, pp = p          a' = pa ^ pp, b' = forward ? px ^ a' : px
+1           op_a, op_x                         pl, ph = halves of M_t op_x
+2           pa = op_a, px = op_x, pl, ph       a' = pa ^ pl ^ ph, b' = forward ? px ^ a' : px
 3           ra, rb                             a_out = ra, b_out = fold ? ra ^ rb : rb
 =========== ================================== ==================================================
 
@@ -215,8 +219,10 @@ for every chunk of an accumulation but the last, to the accumulator
 registers (acc_a, acc_b). Because the accumulator is apart from the result
 registers, a unit can run other butterflies between the chunks of an
 accumulation, which the schedule needs to reach its throughput. The
-multiplier is 256 AND2 cells in one level and 240 XOR2 cells in sixteen
-trees of four levels, since ASAP7's XOR cells have two inputs.
+multiplier is 256 AND2 cells in one level and 224 XOR2 cells in 32 trees
+of three levels, since ASAP7's XOR cells have two inputs. The last 16 XOR2
+cells of each tree moved into the butterfly XOR after the product register,
+which costs 16 flops a lane (512 in all) and keeps the five-cycle pipeline.
 
 3.3 Pipeline
 ------------
@@ -232,17 +238,23 @@ Edge   Registers                                        Work in the cycle before
 ====== ================================================ ==========================================
 -1     scheduler issue (unit operations, bank           issue decision
        addresses, twiddle index, read selects)
-0      SRAM address and enable, twiddle, unit control   skew table read, address to the SRAM pins
-1      operands a and b, matrix                         SRAM read, read crossbar, bus to the unit,
-                                                        matrix expansion
-2      product                                          pre-XOR, AND level and XOR tree
-3      result                                           butterfly XOR and accumulation
+0      SRAM address and enable, twiddle, unit control,  skew table read, address to the SRAM pins
+       read selects (a copy for each 32-bit group)
+1      operands a and x, matrix                         SRAM read, read crossbar, bus to the unit,
+                                                        pre-XOR and multiplicand select, matrix
+                                                        expansion
+2      product halves                                   AND level and three XOR levels
+3      result                                           last product XOR, butterfly XOR and
+                                                        accumulation
 4      bank write registers                             write crossbar and bus to the bank
 5      SRAM write                                       none
 ====== ================================================ ==========================================
 
 The operand registers take their words either from the read crossbar or,
-in the first inverse stage, from the ingress pair. A bank never sees a read
+in the first inverse stage, from the ingress pair. Each port's read select
+is registered once for every 32-bit group of its multiplexers, so that each
+copy is placed by its column and drives 32 bits. Synthesis must keep the
+copies, which are equal by design. A bank never sees a read
 and a write in one cycle.
 
 
@@ -404,9 +416,20 @@ reset state. No access is then performed twice, in part, or without a
 request.
 
 From release 1.1 a read of SKEW takes its word from a third read port of
-the skew table, a 32-bit word multiplexer selected by the request address,
-and the response register holds it as it holds every other read value
-(section 10).
+the skew table, a 32-bit word multiplexer selected by the request address
+(section 10). From release 2.0 that word is first loaded into a core_clk
+register (skew_word_q) at the access, under the same synchronized request
+as every other capture of the request fields. The response register takes
+it one cycle later, and the acknowledge toggles with it, so a SKEW read is
+answered one core_clk cycle after any other access. The word multiplexer is
+then never on the path into the response register. A SKEW write reaches
+the table one cycle after its acknowledge, long before the ring can bring
+the next request, so a read of the same word returns the written value.
+
+The event counters of the register map are each built as two 16-bit halves
+and a flag that is set exactly while the lower half is all ones. The upper
+half steps on the event that wraps the lower half, so the read value is
+that of a single 32-bit counter in every cycle.
 
 Every path between the domains, and every path from a reset port, is
 bounded by a set_max_delay of 0.9375 ns with clock latency ignored and no
