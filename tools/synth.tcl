@@ -97,6 +97,20 @@ report_results               > $out_dir/results.rpt
 report_cell_usage            > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_estimate              > $out_dir/estimate.rpt
+
+# Worst paths of the lane, crossbar and register cones, one file each
+foreach {cone from to} {
+    product   u_unit_*/gen_lane*u_lane/operand_x_q*  u_unit_*/gen_lane*u_lane/product_q*
+    operand   {}                                     u_unit_*/gen_lane*u_lane/operand_*
+    butterfly {}                                     {u_unit_*/gen_lane*u_lane/result_* u_unit_*/gen_lane*u_lane/accumulator_*}
+    select    u_read_xbar/*                          {}
+    registers {}                                     u_regs/*
+} {
+    set bounds {}
+    if {$from ne ""} { lappend bounds -from [get_cells $from] }
+    if {$to ne ""}   { lappend bounds -to [get_cells $to] }
+    report_checks -path_count 5 {*}$bounds > $out_dir/cone_$cone.rpt
+}
 write_register_record          $out_dir/registers.tsv
 
 # Cell count by unit
