@@ -165,7 +165,7 @@ rs_scheduler       eight column contexts, butterfly issue for both units, bank  
 rs_skew_table      57 stored 16-bit twiddles, one write port, two read ports    912 flops  
 rs_twiddle         matrix expansion of a twiddle, one per unit                  2 x 256 flops
 rs_butterfly       butterfly unit of 16 lanes, control pipeline, stage gates    control only
-rs_butterfly_lane  product by the broadcast matrix, butterfly, accumulation     32 x 160 flops
+rs_butterfly_lane  product by the broadcast matrix, butterfly, accumulation     32 x 144 flops
 rs_read_xbar       8 banks to 5 ports (a and b of each unit, egress), 8:1 a bit 5 x 8 x 3 flops
 rs_write_xbar      4 result ports to 8 banks, write register at each bank       8 x 256 flops
 rs_bank            fakeram7_64x256 and its clock gate                           SRAM
@@ -197,19 +197,18 @@ twiddle stream depends only on the schedule, so the matrix and its fanout to
 256 AND gates a unit have their own pipeline stages ahead of the data and
 take no cycle of the read-to-write budget.
 
-A lane holds 160 flops and works on one symbol of each operand word
+A lane holds 144 flops and works on one symbol of each operand word
 (lane i takes bits [16i+15:16i]). The multiplicand x = forward ? b : a ^ b
 is formed ahead of the operand registers, in the cycle of the read
-crossbar, and the product M_t x is registered as two halves, pl over
-columns 0 to 7 of the matrix and ph over columns 8 to 15, which the
-butterfly XOR joins. The lane's steps are listed below, with the register
-written at each edge.
+crossbar, so the product cycle holds only the AND level and the XOR tree.
+The lane's steps are listed below, with the register written at each
+edge.
 
 =========== ================================== ==================================================
 Edge        Register                           Logic in the cycle after it
 =========== ================================== ==================================================
-1           op_a, op_x                         pl, ph = halves of M_t op_x
-2           pa = op_a, px = op_x, pl, ph       a' = pa ^ pl ^ ph, b' = forward ? px ^ a' : px
+1           op_a, op_x                         p = M_t op_x
+2           pa = op_a, px = op_x, pp = p       a' = pa ^ pp, b' = forward ? px ^ a' : px
 3           ra, rb                             a_out = ra, b_out = fold ? ra ^ rb : rb
 =========== ================================== ==================================================
 
@@ -219,10 +218,8 @@ for every chunk of an accumulation but the last, to the accumulator
 registers (acc_a, acc_b). Because the accumulator is apart from the result
 registers, a unit can run other butterflies between the chunks of an
 accumulation, which the schedule needs to reach its throughput. The
-multiplier is 256 AND2 cells in one level and 224 XOR2 cells in 32 trees
-of three levels, since ASAP7's XOR cells have two inputs. The last 16 XOR2
-cells of each tree moved into the butterfly XOR after the product register,
-which costs 16 flops a lane (512 in all) and keeps the five-cycle pipeline.
+multiplier is 256 AND2 cells in one level and 240 XOR2 cells in sixteen
+trees of four levels, since ASAP7's XOR cells have two inputs.
 
 3.3 Pipeline
 ------------
@@ -243,9 +240,8 @@ Edge   Registers                                        Work in the cycle before
 1      operands a and x, matrix                         SRAM read, read crossbar, bus to the unit,
                                                         pre-XOR and multiplicand select, matrix
                                                         expansion
-2      product halves                                   AND level and three XOR levels
-3      result                                           last product XOR, butterfly XOR and
-                                                        accumulation
+2      product                                          AND level and XOR tree
+3      result                                           butterfly XOR and accumulation
 4      bank write registers                             write crossbar and bus to the bank
 5      SRAM write                                       none
 ====== ================================================ ==========================================

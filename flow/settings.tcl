@@ -101,7 +101,7 @@ set scan_cone_depth        3
 set lane_count             16
 set lane_width             16
 set unit_count             2
-set unit_flops_per_lane    160
+set unit_flops_per_lane    144
 set bank_write_bits        256
 set slice_gap              2.16
 

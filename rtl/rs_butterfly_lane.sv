@@ -35,27 +35,22 @@ module rs_butterfly_lane (
   // Multiply (edge 2)
   // --------------------------------------------------------------------------
 
-  logic [15:0] product_low;
-  logic [15:0] product_high;
+  logic [15:0] product;
   logic [15:0] pass_a_q;
   logic [15:0] pass_x_q;
-  logic [31:0] product_q;
+  logic [15:0] product_q;
 
-  // The XOR tree stops one level short. Its two halves (columns 0-7 and
-  // 8-15) are registered and joined in the butterfly XOR of the next cycle.
   always_comb begin
-    product_low  = '0;
-    product_high = '0;
-    for (int c = 0; c < 8; c++) begin
-      product_low  = product_low  ^ ({16{operand_x_q[c]}}     & matrix[16 * c +: 16]);
-      product_high = product_high ^ ({16{operand_x_q[c + 8]}} & matrix[16 * (c + 8) +: 16]);
+    product = '0;
+    for (int c = 0; c < 16; c++) begin
+      product = product ^ ({16{operand_x_q[c]}} & matrix[16 * c +: 16]);
     end
   end
 
   always_ff @(posedge clk_product) begin
     pass_a_q  <= operand_a_q;
     pass_x_q  <= operand_x_q;
-    product_q <= {product_high, product_low};
+    product_q <= product;
   end
 
   // --------------------------------------------------------------------------
@@ -71,7 +66,7 @@ module rs_butterfly_lane (
   logic [15:0] accumulator_a_q;
   logic [15:0] accumulator_b_q;
 
-  assign next_a = pass_a_q ^ product_q[15:0] ^ product_q[31:16];
+  assign next_a = pass_a_q ^ product_q;
   assign next_b = forward_e2 ? pass_x_q ^ next_a : pass_x_q;
   assign sum_a = accumulate_e2 ? accumulator_a_q ^ next_a : next_a;
   assign sum_b = accumulate_e2 ? accumulator_b_q ^ next_b : next_b;
