@@ -300,6 +300,43 @@ sdc-grades-check-case:
 	  echo "FAIL  sdc-grades-check failed for another reason, log $(GRADE_CASE_DIR)/case.log"; exit 1; \
 	fi
 
+# The port budget table of the integration notes is written from the same
+# limits, and integration-budgets-check fails when the committed table
+# differs from what they give.
+INTEGRATION_BUDGETS ?= doc/integration_budgets.rst
+BUDGET_GRADES       := $(foreach grade,$(GRADES),--grade $(grade) signoff/$(grade).limits.toml)
+
+.PHONY: integration-budgets integration-budgets-check integration-budgets-check-case
+
+integration-budgets:
+	$(PYTHON) scripts/integration_tables.py budgets $(BUDGET_GRADES) --output $(INTEGRATION_BUDGETS)
+
+integration-budgets-check:
+	@mkdir -p $(GRADE_WORK)
+	@$(PYTHON) scripts/integration_tables.py budgets $(BUDGET_GRADES) \
+	  --output $(GRADE_WORK)/integration_budgets.rst > /dev/null
+	@cmp -s $(GRADE_WORK)/integration_budgets.rst $(INTEGRATION_BUDGETS) \
+	  && echo "pass  $(INTEGRATION_BUDGETS) matches the grades' limits" \
+	  || { echo "FAIL  $(INTEGRATION_BUDGETS) is out of date: run make integration-budgets"; \
+	       diff $(GRADE_WORK)/integration_budgets.rst $(INTEGRATION_BUDGETS) | head -6; exit 1; }
+
+# The case is a copy of the table with the 1.2 GHz grade's ingress budget
+# edited. The check must fail on it.
+integration-budgets-check-case:
+	@rm -rf $(GRADE_CASE_DIR)/budgets && mkdir -p $(GRADE_CASE_DIR)/budgets
+	@sed 's/333.32 ps/375 ps   /' $(INTEGRATION_BUDGETS) > $(GRADE_CASE_DIR)/budgets/integration_budgets.rst
+	@if cmp -s $(GRADE_CASE_DIR)/budgets/integration_budgets.rst $(INTEGRATION_BUDGETS); then \
+	  echo "FAIL  the case left the table as it was"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory integration-budgets-check \
+	     INTEGRATION_BUDGETS=$(GRADE_CASE_DIR)/budgets/integration_budgets.rst > $(GRADE_CASE_DIR)/budgets/case.log 2>&1; then \
+	  echo "FAIL  integration-budgets-check passed an edited budget"; exit 1; \
+	elif grep -q "^FAIL  $(GRADE_CASE_DIR)/budgets/integration_budgets.rst is out of date" $(GRADE_CASE_DIR)/budgets/case.log; then \
+	  echo "pass  integration-budgets-check failed as it must on the edited budget"; \
+	else \
+	  echo "FAIL  integration-budgets-check failed for another reason, log $(GRADE_CASE_DIR)/budgets/case.log"; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------

@@ -47,7 +47,7 @@ signoff_partial() {
 
 run model        python3 -m unittest discover -s model -p 'test_*.py'
 run lock         signoff lock
-run sdc_grades   make sdc-grades-check sdc-grades-check-case
+run sdc_grades   make sdc-grades-check sdc-grades-check-case integration-budgets-check integration-budgets-check-case
 
 # Both grades' benches; coverage and mutants once, since the RTL is one
 run function     signoff_partial signoff/rs_encoder.toml "$LOGS/function" --only lock,design,bench,coverage,mutants \
