@@ -32,7 +32,9 @@ if {$::env(SPEF_FILE) ne ""} {
 # Model
 # ----------------------------------------------------------------------------
 
-set library_name ${design_name}_[string tolower [dict get $corner_liberty $corner]]
+# The library is named after the grade and corner (rs_encoder_1200_ss), so
+# that the top can tell the models apart.
+set library_name $::env(VIEWS_LIBRARY)
 write_timing_model -scene $corner -library_name $library_name $::env(VIEW_FILE)
 
 # ----------------------------------------------------------------------------

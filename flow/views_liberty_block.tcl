@@ -28,5 +28,6 @@ set file [open $::env(BLOCK_SLACKS) w]
 dict for {key slack} [group_slacks $corner] {
   puts $file "$key $slack"
 }
+puts $file "core_clk period [core_clk_min_period $corner]"
 close $file
 puts "block slacks: [file tail $::env(BLOCK_SLACKS)] at $corner"

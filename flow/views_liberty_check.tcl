@@ -15,6 +15,10 @@ set model_file   $::env(VIEW_FILE)
 # linear interpolation left the output groups up to 0.6 ps off the block.
 set tolerance 2.0
 
+# The minimum period is one figure, not a table, and the grades' differ by
+# the 3.125 ps between their setup uncertainties, so it is held closer.
+set period_tolerance 0.5
+
 # ----------------------------------------------------------------------------
 # Abstract and model
 # ----------------------------------------------------------------------------
@@ -30,6 +34,20 @@ foreach lib [get_libs *] {
 }
 if {$library eq ""} {
   error "[file tail $model_file] has no cell $design_name"
+}
+if {$library ne $::env(VIEWS_LIBRARY)} {
+  error "[file tail $model_file] holds library $library, not $::env(VIEWS_LIBRARY)"
+}
+
+# core_clk minimum period of the model
+set file [open $model_file]
+set text [read $file]
+close $file
+set start [string first {pin("core_clk")} $text]
+set end [string first "\n    pin(" $text [expr {$start + 1}]]
+if {$start < 0 || ![regexp {timing_type : minimum_period;[^\}]*\{\s*values\("(-?[0-9.]+)"\)} \
+                       [string range $text $start $end] -> model_period]} {
+  error "[file tail $model_file] gives core_clk no minimum period"
 }
 
 # ----------------------------------------------------------------------------
@@ -100,15 +118,17 @@ foreach line [split [string trim [read $file]] \n] {
 close $file
 
 set model [group_slacks [get_name [lindex [get_scenes] 0]]]
+dict set model {core_clk period} [format %.2f $model_period]
 set differ 0
 dict for {key slack} $block {
   set read [dict get $model $key]
+  set allowed [expr {[lindex $key 1] eq "period" ? $period_tolerance : $tolerance}]
   if {$slack eq "none" || $read eq "none"} {
     set ok [expr {$slack eq $read}]
     set difference "-"
   } else {
     set difference [format %.2f [expr {$read - $slack}]]
-    set ok [expr {abs($difference) <= $tolerance}]
+    set ok [expr {abs($difference) <= $allowed}]
   }
   puts [format "%-5s %-12s %-4s block %9s  model %9s  difference %6s" \
     [expr {$ok ? "same" : "DIFF"}] {*}$key $slack $read $difference]
@@ -117,6 +137,7 @@ dict for {key slack} $block {
   }
 }
 if {$differ > 0} {
-  error "$differ port group slacks of [file tail $model_file] differ from the block's by more than $tolerance ps"
+  error "$differ figures of [file tail $model_file] differ from the block's beyond their tolerance"
 }
-puts "liberty read-back: [file tail $model_file] at $corner, [dict size $block] port group slacks within $tolerance ps"
+puts [format "liberty read-back: %s (%s) at %s, %d port group slacks within %.1f ps, core_clk period within %.1f ps" \
+  [file tail $model_file] $library $corner [expr {[dict size $block] - 1}] $tolerance $period_tolerance]

@@ -38,3 +38,14 @@ proc group_slacks {scene} {
   }
   return $slacks
 }
+
+# Shortest core_clk period that the block's own paths allow, in ps. The model
+# carries it on its clock pin, and it follows the grade's setup uncertainty,
+# so it tells one grade's model from the other's.
+proc core_clk_min_period {scene} {
+  with_output_to_variable text { report_clock_min_period -clocks core_clk -scenes $scene }
+  if {![regexp {core_clk\s+period_min\s*=\s*(-?[0-9.]+)} $text -> period]} {
+    error "no minimum period of core_clk in: $text"
+  }
+  return [format %.2f $period]
+}

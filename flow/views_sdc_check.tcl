@@ -100,4 +100,5 @@ foreach corner $stage_corners {
 if {$mismatches > 0} {
   error "$mismatches slacks differ between the block's constraints and the written ones"
 }
-puts "sdc read-back: [dict size $original] slacks by path group and port agree in every scene"
+puts "sdc read-back: [file tail $::env(FUNC_SDC_VIEW)] and [file tail $::env(SHIFT_SDC_VIEW)],\
+  [dict size $original] slacks by path group and port agree in every scene"
