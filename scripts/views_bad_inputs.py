@@ -65,6 +65,16 @@ def edited_arc(text, pin, kind, offset):
     return text[:block.start()] + edited + text[block.end():], f"{groups} {kind} arcs of {pin} raised by {offset} ps"
 
 
+def renamed_library(text, name):
+    """Gives the library another name, as a copy of another grade's model
+    renamed to pass for this one would be."""
+    match = re.search(r"^library \((\S+)\) \{", text, re.MULTILINE)
+    if not match:
+        sys.exit("no library statement")
+    renamed = text[:match.start(1)] + name + text[match.end(1):]
+    return renamed, f"library {match.group(1)} renamed {name}"
+
+
 def dropped_line(text, pattern):
     """Drops the first line that matches the pattern."""
     lines = text.splitlines(keepends=True)
@@ -92,6 +102,7 @@ def main():
     parser.add_argument("--notch-layer", help="layer of an obstruction put into the notch, in place of a moved pin")
     parser.add_argument("--arc", default="setup_rising", help="timing type of the Liberty arcs to edit")
     parser.add_argument("--offset", type=float, default=50.0, help="ps added to the arcs")
+    parser.add_argument("--library", help="new name of the Liberty library, in place of an edited arc")
     parser.add_argument("--pattern", help="line of the SDC or instance of the netlist to remove")
     args = parser.parse_args()
 
@@ -101,6 +112,8 @@ def main():
         text, fault = notch_obstruction(text, args.notch_layer)
     elif args.kind == "lef":
         text, fault = moved_pin(text, args.pin, args.shift)
+    elif args.kind == "liberty" and args.library:
+        text, fault = renamed_library(text, args.library)
     elif args.kind == "liberty":
         text, fault = edited_arc(text, args.pin, args.arc, args.offset)
     elif args.kind == "sdc":
