@@ -19,13 +19,22 @@ VIEWS_ENV        := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT_DIR) REPOR
                     VIEWS_STAGE=$(VIEWS_STAGE)
 VIEWS_VERSIONS   := $(LAYPNR) -version; echo "$(VIEWS_ENV)"
 
-VIEW_FILES       := $(addprefix $(VIEWS_DIR)/$(DESIGN), .lef _ss.lib _ff.lib .spef _func.sdc _shift.sdc .v .gds)
+# One abstract, netlist, SPEF and GDS serve every grade. The Liberty models
+# and constraints are written for each grade and carry its name
+# (rs_encoder_1200_ss.lib), so that a top cannot take one grade's for the
+# other's.
+VIEWS_LIBERTY    := $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(grade)_ss.lib $(VIEWS_DIR)/$(grade)_ff.lib)
+VIEWS_SDC        := $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(grade)_func.sdc $(VIEWS_DIR)/$(grade)_shift.sdc)
+VIEW_FILES       := $(addprefix $(VIEWS_DIR)/$(DESIGN), .lef .spef .v .gds) $(VIEWS_LIBERTY) $(VIEWS_SDC)
 VIEWS_DEF        := $(VIEWS_WORK)/$(DESIGN).def
-VIEWS_CLOCKS     := $(VIEWS_DIR)/$(DESIGN)_clocks.rst
+VIEWS_TIMING     := $(VIEWS_DIR)/$(DESIGN)_timing.rst
 
-# Liberty models by their timing corner
+# Liberty models by their timing corner. A model's name is its grade and
+# corner (rs_encoder_1200_ss), and these split it.
 CORNER_ss        := slow
 CORNER_ff        := fast
+view_corner       = $(lastword $(subst _, ,$(1)))
+view_grade        = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
 # $(call view_run,NAME,SCRIPT,ENV[,FILES]) runs one view script in the router,
 # with its log in the work folder. A view (FILES, else the target) that is
@@ -38,12 +47,12 @@ define view_run
 	@for view in $(or $(4),$@); do test -s $$view || { echo "$$view came out empty"; exit 1; }; done
 endef
 
-.PHONY: database-views views-check views-check-cases views-check-lef views-check-sdc views-check-netlist \
-        views-check-integration-pins integration-pins integration-pins-check
+.PHONY: database-views views-check views-check-cases views-check-lef views-check-netlist \
+        views-check-integration-pins views-check-integration-budgets integration-pins integration-pins-check
 
 # The views of the database that VIEWS_STAGE names under BUILD. The
 # Makefile's views target picks the database of the release.
-database-views: $(VIEW_FILES) $(VIEWS_CLOCKS)
+database-views: $(VIEW_FILES) $(VIEWS_TIMING)
 	@ls -l $(VIEW_FILES)
 	@$(MAKE) --no-print-directory views-check
 
@@ -72,20 +81,24 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_WORK)/spef.sha256
 # Timing models
 # ----------------------------------------------------------------------------
 
-# The models are timed from copies of the constraints without set_driving_cell,
-# so that no arc carries the driver assumed for the block alone. The top
-# times the ports with its own drivers.
-VIEWS_MODEL_SDC  := $(VIEWS_WORK)/$(DESIGN)_func.sdc $(VIEWS_WORK)/$(DESIGN)_shift.sdc
+# The models are timed from copies of each grade's constraints without
+# set_driving_cell, so that no arc carries the driver assumed for the block
+# alone. The top times the ports with its own drivers.
+VIEWS_MODEL_SDC  := $(foreach grade,$(GRADES),$(VIEWS_WORK)/$(grade)_func.sdc $(VIEWS_WORK)/$(grade)_shift.sdc)
 
 # The read-back of the models drops -ignore_clock_latency from the bounds of
 # the reset and scan ports. A Liberty arc always counts the clock latency, so
 # with the option the model and the block would differ by it. The crossing
 # bounds go too, because the model has no registers, and an empty register
 # list would put them on every path.
-VIEWS_CHECK_SDC  := $(VIEWS_WORK)/$(DESIGN)_func_check.sdc
+VIEWS_CHECK_SDC  := $(foreach grade,$(GRADES),$(VIEWS_WORK)/$(grade)_func_check.sdc)
 
-.SECONDARY: $(VIEWS_MODEL_SDC) $(VIEWS_CHECK_SDC) $(VIEWS_WORK)/liberty_ss.sha256 $(VIEWS_WORK)/liberty_ff.sha256 \
-            $(addprefix $(VIEWS_WORK)/,clock_latency_ss.txt clock_latency_ff.txt block_slacks_ss.txt block_slacks_ff.txt)
+VIEWS_MODELS     := $(notdir $(VIEWS_LIBERTY:.lib=))
+VIEWS_STAMPS     := $(VIEWS_MODELS:%=$(VIEWS_WORK)/liberty_%.sha256)
+VIEWS_LATENCY    := $(VIEWS_MODELS:%=$(VIEWS_WORK)/clock_latency_%.txt)
+VIEWS_SLACKS     := $(VIEWS_MODELS:%=$(VIEWS_WORK)/block_slacks_%.txt)
+
+.SECONDARY: $(VIEWS_MODEL_SDC) $(VIEWS_CHECK_SDC) $(VIEWS_STAMPS) $(VIEWS_LATENCY) $(VIEWS_SLACKS)
 
 $(VIEWS_WORK)/%_check.sdc: $(VIEWS_WORK)/%.sdc
 	sed -e '/_registers/d' -e 's/ -ignore_clock_latency//' $< > $@
@@ -96,43 +109,59 @@ $(VIEWS_WORK)/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@if grep -n set_driving_cell $@; then echo "$@ still drives its inputs"; exit 1; fi
 
-$(VIEWS_WORK)/liberty_%.sha256: $(VIEWS_DATABASE) $(VIEWS_MODEL_SDC) $(VIEWS_PARASITICS) FORCE
-	$(call content_stamp,$@,$(VIEWS_INPUTS) $(VIEWS_MODEL_SDC) $(VIEWS_PARASITICS) flow/views_liberty.tcl, \
-	  $(VIEWS_VERSIONS); echo "corner $(CORNER_$*)")
+# Each stamp hashes its own grade's constraints, though it waits for all.
+$(VIEWS_STAMPS): $(VIEWS_WORK)/liberty_%.sha256: $(VIEWS_DATABASE) $(VIEWS_MODEL_SDC) $(VIEWS_PARASITICS) FORCE
+	$(call content_stamp,$@,$(VIEWS_INPUTS) $(VIEWS_WORK)/$(call view_grade,$*)_func.sdc \
+	  $(VIEWS_WORK)/$(call view_grade,$*)_shift.sdc $(VIEWS_PARASITICS) flow/views_liberty.tcl, \
+	  $(VIEWS_VERSIONS); echo "library $* corner $(CORNER_$(call view_corner,$*))")
 
-# Besides the model, each run writes the clock insertion delay at its corner.
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/liberty_%.sha256
-	$(call view_run,liberty_$*,views_liberty,VIEW_FILE=$@ VIEWS_CORNER=$(CORNER_$*) \
-	  SDC_FILE=$(word 1,$(VIEWS_MODEL_SDC)) SHIFT_SDC_FILE=$(word 2,$(VIEWS_MODEL_SDC)) \
-	  SPEF_FILE=$(VIEWS_PARASITICS) CLOCK_LATENCY=$(VIEWS_WORK)/clock_latency_$*.txt, \
-	  $@ $(VIEWS_WORK)/clock_latency_$*.txt)
+# Each model is written in a session of its own, with one corner and one
+# grade's constraints loaded, and also writes the clock insertion delay.
+$(VIEWS_LIBERTY): $(VIEWS_DIR)/%.lib: $(VIEWS_WORK)/liberty_%.sha256
+	$(call view_run,liberty_$*,views_liberty,VIEW_FILE=$@ VIEWS_LIBRARY=$* \
+	  VIEWS_CORNER=$(CORNER_$(call view_corner,$*)) SDC_FILE=$(VIEWS_WORK)/$(call view_grade,$*)_func.sdc \
+	  SHIFT_SDC_FILE=$(VIEWS_WORK)/$(call view_grade,$*)_shift.sdc SPEF_FILE=$(VIEWS_PARASITICS) \
+	  CLOCK_LATENCY=$(VIEWS_WORK)/clock_latency_$*.txt,$@ $(VIEWS_WORK)/clock_latency_$*.txt)
 	@grep -E "^(parasitics|timing model|insertion delay):" $(VIEWS_WORK)/liberty_$*.log
 
-$(VIEWS_WORK)/clock_latency_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib ;
+$(VIEWS_LATENCY): $(VIEWS_WORK)/clock_latency_%.txt: $(VIEWS_DIR)/%.lib ;
 
-# The block's slacks by port group, which the model must reproduce
-$(VIEWS_WORK)/block_slacks_%.txt: $(VIEWS_WORK)/liberty_%.sha256 $(VIEWS_CHECK_SDC) flow/views_liberty_block.tcl \
-                                  flow/views_ports.tcl
-	$(call view_run,block_slacks_$*,views_liberty_block,VIEWS_CORNER=$(CORNER_$*) BLOCK_SLACKS=$@ \
-	  SDC_FILE=$(VIEWS_CHECK_SDC) SHIFT_SDC_FILE=$(word 2,$(VIEWS_MODEL_SDC)) SPEF_FILE=$(VIEWS_PARASITICS))
+# The block's slacks by port group under the grade's constraints, which its
+# model must reproduce
+$(VIEWS_SLACKS): $(VIEWS_WORK)/block_slacks_%.txt: $(VIEWS_WORK)/liberty_%.sha256 $(VIEWS_CHECK_SDC) \
+                 flow/views_liberty_block.tcl flow/views_ports.tcl
+	$(call view_run,block_slacks_$*,views_liberty_block,VIEWS_CORNER=$(CORNER_$(call view_corner,$*)) \
+	  BLOCK_SLACKS=$@ SDC_FILE=$(VIEWS_WORK)/$(call view_grade,$*)_func_check.sdc \
+	  SHIFT_SDC_FILE=$(VIEWS_WORK)/$(call view_grade,$*)_shift.sdc SPEF_FILE=$(VIEWS_PARASITICS))
 
-$(VIEWS_CLOCKS): $(VIEWS_WORK)/clock_latency_ss.txt $(VIEWS_WORK)/clock_latency_ff.txt scripts/integration_tables.py
-	$(PYTHON) scripts/integration_tables.py clocks --latency $(filter %.txt,$^) --output $@ \
+# Insertion delay and hold sides of every grade, side by side
+$(VIEWS_TIMING): $(VIEWS_LATENCY) $(VIEWS_SLACKS) scripts/integration_tables.py
+	$(PYTHON) scripts/integration_tables.py timing \
+	  $(foreach grade,$(GRADES),--grade $(grade) signoff/$(grade).limits.toml) --work $(VIEWS_WORK) --output $@ \
 	  --source "as timed on $(VIEWS_STAGE).odb (sha256 $$(sha256sum $(VIEWS_DATABASE) | cut -c1-12)) with its SPEF"
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
-$(VIEWS_WORK)/sdc.sha256: $(VIEWS_DATABASE) FORCE
-	$(call content_stamp,$@,$(VIEWS_INPUTS) $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl,$(VIEWS_VERSIONS))
+# $(call sdc_rules,GRADE) writes the grade's func and shift constraints in
+# one session, and reads them back against the grade's own.
+define sdc_rules
+$(VIEWS_WORK)/sdc_$(1).sha256: $(VIEWS_DATABASE) FORCE
+	$$(call content_stamp,$$@,$(VIEWS_INPUTS) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+	  flow/views_sdc.tcl,$(VIEWS_VERSIONS))
 
-VIEWS_SDC        := $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+$(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_DIR)/$(1)_shift.sdc &: $(VIEWS_WORK)/sdc_$(1).sha256
+	$$(call view_run,sdc_$(1),views_sdc,SDC_FILE=constraints/$(1)_func.sdc \
+	  SHIFT_SDC_FILE=constraints/$(1)_shift.sdc FUNC_SDC_VIEW=$(VIEWS_DIR)/$(1)_func.sdc \
+	  SHIFT_SDC_VIEW=$(VIEWS_DIR)/$(1)_shift.sdc,$(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_DIR)/$(1)_shift.sdc)
+	@grep "^constraints:" $(VIEWS_WORK)/sdc_$(1).log
 
-$(VIEWS_SDC) &: $(VIEWS_WORK)/sdc.sha256
-	$(call view_run,sdc,views_sdc,SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
-	  FUNC_SDC_VIEW=$(word 1,$(VIEWS_SDC)) SHIFT_SDC_VIEW=$(word 2,$(VIEWS_SDC)),$(VIEWS_SDC))
-	@grep "^constraints:" $(VIEWS_WORK)/sdc.log
+views-check-sdc-$(1): $(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_DIR)/$(1)_shift.sdc $(VIEWS_PARASITICS)
+	$$(call check_run,sdc_$(1),views_sdc_check,SDC_FILE=constraints/$(1)_func.sdc \
+	  SHIFT_SDC_FILE=constraints/$(1)_shift.sdc FUNC_SDC_VIEW=$$(or $$(CHECK_FUNC_SDC),$(VIEWS_DIR)/$(1)_func.sdc) \
+	  SHIFT_SDC_VIEW=$$(or $$(CHECK_SHIFT_SDC),$(VIEWS_DIR)/$(1)_shift.sdc) SPEF_FILE=$(VIEWS_PARASITICS),sdc read-back)
+endef
 
 # ----------------------------------------------------------------------------
 # Netlist and GDS
@@ -166,11 +195,12 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DEF) flow/merge_gds.py
 # pass or FAIL.
 CHECK_LEF        ?= $(VIEWS_DIR)/$(DESIGN).lef
 CHECK_LIBERTY    ?=
-CHECK_FUNC_SDC   ?= $(VIEWS_DIR)/$(DESIGN)_func.sdc
-CHECK_SHIFT_SDC  ?= $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+CHECK_FUNC_SDC   ?=
+CHECK_SHIFT_SDC  ?=
 CHECK_NETLIST    ?= $(VIEWS_DIR)/$(DESIGN).v
 
-VIEWS_CHECKS     := lef liberty-ss liberty-ff sdc netlist
+VIEWS_CHECKS     := lef netlist $(addprefix liberty-,$(VIEWS_MODELS)) $(addprefix sdc-,$(GRADES)) \
+                    integration-pins integration-budgets
 
 # $(call check_run,NAME,SCRIPT,ENV,SUMMARY) runs one read-back in the router
 # and prints its summary line, or its error and FAIL.
@@ -188,28 +218,33 @@ endef
 
 views-check:
 	@failed=0; \
-	for check in $(VIEWS_CHECKS) integration-pins; do \
+	for check in $(VIEWS_CHECKS); do \
 	  $(MAKE) --no-print-directory views-check-$$check || failed=$$((failed + 1)); \
 	done; \
-	echo "views-check: $$(( 6 - failed )) passed, $$failed failed"; \
+	echo "views-check: $$(( $(words $(VIEWS_CHECKS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 views-check-integration-pins: integration-pins-check
+
+views-check-integration-budgets: integration-budgets-check
 
 views-check-lef: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DEF)
 	@$(PYTHON) scripts/check_lef.py --lef $(CHECK_LEF) --def $(VIEWS_DEF) --tech-lef $(GDS_LEFS) \
 	  --settings flow/settings.tcl > $(VIEWS_WORK)/check_lef.log 2>&1; status=$$?; \
 	grep -vE "^Warning" $(VIEWS_WORK)/check_lef.log | head -40; exit $$status
 
-views-check-liberty-%: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_WORK)/block_slacks_%.txt \
-                       $(VIEWS_CHECK_SDC)
-	$(call check_run,liberty_$*,views_liberty_check,VIEWS_CORNER=$(CORNER_$*) \
-	  VIEW_FILE=$(or $(CHECK_LIBERTY),$(VIEWS_DIR)/$(DESIGN)_$*.lib) LEF_FILE=$(VIEWS_DIR)/$(DESIGN).lef \
-	  CHECK_SDC_FILE=$(VIEWS_CHECK_SDC) BLOCK_SLACKS=$(VIEWS_WORK)/block_slacks_$*.txt,liberty read-back)
+# The model must carry its grade's library name, and match the block under
+# that grade's constraints.
+$(addprefix views-check-liberty-,$(VIEWS_MODELS)): views-check-liberty-%: $(VIEWS_DIR)/%.lib \
+    $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_WORK)/block_slacks_%.txt $(VIEWS_CHECK_SDC)
+	$(call check_run,liberty_$*,views_liberty_check,VIEWS_CORNER=$(CORNER_$(call view_corner,$*)) \
+	  VIEWS_LIBRARY=$* VIEW_FILE=$(or $(CHECK_LIBERTY),$(VIEWS_DIR)/$*.lib) LEF_FILE=$(VIEWS_DIR)/$(DESIGN).lef \
+	  CHECK_SDC_FILE=$(VIEWS_WORK)/$(call view_grade,$*)_func_check.sdc \
+	  BLOCK_SLACKS=$(VIEWS_WORK)/block_slacks_$*.txt,liberty read-back)
 
-views-check-sdc: $(VIEWS_SDC) $(VIEWS_PARASITICS)
-	$(call check_run,sdc,views_sdc_check,SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
-	  FUNC_SDC_VIEW=$(CHECK_FUNC_SDC) SHIFT_SDC_VIEW=$(CHECK_SHIFT_SDC) SPEF_FILE=$(VIEWS_PARASITICS),sdc read-back)
+$(foreach grade,$(GRADES),$(eval $(call sdc_rules,$(grade))))
+
+.PHONY: $(addprefix views-check-liberty-,$(VIEWS_MODELS)) $(addprefix views-check-sdc-,$(GRADES))
 
 views-check-netlist: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_WORK)/connections.txt
 	$(call check_run,netlist,views_netlist_check,VIEW_FILE=$(CHECK_NETLIST) \
@@ -235,8 +270,9 @@ integration-pins-check: $(VIEWS_DIR)/$(DESIGN).lef
 # ----------------------------------------------------------------------------
 
 # Each case is a copy of a view with one fault, written into the work folder
-# from the current view. Its read-back must fail on the fault, shown by the
-# line named here, and not on an error of its own.
+# from the current view, or another grade's view in place of the right one.
+# Its read-back must fail on the fault, shown by the line named here, and not
+# on an error of its own.
 VIEWS_CASES      := $(VIEWS_WORK)/cases
 
 views-check-cases: $(VIEW_FILES)
@@ -262,15 +298,23 @@ views-check-cases: $(VIEW_FILES)
 	  CHECK_LEF=$(VIEWS_CASES)/notch_obstructed.lef; \
 	$(PYTHON) scripts/views_bad_inputs.py liberty --pin m_axis_tready --arc setup_rising --offset 50 \
 	  --input $(VIEWS_DIR)/$(DESIGN)_ss.lib --output $(VIEWS_CASES)/arc_edited_ss.lib; \
-	run_case liberty-arc-edited "^DIFF  egress_in +max" views-check-liberty-ss \
+	run_case liberty-arc-edited "^DIFF  egress_in +max" views-check-liberty-$(DESIGN)_ss \
 	  CHECK_LIBERTY=$(VIEWS_CASES)/arc_edited_ss.lib; \
+	run_case liberty-other-grade "Error.*library $(DESIGN)_ff, not $(DESIGN)_1200_ff" \
+	  views-check-liberty-$(DESIGN)_1200_ff CHECK_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_ff.lib; \
+	$(PYTHON) scripts/views_bad_inputs.py liberty --library $(DESIGN)_1200_ss \
+	  --input $(VIEWS_DIR)/$(DESIGN)_ss.lib --output $(VIEWS_CASES)/other_grade_renamed_ss.lib; \
+	run_case liberty-other-grade-renamed "^DIFF  core_clk +period" views-check-liberty-$(DESIGN)_1200_ss \
+	  CHECK_LIBERTY=$(VIEWS_CASES)/other_grade_renamed_ss.lib; \
 	$(PYTHON) scripts/views_bad_inputs.py sdc --pattern "^set_output_delay .* -max .*m_axis_tdata" \
 	  --input $(VIEWS_DIR)/$(DESIGN)_func.sdc --output $(VIEWS_CASES)/line_dropped_func.sdc; \
-	run_case sdc-line-dropped "slack [-0-9.]+, as written none" views-check-sdc \
+	run_case sdc-line-dropped "slack [-0-9.]+, as written none" views-check-sdc-$(DESIGN) \
 	  CHECK_FUNC_SDC=$(VIEWS_CASES)/line_dropped_func.sdc; \
+	run_case sdc-other-grade "slack [-0-9.]+, as written [-0-9.]+" views-check-sdc-$(DESIGN)_1200 \
+	  CHECK_FUNC_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc; \
 	$(PYTHON) scripts/views_bad_inputs.py netlist --pattern "^input" \
 	  --input $(VIEWS_DIR)/$(DESIGN).v --output $(VIEWS_CASES)/instance_removed.v; \
 	run_case netlist-instance-removed "^only in the database: instance input" views-check-netlist \
 	  CHECK_NETLIST=$(VIEWS_CASES)/instance_removed.v; \
-	echo "views-check-cases: $$((5 - failed)) passed, $$failed failed"; \
+	echo "views-check-cases: $$((8 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
