@@ -1,0 +1,1283 @@
+`timescale 1ns / 1ps
+// ============================================================================
+// rs_encoder_extra_tb.sv
+// Handshake, hazard and skew table testbench of the encoder
+// ============================================================================
+
+module rs_encoder_extra_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [5:0]  ADDRESS_CONTROL = 6'h00;
+  localparam logic [5:0]  ADDRESS_CODE    = 6'h01;
+  localparam logic [5:0]  ADDRESS_STATUS  = 6'h02;
+  localparam logic [5:0]  ADDRESS_STRIPES = 6'h03;
+  localparam logic [5:0]  ADDRESS_BEATS   = 6'h04;
+  localparam logic [5:0]  ADDRESS_PARITY  = 6'h05;
+  localparam logic [5:0]  ADDRESS_ERRORS  = 6'h06;
+  localparam logic [5:0]  ADDRESS_STALLS  = 6'h07;
+  localparam logic [5:0]  ADDRESS_SKEW    = 6'h20;
+
+  localparam logic [1:0]  STATUS_OK    = 2'd0;
+  localparam logic [1:0]  STATUS_BUSY  = 2'd1;
+  localparam logic [1:0]  STATUS_ERROR = 2'd2;
+
+  localparam logic [31:0] STATUS_IDLE        = 32'h1;
+  localparam logic [31:0] STATUS_ENABLE      = 32'h2;
+  localparam logic [31:0] STATUS_STRIPE_OPEN = 32'h4;
+
+  localparam logic [15:0] CANTOR_BASIS [16] = '{
+    16'h0001, 16'h015e, 16'h001a, 16'h1cf2, 16'h169a, 16'hbbac, 16'hfde2, 16'h468a,
+    16'h0712, 16'h1b76, 16'had6c, 16'h4640, 16'ha79e, 16'hf2b4, 16'hf77a, 16'h7fe2
+  };
+  localparam logic [16:0] FIELD_POLYNOMIAL = 17'h1100B;
+
+  localparam real RING_HALF_PERIOD_NS = 5.0;
+  localparam real RESET_LENGTH_NS     = 60.0;
+  localparam int  RESPONSE_SLOTS      = 7;
+  localparam int  STATUS_POLLS        = 200;
+  localparam int  QUIET_CYCLES        = 30000;
+  localparam int  START_DELAY_CYCLES  = 200;
+  localparam real RUN_LIMIT_NS        = 400000.0;
+  localparam int  ERROR_LIMIT         = 10;
+
+  localparam int SINK_FREE   = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_TOGGLE = 2;
+  localparam int SINK_STALLS = 3;
+  localparam int SINK_MIXED  = 4;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [5:0]   user;
+    logic         last;
+    logic [7:0]   gap;
+  } beat_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [5:0]   user;
+    logic         last;
+  } parity_t;
+
+  typedef struct {
+    logic [255:0] data [48];
+    logic         last;
+  } column_t;
+
+  typedef struct packed {
+    logic        write;
+    logic [5:0]  address;
+    logic [31:0] data;
+    logic [1:0]  expect_status;
+    logic        check_data;
+    logic [31:0] expect_data;
+  } request_t;
+
+  // ==========================================================================
+  // Ports and device under test
+  // ==========================================================================
+
+  logic         core_clk      = 1'b0;
+  logic         core_rst_n    = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [255:0] s_axis_tdata  = '0;
+  logic [5:0]   s_axis_tuser  = '0;
+  logic         s_axis_tlast  = 1'b0;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic [255:0] m_axis_tdata;
+  logic [5:0]   m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         ring_clk      = 1'b0;
+  logic         ring_rst_n    = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [47:0]  ring_in_data  = '0;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic         scan_en       = 1'b0;
+  logic [7:0]   scan_in       = '0;
+  logic [7:0]   scan_out;
+
+  rs_encoder dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tlast   (m_axis_tlast),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name      = "";
+  int          seed           = 1;
+  real         core_period_ns = 0.9375;
+  logic [31:0] random_state   = 32'h1;
+  bit          bench_ready    = 1'b0;
+  bit          checks_armed   = 1'b0;
+  int          error_count    = 0;
+
+  // Field and reference
+  // The symbol width is a variable so that the simulator's build keeps the
+  // field loops as loops, which it would otherwise unroll at every call.
+  int          symbol_bits = 16;
+  logic [15:0] from_cantor [65536];
+  logic [15:0] to_cantor [65536];
+  logic [15:0] skew_entry [64];
+  logic [31:0] skew_word [32];
+  int          code_k = 32;
+  int          code_m = 8;
+
+  // Stream traffic
+  beat_t       ingress_queue [$];
+  parity_t     expected_queue [$];
+  column_t     column_queue [$];
+  bit          source_valid     = 1'b0;
+  bit          source_taken     = 1'b0;
+  bit          gap_loaded       = 1'b0;
+  int          gap_left         = 0;
+  int          bubble_percent   = 0;
+  bit          hold_last        = 1'b0;
+  int          sink_mode        = SINK_FREE;
+  int          sink_percent     = 100;
+  int          sink_phase       = SINK_FREE;
+  int          sink_phase_left  = 0;
+  int          sink_stall_left  = 0;
+  int          sink_burst_left  = 0;
+  bit          sink_toggle      = 1'b0;
+
+  // Core side observation
+  longint       core_cycle        = 0;
+  longint       last_end_cycle    = 0;
+  longint       last_accept_cycle = 0;
+  longint       last_event_cycle  = 0;
+  logic         tready_at_drive   = 1'b0;
+  logic [263:0] egress_at_drive   = '0;
+  bit           drive_sampled     = 1'b0;
+  bit           egress_held       = 1'b0;
+  logic [262:0] egress_payload    = '0;
+  bit           bench_stripe_open = 1'b0;
+  bit           enable_known_off  = 1'b1;
+  longint       parity_index      = 0;
+  int           stripe_beats      = 0;
+  logic [31:0]  count_stripes     = '0;
+  logic [31:0]  count_beats       = '0;
+  logic [31:0]  count_parity      = '0;
+  logic [31:0]  count_stalls      = '0;
+  int           longest_stall     = 0;
+  int           current_stall     = 0;
+  int           sink_toggles      = 0;
+
+  // Coverage of the ingress phases: idle cycles before tlast (0 to 3) by the parity of k
+  bit           end_phase_seen [4][2];
+  int           back_to_back_starts = 0;
+  int           stripe_start_gap    = -1;
+  longint       stripe_start_delay  = 0;
+
+  // Ring requester
+  request_t    request_queue [$];
+  logic [31:0] read_data_queue [$];
+  bit          outstanding_valid = 1'b0;
+  request_t    outstanding       = '0;
+  int          outstanding_slots = 0;
+  bit          slot_was_request  = 1'b0;
+  bit          back_to_back      = 1'b0;
+  int          busy_answers      = 0;
+  int          ring_completions  = 0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void finish_run();
+    $display("checked %0d parity beats and %0d register accesses", parity_index, ring_completions);
+    $display("%0d stripes started right after a tlast, %0d BUSY answers, longest ingress stall %0d cycles",
+             back_to_back_starts, busy_answers, longest_stall);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    error_count = error_count + 1;
+    $display("ERROR at %t in test %s: %s", $realtime, test_name, message);
+    if (error_count >= ERROR_LIMIT)
+      finish_run();
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] value;
+    logic [31:0]  bits;
+    for (int i = 0; i < symbol_bits; i++) begin
+      bits = random_word();
+      value[16 * i +: 16] = bits[15:0];
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Field arithmetic
+  // ==========================================================================
+
+  function automatic logic [15:0] polynomial_product(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] shifted;
+    logic [15:0] product;
+    shifted = {1'b0, a};
+    product = '0;
+    for (int i = 0; i < symbol_bits; i++) begin
+      if (b[i])
+        product = product ^ shifted[15:0];
+      shifted = shifted << 1;
+      if (shifted[16])
+        shifted = shifted ^ FIELD_POLYNOMIAL;
+    end
+    return product;
+  endfunction
+
+  function automatic logic [15:0] symbol_product(input logic [15:0] t, input logic [15:0] x);
+    if (t == 16'd0 || x == 16'd0)
+      return 16'd0;
+    return to_cantor[polynomial_product(from_cantor[t], from_cantor[x])];
+  endfunction
+
+  // The typed-in basis must satisfy its own definition before anything is built on it
+  function automatic void build_field();
+    logic [15:0] value;
+    int          low;
+    for (int i = 1; i < 16; i++) begin
+      value = polynomial_product(CANTOR_BASIS[i], CANTOR_BASIS[i]) ^ CANTOR_BASIS[i];
+      if (value != CANTOR_BASIS[i - 1] || CANTOR_BASIS[i][0])
+        fail($sformatf("Cantor basis element %0d does not satisfy r^2 + r = beta_%0d", i, i - 1));
+    end
+
+    from_cantor[0] = 16'd0;
+    for (int symbol = 1; symbol < 65536; symbol++) begin
+      low = 0;
+      while (((symbol >> low) & 1) == 0)
+        low = low + 1;
+      from_cantor[symbol] = from_cantor[symbol & (symbol - 1)] ^ CANTOR_BASIS[low];
+    end
+    for (int symbol = 0; symbol < 65536; symbol++)
+      to_cantor[from_cantor[symbol]] = 16'(symbol);
+  endfunction
+
+  // ==========================================================================
+  // Skew table model
+  // ==========================================================================
+
+  function automatic bit entry_stored(input int entry);
+    return ((entry + 1) & entry) != 0;
+  endfunction
+
+  function automatic logic [31:0] stored_mask(input int word);
+    return {entry_stored(2 * word + 1) ? 16'hffff : 16'h0000, entry_stored(2 * word) ? 16'hffff : 16'h0000};
+  endfunction
+
+  function automatic logic [15:0] standard_entry(input int entry);
+    int odd;
+    odd = entry + 1;
+    while ((odd & 1) == 0)
+      odd = odd >> 1;
+    return 16'(odd - 1);
+  endfunction
+
+  function automatic logic [31:0] standard_word(input int word);
+    return {standard_entry(2 * word + 1), standard_entry(2 * word)} & stored_mask(word);
+  endfunction
+
+  // Accepted SKEW write as the datapath and the read-back see it
+  function automatic void model_skew_write(input int word, input logic [31:0] data);
+    skew_word[word] = data & stored_mask(word);
+    skew_entry[2 * word] = skew_word[word][15:0];
+    skew_entry[2 * word + 1] = skew_word[word][31:16];
+  endfunction
+
+  // ==========================================================================
+  // Reference encoder
+  // ==========================================================================
+
+  function automatic void encode_column(input int k, input int m, input logic [255:0] data [48],
+                                        output logic [255:0] parity [16]);
+    logic [15:0] work [16];
+    logic [15:0] x [16];
+    logic [15:0] t;
+    logic [15:0] a;
+    logic [15:0] b;
+    int          chunks;
+    chunks = (k + m - 1) / m;
+    for (int p = 0; p < 16; p++)
+      parity[p] = '0;
+
+    for (int position = 0; position < symbol_bits; position++) begin
+      for (int i = 0; i < m; i++)
+        work[i] = 16'd0;
+
+      // Inverse transform of each chunk
+      for (int j = 0; j < chunks; j++) begin
+        for (int i = 0; i < m; i++)
+          x[i] = (j * m + i < k) ? data[j * m + i][16 * position +: 16] : 16'd0;
+        for (int d = 1; d < m; d = 2 * d)
+          for (int r = 0; r < m; r = r + 2 * d) begin
+            t = skew_entry[m * (j + 1) + r + d - 1];
+            for (int i = r; i < r + d; i++) begin
+              b = x[i] ^ x[i + d];
+              x[i] = x[i] ^ symbol_product(t, b);
+              x[i + d] = b;
+            end
+          end
+        for (int i = 0; i < m; i++)
+          work[i] = work[i] ^ x[i];
+      end
+
+      // Forward transform
+      for (int d = m / 2; d >= 1; d = d / 2)
+        for (int r = 0; r < m; r = r + 2 * d) begin
+          t = skew_entry[r + d - 1];
+          for (int i = r; i < r + d; i++) begin
+            a = work[i] ^ symbol_product(t, work[i + d]);
+            work[i] = a;
+            work[i + d] = work[i + d] ^ a;
+          end
+        end
+
+      for (int p = 0; p < m; p++)
+        parity[p][16 * position +: 16] = work[p];
+    end
+  endfunction
+
+  // The reference encoder must agree with the model's vectors before it judges the device
+  task automatic check_reference(input string case_file, input string skew_file, input int k, input int m,
+                                 input int columns);
+    logic [255:0] words [1 + 48 * 4 + 16 * 4];
+    logic [31:0]  table_words [32];
+    logic [15:0]  saved [64];
+    logic [255:0] data [48];
+    logic [255:0] parity [16];
+    logic [255:0] header;
+    int           total;
+    total = 1 + k * columns + m * columns;
+    for (int i = 0; i < $size(words); i++)
+      words[i] = 'x;
+    $readmemh(case_file, words, 0, total - 1);
+    header = words[0];
+    if ($isunknown(header) || header[5:0] != 6'(k) || header[12:8] != 5'(m) || header[23:16] != 8'(columns)) begin
+      fail($sformatf("vector file %s is missing or is not for %0d+%0d", case_file, k, m));
+      return;
+    end
+
+    saved = skew_entry;
+    if (skew_file != "") begin
+      $readmemh(skew_file, table_words);
+      for (int word = 0; word < 32; word++)
+        model_skew_write(word, table_words[word]);
+    end
+    for (int column = 0; column < columns; column++) begin
+      for (int i = 0; i < 48; i++)
+        data[i] = (i < k) ? words[1 + column * k + i] : '0;
+      encode_column(k, m, data, parity);
+      for (int p = 0; p < m; p++)
+        if (parity[p] !== words[1 + k * columns + column * m + p])
+          fail($sformatf("reference encoder differs from %s at column %0d parity %0d", case_file, column, p));
+    end
+    skew_entry = saved;
+    for (int word = 0; word < 32; word++)
+      skew_word[word] = {skew_entry[2 * word + 1], skew_entry[2 * word]};
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    wait (bench_ready);
+    forever begin
+      #(core_period_ns / 2.0) core_clk = 1'b1;
+      #(core_period_ns / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  // Off the core grid, so that the two clocks never stay in step
+  initial begin : ring_clock
+    wait (bench_ready);
+    #3.7;
+    forever #(RING_HALF_PERIOD_NS) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Stream source and sink
+  // ==========================================================================
+
+  function automatic bit sink_ready();
+    int mode;
+    mode = sink_mode;
+    if (sink_mode == SINK_MIXED) begin
+      if (sink_phase_left == 0) begin
+        sink_phase = random_below(4);
+        sink_phase_left = random_range(50, 400);
+        sink_percent = random_range(10, 90);
+      end
+      sink_phase_left = sink_phase_left - 1;
+      mode = sink_phase;
+    end
+
+    case (mode)
+      SINK_RANDOM: return chance(sink_percent);
+      SINK_TOGGLE: begin
+        sink_toggle = !sink_toggle;
+        return sink_toggle;
+      end
+      SINK_STALLS: begin
+        if (sink_stall_left > 0) begin
+          sink_stall_left = sink_stall_left - 1;
+          return 1'b0;
+        end
+        if (sink_burst_left == 0) begin
+          sink_burst_left = random_range(1, 40);
+          sink_stall_left = random_range(20, 300);
+        end
+        sink_burst_left = sink_burst_left - 1;
+        return 1'b1;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin : stream_driver
+    logic [31:0] noise;
+    logic        ready;
+    if (bench_ready) begin
+      tready_at_drive = s_axis_tready;
+      egress_at_drive = {m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast};
+      drive_sampled = core_rst_n;
+      if (source_taken) begin
+        source_valid = 1'b0;
+        source_taken = 1'b0;
+      end
+      if (!source_valid && ingress_queue.size() != 0) begin
+        if (!gap_loaded) begin
+          gap_left = int'(ingress_queue[0].gap);
+          gap_loaded = 1'b1;
+        end
+        if (gap_left > 0) begin
+          gap_left = gap_left - 1;
+        end else if (!(hold_last && ingress_queue[0].last)) begin
+          source_valid = 1'b1;
+          gap_loaded = 1'b0;
+        end
+      end
+
+      // Idle payload is random, so nothing may be taken from it
+      s_axis_tvalid = source_valid;
+      if (source_valid) begin
+        s_axis_tdata = ingress_queue[0].data;
+        s_axis_tuser = ingress_queue[0].user;
+        s_axis_tlast = ingress_queue[0].last;
+      end else begin
+        noise = random_word();
+        s_axis_tdata = random_data();
+        s_axis_tuser = noise[5:0];
+        s_axis_tlast = noise[6];
+      end
+
+      ready = sink_ready();
+      if (ready != m_axis_tready)
+        sink_toggles = sink_toggles + 1;
+      m_axis_tready = ready;
+    end
+  end
+
+  // ==========================================================================
+  // Stream monitor and scoreboard
+  // ==========================================================================
+
+  always @(posedge core_clk) begin : stream_monitor
+    beat_t   beat;
+    parity_t expected;
+    logic    accepted;
+    logic    sent;
+    int      idle_before;
+    if (bench_ready) begin
+      core_cycle = core_cycle + 1;
+      accepted = s_axis_tvalid && (s_axis_tready === 1'b1);
+      sent = (m_axis_tvalid === 1'b1) && m_axis_tready;
+
+      if (checks_armed) begin
+        if ($isunknown(s_axis_tready))
+          fail("s_axis_tready is unknown");
+        if ($isunknown(m_axis_tvalid))
+          fail("m_axis_tvalid is unknown");
+        if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
+          fail("egress payload is unknown while m_axis_tvalid is high");
+        if (enable_known_off && !bench_stripe_open && core_cycle > last_end_cycle && s_axis_tready === 1'b1)
+          fail("s_axis_tready is high while disabled between stripes");
+
+        // No output follows an input within the cycle
+        if (drive_sampled) begin
+          if (s_axis_tready !== tready_at_drive)
+            fail("s_axis_tready changed after the stream inputs changed, between clock edges");
+          if ({m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast} !== egress_at_drive)
+            fail("egress outputs changed after the stream inputs changed, between clock edges");
+        end
+
+        // Egress payload holds while the sink stalls
+        if (egress_held) begin
+          if (m_axis_tvalid !== 1'b1)
+            fail("m_axis_tvalid fell before the beat was taken");
+          else if ({m_axis_tdata, m_axis_tuser, m_axis_tlast} !== egress_payload)
+            fail("egress payload changed while m_axis_tready was low");
+        end
+      end
+      egress_held = (m_axis_tvalid === 1'b1) && !m_axis_tready;
+      egress_payload = {m_axis_tdata, m_axis_tuser, m_axis_tlast};
+
+      // Ingress
+      if (s_axis_tvalid && s_axis_tready === 1'b0) begin
+        count_stalls = count_stalls + 1;
+        current_stall = current_stall + 1;
+      end else begin
+        current_stall = 0;
+      end
+      if (accepted && ingress_queue.size() != 0) begin
+        beat = ingress_queue.pop_front();
+        source_taken = 1'b1;
+        if (checks_armed && enable_known_off && !bench_stripe_open)
+          fail($sformatf("beat with tuser %0d accepted while disabled between stripes", beat.user));
+        idle_before = int'(core_cycle - last_accept_cycle) - 1;
+        if (!bench_stripe_open) begin
+          stripe_start_gap = idle_before;
+          stripe_start_delay = core_cycle - last_end_cycle;
+        end
+        if (beat.last) begin
+          if (idle_before >= 0 && idle_before <= 3)
+            end_phase_seen[idle_before][code_k % 2] = 1'b1;
+          count_stripes = count_stripes + 1;
+          last_end_cycle = core_cycle;
+        end
+        if (!bench_stripe_open && stripe_start_gap == 0 && core_cycle - last_end_cycle == 1)
+          back_to_back_starts = back_to_back_starts + 1;
+        bench_stripe_open = !beat.last;
+        count_beats = count_beats + 1;
+        last_accept_cycle = core_cycle;
+        last_event_cycle = core_cycle;
+      end else if (accepted) begin
+        fail("beat accepted with no beat offered");
+      end
+
+      // Egress
+      if (sent) begin
+        if (expected_queue.size() == 0) begin
+          fail($sformatf("unexpected parity beat: tuser %0d tlast %0b data %064h",
+                         m_axis_tuser, m_axis_tlast, m_axis_tdata));
+        end else begin
+          expected = expected_queue.pop_front();
+          if (m_axis_tdata !== expected.data || m_axis_tuser !== expected.user || m_axis_tlast !== expected.last)
+            fail($sformatf("parity beat %0d mismatch: expected tuser %0d tlast %0b data %064h, seen tuser %0d tlast %0b data %064h",
+                           parity_index, expected.user, expected.last, expected.data,
+                           m_axis_tuser, m_axis_tlast, m_axis_tdata));
+        end
+        parity_index = parity_index + 1;
+        count_parity = count_parity + 1;
+        last_event_cycle = core_cycle;
+      end
+      if (longest_stall < current_stall)
+        longest_stall = current_stall;
+    end
+  end
+
+  // ==========================================================================
+  // Ring requester
+  // ==========================================================================
+
+  function automatic logic [47:0] request_flit(input request_t request);
+    return {1'b0, request.write, STATUS_OK, 6'd0, request.address, request.write ? request.data : 32'd0};
+  endfunction
+
+  function automatic string describe_flit(input logic valid, input logic [47:0] flit);
+    if (!valid)
+      return "an empty slot";
+    return $sformatf("kind %0d status %0d hop %0d address 0x%02h data 0x%08h",
+                     flit[47:46], flit[45:44], flit[43:38], flit[37:32], flit[31:0]);
+  endfunction
+
+  function automatic string describe_request(input request_t request);
+    return $sformatf("%s of 0x%02h (data 0x%08h)", request.write ? "write" : "read", request.address, request.data);
+  endfunction
+
+  function automatic bit is_busy(input logic [47:0] flit, input request_t request);
+    return flit[47:46] == {1'b1, request.write} && flit[45:44] == STATUS_BUSY && flit[43:38] == 6'd0
+           && flit[37:32] == request.address && flit[31:0] == 32'd0;
+  endfunction
+
+  function automatic bit is_response(input logic [47:0] flit, input request_t request);
+    return flit[47:46] == {1'b1, request.write} && flit[43:38] == 6'd0 && flit[37:32] == request.address
+           && (flit[45:44] == STATUS_OK || flit[45:44] == STATUS_ERROR);
+  endfunction
+
+  function automatic void complete(input logic [47:0] flit);
+    logic [31:0] data;
+    data = flit[31:0];
+    if (flit[45:44] != outstanding.expect_status)
+      fail($sformatf("%s answered with status %0d, expected %0d", describe_request(outstanding),
+                     flit[45:44], outstanding.expect_status));
+    else if ((outstanding.write || flit[45:44] != STATUS_OK) && data != 32'd0)
+      fail($sformatf("%s answered with data 0x%08h, expected 0", describe_request(outstanding), data));
+    else if (outstanding.check_data && data !== outstanding.expect_data)
+      fail($sformatf("%s returned 0x%08h, expected 0x%08h", describe_request(outstanding), data,
+                     outstanding.expect_data));
+    if (outstanding_slots > RESPONSE_SLOTS)
+      fail($sformatf("%s answered after %0d ring cycles", describe_request(outstanding), outstanding_slots));
+
+    if (outstanding.write && flit[45:44] == STATUS_OK && outstanding.address == ADDRESS_CONTROL
+        && !outstanding.data[0])
+      enable_known_off = 1'b1;
+    if (!outstanding.write)
+      read_data_queue.push_back(data);
+    outstanding_valid = 1'b0;
+    ring_completions = ring_completions + 1;
+  endfunction
+
+  function automatic void take_head();
+    outstanding = request_queue.pop_front();
+    outstanding_valid = 1'b1;
+    outstanding_slots = 1;
+  endfunction
+
+  // A slot driven at one falling edge is answered on ring_out by the next one
+  always @(negedge ring_clk) begin : ring_requester
+    logic        out_valid;
+    logic [47:0] out_flit;
+    request_t    head;
+    if (bench_ready && ring_rst_n && checks_armed) begin
+      out_valid = ring_out_valid;
+      out_flit = ring_out_data;
+      if ($isunknown(out_valid) || (out_valid && $isunknown(out_flit))) begin
+        fail($sformatf("ring output is unknown: %b %h", out_valid, out_flit));
+        out_valid = 1'b0;
+      end
+
+      if (slot_was_request) begin
+        head = request_queue[0];
+        if (outstanding_valid) begin
+          if (out_valid && is_busy(out_flit, head)) begin
+            busy_answers = busy_answers + 1;
+            outstanding_slots = outstanding_slots + 1;
+          end else if (out_valid && is_response(out_flit, outstanding)) begin
+            outstanding_slots = outstanding_slots + 1;
+            complete(out_flit);
+            take_head();
+          end else begin
+            fail($sformatf("%s sent while the %s was outstanding: saw %s", describe_request(head),
+                           describe_request(outstanding), describe_flit(out_valid, out_flit)));
+            void'(request_queue.pop_front());
+          end
+        end else if (!out_valid) begin
+          take_head();
+        end else begin
+          fail($sformatf("%s with nothing outstanding: saw %s", describe_request(head),
+                         describe_flit(1'b1, out_flit)));
+          void'(request_queue.pop_front());
+        end
+      end else if (out_valid) begin
+        if (outstanding_valid && is_response(out_flit, outstanding)) begin
+          outstanding_slots = outstanding_slots + 1;
+          complete(out_flit);
+        end else begin
+          fail($sformatf("unexpected %s in an empty slot", describe_flit(1'b1, out_flit)));
+        end
+      end else if (outstanding_valid) begin
+        outstanding_slots = outstanding_slots + 1;
+        if (outstanding_slots > 4 * RESPONSE_SLOTS) begin
+          fail($sformatf("no response to the %s", describe_request(outstanding)));
+          outstanding_valid = 1'b0;
+        end
+      end
+
+      // Next slot
+      if (request_queue.size() != 0 && (!outstanding_valid || back_to_back)) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = request_flit(request_queue[0]);
+        slot_was_request = 1'b1;
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = {random_word(), random_word()};
+        slot_was_request = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register accesses
+  // ==========================================================================
+
+  function automatic void queue_access(input bit write, input logic [5:0] address, input logic [31:0] data,
+                                       input logic [1:0] expect_status, input bit check_data,
+                                       input logic [31:0] expect_data);
+    request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.expect_status = expect_status;
+    request.check_data = check_data;
+    request.expect_data = expect_data;
+    request_queue.push_back(request);
+    if (write && address == ADDRESS_CONTROL && data[0] && expect_status == STATUS_OK)
+      enable_known_off = 1'b0;
+
+    // Writes are queued only while no stripe is in flight, so the reference may take them at once
+    if (write && address >= ADDRESS_SKEW && expect_status == STATUS_OK)
+      model_skew_write(int'(address - ADDRESS_SKEW), data);
+  endfunction
+
+  function automatic void queue_write(input logic [5:0] address, input logic [31:0] data,
+                                      input logic [1:0] expect_status);
+    queue_access(1'b1, address, data, expect_status, 1'b0, '0);
+  endfunction
+
+  function automatic void queue_read(input logic [5:0] address, input logic [31:0] expect_data);
+    queue_access(1'b0, address, 32'd0, STATUS_OK, 1'b1, expect_data);
+  endfunction
+
+  task automatic ring_wait();
+    while (request_queue.size() != 0 || outstanding_valid)
+      @(negedge ring_clk);
+    @(negedge ring_clk);
+  endtask
+
+  task automatic register_write(input logic [5:0] address, input logic [31:0] data,
+                                input logic [1:0] expect_status = STATUS_OK);
+    queue_write(address, data, expect_status);
+    ring_wait();
+  endtask
+
+  task automatic register_read(input logic [5:0] address, output logic [31:0] data);
+    read_data_queue.delete();
+    queue_access(1'b0, address, 32'd0, STATUS_OK, 1'b0, '0);
+    ring_wait();
+    data = (read_data_queue.size() != 0) ? read_data_queue.pop_front() : 'x;
+  endtask
+
+  task automatic expect_register(input logic [5:0] address, input logic [31:0] value);
+    queue_read(address, value);
+    ring_wait();
+  endtask
+
+  task automatic wait_status_idle(input bit enable);
+    logic [31:0] value;
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      register_read(ADDRESS_STATUS, value);
+      if (value[0])
+        break;
+    end
+    if (value !== (STATUS_IDLE | (enable ? STATUS_ENABLE : 32'h0)))
+      fail($sformatf("STATUS reads 0x%08h when idle is expected with enable %0b", value, enable));
+  endtask
+
+  // CODE is written only while disabled and idle
+  task automatic configure(input int k, input int m);
+    register_write(ADDRESS_CONTROL, 32'h0);
+    wait_status_idle(1'b0);
+    register_write(ADDRESS_CODE, 32'(k) | (32'(m) << 8));
+    code_k = k;
+    code_m = m;
+    register_write(ADDRESS_CONTROL, 32'h1);
+  endtask
+
+  task automatic load_table(input bit standard);
+    back_to_back = 1'b1;
+    for (int word = 0; word < 32; word++)
+      queue_write(ADDRESS_SKEW + 6'(word), standard ? standard_word(word) : random_word(), STATUS_OK);
+    ring_wait();
+    back_to_back = 1'b0;
+  endtask
+
+  task automatic check_counters();
+    expect_register(ADDRESS_STRIPES, count_stripes);
+    expect_register(ADDRESS_BEATS, count_beats);
+    expect_register(ADDRESS_PARITY, count_parity);
+    expect_register(ADDRESS_ERRORS, 32'd0);
+    expect_register(ADDRESS_STALLS, count_stalls);
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  function automatic int bubble();
+    if (!chance(bubble_percent))
+      return 0;
+    return random_range(1, 3);
+  endfunction
+
+  // end_gap below 0 leaves the gap before tlast random as well
+  function automatic void queue_stripe(input int columns, input int start_gap, input int end_gap);
+    beat_t   beat;
+    column_t column_data;
+    for (int column = 0; column < columns; column++) begin
+      for (int shard = 0; shard < code_k; shard++)
+        column_data.data[shard] = random_data();
+      column_data.last = (column == columns - 1);
+      column_queue.push_back(column_data);
+      for (int shard = 0; shard < code_k; shard++) begin
+        beat.data = column_data.data[shard];
+        beat.user = 6'(shard);
+        beat.last = column_data.last && (shard == code_k - 1);
+        beat.gap = 8'(bubble());
+        if (column == 0 && shard == 0 && start_gap >= 0)
+          beat.gap = 8'(start_gap);
+        if (beat.last && end_gap >= 0)
+          beat.gap = 8'(end_gap);
+        ingress_queue.push_back(beat);
+      end
+    end
+  endfunction
+
+  // Parity of queued columns, well ahead of the device. Every column is
+  // encoded at this one place, because the simulator copies a function into
+  // each place that calls it.
+  always @(posedge core_clk) begin : reference_encoder
+    column_t      column_data;
+    parity_t      expected;
+    logic [255:0] parity [16];
+    while (column_queue.size() != 0) begin
+      column_data = column_queue.pop_front();
+      encode_column(code_k, code_m, column_data.data, parity);
+      for (int p = 0; p < code_m; p++) begin
+        expected.data = parity[p];
+        expected.user = 6'(p);
+        expected.last = column_data.last && (p == code_m - 1);
+        expected_queue.push_back(expected);
+      end
+    end
+  end
+
+  // Model vectors go through the device as they are, with the table already loaded
+  function automatic void queue_vectors(input string case_file, input int k, input int m, input int columns);
+    logic [255:0] words [1 + 48 * 4 + 16 * 4];
+    beat_t        beat;
+    parity_t      expected;
+    $readmemh(case_file, words, 0, k * columns + m * columns);
+    for (int column = 0; column < columns; column++)
+      for (int shard = 0; shard < k; shard++) begin
+        beat.data = words[1 + column * k + shard];
+        beat.user = 6'(shard);
+        beat.last = (column == columns - 1) && (shard == k - 1);
+        beat.gap = 8'(bubble());
+        ingress_queue.push_back(beat);
+      end
+    for (int column = 0; column < columns; column++)
+      for (int p = 0; p < m; p++) begin
+        expected.data = words[1 + k * columns + column * m + p];
+        expected.user = 6'(p);
+        expected.last = (column == columns - 1) && (p == m - 1);
+        expected_queue.push_back(expected);
+      end
+  endfunction
+
+  task automatic wait_streams();
+    last_event_cycle = core_cycle;
+    while (ingress_queue.size() != 0 || expected_queue.size() != 0 || column_queue.size() != 0) begin
+      @(posedge core_clk);
+      if (core_cycle - last_event_cycle > QUIET_CYCLES) begin
+        fail($sformatf("streams stopped with %0d beats to send and %0d parity beats to receive",
+                       ingress_queue.size(), expected_queue.size()));
+        finish_run();
+      end
+    end
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Codes whose chunk count, k parity and padding differ, m from 4 to 16
+  localparam int INGRESS_CODES = 24;
+  localparam int INGRESS_K [INGRESS_CODES] = '{1, 2, 3, 4, 5, 7, 8, 13, 47, 48,
+                                               1, 7, 8, 9, 15, 17, 31, 48,
+                                               1, 2, 15, 16, 17, 48};
+  localparam int INGRESS_M [INGRESS_CODES] = '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4,
+                                               8, 8, 8, 8, 8, 8, 8, 8,
+                                               16, 16, 16, 16, 16, 16};
+
+  task automatic test_ingress();
+    int end_gap;
+    bubble_percent = 15;
+    sink_mode = SINK_FREE;
+    end_gap = 0;
+    for (int index = 0; index < INGRESS_CODES; index++) begin
+      configure(INGRESS_K[index], INGRESS_M[index]);
+      for (int stripe = 0; stripe < 4; stripe++) begin
+        queue_stripe(random_range(1, code_k > 24 ? 2 : 4), stripe == 0 ? -1 : 0, end_gap);
+        end_gap = (end_gap + 1) % 4;
+      end
+      // One pass without any bubble, tlast on each beat phase
+      bubble_percent = 0;
+      for (int stripe = 0; stripe < 4; stripe++)
+        queue_stripe(random_range(1, 3), 0, stripe);
+      bubble_percent = 15;
+      wait_streams();
+    end
+    check_counters();
+
+    for (int gap = 0; gap < 4; gap++)
+      for (int parity = 0; parity < 2; parity++)
+        if (!end_phase_seen[gap][parity])
+          fail($sformatf("no stripe ended after %0d idle cycles with k %s", gap, parity ? "odd" : "even"));
+    if (back_to_back_starts < INGRESS_CODES * 4)
+      fail($sformatf("only %0d stripes followed the previous tlast with no idle cycle", back_to_back_starts));
+  endtask
+
+  task automatic test_egress();
+    bubble_percent = 10;
+    sink_mode = SINK_MIXED;
+    configure(32, 8);
+    for (int stripe = 0; stripe < 3; stripe++)
+      queue_stripe(random_range(8, 24), 0, -1);
+    wait_streams();
+
+    configure(5, 4);
+    for (int stripe = 0; stripe < 6; stripe++)
+      queue_stripe(random_range(4, 16), 0, -1);
+    wait_streams();
+
+    // One-cycle toggling, then long stalls that fill every column context
+    configure(16, 16);
+    sink_mode = SINK_TOGGLE;
+    queue_stripe(24, 0, -1);
+    wait_streams();
+    sink_mode = SINK_STALLS;
+    bubble_percent = 0;
+    queue_stripe(32, 0, -1);
+    wait_streams();
+    check_counters();
+
+    if (longest_stall < 50)
+      fail($sformatf("ingress was never held off for long, longest stall %0d cycles", longest_stall));
+    if (sink_toggles < 1000)
+      fail($sformatf("m_axis_tready changed only %0d times", sink_toggles));
+  endtask
+
+  // Small c with large m puts consecutive groups of a context on the same bank words
+  localparam int HAZARD_CODES = 10;
+  localparam int HAZARD_K [HAZARD_CODES] = '{1, 4, 8, 16, 17, 32, 33, 48, 8, 4};
+  localparam int HAZARD_M [HAZARD_CODES] = '{16, 16, 16, 16, 16, 16, 16, 16, 8, 4};
+
+  task automatic test_hazard();
+    for (int index = 0; index < HAZARD_CODES; index++) begin
+      configure(HAZARD_K[index], HAZARD_M[index]);
+      bubble_percent = 0;
+      sink_mode = SINK_FREE;
+      queue_stripe(24, 0, -1);
+      wait_streams();
+      sink_mode = (index % 2 == 0) ? SINK_MIXED : SINK_RANDOM;
+      sink_percent = 60;
+      bubble_percent = 5;
+      queue_stripe(12, 0, -1);
+      queue_stripe(12, 0, -1);
+      wait_streams();
+    end
+    check_counters();
+  endtask
+
+  task automatic test_skew();
+    logic [31:0] value;
+    logic [31:0] old_word;
+    int          word;
+
+    // Every word written with random bits and read back in the slot that frees the node
+    back_to_back = 1'b1;
+    for (int n = 0; n < 32; n++) begin
+      value = random_word();
+      queue_write(ADDRESS_SKEW + 6'(n), value, STATUS_OK);
+      queue_read(ADDRESS_SKEW + 6'(n), value & stored_mask(n));
+    end
+    ring_wait();
+
+    // A different word in between, so that the read does not follow its own write
+    for (int n = 0; n < 32; n++) begin
+      value = random_word();
+      queue_write(ADDRESS_SKEW + 6'(n), value, STATUS_OK);
+      queue_read(ADDRESS_SKEW + 6'((n + 17) % 32), skew_word[(n + 17) % 32]);
+      queue_read(ADDRESS_SKEW + 6'(n), value & stored_mask(n));
+    end
+    ring_wait();
+
+    // All words back to back, up and down
+    for (int n = 0; n < 32; n++)
+      queue_read(ADDRESS_SKEW + 6'(n), skew_word[n]);
+    for (int n = 31; n >= 0; n--)
+      queue_read(ADDRESS_SKEW + 6'(n), skew_word[n]);
+    ring_wait();
+    back_to_back = 1'b0;
+
+    // Reads during a stripe, and writes that are refused until the block is idle.
+    // The tlast beat is held back, so that the stripe stays open for every access.
+    configure(32, 8);
+    bubble_percent = 10;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 70;
+    hold_last = 1'b1;
+    queue_stripe(24, 0, -1);
+    wait_cycles(100);
+    back_to_back = 1'b1;
+    for (int n = 0; n < 32; n++)
+      queue_read(ADDRESS_SKEW + 6'(n), skew_word[n]);
+    for (int n = 0; n < 8; n++) begin
+      word = random_below(32);
+      queue_write(ADDRESS_SKEW + 6'(word), ~skew_word[word], STATUS_ERROR);
+      queue_read(ADDRESS_SKEW + 6'(word), skew_word[word]);
+    end
+    queue_write(ADDRESS_CODE, 32'h0000_0804, STATUS_ERROR);
+    queue_read(ADDRESS_CODE, 32'h0000_0820);
+    ring_wait();
+    back_to_back = 1'b0;
+    if (!bench_stripe_open)
+      fail("the stripe closed while its table was read");
+
+    // Disabled with the stripe still open: refused for idle
+    register_write(ADDRESS_CONTROL, 32'h0);
+    back_to_back = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      word = random_below(32);
+      queue_write(ADDRESS_SKEW + 6'(word), ~skew_word[word], STATUS_ERROR);
+      queue_read(ADDRESS_SKEW + 6'(word), skew_word[word]);
+    end
+    queue_read(ADDRESS_STATUS, STATUS_STRIPE_OPEN);
+    ring_wait();
+    back_to_back = 1'b0;
+    hold_last = 1'b0;
+    wait_streams();
+
+    // Idle and disabled: accepted, and the next stripe computes with it
+    wait_status_idle(1'b0);
+    word = random_range(1, 31);
+    old_word = skew_word[word];
+    back_to_back = 1'b1;
+    queue_write(ADDRESS_SKEW + 6'(word), ~old_word, STATUS_OK);
+    queue_read(ADDRESS_SKEW + 6'(word), ~old_word & stored_mask(word));
+    ring_wait();
+    back_to_back = 1'b0;
+    configure(48, 16);
+    queue_stripe(6, 0, -1);
+    configure(13, 4);
+    queue_stripe(6, 0, -1);
+    wait_streams();
+
+    // Model vectors with the complement table and with the standard one
+    configure(13, 4);
+    register_write(ADDRESS_CONTROL, 32'h0);
+    wait_status_idle(1'b0);
+    begin
+      logic [31:0] table_words [32];
+      $readmemh("tests/cases/skew_complement.hex", table_words);
+      back_to_back = 1'b1;
+      for (int n = 0; n < 32; n++) begin
+        queue_write(ADDRESS_SKEW + 6'(n), table_words[n], STATUS_OK);
+        queue_read(ADDRESS_SKEW + 6'(n), table_words[n] & stored_mask(n));
+      end
+      ring_wait();
+      back_to_back = 1'b0;
+    end
+    register_write(ADDRESS_CONTROL, 32'h1);
+    queue_vectors("tests/cases/complement_skew_k13_m4_c2.hex", 13, 4, 2);
+    wait_streams();
+    configure(13, 8);
+    register_write(ADDRESS_CONTROL, 32'h0);
+    wait_status_idle(1'b0);
+    load_table(1'b1);
+    register_write(ADDRESS_CONTROL, 32'h1);
+    queue_vectors("tests/cases/case_k13_m8_c4.hex", 13, 8, 4);
+    wait_streams();
+    check_counters();
+  endtask
+
+  task automatic test_gating();
+    logic [31:0] value;
+
+    // A lone column and then nothing, so that every gate closes behind it
+    configure(1, 4);
+    queue_stripe(1, 0, -1);
+    wait_streams();
+    wait_cycles(300);
+    configure(3, 16);
+    queue_stripe(1, 0, -1);
+    wait_streams();
+
+    // Disabled while idle, with the next stripe's first beat waiting at the port
+    register_write(ADDRESS_CONTROL, 32'h0);
+    wait_status_idle(1'b0);
+    configure(20, 4);
+    register_write(ADDRESS_CONTROL, 32'h0);
+    queue_stripe(2, 0, -1);
+    wait_cycles(500);
+    if (ingress_queue.size() != 40)
+      fail("beats were accepted while disabled");
+    register_read(ADDRESS_STATUS, value);
+    if (value !== STATUS_IDLE)
+      fail($sformatf("STATUS reads 0x%08h while disabled with a beat waiting", value));
+    register_write(ADDRESS_CONTROL, 32'h1);
+    wait_streams();
+
+    // Enable cleared and set again inside a stripe, or cleared so that the next one waits
+    bubble_percent = 0;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 80;
+    for (int round = 0; round < 6; round++) begin
+      hold_last = 1'b1;
+      queue_stripe(random_range(2, 6), 0, -1);
+      queue_stripe(2, 0, -1);
+      while (!bench_stripe_open)
+        @(posedge core_clk);
+      if (round % 2 == 0) begin
+        register_write(ADDRESS_CONTROL, 32'h0);
+        register_write(ADDRESS_CONTROL, 32'h1);
+        hold_last = 1'b0;
+        wait_streams();
+        if (stripe_start_delay > START_DELAY_CYCLES)
+          fail($sformatf("the stripe after the one in which enable was set again started %0d cycles after its tlast",
+                         stripe_start_delay));
+      end else begin
+        register_write(ADDRESS_CONTROL, 32'h0);
+        hold_last = 1'b0;
+        while (bench_stripe_open)
+          @(posedge core_clk);
+        wait_cycles(100);
+        if (ingress_queue.size() != 2 * code_k)
+          fail("the next stripe started while enable was cleared");
+        register_read(ADDRESS_STATUS, value);
+        if (value !== STATUS_IDLE)
+          fail($sformatf("STATUS reads 0x%08h after the stripe ended with enable cleared", value));
+        register_write(ADDRESS_CONTROL, 32'h1);
+        wait_streams();
+      end
+    end
+
+    // Counters cleared between stripes, and a stripe right after the clear
+    wait_status_idle(1'b1);
+    check_counters();
+    register_write(ADDRESS_CONTROL, 32'h3);
+    count_stripes = '0;
+    count_beats = '0;
+    count_parity = '0;
+    count_stalls = '0;
+    expect_register(ADDRESS_CONTROL, 32'h1);
+    check_counters();
+    configure(7, 8);
+    queue_stripe(3, 0, -1);
+    wait_streams();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  localparam string REFERENCE_CASES [3] = '{"tests/cases/case_k13_m8_c4.hex",
+                                           "tests/cases/complement_skew_k13_m4_c2.hex",
+                                           "tests/cases/random_skew_k48_m16_c2.hex"};
+  localparam string REFERENCE_TABLES [3] = '{"", "tests/cases/skew_complement.hex", "tests/cases/skew_random.hex"};
+  localparam int    REFERENCE_K [3]       = '{13, 13, 48};
+  localparam int    REFERENCE_M [3]       = '{8, 4, 16};
+  localparam int    REFERENCE_COLUMNS [3] = '{4, 2, 2};
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "ingress";
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
+    if (random_state == 32'd0)
+      random_state = 32'h1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.9375;
+    $timeformat(-9, 3, " ns", 12);
+    $display("test %s, seed %0d, core_clk period %0.4f ns", test_name, seed, core_period_ns);
+
+    build_field();
+    for (int entry = 0; entry < 64; entry++)
+      skew_entry[entry] = entry_stored(entry) ? standard_entry(entry) : 16'd0;
+    for (int word = 0; word < 32; word++)
+      skew_word[word] = standard_word(word);
+    for (int index = 0; index < 3; index++)
+      check_reference(REFERENCE_CASES[index], REFERENCE_TABLES[index], REFERENCE_K[index], REFERENCE_M[index],
+                      REFERENCE_COLUMNS[index]);
+
+    bench_ready = 1'b1;
+    #(RESET_LENGTH_NS);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    checks_armed = 1'b1;
+
+    load_table(1'b1);
+    case (test_name)
+      "ingress": test_ingress();
+      "egress":  test_egress();
+      "hazard":  test_hazard();
+      "skew":    test_skew();
+      "gating":  test_gating();
+      default:   fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    #(RUN_LIMIT_NS);
+    fail("watchdog: the run did not finish in time");
+    finish_run();
+  end
+
+endmodule
