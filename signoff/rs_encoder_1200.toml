@@ -64,6 +64,16 @@ to     = ["u_ring.ring_out_data"]
 reason = "the response is held from the acknowledge toggle until the next request, and the ring node reads it only after its synchronizer shows the acknowledge"
 
 # -----------------------------------------------------------------------------
+# Extra bench
+# -----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "rs_encoder_extra_tb"
+files    = ["tests/rs_encoder_extra_tb.sv"]
+plusargs = ["+test=ingress +seed=1", "+test=egress +seed=2", "+test=hazard +seed=3",
+            "+test=skew +seed=4", "+test=gating +seed=5"]
+
+# -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 
