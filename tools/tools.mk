@@ -128,6 +128,45 @@ $(SIM_DIR)/sim.passed: $(SIM_DIR)/sim.sha256
 	grep -h -e "^BENCH" -e "^FIGURE" $(addprefix $(SIM_DIR)/,$(addsuffix .log,$(SIM_TESTS))) > $@
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# The second bench of the same top, with the runs and seeds of its sign-off
+# entry. The core_clk period can be set, for example 0.8333 for the 1.2 GHz
+# grade.
+EXTRA_DIR       := $(SIM_DIR)/extra
+EXTRA_TOP       := rs_encoder_extra_tb
+EXTRA_FILES     := tests/rs_encoder_extra_tb.sv
+EXTRA_RUNS      ?= ingress:1 egress:2 hazard:3 skew:4 gating:5
+EXTRA_PERIOD_NS ?= 0.9375
+
+.PHONY: sim-extra
+
+sim-extra: $(EXTRA_DIR)/sim.passed
+
+$(EXTRA_DIR)/sim.sha256: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(MODEL_FILES) $(EXTRA_FILES) $(TB_DATA), \
+	  $(POPPY) --version; echo "runs $(EXTRA_RUNS) period $(EXTRA_PERIOD_NS)")
+
+$(EXTRA_DIR)/sim.passed: $(EXTRA_DIR)/sim.sha256
+	rm -f $@
+	@failed=""; \
+	for run in $(EXTRA_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  $(POPPY_SIM) --top $(EXTRA_TOP) --seed $$seed $(EXTRA_FILES) $(RTL_FILES) $(MODEL_FILES) \
+	    -v $(CELL_MODELS) +test=$$test +seed=$$seed +period_ns=$(EXTRA_PERIOD_NS) \
+	    > $(EXTRA_DIR)/$$test.log 2>&1; \
+	  status=$$?; \
+	  result=$$(tail -1 $(EXTRA_DIR)/$$test.log); \
+	  errors=$$(grep -c "^ERROR: " $(EXTRA_DIR)/$$test.log); \
+	  echo "$$test: $$result (exit $$status, $$errors simulator errors)"; \
+	  grep -m 3 "^ERROR: " $(EXTRA_DIR)/$$test.log; \
+	  case "$$status $$errors $$result" in "0 0 BENCH PASS") ;; *) failed="$$failed $$test" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	grep -h "^BENCH" $(foreach run,$(EXTRA_RUNS),$(EXTRA_DIR)/$(firstword $(subst :, ,$(run))).log) > $@
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
