@@ -766,6 +766,40 @@ Mutant Change                            Why no output differs
                                          is 1 or 0 and its bit 1 is already 0.
 ====== ================================= =================================================
 
+A second testbench (tests/rs_encoder_extra_tb.sv) drives the same top and
+aims at what a re-timed pipeline can break: the ingress pair handshake, the
+egress skid, the hazard window of the schedule, the SKEW read path and the
+clock gate enables. It computes the parity itself from section 2, after
+checking that computation against three of the model's vectors, and compares
+every parity beat as it leaves. Both sign-off configurations run it as an
+extra bench, and ``make sim-extra`` runs it in the simulator. Its runs are
+listed below.
+
+========= =========================================================================
+Run       Content
+========= =========================================================================
+ingress   24 codes from 1+4 to 48+16, four stripes of each back to back with
+          1 to 3 idle cycles at random beats, then four with no idle cycle and
+          tlast after 0, 1, 2 and 3 idle cycles. The run fails unless every
+          such phase is seen for odd and for even k.
+egress    32+8, 5+4 and 16+16 with m_axis_tready random, toggling every cycle
+          and stalled for 20 to 300 cycles, so that ingress is held off
+hazard    m = 16 with 1 to 3 chunks, and 8+8 and 4+4, first with both ports
+          free and then under backpressure
+skew      every SKEW word written and read back in the next ring slot, all
+          words read back to back, reads during an open stripe, writes refused
+          for enable and for idle with their read-back, and the model's
+          vectors with the complement table
+gating    a lone column followed by an idle gap, a stripe waiting at the port
+          while disabled, enable cleared and set again inside a stripe,
+          enable cleared so that the next stripe waits, and counters cleared
+========= =========================================================================
+
+Every run also checks that the outputs hold while m_axis_tready is 0, that
+no output follows an input within a cycle, that no beat is accepted while
+disabled between stripes, that each response arrives within 7 ring_clk
+cycles and that the counters match the traffic.
+
 8.3 Sign-off
 ------------
 
