@@ -193,7 +193,7 @@ module rs_encoder_extra_tb;
   int           current_stall     = 0;
   int           sink_toggles      = 0;
 
-  // Coverage of the ingress phases: idle cycles before tlast (0 to 3) by the parity of k
+  // Stripe ends seen, by idle cycles before tlast (0 to 3) and parity of k
   bit           end_phase_seen [4][2];
   int           back_to_back_starts = 0;
   int           stripe_start_gap    = -1;
@@ -1088,7 +1088,7 @@ module rs_encoder_extra_tb;
     if (!bench_stripe_open)
       fail("the stripe closed while its table was read");
 
-    // Disabled with the stripe still open: refused for idle
+    // Writes refused for idle while the stripe stays open
     register_write(ADDRESS_CONTROL, 32'h0);
     back_to_back = 1'b1;
     for (int n = 0; n < 4; n++) begin
@@ -1102,7 +1102,7 @@ module rs_encoder_extra_tb;
     hold_last = 1'b0;
     wait_streams();
 
-    // Idle and disabled: accepted, and the next stripe computes with it
+    // Accepted once idle and disabled, and used by the next stripes
     wait_status_idle(1'b0);
     word = random_range(1, 31);
     old_word = skew_word[word];
@@ -1158,8 +1158,6 @@ module rs_encoder_extra_tb;
     wait_streams();
 
     // Disabled while idle, with the next stripe's first beat waiting at the port
-    register_write(ADDRESS_CONTROL, 32'h0);
-    wait_status_idle(1'b0);
     configure(20, 4);
     register_write(ADDRESS_CONTROL, 32'h0);
     queue_stripe(2, 0, -1);
