@@ -797,8 +797,9 @@ gating    a lone column followed by an idle gap, a stripe waiting at the port
 
 Every run also checks that the outputs hold while m_axis_tready is 0, that
 no output follows an input within a cycle, that no beat is accepted while
-disabled between stripes, that each response arrives within 7 ring_clk
-cycles and that the counters match the traffic.
+disabled between stripes, that each response arrives within the time that
+interface specification section 3.3 allows and that the counters match the
+traffic.
 
 8.3 Sign-off
 ------------
