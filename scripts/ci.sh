@@ -49,10 +49,11 @@ run model        python3 -m unittest discover -s model -p 'test_*.py'
 run lock         signoff lock
 run sdc_grades   make sdc-grades-check sdc-grades-check-case integration-budgets-check integration-budgets-check-case
 
-# Both grades' benches; coverage and mutants once, since the RTL is one
+# Both grades' benches, the extra bench through coverage at each period, and
+# the mutants once, since the RTL is one
 run function     signoff_partial signoff/rs_encoder.toml "$LOGS/function" --only lock,design,bench,coverage,mutants \
                    --out build/signoff/ci_function
-run function_1200 signoff_partial signoff/rs_encoder_1200.toml "$LOGS/function_1200" --only lock,design,bench \
+run function_1200 signoff_partial signoff/rs_encoder_1200.toml "$LOGS/function_1200" --only lock,design,bench,coverage \
                    --out build/signoff/ci_function_1200
 
 # The locked testbench's test that the sign-off bench leaves out (it allows
