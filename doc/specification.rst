@@ -166,7 +166,7 @@ rs_skew_table      57 stored 16-bit twiddles, one write port, two read ports    
 rs_twiddle         matrix expansion of a twiddle, one per unit                  2 x 256 flops
 rs_butterfly       butterfly unit of 16 lanes, control pipeline, stage gates    control only
 rs_butterfly_lane  product by the broadcast matrix, butterfly, accumulation     32 x 144 flops
-rs_read_xbar       8 banks to 5 ports (a and b of each unit, egress), 8:1 a bit none
+rs_read_xbar       8 banks to 5 ports (a and b of each unit, egress), 8:1 a bit 5 x 8 x 3 flops
 rs_write_xbar      4 result ports to 8 banks, write register at each bank       8 x 256 flops
 rs_bank            fakeram7_64x256 and its clock gate                           SRAM
 rs_egress          2-entry skid and AXI4-Stream master                          2 x 264 flops
@@ -198,14 +198,17 @@ twiddle stream depends only on the schedule, so the matrix and its fanout to
 take no cycle of the read-to-write budget.
 
 A lane holds 144 flops and works on one symbol of each operand word
-(lane i takes bits [16i+15:16i]). The lane's steps are listed below, with the
-register written at each edge.
+(lane i takes bits [16i+15:16i]). The multiplicand x = forward ? b : a ^ b
+is formed ahead of the operand registers, in the cycle of the read
+crossbar, so the product cycle holds only the AND level and the XOR tree.
+The lane's steps are listed below, with the register written at each
+edge.
 
 =========== ================================== ==================================================
 Edge        Register                           Logic in the cycle after it
 =========== ================================== ==================================================
-1           op_a, op_b                         x = forward ? op_b : op_a ^ op_b, p = M_t x
-2           pa = op_a, px = x, pp = p          a' = pa ^ pp, b' = forward ? px ^ a' : px
+1           op_a, op_x                         p = M_t op_x
+2           pa = op_a, px = op_x, pp = p       a' = pa ^ pp, b' = forward ? px ^ a' : px
 3           ra, rb                             a_out = ra, b_out = fold ? ra ^ rb : rb
 =========== ================================== ==================================================
 
@@ -234,10 +237,12 @@ Edge   Registers                                        Work in the cycle before
        choice, context conflicts, allocation flag       each context's next head
 -1     scheduler issue (unit operations, bank           issue decision
        addresses, twiddle index, read selects)
-0      SRAM address and enable, twiddle, unit control   skew table read, address to the SRAM pins
-1      operands a and b, matrix                         SRAM read, read crossbar, bus to the unit,
-                                                        matrix expansion
-2      product                                          pre-XOR, AND level and XOR tree
+0      SRAM address and enable, twiddle, unit control,  skew table read, address to the SRAM pins
+       read selects (a copy for each 32-bit group)
+1      operands a and x, matrix                         SRAM read, read crossbar, bus to the unit,
+                                                        pre-XOR and multiplicand select, matrix
+                                                        expansion
+2      product                                          AND level and XOR tree
 3      result                                           butterfly XOR and accumulation
 4      bank write registers                             write crossbar and bus to the bank
 5      SRAM write                                       none
@@ -249,7 +254,10 @@ butterflies that read at the same edge, so its choice register sits at
 edge -2 and its bank address at edge -1.
 
 The operand registers take their words either from the read crossbar or,
-in the first inverse stage, from the ingress pair. A bank never sees a read
+in the first inverse stage, from the ingress pair. Each port's read select
+is registered once for every 32-bit group of its multiplexers, so that each
+copy is placed by its column and drives 32 bits. Synthesis must keep the
+copies, which are equal by design. A bank never sees a read
 and a write in one cycle.
 
 
@@ -418,9 +426,20 @@ reset state. No access is then performed twice, in part, or without a
 request.
 
 From release 1.1 a read of SKEW takes its word from a third read port of
-the skew table, a 32-bit word multiplexer selected by the request address,
-and the response register holds it as it holds every other read value
-(section 10).
+the skew table, a 32-bit word multiplexer selected by the request address
+(section 10). From release 2.0 that word is first loaded into a core_clk
+register (skew_word_q) at the access, under the same synchronized request
+as every other capture of the request fields. The response register takes
+it one cycle later, and the acknowledge toggles with it, so a SKEW read is
+answered one core_clk cycle after any other access. The word multiplexer is
+then never on the path into the response register. A SKEW write reaches
+the table one cycle after its acknowledge, long before the ring can bring
+the next request, so a read of the same word returns the written value.
+
+The event counters of the register map are each built as two 16-bit halves
+and a flag that is set exactly while the lower half is all ones. The upper
+half steps on the event that wraps the lower half, so the read value is
+that of a single 32-bit counter in every cycle.
 
 Every path between the domains, and every path from a reset port, is
 bounded by a set_max_delay of 0.9375 ns with clock latency ignored and no
@@ -781,6 +800,41 @@ Mutant Change                            Why no output differs
        stuck at 0.                       zero. It holds only 0, 1 and 2, so the difference
                                          is 1 or 0 and its bit 1 is already 0.
 ====== ================================= =================================================
+
+A second testbench (tests/rs_encoder_extra_tb.sv) drives the same top and
+aims at what a re-timed pipeline can break: the ingress pair handshake, the
+egress skid, the hazard window of the schedule, the SKEW read path and the
+clock gate enables. It computes the parity itself from section 2, after
+checking that computation against three of the model's vectors, and compares
+every parity beat as it leaves. Both sign-off configurations run it as an
+extra bench, and ``make sim-extra`` runs it in the simulator. Its runs are
+listed below.
+
+========= =========================================================================
+Run       Content
+========= =========================================================================
+ingress   24 codes from 1+4 to 48+16, four stripes of each back to back with
+          1 to 3 idle cycles at random beats, then four with no idle cycle and
+          tlast after 0, 1, 2 and 3 idle cycles. The run fails unless every
+          such phase is seen for odd and for even k.
+egress    32+8, 5+4 and 16+16 with m_axis_tready random, toggling every cycle
+          and stalled for 20 to 300 cycles, so that ingress is held off
+hazard    m = 16 with 1 to 3 chunks, and 8+8 and 4+4, first with both ports
+          free and then under backpressure
+skew      every SKEW word written and read back in the next ring slot, all
+          words read back to back, reads during an open stripe, writes refused
+          for enable and for idle with their read-back, and the model's
+          vectors with the complement table
+gating    a lone column followed by an idle gap, a stripe waiting at the port
+          while disabled, enable cleared and set again inside a stripe,
+          enable cleared so that the next stripe waits, and counters cleared
+========= =========================================================================
+
+Every run also checks that the outputs hold while m_axis_tready is 0, that
+no output follows an input within a cycle, that no beat is accepted while
+disabled between stripes, that each response arrives within the time that
+interface specification section 3.3 allows and that the counters match the
+traffic.
 
 8.3 Sign-off
 ------------

@@ -9,9 +9,8 @@ module rs_butterfly_lane (
   input  logic         clk_result,
   input  logic         clk_accumulator,
   input  logic [15:0]  a_in,
-  input  logic [15:0]  b_in,
+  input  logic [15:0]  x_in,
   input  logic [255:0] matrix,
-  input  logic         forward_e1,
   input  logic         forward_e2,
   input  logic         accumulate_e2,
   input  logic         fold_e3,
@@ -24,36 +23,33 @@ module rs_butterfly_lane (
   // --------------------------------------------------------------------------
 
   logic [15:0] operand_a_q;
-  logic [15:0] operand_b_q;
+  logic [15:0] operand_x_q;
 
+  // x is the multiplicand, b in the forward transform and a ^ b in the inverse
   always_ff @(posedge clk_operand) begin
     operand_a_q <= a_in;
-    operand_b_q <= b_in;
+    operand_x_q <= x_in;
   end
 
   // --------------------------------------------------------------------------
   // Multiply (edge 2)
   // --------------------------------------------------------------------------
 
-  logic [15:0] multiplicand;
   logic [15:0] product;
   logic [15:0] pass_a_q;
   logic [15:0] pass_x_q;
   logic [15:0] product_q;
 
-  // Inverse multiplies a ^ b, forward multiplies b
-  assign multiplicand = forward_e1 ? operand_b_q : operand_a_q ^ operand_b_q;
-
   always_comb begin
     product = '0;
     for (int c = 0; c < 16; c++) begin
-      product = product ^ ({16{multiplicand[c]}} & matrix[16 * c +: 16]);
+      product = product ^ ({16{operand_x_q[c]}} & matrix[16 * c +: 16]);
     end
   end
 
   always_ff @(posedge clk_product) begin
     pass_a_q  <= operand_a_q;
-    pass_x_q  <= multiplicand;
+    pass_x_q  <= operand_x_q;
     product_q <= product;
   end
 
