@@ -98,6 +98,8 @@ rs_ingress pair fields             -2     none        column start, stripe end, 
 ``read_blocked_q``,                -2     none        per context, the next head's reads meet a
 ``pair_conflict_q``                                   landing write or the egress read, or its
                                                       writes meet the next pair's banks
+``oldest_one_hot_q``               -2     context 0   the oldest context, one-hot, for the egress
+                                                      choice
 ``age_mask_q``                     -2     all ones    contexts at or above the oldest
 ``egress_choice_q``,               -2     0           egress read chosen, and its bank as a mask
 ``egress_mask_q``
@@ -127,6 +129,11 @@ release 1.1. Its gate opens in every cycle in which it could shift, which
 is a superset of the shift, and the shift selects between new and held
 values at the flops. Fill, start and readiness are therefore those of
 release 1.1.
+
+The conflict flags follow a context's shift by a butterfly, a fill or a
+start, and not its shift by an egress read, because the flags of a head in
+its egress group are never used. That keeps the egress choice off these
+flops.
 
 The egress choice checks the writes of stage 3, which land at its read
 edge, and the butterflies of the next cycle avoid its bank through

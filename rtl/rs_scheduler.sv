@@ -326,14 +326,10 @@ module rs_scheduler (
   // Egress choice, one cycle ahead of the other choices
   // ---------------------------------------------------------------------------
 
-  // oldest context, also as a mask of the contexts from it upwards
-  logic [CONTEXTS-1:0] oldest_one_hot;
+  // oldest context, also one-hot and as a mask of the contexts from it
+  // upwards
+  logic [CONTEXTS-1:0] oldest_one_hot_q;
   logic [CONTEXTS-1:0] age_mask_q;
-
-  always_comb begin
-    for (int x = 0; x < CONTEXTS; x++)
-      oldest_one_hot[x] = oldest_q == 3'(x);
-  end
 
   logic       egress_choice_q;
   logic [7:0] egress_mask_q;
@@ -350,14 +346,30 @@ module rs_scheduler (
   logic       egress_candidate;
   logic [2:0] egress_bank;
   logic       egress_end;
+  logic [2:0] egress_row;
+  logic [3:0] egress_step;
+  logic       egress_last_column;
   logic [7:0] egress_mask_next;
 
   always_comb begin
     logic [2:0] credit_used;
     credit_used = 3'(egress_occupancy) + 3'(egress_choice_q) + 3'(egress_issue_q) + 3'(egress_stage_q);
-    egress_candidate = head_ready[oldest_q] && head_q[oldest_q].kind == EGRESS;
-    egress_bank = head_q[oldest_q].bank_a;
-    egress_end = head_q[oldest_q].group_end;
+    egress_candidate = 1'b0;
+    egress_bank = '0;
+    egress_end = 1'b0;
+    egress_row = '0;
+    egress_step = '0;
+    egress_last_column = 1'b0;
+    for (int x = 0; x < CONTEXTS; x++) begin
+      if (oldest_one_hot_q[x]) begin
+        egress_candidate = egress_candidate | (head_ready[x] && head_q[x].kind == EGRESS);
+        egress_bank = egress_bank | head_q[x].bank_a;
+        egress_end = egress_end | head_q[x].group_end;
+        egress_row = egress_row | head_q[x].row_a;
+        egress_step = egress_step | head_q[x].step;
+        egress_last_column = egress_last_column | last_column_q[x];
+      end
+    end
     egress_take = egress_candidate && credit_used < 3'd2 && !landing_next[egress_bank];
     egress_mask_next = egress_take ? (8'd1 << egress_bank) : '0;
   end
@@ -380,9 +392,9 @@ module rs_scheduler (
   // already have moved on when the read is issued.
   always_ff @(posedge clk) begin
     egress_bank_q <= egress_bank;
-    egress_row_q <= {oldest_q, head_q[oldest_q].row_a};
-    egress_index_choice_q <= {2'b00, head_q[oldest_q].step};
-    egress_last_choice_q <= egress_end && last_column_q[oldest_q];
+    egress_row_q <= {oldest_q, egress_row};
+    egress_index_choice_q <= {2'b00, egress_step};
+    egress_last_choice_q <= egress_end && egress_last_column;
     egress_index_issue_q <= egress_index_choice_q;
     egress_last_issue_q <= egress_last_choice_q;
     egress_data_index <= egress_index_issue_q;
@@ -722,7 +734,7 @@ module rs_scheduler (
   position_t           start_position;
 
   always_comb begin
-    advance = first_pick | second_pick | (egress_take ? oldest_one_hot : '0);
+    advance = first_pick | second_pick | (egress_take ? oldest_one_hot_q : '0);
     for (int x = 0; x < CONTEXTS; x++)
       start[x] = pair_take && pair_column_start && allocate_q == 3'(x);
 
@@ -743,6 +755,7 @@ module rs_scheduler (
       busy_q <= '0;
       barrier_q <= '0;
       oldest_q <= '0;
+      oldest_one_hot_q <= CONTEXTS'(1);
       age_mask_q <= '1;
       allocate_q <= '0;
       allocate_busy_q <= 1'b0;
@@ -752,6 +765,8 @@ module rs_scheduler (
       allocate_q <= allocate_next;
       allocate_busy_q <= busy_q[allocate_next];
       oldest_q <= oldest_next;
+      if (egress_take && egress_end)
+        oldest_one_hot_q <= {oldest_one_hot_q[CONTEXTS-2:0], oldest_one_hot_q[CONTEXTS-1]};
       for (int x = 0; x < CONTEXTS; x++)
         age_mask_q[x] <= 3'(x) >= oldest_next;
 
@@ -910,12 +925,16 @@ module rs_scheduler (
   // Bank conflicts of each context's head in the next cycle, for both
   // outcomes of this cycle's shift: its reads against the writes landing and
   // the egress read at that read edge, and its writes against the next pair.
+  // An egress shift is left out, because the flags of an egress head are
+  // never used, and that keeps the egress choice off these flops.
   always_ff @(posedge clk) begin
     for (int x = 0; x < CONTEXTS; x++) begin
+      logic       moves;
       logic [7:0] read_next;
       logic [7:0] write_next;
-      read_next = shift[x] ? next_q[x].read_mask : head_q[x].read_mask;
-      write_next = shift[x] ? next_q[x].write_mask : head_q[x].write_mask;
+      moves = first_pick[x] || second_pick[x] || fill_q[x] != 2'd0 || start[x];
+      read_next = moves ? next_q[x].read_mask : head_q[x].read_mask;
+      write_next = moves ? next_q[x].write_mask : head_q[x].write_mask;
       read_blocked_q[x] <= (read_next & (landing_next | egress_mask_next)) != 8'd0;
       pair_conflict_q[x] <= (write_next & pair_ahead_banks) != 8'd0;
     end
@@ -981,7 +1000,7 @@ module rs_scheduler (
         else $error("pair banks registered for another pair");
       for (int x = 0; x < CONTEXTS; x++) begin
         // the conflicts registered a cycle ahead match the head's masks
-        assert (!ready_q[x]
+        assert (!ready_q[x] || head_q[x].kind == EGRESS
                 || (read_blocked_q[x] == ((read_mask[x] & (landing | egress_mask_q)) != 8'd0)
                     && (!pair_valid || pair_conflict_q[x]
                                        == ((write_mask[x] & ((8'd1 << pair_bank_a) | (8'd1 << pair_bank_b))) != 8'd0))))
