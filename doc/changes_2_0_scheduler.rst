@@ -262,44 +262,50 @@ register
 ========
 
 The change was built to the clock tree stage and timed by class at both
-grades (run 27, runs/scheduler_2_0_timing.rst). The three classes that it
-addresses are listed below in ps, after the clock tree on propagated clocks
-with placement parasitics.
+grades (runs 27 and 28, runs/scheduler_2_0_timing.rst). The three classes
+that it addresses are listed below in ps at 833.3 ps, after the clock tree
+on propagated clocks with placement parasitics. Run 27 is this change on
+its own, and run 28 the change merged with the datapath change of release
+2.0, whose design is larger.
 
 ====================== ============ ============ ============ ============
-Class                  Before,      Before,      After,       After,
-                       937.5 ps     833.3 ps     937.5 ps     833.3 ps
+Class                  Before,      Before,      Run 27,      Run 28,
+                       937.5 ps     833.3 ps     833.3 ps     833.3 ps
 ====================== ============ ============ ============ ============
-scheduler issue        +49.2        -51.9        +131.1       +30.1
-clock gate enables     +57.7        -43.4        +196.7       +95.7
-registers and counters +94.6        -6.4         +245.8       +144.7
+scheduler issue        +49.2        -51.9        +30.1        +26.1
+clock gate enables     +57.7        -43.4        +95.7        +113.9
+registers and counters +94.6        -6.4         +144.7       +82.2
 ====================== ============ ============ ============ ============
 
-Every other class also has +30 ps or more at 833.3 ps on that layout. The
-worst scheduler path is now the operation that a context works out from
-its position (``m_code_q`` to ``next_context_q``), which takes a whole
-cycle and was not changed. Paths through the picks end at +47 ps or more.
+Every other class has +30 ps or more at 833.3 ps on both layouts. The
+worst scheduler paths are now the operation that a context works out from
+its position (``ahead_context_q`` or ``m_code_q`` to ``next_context_q``),
+which takes a whole cycle, then the conflict flags and the bank addresses
+at the end of the picks. On run 28 the class is 3.9 ps short of +30 ps.
 
 
 8 Verification
 ==============
 
-The results of the checks run on the change are listed below.
+The results of the checks run on the change, at commit 74d0fbf merged with
+main's datapath change, are listed below.
 
 ================================== ===================================================================
 Check                              Result
 ================================== ===================================================================
 locked testbench, 833.3 ps         16 of 16 items pass, bench_cycles_per_beat 1.1949 (1.1903 before)
 locked testbench, 937.5 ps         16 of 16 items pass, bench_cycles_per_beat 1.1949
-coverage                           passes, 5 points not reached (the counters' upper-half steps)
+second testbench                   ingress, egress, hazard, skew and gating runs pass
+coverage                           916 lines less 2 and 337 branches less 1 reached (main's counter
+                                   upper halves)
 mutants                            28 of 30 caught over all modules, 20 of 20 in control logic
-faults                             bank_write_late, bank_map_shared and skew_read_swapped caught
-four-state reset                   passes on the RTL and on the placed netlist of run 27
-scan shift                         8 chains, 0 mismatches, on the placed netlist of run 27
+four-state reset                   passes on the RTL and on the placed netlist of run 28
+scan shift                         8 chains, 0 mismatches, on the placed netlist of run 28
 equivalence of the synthesized     equivalent
 netlist
-bank read to bank write            5 to 6 cycles on the placed netlist of run 27 (limit 7)
+bank read to bank write            5 to 6 cycles on the placed netlist of run 28 (limit 7)
 schedule model                     22 tests pass
+faults (before the merge, 86394df) bank_write_late, bank_map_shared and skew_read_swapped caught
 ================================== ===================================================================
 
 The two surviving mutants are a clock gate's test enable inverted, which

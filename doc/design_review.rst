@@ -390,8 +390,10 @@ below.
        the rotation by ``oldest_q``. The picks select by one-hot AND-OR.
        ``busy_q`` and ``oldest_q`` change at an egress choice only.
      - Placed timing at 833.3 ps and 937.5 ps of every class, at placement
-       and after the clock tree (run 27): every class +30.1 ps or more at
-       833.3 ps after the tree (run).
+       and after the clock tree (runs 27 and 28). Every class has +30.1 ps
+       or more at 833.3 ps after the tree on run 27 (run). On run 28, merged
+       with the datapath change, scheduler issue has +26.1 ps and every
+       other class +38.4 ps or more (run).
    * - 36
      - A registered gate enable moves the fill shifts one edge later. The
        first shift then takes a stale next position, and the first
@@ -448,9 +450,9 @@ below.
      - Every gate keeps ``| rst``. The new registers are listed with their
        reset values and chains in the change note. Valid bits, masks and
        the allocation flag are reset, and the age mask resets to all ones.
-     - Four-state reset run on the RTL and on the placed netlist of run 27,
-       core_reset and both_resets runs at both grades, and scan shift
-       simulation of the eight chains on that netlist (run).
+     - Four-state reset run on the RTL and on the placed netlists of runs
+       27 and 28, core_reset and both_resets runs at both grades, and scan
+       shift simulation of the eight chains on those netlists (run).
    * - 41
      - The failing cases quoted for the draft rows do not reproduce on the
        committed model.

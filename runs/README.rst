@@ -56,6 +56,8 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               placement repair
 27  b1adab7   scheduler change at          +30.1      0.0          +14.4     none       none     24,049
               833.3 ps, clock tree
+28  74d0fbf   scheduler change merged      +26.1      0.0          +13.4     none       none     24,468
+              with main, clock tree
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -87,7 +89,8 @@ clocks and placement parasitics, hold at FF before the clock trees, and
 the area of the whole design with the SRAMs from the resize stage. Run 27
 is the release 2.0 scheduler change at 833.3 ps (scheduler_2_0_timing.rst),
 timed after the clock trees on propagated clocks with placement
-parasitics, with the area of the clock tree stage.
+parasitics, with the area of the clock tree stage. Run 28 is the same on
+the merge with main's datapath change.
 
 The records are:
 
@@ -106,7 +109,7 @@ The records are:
 * run 22, release 1.0: release_1_0.rst
 * runs 23 to 25, the release 1.1 ECO: release_1_1_eco.rst, and for the
   ECO layout's sign-off timing worst_paths_eco.rst
-* run 27, the release 2.0 scheduler change: scheduler_2_0_timing.rst
+* runs 27 and 28, the release 2.0 scheduler change: scheduler_2_0_timing.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.

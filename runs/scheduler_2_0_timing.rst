@@ -94,9 +94,55 @@ through the picks to ``issue_twiddle[4]``), which the registered conflicts
 raised past +30 ps.
 
 
-4 Not covered
+4 After the merge of main
+=========================
+
+Main then gained the datapath change of release 2.0 (lane stages, read
+select copies, SKEW word register and counters split in two halves), which
+replaced this branch's own counter change. Run 28 is the merged design at
+commit 74d0fbf, built the same way as run 27. That commit also selects the
+egress candidate with a one-hot oldest register and keeps the egress shift
+off the conflict flags. Synthesis gives 67,900 cells and 21,965.0 um2, and the
+floorplan check fails on utilization:
+
+.. code-block:: text
+
+   FAIL  utilization    52.3% at the floorplan, 60.5% placed, free area 18786 um2
+         floorplan utilization 52.3% is not within 2.0 points of 50%
+
+This branch's change adds about 120 um2 of cells (0.3 points). The rest of
+the growth comes from main's changes, whose own figure was not measured
+here. The classes at 833.3 ps are listed below in ps, on the merge before
+the last scheduler commit (7ee0627) and on run 28.
+
+========================== ========= ========= ========= =========
+Class                      7ee0627,  Run 28,   Run 28,   Run 28,
+                           tree      tree      tree      resize
+                           833.3 ps  937.5 ps  833.3 ps  833.3 ps
+========================== ========= ========= ========= =========
+scheduler issue            +18.6     +127.2    +26.1     +35.8
+clock gate enables         +111.3    +214.9    +113.9    +265.0
+registers and counters     +147.0    +183.2    +82.2     +90.4
+egress port                +43.5     +94.5     +38.4     +68.7
+ingress port               +53.2     +115.4    +56.0     +44.0
+multiplier XOR tree        +52.8     +154.3    +53.2     +85.6
+twiddle broadcast          +39.5     +176.8    +75.7     +61.7
+========================== ========= ========= ========= =========
+
+On 7ee0627 the scheduler issue class ended at +18.6 ps, at
+``u_scheduler.pair_conflict_q[6]`` from ``u_scheduler.oldest_q[1]``
+through the egress choice and the shift. Run 28 removed that path, and its
+worst scheduler paths are now the operation worked out from a context's
+position (``ahead_context_q`` to ``next_context_q``, +26.1 ps), a
+conflict flag (+27.8 ps) and a bank address (+28.2 ps). Every other class
+has +38 ps or more. The scheduler class is 3.9 ps short of the aim of
++30 ps on this layout.
+
+
+5 Not covered
 =============
 
-The layout was not routed, so these are estimates on placement parasitics,
+Neither layout was routed, so these are estimates on placement parasitics,
 and routed sign-off is usually worse. The scheduler's margin over the aim
-of +30 ps is 0.1 ps. No full sign-off was run on this layout.
+of +30 ps is 0.1 ps on run 27 and -3.9 ps on run 28. No full sign-off was
+run on either layout.
