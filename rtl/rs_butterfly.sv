@@ -146,19 +146,16 @@ module rs_butterfly (
   // Operand source and lanes
   // --------------------------------------------------------------------------
 
-  logic [255:0] bank_x;
-  logic [255:0] ingress_x;
   logic [255:0] operand_a;
+  logic [255:0] operand_b;
   logic [255:0] operand_x;
 
   // The multiplicand x is formed ahead of the operand registers to shorten
   // the product cycle: b in the forward transform, a ^ b in the inverse. It
-  // is formed on each source before the source select, so that the select,
-  // which fans out to 512 bits, stays the last level.
-  assign bank_x    = forward_e0_q ? bank_b : bank_a ^ bank_b;
-  assign ingress_x = forward_e0_q ? ingress_b : ingress_a ^ ingress_b;
+  // is formed once, after the source select, to keep its 512 gates a unit.
   assign operand_a = ingress_e0_q ? ingress_a : bank_a;
-  assign operand_x = ingress_e0_q ? ingress_x : bank_x;
+  assign operand_b = ingress_e0_q ? ingress_b : bank_b;
+  assign operand_x = forward_e0_q ? operand_b : operand_a ^ operand_b;
 
   for (genvar i = 0; i < 16; i++) begin : gen_lane
     rs_butterfly_lane u_lane (
