@@ -136,6 +136,21 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -max
   {*}$tree_options
 report_cts -out_file $reports_dir/9_cts_tree.rpt
 
+# Every cell that drives a clock net is locked, so that legalizing the hold
+# buffers cannot move it. Those buffers crowd the mouths of the SRAM pin
+# channels, where the bank gates stand, and had pushed them up to 11 um aside.
+set clock_cells 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      incr clock_cells
+      break
+    }
+  }
+}
+puts "clock tree cells locked: $clock_cells"
+
 # ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------
