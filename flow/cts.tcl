@@ -184,6 +184,52 @@ check_placement -verbose
 check_firm_places $firm_before
 
 # ----------------------------------------------------------------------------
+# SRAM clock drivers
+# ----------------------------------------------------------------------------
+
+# Each driver of a macro clock pin is sized to bring its macro to the mean
+# register arrival, with the net priced at the layers it routes on. The
+# signal values that the estimate takes for these 50 um nets gave 45 ps where
+# extraction gave 20, so the SRAMs had come out that much early after routing.
+set_wire_rc -signal -layers $macro_clock_layers
+estimate_parasitics -placement
+set register_sum 0.0
+set register_count 0
+set macro_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+    lappend macro_pins $pin
+  } else {
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr register_count
+  }
+}
+set register_mean [expr {$register_sum / $register_count}]
+foreach pin $macro_pins {
+  set driver [get_property [get_pins -of_objects [get_property $pin net] -filter "direction==output"] instance]
+  set before [get_property $pin arrival_max_rise]
+  if {[lsearch -exact $macro_clock_cells [get_property $driver ref_name]] < 0} {
+    puts [format "macro clock %s: driven by %s, left as it is" [get_full_name $pin] [get_property $driver ref_name]]
+    continue
+  }
+  set best {}
+  foreach cell $macro_clock_cells {
+    replace_cell $driver $cell
+    estimate_parasitics -placement
+    set error [expr {abs([get_property $pin arrival_max_rise] - $register_mean)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $cell $error]
+    }
+  }
+  replace_cell $driver [lindex $best 0]
+  estimate_parasitics -placement
+  puts [format "macro clock %s: %s, %.1f ps to %.1f ps against %.1f ps" [get_full_name $pin] [lindex $best 0] \
+    $before [get_property $pin arrival_max_rise] $register_mean]
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

@@ -139,6 +139,13 @@ set corner_liberty         {slow SS fast FF}
 # The platform estimates clock wires at 51 ohm/um, and the trees route on
 # M5 at 19 ohm/um.
 set clock_wire_layer       M5
+# The nets from the bank gates to the SRAM clock pins run some 50 um on these
+# layers, horizontal and vertical. Their drivers are sized from the cells
+# below. BUFx4 and BUFx4f are left out, because as such drivers they took the
+# global route from 25 to about 1,900 gcells over the reserve.
+set macro_clock_layers     {M6 M7}
+set macro_clock_cells      {BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+                            BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # SLVT clock cells take about a tenth off the insertion delay, and with it the
 # share of the 5% derates in the skew. They are 0.5% of the cells.
 set clock_root_cell        BUFx24_ASAP7_75t_SL
