@@ -178,7 +178,10 @@ ungated      4023  205.7 246.4 256.6
 ============ ===== ===== ===== =====
 
 ``make check-clock-tree`` on the three stages of the final run passed, its
-worst figure being 66.1 ps at global routing. Lines of the reports follow.
+worst figure being 66.1 ps at global routing. The slack group of the sign-off
+command (``signoff run signoff/rs_encoder_1200.toml --only slack``) gave
+setup -28.3 ps at SS, with 61 of 27,184 endpoints short by 988 ps in all,
+and hold +11.0 ps. Lines of the reports follow.
 
 .. code-block:: text
 
@@ -200,6 +203,12 @@ worst figure being 66.1 ps at global routing. Lines of the reports follow.
                           15.9 1033.2   clock reconvergence pessimism
                                -36.4   slack (VIOLATED)
 
+   signoff, slack group at 833.3 ps
+   FAIL  slack        35 of 36 items passed, 431 s
+           fail setup/func/SS: -0.028289 ns (at least 0), u_scheduler.oldest_q[0]$_DFFE_PP_/QN to
+           u_scheduler.bank_read_address[0]$_DFF_P_/D; 61 of 27184 endpoints miss, by 0.9881 ns in all
+   figures: period_ns=0.8333 setup_slack_ns=-0.028289 hold_slack_ns=0.010968
+
 6 Open
 ======
 
@@ -218,7 +227,10 @@ clock paths part near the root, so the loss is the derate gap, which the
 fixes did not touch. The setup gain after routing came from the data paths,
 and the flow's setup at SS stays 36.4 ps short of 833.3 ps.
 
-The sign-off command was not run on this layout, and neither were DRC, LVS
-or the equivalence of the routed netlist. The 937.5 ps grade was timed only
-by the placed classes at global routing. The layout is of commit 1a5992c's
+Of the sign-off command only the slack group of the 1.2 GHz grade was run on
+this layout, and it failed on setup as the flow does. Its other groups, DRC,
+LVS and the equivalence of the routed netlist were not run, and neither was
+the starting layout's sign-off, so there is no sign-off figure to set
+against. The 937.5 ps grade was timed only by the placed classes at global
+routing. The layout is of commit 1a5992c's
 RTL, and main has since changed the scheduler and the datapath.
