@@ -970,3 +970,78 @@ ports, pins, pin order, outline, placement and clock tree against release
 size of the patch in synthesis. The patched RTL synthesizes to 65,592
 cells, 1,006 more than release 1.0, so cells_added may be 2,012 at most.
 The figures of the ECO are in the run record "Release 1.1 ECO".
+
+
+11 Release 2.0
+==============
+
+Release 2.0 is one new layout of the block, with one GDS, netlist and
+abstract, signed off at two grades of core_clk. Ports, outline, pins and
+register map are those of release 1.1, and the function is release 1.1's.
+
+11.1 Grades
+-----------
+
+The grades differ in the core_clk period and everything that follows from
+it, as listed below. The ring clock, shift mode, corners, SLVT cap, IR drop
+limit, outline and throughput target are the same at both.
+
+=========================== ================== ==================
+Figure                      937.5 ps grade     833.3 ps grade
+=========================== ================== ==================
+core_clk                    1.0667 GHz         1.2 GHz
+setup uncertainty           28.125 ps          25 ps
+ingress port budget         375 ps (40%)       333.3 ps (40%)
+egress port budget          420 ps (44.8%)     375 ps (45%)
+crossing and reset bounds   0.9375 ns          0.8333 ns
+SRAM power for the IR drop  5 mW               5.625 mW
+own clock skew bound        93.8 ps            83.3 ps
+sign-off configuration      rs_encoder         rs_encoder_1200
+=========================== ================== ==================
+
+Each grade's func and shift SDC is written from its limits by
+scripts/grade_sdc.py. Synthesis and layout close against the 833.3 ps
+grade, and the layout is then signed off at both.
+
+11.2 Logic changes
+------------------
+
+A trial of the release 1.1 RTL at 833.3 ps (run 26) missed on the
+scheduler's issue decision and the event counters at placement, and after
+the clock trees on the context clock gate enables as well, with the
+product XOR tree and the egress port within a few ps. The changes below took every class
+to +26 ps or more at 833.3 ps after the clock trees (runs 27 and 28). Bank
+read to bank write stays at 5 to 6 cycles, and the bench gives 1.1949
+cycles per beat for sustained 32+8 (1.1903 in release 1.1).
+
+=================================== ===========================================================
+Class                               Change
+=================================== ===========================================================
+scheduler issue                     every input of the butterfly decision comes from flops: a
+                                    pair register in rs_ingress, the egress choice a cycle
+                                    ahead, registered conflicts and one-hot age picks (the
+                                    note "rs_encoder 2.0 scheduler and ingress changes")
+context clock gate enables          each context gate's enable comes from flops and keeps its
+                                    reset term
+product XOR tree                    the multiplicand b or a ^ b is formed ahead of the operand
+                                    registers, after the operand source select (section 3.2)
+read crossbar select                a select register for each 32-bit group of a port
+registers and counters              counters in 16-bit halves with a registered carry, and the
+                                    SKEW word registered before the response (section 4.3)
+=================================== ===========================================================
+
+The schedule model checks the changed issue pipeline with its three rules
+over every valid (k, m), with and without stalls, and the design review
+lists the findings on the change with their resolution (design review,
+rows 30 to 42).
+
+11.3 RTL freeze
+---------------
+
+The RTL of release 2.0 is frozen at commit 76af3c3, the last change to the
+logic of rtl/. Its synthesis at SS against the 833.3 ps grade gives 66,683
+cells (66,675 standard cells and the eight SRAMs), 12,541 registers and
+9,701.5 um2 of standard cells, 3.3% more than at the freeze of release 1.0
+(section 8.4). The outline of section 6.1 stays as it is, and the
+floorplan reads 51.6% of the free area against 50% within 2 points. Every
+later change to the RTL must give its reason as section 8.4 says.
