@@ -58,6 +58,12 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               833.3 ps, clock tree
 28  74d0fbf   scheduler change merged      +26.1      0.0          +13.4     none       none     24,468
               with main, clock tree
+29  1a5992c   GDS, sign-off at 937.5 ps    -61.5      -3,763.5     +11.4     63         0        24,367
+              (datapath change)
+30  76af3c3   GDS at 833.3 ps (scheduler   -1.1       -1.1         +9.9      41         0        not kept
+              and datapath changes)
+31  706090e   GDS with the release 2.0     +35.8      0.0          +8.6      1,364      0        24,278
+              clock tree
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -90,7 +96,11 @@ the area of the whole design with the SRAMs from the resize stage. Run 27
 is the release 2.0 scheduler change at 833.3 ps (scheduler_2_0_timing.rst),
 timed after the clock trees on propagated clocks with placement
 parasitics, with the area of the clock tree stage. Run 28 is the same on
-the merge with main's datapath change.
+the merge with main's datapath change. Runs 29 to 31 give the flow's timing at 833.3 ps
+after detailed routing on its own extraction, setup at SS and hold at FF,
+and the overflow after the repair route. Run 29's sign-off at 937.5 ps
+passed every check but record, whose figures had moved with the design.
+Run 31 has the release 2.0 clock tree (clock_tree_2_0.rst).
 
 The records are:
 
@@ -109,7 +119,9 @@ The records are:
 * run 22, release 1.0: release_1_0.rst
 * runs 23 to 25, the release 1.1 ECO: release_1_1_eco.rst, and for the
   ECO layout's sign-off timing worst_paths_eco.rst
+* run 26, the release 2.0 trial at placement: trial_1200.rst
 * runs 27 and 28, the release 2.0 scheduler change: scheduler_2_0_timing.rst
+* the release 2.0 clock tree, trials on run 29's netlist: clock_tree_2_0.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
