@@ -446,10 +446,14 @@ endef
 
 .PHONY: signoff signoff-run own-checks-grades
 
+# The two configurations run side by side on the one layout, each on four
+# threads, which takes about 25 GB at the peak.
 signoff: final
 	@ok=1; \
-	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN).toml OUT=$(SIGNOFF_OUT) || ok=0; \
-	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_1200.toml OUT=$(SIGNOFF_1200_OUT) || ok=0; \
+	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN).toml OUT=$(SIGNOFF_OUT) & first=$$!; \
+	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_1200.toml OUT=$(SIGNOFF_1200_OUT) & second=$$!; \
+	wait $$first || ok=0; \
+	wait $$second || ok=0; \
 	$(MAKE) --no-print-directory own-checks-grades || ok=0; \
 	[ $$ok -eq 1 ]
 
