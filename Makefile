@@ -447,7 +447,7 @@ endef
 .PHONY: signoff signoff-run own-checks-grades
 
 # The two configurations run side by side on the one layout, each on four
-# threads, which takes about 25 GB at the peak.
+# threads, which took about 22 GB together in run 32.
 signoff: final
 	@ok=1; \
 	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN).toml OUT=$(SIGNOFF_OUT) & first=$$!; \
