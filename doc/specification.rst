@@ -801,6 +801,18 @@ Mutant Change                            Why no output differs
                                          is 1 or 0 and its bit 1 is already 0.
 ====== ================================= =================================================
 
+On the release 2.0 RTL the sign-off's sample (run 32, both configurations)
+caught 28 of 30 mutants over all modules and 20 of 20 in control logic.
+Mutant 9 there is mutant 7's change. Mutant 27 sets the reset term of a
+context clock gate's enable (gate_enable || rst) to 0, so the context's
+registers get no edge while the synchronized reset is asserted. Those
+registers hold no state that a reset must clear: a context is allocated
+and its registers loaded at a column's start before any of them is read,
+and the context's ready flag, which follows its busy flag and fill count
+that reset clears, keeps them unread until then. No output of the block differs, which is an argument, not a
+proof, and section 4.5's rule that reset forces every gate on is then held
+by the RTL as written, not by a test.
+
 A second testbench (tests/rs_encoder_extra_tb.sv) drives the same top and
 aims at what a re-timed pipeline can break: the ingress pair handshake, the
 egress skid, the hazard window of the schedule, the SKEW read path and the
