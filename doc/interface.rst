@@ -517,3 +517,23 @@ read of SKEW (0x20 to 0x3F)         ERROR, data 0                         OK wit
 SKEW access in the map              WO                                    RW
 refused reads                       0x08 to 0x3F                          0x08 to 0x1F
 =================================== ===================================== =========================================
+
+
+9 Changes in release 2.0
+========================
+
+Release 2.0 keeps release 1.1's ports, register map and function, and adds
+a 1.2 GHz grade of core_clk (833.3 ps) beside the specification's 937.5 ps.
+The port budgets of the 1.2 GHz grade keep the same shares of its period,
+40% on ingress and 45% on egress. What a user of the block sees change is
+listed below.
+
+=================================== ===================================== =========================================
+Item                                Release 1.1                           Release 2.0
+=================================== ===================================== =========================================
+core_clk                            937.5 ps                              937.5 ps or 833.3 ps, one layout
+read of SKEW                        answered with every other access      answered one core_clk cycle later, within
+                                                                          the response time of section 3.3
+parity beats with m_axis_tready 1   at most two in four core_clk cycles   at most two in five (section 2.2)
+sustained 32+8 in the testbench     1.1903 cycles a beat                  1.1949 cycles a beat
+=================================== ===================================== =========================================
