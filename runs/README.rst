@@ -64,6 +64,12 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               and datapath changes)
 31  706090e   GDS with the release 2.0     +35.8      0.0          +8.6      1,364      0        24,278
               clock tree
+32  706090e   sign-off of both grades,     +35.8      0.0          +8.6      1,364      0        24,278
+              recorded
+33  6e16832   release run, faults failed   +35.8      0.0          +8.6      1,364      0        24,278
+              on a full disk
+34  4756738   release sign-off of both     +35.8      0.0          +8.6      1,364      0        24,278
+              grades and views
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -83,13 +89,13 @@ route, where the report stops at 20,000), and runs 16 to 18 give the timing
 at global route (run 18 after placement repair). Run 14 is
 the first full sign-off, whose own figures were setup +20.0 ps and hold
 +7.7 ps. Run 15 rebuilt the clock trees. Runs 20 and 21 give the flow's
-timing after detailed routing, and run 21's sign-off figures are those now
-in signoff.csv: setup +17.9 ps and hold +12.3 ps. Run 22, the release
+timing after detailed routing, and run 21's sign-off figures were setup
++17.9 ps and hold +12.3 ps. Run 22, the release
 run, repeated them. Runs 23 to 25 give the flow's timing of the release 1.1
 ECO after its incremental detailed route, on the flow's own extraction, and
 the area of the ECO's routed design. The ECO routes globally only the nets
 that it touched, so the overflow is release 1.0's. Run 24's sign-off
-figures of both configurations are those now in signoff.csv. Run 26 is
+figures of both configurations were those of signoff.csv at release 1.1. Run 26 is
 the placed trial of release 2.0 at 833.3 ps (trial_1200.rst), with ideal
 clocks and placement parasitics, hold at FF before the clock trees, and
 the area of the whole design with the SRAMs from the resize stage. Run 27
@@ -100,7 +106,10 @@ the merge with main's datapath change. Runs 29 to 31 give the flow's timing at 8
 after detailed routing on its own extraction, setup at SS and hold at FF,
 and the overflow after the repair route. Run 29's sign-off at 937.5 ps
 passed every check but record, whose figures had moved with the design.
-Run 31 has the release 2.0 clock tree (clock_tree_2_0.rst).
+Run 31 has the release 2.0 clock tree (clock_tree_2_0.rst). Runs 32 to 34 sign off run
+31's layout, rebuilt byte for byte from a clean clone in runs 33 and 34,
+and give the flow's figures of that layout. Run 32's sign-off figures of
+both grades are those now in signoff.csv.
 
 The records are:
 
@@ -111,17 +120,19 @@ The records are:
 * run 8: rotated_banks_study.rst
 * runs 9 and 10: turned_banks_detailed_route.rst
 * runs 11 to 14: first_detailed_route.rst, and for run 14 first_signoff.rst
-* run 21's sign-off timing, worst paths by class: worst_paths.rst, written
-  by ``make worst-paths``
+* worst paths by class of a sign-off run: written by ``make worst-paths``,
+  now those of run 32
 * run 15: clock_tree_skew.rst
 * runs 16 to 19, and the overflow of run 15: global_route_overflow.rst
-* runs 20 and 21: closing_signoff.rst, and for run 21 signoff.csv
+* runs 20 and 21: closing_signoff.rst
 * run 22, release 1.0: release_1_0.rst
 * runs 23 to 25, the release 1.1 ECO: release_1_1_eco.rst, and for the
   ECO layout's sign-off timing worst_paths_eco.rst
 * run 26, the release 2.0 trial at placement: trial_1200.rst
 * runs 27 and 28, the release 2.0 scheduler change: scheduler_2_0_timing.rst
 * the release 2.0 clock tree, trials on run 29's netlist: clock_tree_2_0.rst
+* runs 29 to 34, release 2.0: release_2_0.rst, and for run 32's sign-off
+  timing worst_paths.rst (937.5 ps) and worst_paths_1200.rst (833.3 ps)
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.

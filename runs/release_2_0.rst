@@ -34,7 +34,31 @@ and ``make views`` built and read back the views of both grades (10 passed,
 0 failed). The worst paths of run 32 by class are in worst_paths.rst (937.5
 ps) and worst_paths_1200.rst (833.3 ps).
 
-Three runs led there. Run 29 routed the datapath changes alone and missed
+Run 33, the first release run, was made from a clean clone of 6e16832
+with ``make signoff SIGNOFF_ARGS=--release`` and an empty build folder. It
+rebuilt the layout with a final DEF byte for byte that of run 31, and
+every check passed in both configurations but faults, which could not
+copy the project for its four faults because the disk was full::
+
+   ERROR faults       0 of 4 items passed, 5 s
+           error bank_write_late: the project could not be copied: [Errno 28] No space left on device
+
+Old build folders of earlier runs were removed, and run 34 repeated the
+release run from a clean clone of the release commit 4756738, which
+differs from 6e16832 in documents only. It rebuilt the layout again (final
+DEF identical, 12_final.odb sha256 31e82271ac9f) and gave::
+
+   sign-off command, signoff/rs_encoder.toml: SIGNOFF PASS rs_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, levels (exit 0)
+   sign-off command, signoff/rs_encoder_1200.toml: SIGNOFF PASS rs_encoder_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels (exit 0)
+   own-checks: 7 passed, 0 failed
+   own-checks: 7 passed, 0 failed
+
+with record 16 of 16 and faults 4 of 4 in each configuration, and the
+figures of run 32. ``make views`` then built the views of both grades in
+that clone and read each back (10 passed, 0 failed), with the same
+insertion delay and hold sides as on run 31's database.
+
+Three runs led to run 31. Run 29 routed the datapath changes alone and missed
 833.3 ps by 61.5 ps in the scheduler's issue decision, while its sign-off
 at 937.5 ps passed every check but record. Run 30 added the scheduler and
 ingress change and missed by 1.1 ps on one product register in the flow's
@@ -46,8 +70,8 @@ the release 2.0 clock tree, which took the core_clk skew at SS from 77.1 to
 ==================
 
 Release 1.1's figures below are those of its sign-off (run 24, repeated in
-run 25), and release 2.0's those of run 32 and the own checks on its
-layout. Release 1.1 was not timed at 833.3 ps. Power is the sign-off's, at
+run 25), and release 2.0's those of run 32, repeated in run 34, and the
+own checks on its layout. Release 1.1 was not timed at 833.3 ps. Power is the sign-off's, at
 TT in the workload at each grade's clock, and counts each SRAM at its
 typical model and at the limits' estimate on top (5 mW at 937.5 ps and
 5.625 mW at 833.3 ps), so power and IR drop are estimates.
