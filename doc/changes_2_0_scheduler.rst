@@ -205,7 +205,10 @@ The last row keeps the egress choice in the decision cycle and was
 modelled and not taken, because it leaves the egress credit and bank in
 the decision cone. Sustained 32+8 stays under the model's bar of 1.25
 cycles per beat and the target of 1.35, with 0.004 to spare against the
-bar. Nearly all of the loss against release 1.1 is the longer egress
+bar. These are the model's figures: on the same measure the RTL gives
+1.268 for 32+8 over 64 columns, over the model's bar and under the target,
+and the cause of the difference was not traced (design review, row 43).
+The bench's figure, on the interface's measure, is 1.1949. Nearly all of the loss against release 1.1 is the longer egress
 credit, since a column stays resident until egress has read its parity.
 The worst valid code is 1+16 at 50.5 cycles per beat (46.7 in release
 1.1), where the sixteen egress reads of each one-beat column set the pace.

@@ -24,7 +24,9 @@ wiring under the notch and on the band height of the turned rows, lapsed
 with it. Findings 30 to 33
 come from a review of the plan of release 2.0 (the 1.2 GHz grade) against
 the requirements, the records of release 1.1 and the draft limits at
-833.3 ps. Findings 34 to 42 come from a review of the first design of the
+833.3 ps. Findings 43 to 48 come from a review of the change as built, on
+the RTL of release 2.0, which found no hazard failure in the RTL. Findings
+34 to 42 come from a review of the first design of the
 release 2.0 scheduler and ingress change, which split the issue decision
 with a choice register. The change was revised to the design in the note
 rs_encoder 2.0 scheduler and ingress changes, and the findings below give
@@ -469,3 +471,61 @@ below.
        3.4 and 4.5 of the specification and the egress section of the
        interface specification are updated.
      - Document change, no test.
+   * - 43
+     - The schedule model does not reproduce the RTL's timing: for 32+8
+       over 64 columns it gives 1.246 cycles per beat where the RTL gives
+       1.268 on the same measure (first beat to last parity beat), so the
+       RTL misses the model's own bar of 1.25, and a lone 32+8 column takes
+       119 cycles in the RTL against the model's 120. 48+16 and 48+4 agree.
+     - medium
+     - Open. The interface's throughput figure (1.1949 in the bench, limit
+       1.35) is the RTL's, and the model's figures are marked as the
+       model's in the interface specification and the change note. The
+       cause of the difference was not traced.
+     - Review's own RTL bench over every valid code (not in the project).
+       Workload run at both grades (run).
+   * - 44
+     - Some model tests cannot fail on an RTL change: the pair register's
+       not-cleared variant raises on a hard-coded condition, and the tests
+       of the ingress lag, the free delay and the egress credit compare the
+       model with its own parameters.
+     - medium
+     - Open. The parameters match the RTL by reasoning and by the review's
+       RTL bench (first pair taken 2 cycles after a beat), but no project
+       test ties them to RTL figures.
+     - None yet.
+   * - 45
+     - The registered conflict flags are not in the model, so only the
+       RTL assertion guards them.
+     - low
+     - The specification says so (section 11.2). The assertion fired on a
+       copy of the RTL with the same-cycle egress mask left out of the
+       read conflict flags ("context 3 bank conflict registered wrongly").
+     - RTL assertion in every bench run (run). No fault patch in the
+       sign-off's faults check yet.
+   * - 46
+     - The reset term of the context gate enables clocks nothing: with
+       ready, fill and the pair register cleared one edge into reset, no
+       context shifts, so the term has no effect, which is why mutant 27
+       survives.
+     - low
+     - Kept, since section 4.5 forces every gate on in reset, and stated
+       as having no effect on these gates in section 8.2.
+     - None possible while no behaviour depends on it.
+   * - 47
+     - Busy flags said to change only at an egress choice, where a column
+       start sets them too; bank read to write given as 5 in some places
+       and 5 to 6 in others.
+     - low
+     - Busy flags are cleared only at an egress choice. The pipeline reads
+       at edge 0 and writes at edge 5; the own check's 5 to 6 cycles
+       counts the register stages from the SRAM's read data to its write
+       data and is a structural bound.
+     - Document change, no test.
+   * - 48
+     - No RTL run covers every valid (k, m); that claim holds for the
+       model only.
+     - low
+     - Open. The review's scratch bench ran all 144 codes in four traffic
+       patterns with no failure, outside the project.
+     - None in the project yet.

@@ -114,7 +114,8 @@ The block reads a parity word only while its two egress entries have room
 for every read in flight, so with m_axis_tready held at 1 it sends at most
 two parity beats in any five core_clk cycles (two in four in release 1.1). In the
 schedule model, the last parity beat of a lone 32+8 column leaves 120
-cycles after its first data beat (115 in release 1.1).
+cycles after its first data beat (115 in release 1.1); the RTL gives one
+cycle less in each.
 
 2.3 Throughput
 --------------

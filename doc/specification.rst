@@ -811,7 +811,9 @@ and its registers loaded at a column's start before any of them is read,
 and the context's ready flag, which follows its busy flag and fill count
 that reset clears, keeps them unread until then. No output of the block differs, which is an argument, not a
 proof, and section 4.5's rule that reset forces every gate on is then held
-by the RTL as written, not by a test.
+by the RTL as written, not by a test. The term has no effect on these
+gates, since no context shifts once reset has cleared ready, fill and the
+pair register.
 
 A second testbench (tests/rs_encoder_extra_tb.sv) drives the same top and
 aims at what a re-timed pipeline can break: the ingress pair handshake, the
@@ -1043,9 +1045,11 @@ registers and counters              counters in 16-bit halves with a registered 
 =================================== ===========================================================
 
 The schedule model checks the changed issue pipeline with its three rules
-over every valid (k, m), with and without stalls, and the design review
-lists the findings on the change with their resolution (design review,
-rows 30 to 42).
+over every valid (k, m), with and without stalls. It does not model the
+registered conflict flags, which an RTL assertion guards, and its cycle
+counts differ a little from the RTL's (design review, row 43). The design
+review lists the findings on the change with their resolution (rows 30 to
+48).
 
 11.3 RTL freeze
 ---------------
