@@ -5,6 +5,7 @@
 module rs_egress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // parity words from the egress read port
   input  logic         data_valid,
@@ -62,6 +63,24 @@ module rs_egress (
     if (output_load) begin
       output_data_q <= spare_valid_q ? spare_data_q : data;
     end
+  end
+
+  // The spare loads only when a word arrives while the output register
+  // holds one, so its gate opens on data_valid and output_valid_q. The
+  // sink's tready decides the load and stays on the D side.
+  logic spare_clk;
+  logic spare_gate_enable;
+
+  assign spare_gate_enable = data_valid && output_valid_q;
+
+  rs_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_gate_enable | rst),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
     if (spare_load) begin
       spare_data_q <= data;
       spare_index_q <= data_index;
@@ -86,9 +105,12 @@ module rs_egress (
   // The scheduler issues a read only with a free entry, counting reads in
   // flight, so a word never meets a full buffer.
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst) begin
       assert (!(data_valid && spare_valid_q && !output_load))
         else $error("egress buffer overflow");
+      assert (!spare_load || spare_gate_enable)
+        else $error("egress spare loaded with its clock gate closed");
+    end
   end
 
   assign occupancy = 2'(output_valid_q) + 2'(spare_valid_q);

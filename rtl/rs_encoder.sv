@@ -116,6 +116,7 @@ module rs_encoder (
     .clk                (core_clk),
     .rst                (core_rst),
     .ring_rst           (ring_rst_core),
+    .test_enable        (scan_en),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -163,6 +164,7 @@ module rs_encoder (
   rs_ingress u_ingress (
     .clk               (core_clk),
     .rst               (core_rst),
+    .test_enable       (scan_en),
     .s_axis_tvalid     (s_axis_tvalid),
     .s_axis_tready     (s_axis_tready),
     .s_axis_tdata      (s_axis_tdata),
@@ -262,6 +264,8 @@ module rs_encoder (
 
   rs_skew_table u_skew_table (
     .clk          (core_clk),
+    .rst          (core_rst),
+    .test_enable  (scan_en),
     .write_enable (skew_write),
     .write_word   (skew_word),
     .write_data   (skew_data),
@@ -375,6 +379,7 @@ module rs_encoder (
   rs_egress u_egress (
     .clk           (core_clk),
     .rst           (core_rst),
+    .test_enable   (scan_en),
     .data_valid    (egress_data_valid),
     .data          (port_data[4]),
     .data_index    (egress_data_index),

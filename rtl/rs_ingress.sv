@@ -5,6 +5,7 @@
 module rs_ingress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // stream
   input  logic         s_axis_tvalid,
@@ -154,11 +155,29 @@ module rs_ingress (
   logic [DEPTH-1:0][3:0]   chunks_tag_q;
   logic [1:0]              read_q;
   logic [1:0]              write_q;
+  logic [DEPTH-1:0]        write_select_q;
   logic [1:0]              pop;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q <= '0;
+      write_q <= '0;
+      write_select_q <= DEPTH'(1);
+      count_q <= '0;
+    end else begin
+      if (push) begin
+        write_q <= write_q + 2'd1;
+        write_select_q <= {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]};
+      end
+      read_q <= read_q + pop;
+      count_q <= count_q + 3'(push) - 3'(pop);
+    end
+  end
+
+  // The tags feed pair forming and the scheduler's bank choice a cycle
+  // ahead, so they stay on the free-running clock.
+  always_ff @(posedge clk) begin
     if (push) begin
-      data_q[write_q] <= s_axis_tdata;
       close_q[write_q] <= push_close;
       column_end_q[write_q] <= push_close || beat_column_end;
       stripe_end_q[write_q] <= push_close || s_axis_tlast;
@@ -168,16 +187,32 @@ module rs_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_q <= '0;
-      write_q <= '0;
-      count_q <= '0;
-    end else begin
-      if (push)
-        write_q <= write_q + 2'd1;
-      read_q <= read_q + pop;
-      count_q <= count_q + 3'(push) - 3'(pop);
+  // Each entry's data word has its own clock gate, open while the one-hot
+  // write pointer selects the entry. A push depends on s_axis_tvalid in the
+  // same cycle, and the port budget leaves no room for that in a gate
+  // enable, so the push stays on the D side.
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    logic entry_clk;
+
+    rs_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_select_q[e] | rst),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push && write_q == 2'(e)) begin
+        data_q[e] <= s_axis_tdata;
+      end
+    end
+
+    // an entry loads only through an open gate
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(push && write_q == 2'(e)) || write_select_q[e])
+          else $error("beat queue entry %0d pushed with its clock gate closed", e);
+      end
     end
   end
 
@@ -305,8 +340,23 @@ module rs_ingress (
     end
   end
 
-  // pair words stay until the operand registers take them
-  always_ff @(posedge clk) begin
+  // Pair words stay until the operand registers take them. A take needs
+  // the pair register full, so its valid bit opens the words' gate, and
+  // the take itself, which also weighs the allocation flag, stays on the D
+  // side.
+  logic pair_clk;
+  logic pair_gate_enable;
+
+  assign pair_gate_enable = pair_valid;
+
+  rs_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_gate_enable | rst),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (pair_take) begin
       pair_data_a <= pair_use_a_q ? data_q[head] : '0;
       pair_data_b <= pair_use_b_q ? data_q[next] : '0;
@@ -332,6 +382,8 @@ module rs_ingress (
     if (!rst) begin
       assert (!pair_take || pair_valid)
         else $error("pair taken while the pair register is empty");
+      assert (!pair_take || pair_gate_enable)
+        else $error("pair words taken with their clock gate closed");
       // the operand registers load the pair words one edge after the take
       assert (!(pair_taken_q && pair_take))
         else $error("pair words replaced before the operand registers took them");

@@ -7,6 +7,7 @@ module rs_regs (
   input  logic        clk,
   input  logic        rst,
   input  logic        ring_rst,
+  input  logic        test_enable,
 
   input  logic        request_toggle,
   input  logic        request_write,
@@ -166,20 +167,48 @@ module rs_regs (
 
   logic [4:0]       count_event;
   logic [4:0][31:0] counter;
+  logic             clear_pending_q;
 
   assign count_event = {count_stall, count_error, count_parity, count_beat, count_stripe};
+
+  // The clear comes from the request synchronizer in the cycle of the
+  // access, too late for a gate enable. A counter with no event then keeps
+  // its gate closed at the clear and is cleared one edge later by
+  // clear_pending_q, with the event of that cycle counted from zero. No
+  // access can read a counter in between.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_pending_q <= 1'b0;
+    end else begin
+      clear_pending_q <= clear_counters;
+    end
+  end
 
   // Each counter is two 16-bit halves. low_full_q is set exactly while the
   // lower half is all ones, so the upper half steps on the same event as a
   // single 32-bit counter would, without a carry chain through all 32 bits.
   for (genvar n = 0; n < 5; n++) begin : gen_counter
+    logic        counter_clk;
+    logic        gate_enable;
     logic [15:0] low_q;
     logic [15:0] high_q;
     logic        low_full_q;
 
-    always_ff @(posedge clk) begin
+    assign gate_enable = count_event[n] || clear_pending_q;
+
+    rs_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (gate_enable | rst),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (rst || clear_counters) begin
         low_q      <= '0;
+        low_full_q <= 1'b0;
+      end else if (clear_pending_q) begin
+        low_q      <= 16'(count_event[n]);
         low_full_q <= 1'b0;
       end else if (count_event[n]) begin
         low_q      <= low_q + 16'd1;
@@ -187,8 +216,8 @@ module rs_regs (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst || clear_counters) begin
+    always_ff @(posedge counter_clk) begin
+      if (rst || clear_counters || clear_pending_q) begin
         high_q <= '0;
       end else if (count_event[n] && low_full_q) begin
         high_q <= high_q + 16'd1;
@@ -196,6 +225,14 @@ module rs_regs (
     end
 
     assign counter[n] = {high_q, low_q};
+
+    // events and the deferred clear pass the gate
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(count_event[n] || clear_pending_q) || gate_enable)
+          else $error("counter %0d needs an edge with its clock gate closed", n);
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -283,6 +320,14 @@ module rs_regs (
       acknowledge_toggle <= 1'b0;
     end else if ((access && !skew_read) || skew_read_q) begin
       acknowledge_toggle <= !acknowledge_toggle;
+    end
+  end
+
+  // A counter may hold its old value in the cycle after a clear
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(access && clear_pending_q))
+        else $error("register access in the cycle after a counter clear");
     end
   end
 

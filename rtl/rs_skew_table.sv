@@ -5,6 +5,8 @@
 
 module rs_skew_table (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [4:0]  write_word,
   input  logic [31:0] write_data,
@@ -16,6 +18,28 @@ module rs_skew_table (
   output logic [31:0] word_value
 );
 
+  // --------------------------------------------------------------------------
+  // Table clock gate
+  // --------------------------------------------------------------------------
+
+  // write_enable is a register in rs_regs, so the gate opens only for a
+  // table write or a reset.
+  logic table_clk;
+  logic gate_enable;
+
+  assign gate_enable = write_enable;
+
+  rs_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable | rst),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+
   logic [15:0] entry [64];
 
   // Entries 2^i - 1 are zero by construction and are not stored
@@ -23,15 +47,36 @@ module rs_skew_table (
     if (((e + 1) & e) == 0) begin : gen_zero
       assign entry[e] = '0;
     end else begin : gen_stored
+      logic        written;
       logic [15:0] entry_q;
+      logic        written_q;
+      logic [15:0] entry_before;
 
-      always_ff @(posedge clk) begin
-        if (write_enable && write_word == 5'(e / 2)) begin
+      assign written = write_enable && write_word == 5'(e / 2);
+
+      // The table keeps its contents through either reset, and reset opens
+      // the gate, so the write select stays on the D side to hold them.
+      always_ff @(posedge table_clk) begin
+        if (written) begin
           entry_q <= write_data[16 * (e % 2) +: 16];
         end
       end
 
       assign entry[e] = entry_q;
+
+      // An entry changes only at a write of its word, never while reset
+      // holds the gate open
+      always_ff @(posedge clk) begin
+        written_q <= written;
+        entry_before <= entry_q;
+      end
+
+      always_ff @(posedge clk) begin
+        if (!written_q) begin
+          assert (entry_q === entry_before)
+            else $error("skew entry %0d changed with no write of its word", e);
+        end
+      end
     end
   end
 
@@ -40,5 +85,16 @@ module rs_skew_table (
 
   // Register read of one SKEW word, entries 2n and 2n+1
   assign word_value      = {entry[{read_word, 1'b1}], entry[{read_word, 1'b0}]};
+
+  // --------------------------------------------------------------------------
+  // Gate rules
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!write_enable || gate_enable)
+        else $error("skew table written with its clock gate closed");
+    end
+  end
 
 endmodule
