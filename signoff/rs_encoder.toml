@@ -88,6 +88,30 @@ patch = "tests/faults/skew_read_swapped.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/skew_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/skew_hold_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/queue_gate_pointer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pair_gate_column_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spare_gate_own_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/counter_clear_gate.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/request_unsynchronized.patch"
 build = "make synth layout-1_floorplan && cp build/rs_encoder/layout/1_floorplan.def build/rs_encoder/layout/final.def"
 fails = "crossings:synchroniser/u_regs.acknowledge_toggle"
