@@ -48,33 +48,27 @@ module rs_skew_table (
       assign entry[e] = '0;
     end else begin : gen_stored
       logic        written;
+      logic [15:0] entry_d;
       logic [15:0] entry_q;
-      logic        written_q;
-      logic [15:0] entry_before;
 
       assign written = write_enable && write_word == 5'(e / 2);
 
       // The table keeps its contents through either reset, and reset opens
       // the gate, so the write select stays on the D side to hold them.
+      assign entry_d = written ? write_data[16 * (e % 2) +: 16] : entry_q;
+
       always_ff @(posedge table_clk) begin
-        if (written) begin
-          entry_q <= write_data[16 * (e % 2) +: 16];
-        end
+        entry_q <= entry_d;
       end
 
       assign entry[e] = entry_q;
 
-      // An entry changes only at a write of its word, never while reset
-      // holds the gate open
+      // Every edge through the gate but a write of the entry's word, and so
+      // every edge of a reset, holds the entry
       always_ff @(posedge clk) begin
-        written_q <= written;
-        entry_before <= entry_q;
-      end
-
-      always_ff @(posedge clk) begin
-        if (!written_q) begin
-          assert (entry_q === entry_before)
-            else $error("skew entry %0d changed with no write of its word", e);
+        if (gate_enable || rst) begin
+          assert (written || entry_d === entry_q)
+            else $error("skew entry %0d loaded at an edge with no write of its word", e);
         end
       end
     end
