@@ -30,7 +30,9 @@ the RTL of release 2.0, which found no hazard failure in the RTL. Findings
 release 2.0 scheduler and ingress change, which split the issue decision
 with a choice register. The change was revised to the design in the note
 rs_encoder 2.0 scheduler and ingress changes, and the findings below give
-what each became.
+what each became. Rows 49 to 61 record the clock gates that were added to
+cut the clock power of the workload, one row for each gate or group of
+like gates and one for each rule that the gates keep.
 
 
 1 Findings
@@ -529,3 +531,147 @@ below.
      - Open. The review's scratch bench ran all 144 codes in four traffic
        patterns with no failure, outside the project.
      - None in the project yet.
+   * - 49
+     - The skew table's 912 flops (``make synth``, cells_by_unit.rpt) take
+       every core_clk edge, though only a SKEW write loads them, once for
+       each of the 32 words in the workload run and never in a stripe.
+     - medium
+     - A gate on skew_write, a register in rs_regs, with the write select
+       kept on the D side (specification, section 4.5).
+     - Assertion that the table is written only through an open gate,
+       seen to fire on the skew_gate_late fault, which fails the bench in
+       both configurations (run). Workload, random_skew and skew_readback
+       runs at both grades (run).
+   * - 50
+     - The beat queue's 1,024 data flops are clocked in every cycle, though
+       one entry at most loads per accepted beat.
+     - medium
+     - Four gates, one per entry, each open while a one-hot write pointer
+       (write_select_q) selects its entry, with the push on the D side. The
+       36 tag flops stay on core_clk, since they feed pair forming and the
+       scheduler's bank choice a cycle ahead. A build with the tags gated
+       too synthesized to 21,932.7 um2 with 4,313 SLVT cells (``make
+       synth``), and was dropped.
+     - Assertion that a push finds its entry's gate open, seen to fire on
+       the queue_gate_pointer fault, which fails the bench in both
+       configurations (run). Every locked run and the extra bench's
+       ingress run at both grades (run).
+   * - 51
+     - The 512 pair word flops are clocked in every cycle and load only at
+       a take, at most every second cycle.
+     - medium
+     - A gate on pair_valid, a register, with the take kept on the D side,
+       since the take also weighs the allocation flag. The pair handshake
+       and the load at edge -1 are unchanged.
+     - Assertion that a take finds the gate open, seen to fire on the
+       pair_gate_column_start fault, which fails the bench in both
+       configurations (run). Codes, workload and backpressure runs at
+       both grades (run).
+   * - 52
+     - The egress spare's 263 flops are clocked in every cycle and load
+       only when a parity word meets a held output register, which a free
+       sink never does.
+     - medium
+     - A gate on data_valid and output_valid_q, a superset of the load
+       because the spare is full only while the output register is, with
+       the load on the D side, since it depends on m_axis_tready.
+     - Assertion that the spare loads only through an open gate, seen to
+       fire on the spare_gate_own_valid fault, which fails nine of the
+       eleven runs of ``make sim`` (run). Backpressure run and the extra bench's
+       egress run at both grades (run).
+   * - 53
+     - The five event counters (165 flops) are clocked in every cycle.
+       STRIPES and ERRORS seldom count, and a clear is known only in the
+       cycle of its access, from the request synchronizer, too late for
+       a gate enable.
+     - medium
+     - A gate per counter on its event or clear_pending_q. A counter with
+       no event at the clear is cleared one edge later, with that cycle's
+       event counted from zero, and an assertion holds that no access falls
+       in that cycle (specification, section 4.3).
+     - Assertion that an event or a deferred clear finds the gate open,
+       seen to fire on the counter_clear_gate fault, which fails the
+       registers and ring_reset runs of ``make sim`` (run). Registers run at both grades,
+       with clears between traffic (run).
+   * - 54
+     - A gate outside rs_clock_gate misses the test enable, and a gate
+       closed during reset keeps its flops from the reset edges.
+     - high
+     - Every new gate is an rs_clock_gate with scan_en on its test enable
+       and the synchronized reset ORed into its enable.
+     - The RTL as written. core_reset and both_resets runs at both grades
+       (run). No test can see the reset term where the D side holds the
+       flops or the data are reloaded before use, as finding 46 says of
+       the context gates. Scan shift and four-state reset checks on a
+       netlist, not run.
+   * - 55
+     - An enable with a port term, or with logic of the load's own cycle,
+       would eat the ingress or egress port budget or the gate enable
+       class.
+     - high
+     - Every enable is a register (skew_write, write_select_q, pair_valid)
+       or registers through one gate (data_valid and output_valid_q; event
+       or clear_pending_q). s_axis_tvalid, m_axis_tready and the
+       allocation flag stay on the D side.
+     - Placed timing after the clock tree (finding 61): the worst path to
+       every new ENA pin starts at a register or at the synchronized reset
+       (run).
+   * - 56
+     - A gate that closes while the block is disabled would stop STALLS,
+       which counts then, or a write of CODE or SKEW.
+     - high
+     - No new gate follows enable. The counters and the skew table open on
+       their own events, and the egress output register, the register file,
+       the code registers and the ring node stay on their free-running
+       clocks.
+     - Registers and disable runs, and the extra bench's gating run, at
+       both grades (run).
+   * - 57
+     - A register kept through a reset loses its contents when reset opens
+       its gate and nothing holds it on the D side.
+     - high
+     - The skew table keeps its write select on the D side, and its
+       entries are checked to hold at every edge of the gate but a write
+       of their word. The counters keep their values through a ring reset,
+       which their gates do not see. No other new gate serves a register
+       kept through a reset.
+     - The skew_hold_removed fault fails the bench in both configurations
+       on that check (run). With the select kept and only the strobe
+       dropped the table would still hold, because skew_word and skew_data
+       always hold the last accepted write, so that variant can fail no
+       test.
+   * - 58
+     - A gate without a check of its own can lose a load silently until a
+       stripe's parity shows it.
+     - medium
+     - Each new gate has an assertion that its flops never need an edge
+       while it is closed, and a fault in tests/faults/ listed in both
+       sign-off configurations.
+     - ``signoff run --only faults`` with each configuration: 10 of 10
+       faults caught, each new one on its own assertion (run).
+   * - 59
+     - A gate that needs the distance from issue to bank write, the pair
+       handshake or the hazard window changed reopens the schedule rules.
+     - high
+     - None of them changed. The pair words still load at the take, and
+       the scheduler is untouched.
+     - Workload run, 1.1949 cycles per beat as before, and the extra
+       bench's hazard run at both grades (run).
+   * - 60
+     - The floorplan's 51.6% leaves the cells about 70 um2 before the
+       tolerance ends at 52%.
+     - medium
+     - The gates add the ICGs, the one-hot pointer and clear_pending_q:
+       66,827 cells and 21,848.1 um2 against 66,683 and 21,840.8 um2
+       (``make synth``).
+     - Floorplan check of ``make layout``: 51.7% at the floorplan (run).
+   * - 61
+     - The clock gate enables class has little room at 833.3 ps, and an
+       ICG sees its clock earlier than the flops behind it.
+     - high
+     - Each new enable is a register or one gate from registers.
+     - Placed timing after the clock tree at 833.3 ps (``make layout-9_cts``
+       and ``make placed-classes`` on 9_cts.odb with propagated clocks): the
+       new ENA pins have +191.6 ps or more, and the class +89.8 ps against
+       +66.7 ps for the same flow on release 2.0's RTL (run). Not timed
+       after routing.

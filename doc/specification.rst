@@ -441,6 +441,15 @@ and a flag that is set exactly while the lower half is all ones. The upper
 half steps on the event that wraps the lower half, so the read value is
 that of a single 32-bit counter in every cycle.
 
+Each counter sits behind its own clock gate (section 4.5). A clear_counters
+write is known only in the cycle of its access, too late for a gate enable,
+so a counter with no event in that cycle keeps its gate closed and is
+cleared at the next edge (clear_pending_q), with that cycle's event counted
+from zero. The counter then holds the value that the interface
+specification gives from that edge on. The next access comes at least one
+synchronizer delay later, so no read sees the cycle in between, and the RTL
+asserts that no access falls in it.
+
 Every path between the domains, and every path from a reset port, is
 bounded by a set_max_delay of 0.9375 ns with clock latency ignored and no
 hold check. The held data are stable for at least two cycles of the
@@ -486,6 +495,14 @@ context head operations        the context is ready, filling after allocation,
 (scheduler, one per context)   or the next column start's context in the pair
                                register (the shift itself selects the flops'
                                inputs)
+skew table                     a table write (skew_write)
+beat queue data word (one per  the one-hot write pointer selects the entry
+entry)
+pair words                     the pair register is full (pair_valid)
+egress spare entry             a parity word arrives while the output register
+                               holds one (data_valid and output_valid_q)
+event counter (one per         its event, or the clear of the cycle before
+counter)                       (clear_pending_q)
 ============================== ================================================
 
 Valid bits live in flops that are never gated, and the synchronized reset
@@ -493,6 +510,30 @@ forces every enable on. A single butterfly with no successor therefore still
 drains to the banks, and a reset of the minimum length clocks every flop.
 SRAMs, clock gates and synchronizers are reached only through their wrappers
 (rs_bank, rs_clock_gate, rs_sync and rs_reset_sync).
+
+The enables of the last five rows are registers, or a register and one gate
+at most, and no input port reaches them. Where an enable is wider than the
+load, the load condition stays on the D side of the flops. A push into the
+beat queue depends on s_axis_tvalid and a load of the egress spare on
+m_axis_tready in the same cycle, and the port budgets leave no room for
+either in a gate enable. The pair words keep the take, which also weighs
+the allocation flag. The skew table keeps its contents through either reset
+while reset opens its gate, so its write select stays on the D side as
+well. The beat queue's tags feed pair forming and the scheduler's bank
+choice a cycle ahead, so they stay on core_clk with the queue's pointers.
+
+The egress output register stays on core_clk, since it loads in almost
+every cycle of a stripe. So do the register file, the code registers, the
+response and the SKEW write and word registers, which load at a register
+access that is known only in its own cycle, from the request synchronizer.
+No gate may stop the counters, the code registers, the register file, the
+skew table or the ring node while the block is disabled, because STALLS
+counts and software configures the block then.
+
+The RTL asserts for each of these gates that its flops never need an edge
+while it is closed, and for the skew table that every edge through its gate
+but a write of an entry's word, each reset edge among them, holds the
+entry. Section 8.3 lists a fault for each.
 
 
 5 Size
@@ -815,6 +856,14 @@ by the RTL as written, not by a test. The term has no effect on these
 gates, since no context shifts once reset has cleared ready, fill and the
 pair register.
 
+With the clock gates of section 4.5 from the skew table down,
+``signoff run signoff/rs_encoder.toml --only mutants`` caught 28 of 30
+mutants over all modules and 19 of 20 in control logic. Its survivors 8 and
+26 are the changes of mutants 9 and 27 above. Survivor 94 holds the enable
+of the STALLS counter's gate at 1, so the counter takes every edge. Its D
+side holds it at every edge without an event or a clear, so no output
+differs, but the proof did not finish within its minute.
+
 A second testbench (tests/rs_encoder_extra_tb.sv) drives the same top and
 aims at what a re-timed pipeline can break: the ingress pair handshake, the
 egress skid, the hazard window of the schedule, the SKEW read path and the
@@ -896,6 +945,19 @@ bank_map_shared             bank bit 0 leaves out bit 0 of the word index, so   
                             both words of a distance-1 butterfly share a bank   crossbar's source check
 bank_write_late             a second bank write register, so that writes land   bench, on the bank's
                             six edges after their reads (section 3.4)           read and write check
+skew_gate_late              the skew table's gate enable registered once more,  bench, on the table
+                            so that every table write is lost                   gate's check
+skew_hold_removed           the skew table entries lose their hold              bench, on the table
+                            multiplexer, so every edge through the table's      hold check
+                            gate loads every entry
+queue_gate_pointer          the beat queue's one-hot gate pointer starts one    bench, on the entry
+                            entry ahead of write_q after reset                  gates' check
+pair_gate_column_start      the pair words' gate stays closed for the first     bench, on the pair
+                            pair of a column                                    gate's check
+spare_gate_own_valid        the egress spare's gate opens on the spare's own    bench, on the spare
+                            valid bit, not the output register's                gate's check
+counter_clear_gate          the counter gates leave out the deferred clear      bench, on the counter
+                            (section 4.3)                                       gates' check
 request_unsynchronized      request toggle into the core domain without its     crossings, item of the
                             synchronizer (section 4.3)                          handshake synchronizers
 =========================== =================================================== =========================
