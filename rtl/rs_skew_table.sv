@@ -22,8 +22,6 @@ module rs_skew_table (
   // Table clock gate
   // --------------------------------------------------------------------------
 
-  // write_enable is a register in rs_regs, so the gate opens only for a
-  // table write or a reset.
   logic table_clk;
   logic gate_enable;
 
