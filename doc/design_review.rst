@@ -602,8 +602,10 @@ below.
      - The RTL as written. core_reset and both_resets runs at both grades
        (run). No test can see the reset term where the D side holds the
        flops or the data are reloaded before use, as finding 46 says of
-       the context gates. Scan shift and four-state reset checks on a
-       netlist, not run.
+       the context gates. Four-state reset check on the RTL and the placed
+       netlist, and scan shift through the eight chains of the placed
+       netlist (``make check-reset-x`` and ``make check-scan-shift`` on
+       8_resize.v, run).
    * - 55
      - An enable with a port term, or with logic of the load's own cycle,
        would eat the ingress or egress port budget or the gate enable
