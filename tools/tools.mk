@@ -167,6 +167,28 @@ $(EXTRA_DIR)/sim.passed: $(EXTRA_DIR)/sim.sha256
 	grep -h "^BENCH" $(foreach run,$(EXTRA_RUNS),$(EXTRA_DIR)/$(firstword $(subst :, ,$(run))).log) > $@
 
 # ----------------------------------------------------------------------------
+# Stripe window
+# ----------------------------------------------------------------------------
+
+# The locked workload run at one grade's core_clk period, inside a wrapper
+# that prints when the stripes start and end.
+STRIPES_DIR     := $(BUILD)/stripes
+STRIPES_FILES   := tests/stripe_window_tb.sv
+
+.PRECIOUS: $(STRIPES_DIR)/%.sha256
+
+$(STRIPES_DIR)/%.sha256: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(MODEL_FILES) $(TB_FILES) $(STRIPES_FILES) $(design_file_$*), \
+	  $(POPPY) --version)
+
+$(STRIPES_DIR)/%.log: $(STRIPES_DIR)/%.sha256
+	$(POPPY_SIM) --top stripe_window_tb --seed 1 $(STRIPES_FILES) $(TB_FILES) $(RTL_FILES) $(MODEL_FILES) \
+	  -v $(CELL_MODELS) +test=workload \
+	  +period_ns=$$($(PYTHON) -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"][0])' $(design_file_$*)) \
+	  > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
