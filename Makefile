@@ -13,6 +13,8 @@ MODEL_FILES   ?= $(sort $(wildcard models/*.sv))
 # Synthesis and layout close against the 1.2 GHz grade's constraints, the
 # tighter of the two grades (see Speed grades below).
 GRADES        := $(DESIGN) $(DESIGN)_1200
+design_file_$(DESIGN)      := design.json
+design_file_$(DESIGN)_1200 := design_1200.json
 GRADE_MODES   := func shift
 FLOW_GRADE    := $(DESIGN)_1200
 SDC_FUNC      := constraints/$(FLOW_GRADE)_func.sdc
@@ -469,6 +471,47 @@ own-checks-grades:
 	echo "own checks at 833.3 ps (design_1200.json)"; \
 	$(MAKE) --no-print-directory own-checks DESIGN_FILE=design_1200.json CHECKS_DIR=build/checks_1200 || ok=0; \
 	[ $$ok -eq 1 ]
+
+# ----------------------------------------------------------------------------
+# Power over the stripes
+# ----------------------------------------------------------------------------
+
+# Each grade has a configuration that adds the stripe window of its workload
+# run to [power]. stripe-configs-check fails when a committed one differs
+# from what the run gives, and power-stripes runs its power and ir checks on
+# the final layout.
+STRIPE_CONFIGS   := $(foreach grade,$(GRADES),signoff/$(grade)_stripes.toml)
+STRIPES_WORK     := $(BUILD)/stripes/configs
+
+.PHONY: stripe-configs stripe-configs-check power-stripes
+
+# $(call stripe_configs,OUTDIR) writes every grade's configuration into OUTDIR
+define stripe_configs
+	@mkdir -p $(1)
+	@for grade in $(GRADES); do \
+	  $(PYTHON) scripts/stripe_window.py --log $(BUILD)/stripes/$$grade.log \
+	    --base signoff/$$grade.toml --out $(1)/$${grade}_stripes.toml || exit 1; \
+	done
+endef
+
+stripe-configs: $(foreach grade,$(GRADES),$(BUILD)/stripes/$(grade).log)
+	$(call stripe_configs,signoff)
+
+stripe-configs-check: $(foreach grade,$(GRADES),$(BUILD)/stripes/$(grade).log)
+	$(call stripe_configs,$(STRIPES_WORK))
+	@failed=0; for grade in $(GRADES); do \
+	  if cmp -s $(STRIPES_WORK)/$${grade}_stripes.toml signoff/$${grade}_stripes.toml; then \
+	    echo "pass  signoff/$${grade}_stripes.toml matches the workload run"; \
+	  else \
+	    echo "FAIL  signoff/$${grade}_stripes.toml differs from what the workload run gives"; failed=1; \
+	  fi; \
+	done; [ $$failed -eq 0 ]
+
+power-stripes: final
+	@ok=1; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$${grade}_stripes.toml \
+	    OUT=build/signoff/stripes/$$grade SIGNOFF_ARGS="--only power,ir" || ok=0; \
+	done; [ $$ok -eq 1 ]
 
 # ----------------------------------------------------------------------------
 # Hand-off views
