@@ -28,7 +28,9 @@ class Pipeline:
     chosen egress_lead cycles ahead of its read edge. The pair logic sees a
     beat ingress_lag cycles after the cycle that accepted it, and the
     allocation of a column start sees a freed context free_delay cycles
-    late."""
+    late. With pair_register, the pair offered in a cycle is the one formed
+    in the cycle before, and a take empties the register unless pair_clear
+    is false."""
     name: str
     ingress_lag: int
     egress_lead: int
@@ -39,6 +41,7 @@ class Pipeline:
     egress_landing_at_read: bool = True
     egress_bank_reserved: bool = True
     stale_pair_mask: bool = False
+    pair_register: bool = False
 
     def release_delay(self):
         return 2 + self.release_stage
@@ -46,7 +49,7 @@ class Pipeline:
 
 RELEASE_1_1 = Pipeline("1.1", ingress_lag=1, egress_lead=0, free_delay=0)
 # pair register, egress choice register and allocation flag, each one cycle
-RELEASE_2_0 = Pipeline("2.0", ingress_lag=2, egress_lead=1, free_delay=1)
+RELEASE_2_0 = Pipeline("2.0", ingress_lag=2, egress_lead=1, free_delay=1, pair_register=True)
 PIPELINES = {p.name: p for p in (RELEASE_1_1, RELEASE_2_0)}
 
 
@@ -59,14 +62,15 @@ def parity(value):
 
 
 def word_place(context, m, word):
-    """Bank and row of a context's word.
+    """Bank and row of a context's word, as in section 3.4 of the specification.
 
     Words 0..64-m-1 hold the data chunks (chunk j, index i at j*m + i) and
-    words 64-m..63 the accumulators; m*c + m <= 64 for every valid code. Bank bit 0 is the parity of the index within the
-    chunk, so the two words of a butterfly sit in different banks at every
-    distance."""
+    words 64-m..63 the accumulators; m*c + m <= 64 for every valid code.
+    Bank bit 0 is the parity of the index within the chunk, so the two words
+    of a butterfly sit in different banks at every distance. Bits 2:1 are
+    w[2:1] ^ w[4:3] ^ {0, w[5]} ^ x[1:0] ^ {x[2], 0}."""
     index = word % m
-    bank_high = ((word >> 1) ^ (word >> 3) ^ context) & 3
+    bank_high = ((word >> 1) ^ (word >> 3) ^ (word >> 5 & 1) ^ context ^ (context >> 2 << 1)) & 3
     bank = (bank_high << 1) | parity(index)
     row = context * 8 + ((word >> 3) & 7)
     return bank, row
@@ -210,7 +214,7 @@ class HazardError(Exception):
 
 
 def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
-             check=True, trace=False, pipeline=RELEASE_1_1):
+             check=True, pipeline=RELEASE_1_1, first_context=0):
     write_delay = WRITE_LATENCY
     release_delay = pipeline.release_delay()
     lead = pipeline.egress_lead
@@ -219,18 +223,22 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
 
     beats_total = columns * k
     beats_in = 0
+    source_held = False
     queued = []
+    pairs = ingress_pairs(k, m)
     contexts = [None] * CONTEXTS
     context_order = []
-    next_context = 0
+    next_context = first_context
     column_pairs = 0
+    events = []
     free_at = [0] * CONTEXTS
 
     writes_at = {}
     completions_at = {}
     accumulator = [None, None]
     pair_allowed = 0
-    last_take = None
+    pair_register = None
+    taken_pairs = set()
     last_pair_banks = []
     egress_reserved = {}
     egress_reads = []
@@ -263,6 +271,9 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
         unread[key] = True
         word_written[key] = cycle
 
+    def beats_seen(pair, upto):
+        return sum(1 for t in queued if t <= upto) >= pairs[pair[1]]["beats"]
+
     def use_bank(cycle, bank, what):
         key = (cycle, bank)
         if key in bank_use:
@@ -291,6 +302,7 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
             egress_reads.remove(arrival)
         if skid and skid[0] <= cycle and not sink_gaps(cycle):
             skid.pop(0)
+            events.append((cycle, "parity", parity_out % m))
             parity_out += 1
             last_parity = cycle
             popped = True
@@ -301,12 +313,16 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                          if pipeline.egress_credit_lead or a - cycle < 2 + lead]
         credit_used = occupancy + len(counted_reads)
 
-        # ingress source, refused only by a full beat queue
-        if beats_in < beats_total and not source_gaps(cycle) and len(queued) < INGRESS_DEPTH:
-            queued.append(cycle)
-            beats_in += 1
-            if first_beat is None:
-                first_beat = cycle
+        # ingress source, refused only by a full beat queue. A refused beat
+        # stays offered through the source's gaps, as the stream port requires.
+        if beats_in < beats_total and (source_held or not source_gaps(cycle)):
+            source_held = len(queued) >= INGRESS_DEPTH
+            if not source_held:
+                queued.append(cycle)
+                events.append((cycle, "beat"))
+                beats_in += 1
+                if first_beat is None:
+                    first_beat = cycle
 
         # egress read of the oldest context, for the read edge lead cycles on
         egress_context = context_order[0] if context_order else None
@@ -319,7 +335,8 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
             read_edge = cycle + lead
             bank, row = word_place(egress_context.number, m, op["reads"][0])
             landing_check = writes_at.get(read_edge if pipeline.egress_landing_at_read else cycle, {})
-            if bank not in landing_check and bank not in read_banks:
+            read_check = read_banks if lead == 0 else egress_reserved.get(read_edge, ())
+            if bank not in landing_check and bank not in read_check:
                 if lead == 0:
                     read_banks.add(bank)
                 elif pipeline.egress_bank_reserved:
@@ -329,7 +346,9 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                     read_word(egress_context, op["reads"][0], read_edge)
                 egress_reads.append(cycle + 3 + lead)
                 egress_decisions.append(cycle)
-                if egress_context.advance():
+                closed = egress_context.advance()
+                events.append((cycle, "egress", egress_context.number, int(closed)))
+                if closed:
                     egress_context.done = cycle
                     column_done.append(cycle)
                     free_at[egress_context.number] = cycle + 1 + pipeline.free_delay
@@ -337,23 +356,34 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
 
         units = [None, None]
 
-        # ingress pair on unit 0, from the columns in arrival order
+        # ingress pair on unit 0, from the columns in arrival order, named by
+        # its column and index
         pair_context = next((c for c in context_order if not c.ingress_done()), None)
-        column_start = pair_context is None and column_pairs < columns
-        if column_start and free_at[next_context] > cycle:
-            column_start = False
-        # a pair register left standing after its take offers that pair again
-        if not pipeline.pair_clear and last_take is not None and last_take[0] == cycle - 1:
-            raise HazardError("pair %d of context %d taken twice at %d"
-                              % (last_take[2], last_take[1].number, cycle))
-        if (pair_context is not None or column_start) and cycle >= pair_allowed:
-            if column_start:
-                pair = ingress_pairs(k, m)[0]
-            else:
-                pair = pair_context.pairs[pair_context.pair_next]
-            seen = sum(1 for t in queued if t <= cycle - pipeline.ingress_lag)
-            if seen >= pair["beats"]:
-                if column_start:
+        if pair_context is not None:
+            candidate = (pair_context.column, pair_context.pair_next)
+        elif column_pairs < columns:
+            candidate = (column_pairs, 0)
+        else:
+            candidate = None
+
+        if pipeline.pair_register:
+            offered = pair_register
+            formed = candidate if candidate and beats_seen(candidate, cycle - pipeline.ingress_lag + 1) else None
+        elif candidate and cycle >= pair_allowed and beats_seen(candidate, cycle - pipeline.ingress_lag):
+            offered = candidate
+        else:
+            offered = None
+
+        taken = False
+        if offered is not None:
+            column, index = offered
+            if offered in taken_pairs:
+                raise HazardError("pair %d of column %d taken twice at %d" % (index, column, cycle))
+            start = index == 0
+            if not start or free_at[next_context] <= cycle:
+                taken = True
+                pair = pairs[index]
+                if start:
                     pair_context = Context(next_context, column_pairs, k, m)
                     pair_context.start = cycle
                     free_at[next_context] = limit
@@ -361,6 +391,8 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                     context_order.append(pair_context)
                     next_context = (next_context + 1) % CONTEXTS
                     column_pairs += 1
+                else:
+                    pair_context = next(c for c in context_order if c.column == column)
                 banks = [word_place(pair_context.number, m, w)[0] for w in pair["words"]]
                 units[0] = ("pair", pair_context, pair, banks)
                 blocked = last_pair_banks if pipeline.stale_pair_mask else banks
@@ -369,8 +401,9 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                 last_pair_banks = banks
                 del queued[:pair["beats"]]
                 pair_allowed = cycle + PAIR_SPACING
-                last_take = (cycle, pair_context, pair_context.pair_next)
-                pair_takes.append((cycle, column_start))
+                taken_pairs.add(offered)
+                pair_takes.append((cycle, start))
+                events.append((cycle, "pair", pair_context.number, int(start)))
                 pair_context.pair_next += 1
                 if pair["last_of_chunk"]:
                     completions_at.setdefault(cycle + release_delay, []).append(
@@ -380,6 +413,9 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                     if check:
                         use_bank(cycle + write_delay, b, "pair write")
                         write_word(pair_context, w, cycle + write_delay)
+
+        if pipeline.pair_register:
+            pair_register = None if taken and pipeline.pair_clear else formed
 
         # bank operations, oldest context first, one each
         for context in list(context_order):
@@ -409,6 +445,8 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                 continue
 
             units[unit] = ("op", context, op, banks)
+            events.append((cycle, "op", unit, context.number,
+                           {"inverse": 0, "accumulate": 1, "forward": 2}[op["kind"]]))
             for b in banks:
                 read_banks.add(b)
                 if check:
@@ -427,13 +465,10 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
             if context.advance():
                 completions_at.setdefault(cycle + release_delay, []).append((context, "group"))
 
-        if trace:
-            print(cycle, [u and (u[0], u[1].column, u[2].get("kind", "pair")) for u in units])
-
         if parity_out == columns * m and beats_in == beats_total:
             return dict(cycles=cycle + 1, first_beat=first_beat, last_parity=last_parity,
                         beats=beats_total, pair_takes=pair_takes,
-                        egress_decisions=egress_decisions, column_done=column_done)
+                        egress_decisions=egress_decisions, column_done=column_done, events=events)
     raise RuntimeError("no progress within %d cycles for k=%d m=%d" % (limit, k, m))
 
 
@@ -454,8 +489,9 @@ def main():
     parser.add_argument("--m", type=int, default=8)
     parser.add_argument("--columns", type=int, default=64)
     parser.add_argument("--pipeline", choices=sorted(PIPELINES), default="2.0")
+    parser.add_argument("--first-context", type=int, default=0)
     parser.add_argument("--all", action="store_true")
-    parser.add_argument("--trace", action="store_true")
+    parser.add_argument("--trace", action="store_true", help="print every event")
     args = parser.parse_args()
     pipeline = PIPELINES[args.pipeline]
 
@@ -468,9 +504,13 @@ def main():
         print("pipeline %s worst %.3f" % (pipeline.name, worst))
         return 0
 
-    result = simulate(args.k, args.m, args.columns, trace=args.trace, pipeline=pipeline)
-    print("pipeline %s k=%d m=%d columns=%d cycles/beat %.3f"
-          % (pipeline.name, args.k, args.m, args.columns, cycles_per_beat(result)))
+    result = simulate(args.k, args.m, args.columns, pipeline=pipeline, first_context=args.first_context)
+    if args.trace:
+        for event in result["events"]:
+            print(*event)
+    print("pipeline %s k=%d m=%d columns=%d cycles/beat %.3f, %d cycles from the first beat to the last parity beat"
+          % (pipeline.name, args.k, args.m, args.columns, cycles_per_beat(result),
+             result["last_parity"] - result["first_beat"] + 1))
     return 0
 
 

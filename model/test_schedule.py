@@ -33,9 +33,12 @@ class ScheduleTest(unittest.TestCase):
                 schedule.simulate(k, m, 4, pipeline=self.pipeline,
                                   source_gaps=source_gaps, sink_gaps=sink_gaps)
 
-    def test_sustained_32_8_throughput(self):
-        result = schedule.simulate(32, 8, 64, pipeline=self.pipeline)
-        self.assertLessEqual(cycles_per_beat(result), 1.25)
+    # interface specification, section 2.3: 256 columns of 32+8, from the
+    # first accepted beat to the last
+    def test_sustained_32_8_meets_the_target(self):
+        result = schedule.simulate(32, 8, 256, pipeline=self.pipeline)
+        beats = [event[0] for event in result["events"] if event[1] == "beat"]
+        self.assertLessEqual((beats[-1] - beats[0] + 1) / len(beats), 1.35)
 
     # timing effects of the pipeline, each seen in the schedule
     def test_first_pair_waits_for_the_ingress_lag(self):
