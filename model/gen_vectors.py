@@ -150,13 +150,35 @@ def generate():
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
 
 
+def code_name(k, m):
+    return f"code_k{k}_m{m}.hex"
+
+
+def write_codes(folder, columns):
+    """One file for every valid code, for the simulation of all codes."""
+    os.makedirs(folder, exist_ok=True)
+    codes = [(k, m) for m in rs.PARITY_COUNTS for k in range(1, rs.MAX_DATA + 1) if k + m <= rs.MAX_SHARDS]
+    for k, m in codes:
+        rs.check_code(k, m)
+        with open(os.path.join(folder, code_name(k, m)), "w") as handle:
+            handle.write("\n".join(case_lines(k, m, columns)) + "\n")
+    print(f"wrote {len(codes)} codes of {columns} columns to {folder}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the encoder test vectors.")
     parser.add_argument("--output", default=os.path.join(REPOSITORY, "tests", "cases"),
                         help="case directory (default: tests/cases)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk and write nothing")
+    parser.add_argument("--codes", metavar="FOLDER",
+                        help="write a file of every valid code to FOLDER instead")
+    parser.add_argument("--columns", type=int, default=10, help="columns of each code with --codes")
     arguments = parser.parse_args()
+
+    if arguments.codes:
+        write_codes(arguments.codes, arguments.columns)
+        return 0
 
     files = generate()
     stale = [path for path in glob.glob(os.path.join(arguments.output, "case_k*_m*_c*.hex"))

@@ -41,6 +41,7 @@ module rs_encoder_extra_tb;
   localparam int  QUIET_CYCLES        = 30000;
   localparam int  START_DELAY_CYCLES  = 200;
   localparam real RUN_LIMIT_NS        = 400000.0;
+  localparam real CODES_LIMIT_NS      = 4000000.0;
   localparam int  ERROR_LIMIT         = 10;
 
   localparam int SINK_FREE   = 0;
@@ -137,6 +138,7 @@ module rs_encoder_extra_tb;
   string       test_name      = "";
   int          seed           = 1;
   real         core_period_ns = 0.9375;
+  real         run_limit_ns   = RUN_LIMIT_NS;
   logic [31:0] random_state   = 32'h1;
   bit          bench_ready    = 1'b0;
   bit          checks_armed   = 1'b0;
@@ -170,6 +172,13 @@ module rs_encoder_extra_tb;
   int          sink_stall_left  = 0;
   int          sink_burst_left  = 0;
   bit          sink_toggle      = 1'b0;
+
+  // Gaps of the schedule model's stall tests: the source idle in cycles
+  // 0, 3, 6 and so on, the sink in cycles 0 to 2 of every five, counted so
+  // that the first beat falls in cycle 1
+  bit          pattern_gaps     = 1'b0;
+  bit          pattern_started  = 1'b0;
+  longint      pattern_origin   = 0;
 
   // Core side observation
   longint       core_cycle        = 0;
@@ -495,7 +504,14 @@ module rs_encoder_extra_tb;
   always @(negedge core_clk) begin : stream_driver
     logic [31:0] noise;
     logic        ready;
+    longint      pattern_cycle;
     if (bench_ready) begin
+      if (pattern_gaps && !pattern_started && !source_valid && ingress_queue.size() != 0) begin
+        pattern_origin = core_cycle;
+        pattern_started = 1'b1;
+      end
+      pattern_cycle = core_cycle + 1 - pattern_origin;
+
       tready_at_drive = s_axis_tready;
       egress_at_drive = {m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast};
       drive_sampled = core_rst_n;
@@ -510,7 +526,7 @@ module rs_encoder_extra_tb;
         end
         if (gap_left > 0) begin
           gap_left = gap_left - 1;
-        end else if (!(hold_last && ingress_queue[0].last)) begin
+        end else if (!(hold_last && ingress_queue[0].last) && !(pattern_gaps && pattern_cycle % 3 == 0)) begin
           source_valid = 1'b1;
           gap_loaded = 1'b0;
         end
@@ -529,7 +545,10 @@ module rs_encoder_extra_tb;
         s_axis_tlast = noise[6];
       end
 
-      ready = sink_ready();
+      if (pattern_gaps)
+        ready = !pattern_started || pattern_cycle % 5 >= 3;
+      else
+        ready = sink_ready();
       if (ready != m_axis_tready)
         sink_toggles = sink_toggles + 1;
       m_axis_tready = ready;
@@ -1220,6 +1239,90 @@ module rs_encoder_extra_tb;
     check_counters();
   endtask
 
+  // Traffic whose schedule the model repeats: each phase starts with the
+  // block idle, both ports free running, and its stripe in one piece.
+  localparam int SCHEDULE_PHASES = 6;
+  localparam int SCHEDULE_K [SCHEDULE_PHASES]       = '{32, 32, 48, 48, 1, 1};
+  localparam int SCHEDULE_M [SCHEDULE_PHASES]       = '{8, 8, 16, 4, 16, 16};
+  localparam int SCHEDULE_COLUMNS [SCHEDULE_PHASES] = '{1, 64, 32, 32, 1, 12};
+
+  task automatic test_schedule();
+    bubble_percent = 0;
+    sink_mode = SINK_FREE;
+    for (int phase = 0; phase < SCHEDULE_PHASES; phase++) begin
+      configure(SCHEDULE_K[phase], SCHEDULE_M[phase]);
+      wait_cycles(20);
+      $display("PHASE %0d+%0d %0d free", SCHEDULE_K[phase], SCHEDULE_M[phase], SCHEDULE_COLUMNS[phase]);
+      queue_stripe(SCHEDULE_COLUMNS[phase], 0, 0);
+      wait_streams();
+      wait_cycles(20);
+    end
+    check_counters();
+  endtask
+
+  // Every valid code from the model's vectors, one stripe with both ports
+  // free running and one with the gaps above, each from an idle block
+  localparam int CODE_COLUMNS = 10;
+  localparam int FREE_COLUMNS = 6;
+
+  task automatic queue_code_vectors(input string file, input int k, input int m, input int first, input int count);
+    logic [255:0] words [1 + 48 * CODE_COLUMNS + 16 * CODE_COLUMNS];
+    beat_t        beat;
+    parity_t      expected;
+    for (int i = 0; i < $size(words); i++)
+      words[i] = 'x;
+    $readmemh(file, words, 0, k * CODE_COLUMNS + m * CODE_COLUMNS);
+    if ($isunknown(words[0]) || words[0][5:0] != 6'(k) || words[0][12:8] != 5'(m)
+        || words[0][23:16] != 8'(CODE_COLUMNS)) begin
+      fail($sformatf("vector file %s is missing or is not for %0d+%0d over %0d columns", file, k, m, CODE_COLUMNS));
+      finish_run();
+    end
+    for (int column = first; column < first + count; column++)
+      for (int shard = 0; shard < k; shard++) begin
+        beat.data = words[1 + column * k + shard];
+        beat.user = 6'(shard);
+        beat.last = (column == first + count - 1) && (shard == k - 1);
+        beat.gap = 8'd0;
+        ingress_queue.push_back(beat);
+      end
+    for (int column = first; column < first + count; column++)
+      for (int p = 0; p < m; p++) begin
+        expected.data = words[1 + k * CODE_COLUMNS + column * m + p];
+        expected.user = 6'(p);
+        expected.last = (column == first + count - 1) && (p == m - 1);
+        expected_queue.push_back(expected);
+      end
+  endtask
+
+  task automatic test_every_code();
+    string folder;
+    string file;
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      fail("no vector folder given with +vectors=FOLDER");
+      return;
+    end
+    bubble_percent = 0;
+    sink_mode = SINK_FREE;
+    for (int m = 4; m <= 16; m = 2 * m)
+      for (int k = 1; k <= 48 && k + m <= 64; k++) begin
+        file = $sformatf("%s/code_k%0d_m%0d.hex", folder, k, m);
+        configure(k, m);
+        wait_cycles(20);
+        $display("PHASE %0d+%0d %0d free", k, m, FREE_COLUMNS);
+        queue_code_vectors(file, k, m, 0, FREE_COLUMNS);
+        wait_streams();
+        wait_cycles(20);
+        $display("PHASE %0d+%0d %0d gaps", k, m, CODE_COLUMNS - FREE_COLUMNS);
+        pattern_started = 1'b0;
+        pattern_gaps = 1'b1;
+        queue_code_vectors(file, k, m, FREE_COLUMNS, CODE_COLUMNS - FREE_COLUMNS);
+        wait_streams();
+        pattern_gaps = 1'b0;
+        wait_cycles(20);
+      end
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1241,6 +1344,8 @@ module rs_encoder_extra_tb;
       random_state = 32'h1;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.9375;
+    if (test_name == "every_code")
+      run_limit_ns = CODES_LIMIT_NS;
     $timeformat(-9, 3, " ns", 12);
     $display("test %s, seed %0d, core_clk period %0.4f ns", test_name, seed, core_period_ns);
 
@@ -1262,18 +1367,21 @@ module rs_encoder_extra_tb;
 
     load_table(1'b1);
     case (test_name)
-      "ingress": test_ingress();
-      "egress":  test_egress();
-      "hazard":  test_hazard();
-      "skew":    test_skew();
-      "gating":  test_gating();
-      default:   fail($sformatf("unknown test %s", test_name));
+      "ingress":    test_ingress();
+      "egress":     test_egress();
+      "hazard":     test_hazard();
+      "skew":       test_skew();
+      "gating":     test_gating();
+      "schedule":   test_schedule();
+      "every_code": test_every_code();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
 
   initial begin : watchdog
-    #(RUN_LIMIT_NS);
+    wait (bench_ready);
+    #(run_limit_ns);
     fail("watchdog: the run did not finish in time");
     finish_run();
   end
