@@ -167,6 +167,48 @@ $(EXTRA_DIR)/sim.passed: $(EXTRA_DIR)/sim.sha256
 	grep -h "^BENCH" $(foreach run,$(EXTRA_RUNS),$(EXTRA_DIR)/$(firstword $(subst :, ,$(run))).log) > $@
 
 # ----------------------------------------------------------------------------
+# Scheduler traces
+# ----------------------------------------------------------------------------
+
+# The extra bench's schedule and every_code runs, with the trace probe bound
+# into the encoder. The Makefile's schedule targets read the logs and write
+# the vectors of every code.
+TRACE_FILES     := tests/schedule_trace.sv
+SCHEDULE_DIR    := $(SIM_DIR)/schedule
+SCHEDULE_LOG    := $(SCHEDULE_DIR)/schedule.log
+CODES_DIR       := $(SIM_DIR)/codes
+CODES_LOG       := $(CODES_DIR)/every_code.log
+CODES_VECTORS   := $(CODES_DIR)/vectors
+
+# $(call trace_run,TEST,SEED,LOG,PLUSARGS) keeps the log of a traced run
+# only when the bench passed with no simulator error, else leaves it as
+# LOG.run.
+define trace_run
+	@mkdir -p $(dir $(3))
+	@$(POPPY_SIM) --top $(EXTRA_TOP) --seed $(2) $(EXTRA_FILES) $(RTL_FILES) $(MODEL_FILES) $(TRACE_FILES) \
+	  -v $(CELL_MODELS) +test=$(1) +seed=$(2) $(4) > $(3).run 2>&1; \
+	status=$$?; \
+	result=$$(tail -1 $(3).run); \
+	errors=$$(grep -c "^ERROR: " $(3).run); \
+	echo "$(1): $$result (exit $$status, $$errors simulator errors)"; \
+	grep -m 3 "^ERROR" $(3).run; \
+	case "$$status $$errors $$result" in "0 0 BENCH PASS") mv $(3).run $(3) ;; *) exit 1 ;; esac
+endef
+
+$(SCHEDULE_DIR)/sim.sha256: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(MODEL_FILES) $(EXTRA_FILES) $(TRACE_FILES),$(POPPY) --version)
+
+$(SCHEDULE_LOG): $(SCHEDULE_DIR)/sim.sha256
+	$(call trace_run,schedule,6,$@)
+
+$(CODES_DIR)/sim.sha256: $(CODES_VECTORS)/written FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(MODEL_FILES) $(EXTRA_FILES) $(TRACE_FILES) $(CODES_VECTORS)/written, \
+	  $(POPPY) --version)
+
+$(CODES_LOG): $(CODES_DIR)/sim.sha256
+	$(call trace_run,every_code,7,$@,+vectors=$(CODES_VECTORS))
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
