@@ -142,6 +142,90 @@ own-checks-cases:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Schedule model against the RTL
+# ----------------------------------------------------------------------------
+
+# The simulator recipes of the traced runs stand in tools/tools.mk. The
+# vectors' column count is the every_code run's CODE_COLUMNS.
+FIGURES_FILE    := $(SCHEDULE_DIR)/figures.txt
+CODE_COLUMNS    := 10
+TIED_TESTS      := test_first_pair_waits_for_the_ingress_lag test_pairs_are_taken_two_cycles_apart \
+                   test_freed_context_is_reused_after_the_free_delay \
+                   test_egress_credit_is_held_until_the_sink_takes_the_word test_cycle_counts_match_the_rtl
+MODEL_CASE_DIR  := $(BUILD)/model_cases
+CODES_CASE      := tests/cases/egress_single_credit.patch
+CODES_CASE_DIR  := $(BUILD)/codes_case
+
+.PHONY: model schedule-figures schedule-compare sim-codes model-cases schedule-compare-case sim-codes-case
+
+$(CODES_VECTORS)/written: model/gen_vectors.py model/rs_model.py
+	$(PYTHON) model/gen_vectors.py --codes $(CODES_VECTORS) --columns $(CODE_COLUMNS)
+	sha256sum $(CODES_VECTORS)/*.hex > $@
+
+$(FIGURES_FILE): $(SCHEDULE_LOG) model/schedule_trace.py
+	$(PYTHON) model/schedule_trace.py figures $(SCHEDULE_LOG) --out $@
+
+schedule-figures: $(FIGURES_FILE)
+
+# Both models' tests, the schedule model's against the figures of the RTL
+model: $(FIGURES_FILE)
+	cd model && SCHEDULE_FIGURES=$(abspath $(FIGURES_FILE)) $(PYTHON) -m unittest discover -p 'test_*.py'
+
+schedule-compare: $(SCHEDULE_LOG)
+	$(PYTHON) model/schedule_trace.py compare $(SCHEDULE_LOG) --verbose
+
+# Every valid code, each parity beat checked against the model's vectors in
+# the bench and each phase's events against the schedule model
+sim-codes: $(CODES_LOG)
+	$(PYTHON) model/schedule_trace.py compare $(CODES_LOG) --every-code
+
+# Figure files that the tied tests must refuse: every figure moved by one,
+# one figure left out, and no file at all
+model-cases:
+	@mkdir -p $(MODEL_CASE_DIR)
+	@failed=0; \
+	run_case() { \
+	  name=$$1; figures=$$2; expected=$$3; missed=0; \
+	  (cd model && SCHEDULE_FIGURES=$(abspath .)/$$figures $(PYTHON) -m unittest test_schedule.Release20Test) \
+	    > $(MODEL_CASE_DIR)/$$name.log 2>&1 && { echo "FAIL  $$name: the model tests passed"; failed=1; return; }; \
+	  for test in $(TIED_TESTS); do \
+	    if ! grep -A12 "^FAIL: $$test " $(MODEL_CASE_DIR)/$$name.log | grep -qE "$$expected"; then \
+	      echo "FAIL  $$name: $$test did not fail on the figures, log $(MODEL_CASE_DIR)/$$name.log"; missed=1; \
+	    fi; \
+	  done; \
+	  [ $$missed -eq 0 ] && echo "pass  $$name: the $(words $(TIED_TESTS)) tied tests failed as they must"; \
+	  [ $$missed -eq 0 ] || failed=1; \
+	}; \
+	run_case changed tests/cases/schedule_figures_changed.txt "the model differs from the RTL|AssertionError: [0-9]+ != [0-9]+"; \
+	run_case short tests/cases/schedule_figures_short.txt "egress_spacing of 1\+16 over 1 columns appears 0 times"; \
+	run_case missing tests/cases/no_figures.txt "no_figures.txt is missing"; \
+	[ $$failed -eq 0 ]
+
+# A trace of the lone 32+8 column with one butterfly moved a cycle later
+schedule-compare-case:
+	@mkdir -p $(MODEL_CASE_DIR)
+	@$(PYTHON) model/schedule_trace.py compare tests/cases/schedule_trace_shifted.log > $(MODEL_CASE_DIR)/compare.log 2>&1; \
+	status=$$?; cat $(MODEL_CASE_DIR)/compare.log; \
+	if [ $$status -eq 1 ] && grep -q "cycle 74 after the first beat: RTL \[\], model \[('op', 0, 0, 1)\]" $(MODEL_CASE_DIR)/compare.log; then \
+	  echo "pass  the comparison found the moved butterfly"; \
+	else \
+	  echo "FAIL  the comparison did not find the moved butterfly (exit $$status)"; exit 1; \
+	fi
+
+# The every-code run on a copy of the RTL with the egress credit cut to one
+sim-codes-case:
+	@rm -rf $(CODES_CASE_DIR) && mkdir -p $(CODES_CASE_DIR)
+	@cp -r rtl $(CODES_CASE_DIR)/ && patch -s -p1 -d $(CODES_CASE_DIR) < $(CODES_CASE)
+	@$(MAKE) --no-print-directory sim-codes BUILD=$(CODES_CASE_DIR) \
+	  RTL_FILES="$(addprefix $(CODES_CASE_DIR)/,$(RTL_FILES))" > $(CODES_CASE_DIR)/case.log 2>&1; \
+	status=$$?; grep -m 6 "FAIL" $(CODES_CASE_DIR)/case.log; \
+	if [ $$status -ne 0 ] && grep -qE "^FAIL  schedule: [0-9]+ of 288 phases differ" $(CODES_CASE_DIR)/case.log; then \
+	  echo "pass  sim-codes failed as it must on $(CODES_CASE)"; \
+	else \
+	  echo "FAIL  sim-codes did not fail on $(CODES_CASE) (exit $$status), log $(CODES_CASE_DIR)/case.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 

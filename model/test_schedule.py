@@ -3,10 +3,16 @@
 # =============================================================================
 
 import dataclasses
+import os
 import unittest
 from unittest import mock
 
 import schedule
+import schedule_trace
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FIGURES_PATH = os.environ.get("SCHEDULE_FIGURES",
+                              os.path.join(REPOSITORY, "build", "rs_encoder", "sim", "schedule", "figures.txt"))
 
 cycles_per_beat = schedule.cycles_per_beat
 
@@ -40,24 +46,6 @@ class ScheduleTest(unittest.TestCase):
         beats = [event[0] for event in result["events"] if event[1] == "beat"]
         self.assertLessEqual((beats[-1] - beats[0] + 1) / len(beats), 1.35)
 
-    # timing effects of the pipeline, each seen in the schedule
-    def test_first_pair_waits_for_the_ingress_lag(self):
-        result = schedule.simulate(32, 8, 1, pipeline=self.pipeline)
-        first_pair = result["pair_takes"][0][0]
-        self.assertEqual(first_pair - result["first_beat"], 1 + self.pipeline.ingress_lag)
-
-    def test_freed_context_is_reused_after_the_free_delay(self):
-        with mock.patch.object(schedule, "CONTEXTS", 1):
-            result = schedule.simulate(8, 8, 2, pipeline=self.pipeline)
-        second_start = [cycle for cycle, start in result["pair_takes"] if start][1]
-        self.assertEqual(second_start - result["column_done"][0], 1 + self.pipeline.free_delay)
-
-    def test_egress_credit_is_held_until_the_sink_takes_the_word(self):
-        result = schedule.simulate(1, 16, 1, pipeline=self.pipeline)
-        reads = result["egress_decisions"]
-        spacing = min(later - earlier for earlier, later in zip(reads, reads[2:]))
-        self.assertEqual(spacing, 4 + self.pipeline.egress_lead)
-
     # the checks themselves must catch a broken schedule
     def test_bank_map_without_parity_bit_is_caught(self):
         def single_bank_pair(context, m, word):
@@ -78,7 +66,55 @@ class ScheduleTest(unittest.TestCase):
 
 
 class Release20Test(ScheduleTest):
+    """Release 2.0 against the figures of an RTL run (make schedule-figures).
+
+    Each figure is measured on the model with the traffic and first context
+    of the RTL's phase, by the same function."""
     pipeline = schedule.RELEASE_2_0
+    figures = None
+
+    def rtl_figure(self, name, code, columns):
+        if Release20Test.figures is None:
+            try:
+                Release20Test.figures = schedule_trace.read_figures(FIGURES_PATH)
+            except schedule_trace.TraceError as error:
+                self.fail(str(error))
+        for figure in Release20Test.figures:
+            if (figure.name, figure.code, figure.columns) == (name, code, columns):
+                return figure
+        self.fail("%s has no figure %s of %s over %d columns" % (FIGURES_PATH, name, code, columns))
+
+    def assert_model_gives(self, figure):
+        self.assertEqual(figure.of_model(self.pipeline), figure.value,
+                         "%s of %s over %d columns from context %d: the model differs from the RTL"
+                         % (figure.name, figure.code, figure.columns, figure.first_context))
+
+    # timing effects of the pipeline, each seen in the RTL and the model
+    def test_first_pair_waits_for_the_ingress_lag(self):
+        figure = self.rtl_figure("first_pair", "32+8", 1)
+        self.assert_model_gives(figure)
+        self.assertEqual(figure.value, 1 + self.pipeline.ingress_lag)
+
+    def test_pairs_are_taken_two_cycles_apart(self):
+        figure = self.rtl_figure("pair_spacing", "32+8", 64)
+        self.assert_model_gives(figure)
+        self.assertEqual(figure.value, schedule.PAIR_SPACING)
+
+    def test_freed_context_is_reused_after_the_free_delay(self):
+        figure = self.rtl_figure("context_reuse", "1+16", 12)
+        self.assert_model_gives(figure)
+        self.assertEqual(figure.value, 1 + self.pipeline.free_delay)
+
+    def test_egress_credit_is_held_until_the_sink_takes_the_word(self):
+        figure = self.rtl_figure("egress_spacing", "1+16", 1)
+        self.assert_model_gives(figure)
+        self.assertEqual(figure.value, 4 + self.pipeline.egress_lead)
+
+    def test_cycle_counts_match_the_rtl(self):
+        for name, code, columns in schedule_trace.SCHEDULE_FIGURES:
+            if name == "span":
+                with self.subTest(code=code, columns=columns):
+                    self.assert_model_gives(self.rtl_figure(name, code, columns))
 
     # each register of the look-ahead must be caught when it is wrong
     def test_pair_register_left_standing_is_caught(self):
