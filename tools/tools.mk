@@ -83,7 +83,7 @@ TB_TOP       ?= rs_encoder_tb
 TB_FILES     ?= $(sort $(wildcard tb/*.sv))
 TB_DATA      := $(sort $(wildcard tests/cases/*))
 SIM_TESTS    ?= workload codes backpressure registers disable core_reset ring_reset \
-                both_resets framing skew_ignored random_skew
+                both_resets framing skew_ignored random_skew skew_readback
 SIM_SEED     ?= 1
 
 # POPPY_OFF=link avoids Poppy's known fault 1357, which it reports in
