@@ -508,9 +508,13 @@ def main():
     if args.trace:
         for event in result["events"]:
             print(*event)
-    print("pipeline %s k=%d m=%d columns=%d cycles/beat %.3f, %d cycles from the first beat to the last parity beat"
-          % (pipeline.name, args.k, args.m, args.columns, cycles_per_beat(result),
-             result["last_parity"] - result["first_beat"] + 1))
+    beats = [event[0] for event in result["events"] if event[1] == "beat"]
+    print("pipeline %s k=%d m=%d columns=%d from context %d" % (pipeline.name, args.k, args.m, args.columns,
+                                                               args.first_context))
+    print("  first beat to last parity beat: %d cycles, %.4f cycles per beat"
+          % (result["last_parity"] - result["first_beat"] + 1, cycles_per_beat(result)))
+    print("  first beat to last beat:        %d cycles, %.4f cycles per beat"
+          % (beats[-1] - beats[0] + 1, (beats[-1] - beats[0] + 1) / len(beats)))
     return 0
 
 
