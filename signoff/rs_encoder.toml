@@ -88,6 +88,10 @@ patch = "tests/faults/skew_read_swapped.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/conflict_egress_dropped.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/request_unsynchronized.patch"
 build = "make synth layout-1_floorplan && cp build/rs_encoder/layout/1_floorplan.def build/rs_encoder/layout/final.def"
 fails = "crossings:synchroniser/u_regs.acknowledge_toggle"
