@@ -45,7 +45,10 @@ signoff_partial() {
 # Model and function
 # -----------------------------------------------------------------------------
 
-run model        python3 -m unittest discover -s model -p 'test_*.py'
+# Both models' tests, the schedule model's against a traced RTL run, and the
+# run of every valid code, each with the cases that they must fail on
+run model        make model model-cases schedule-compare-case
+run codes        make sim-codes sim-codes-case
 run lock         signoff lock
 run sdc_grades   make sdc-grades-check sdc-grades-check-case integration-budgets-check integration-budgets-check-case
 
