@@ -696,13 +696,75 @@ XOR levels, so RVT and LVT are expected to suffice there.
 8 Verification
 ==============
 
-8.1 Reference model
--------------------
+8.1 Reference and schedule models
+---------------------------------
 
 The reference model (model/rs_model.py) computes the basis, the skew table
-by both methods and the parity of any column, and model/gen_vectors.py
-writes the test vectors in tests/cases/ from it. The model also holds the
-cycle-level schedule check described in "Bank map and schedule".
+by both methods and the parity of any column. model/gen_vectors.py writes
+the test vectors in tests/cases/ from it, and with ``--codes`` a file of ten
+columns for every valid code, which ``make sim-codes`` writes under build/
+before its run.
+
+The schedule model (model/schedule.py) is the cycle-level model of section
+3.4, with the issue pipeline of release 1.1 or of release 2.0. With the
+release 2.0 pipeline it follows the RTL event for event: every beat
+accepted, pair taken, butterfly issued, egress read chosen and parity beat
+sent falls in the same cycle, counted from the first beat. A probe that the
+simulator targets bind into the encoder (tests/schedule_trace.sv) prints
+these events, and model/schedule_trace.py runs the model on the traffic of
+each traced phase from the same first context and lists the cycles whose
+events differ. ``make schedule-compare`` does so for the schedule run of
+the second testbench (section 8.2), and ``make schedule-compare-case``
+shows it failing on a trace with one butterfly moved a cycle later
+(tests/cases/schedule_trace_shifted.log).
+
+The model's tests of the pipeline's timing compare it with figures of that
+traced run, which ``make schedule-figures`` writes to
+build/rs_encoder/sim/schedule/figures.txt. Each test runs the model on the
+phase's traffic and requires both the model's figure and the parameter
+behind it to equal the RTL's. The figures of the release 2.0 RTL are listed
+below with the first context of each phase.
+
+============== ================= ======= ===== ===================================
+Figure         Phase             Context RTL   Model parameter
+============== ================= ======= ===== ===================================
+first pair     lone 32+8 column  0       3     1 + ingress lag of 2
+pair spacing   32+8, 64 columns  1       2     pair register emptied by a take
+egress spacing lone 1+16 column  1       5     4 + egress lead of 1
+context reuse  1+16, 12 columns  2       2     1 + free delay of 1
+============== ================= ======= ===== ===================================
+
+The first pair is counted in cycles from the first beat, the egress spacing
+from an egress choice to the one after the next, and the context reuse
+from the last egress choice of column 0 to the start of column 8, which
+takes its context. The cycles of each phase from its first beat to its last
+parity beat are listed below, and the model must give the same.
+
+====== ======= ======= ======
+Code   Columns Context Cycles
+====== ======= ======= ======
+32+8   1       0       119
+32+8   64      1       2561
+48+16  32      1       2767
+48+4   32      1       1590
+1+16   1       1       142
+1+16   12      2       697
+====== ======= ======= ======
+
+``make model`` runs the tests of both models, and the tied tests fail when
+the figure file is missing or unreadable. ``make model-cases`` shows every
+tied test failing on a file with each figure moved by one
+(tests/cases/schedule_figures_changed.txt), on a file with one figure left
+out (tests/cases/schedule_figures_short.txt) and on no file.
+
+From context 0, 32+8 over 64 columns takes 1.268 cycles per beat from the
+first beat to the last parity beat with the release 2.0 pipeline and 1.256
+with that of release 1.1 (``python3 model/schedule.py --pipeline 2.0`` and
+``--pipeline 1.1``), so neither meets the model's bar of 1.25. The model's
+throughput test holds the target of interface specification section 2.3
+on that section's measure instead, where the model gives 1.1949 for
+release 2.0 over 256 columns (``python3 model/schedule.py --columns
+256``), the workload run's figure.
 
 8.2 Testbench
 -------------
@@ -737,20 +799,22 @@ random_skew   a skew table with random bits in every entry, checked against the
               model's vectors for 32+8 and 48+16, then its complement, checked
               for 48+16 and 13+4, so that every table bit that a code reads is
               used as a one and as a zero
-skew_readback release 1.1 only: every SKEW word read back after a full load and
-              its complement, the unstored halves, reads during stripes and in
-              every combination of enable and idle, a read in the first ring
-              slot after each reset ends, reads right after writes refused for
+skew_readback every SKEW word read back after a full load and its complement,
+              the unstored halves, reads during stripes and in every
+              combination of enable and idle, a read in the first ring slot
+              after each reset ends, reads right after writes refused for
               enable and for idle and after accepted writes
 ============= =====================================================================
 
-The testbench of release 1.0 stays as released, and the testbench change of
-release 1.1 is a patch in eco/. It adds skew_readback and changes the
-registers run to expect SKEW reads to be accepted. A SKEW word that has not
-been written since power-up reads as an undefined value, so the ring check
-accepts unknown data bits in that response only. The bench allows twelve
-runs, so the sign-off configuration of release 1.1 runs both_resets only
-from the random start state, and ``make eco-sim`` runs all thirteen.
+The testbench (tb/rs_encoder_tb.sv) is locked as it was in release 1.1,
+when skew_readback was added and the registers run was changed to expect
+SKEW reads to be accepted. The read-back it checks is part of rtl/. A SKEW
+word that has not been written since power-up reads as an undefined value,
+so the ring check accepts unknown data bits in that response only. The
+sign-off bench allows twelve runs, so both sign-off configurations run
+both_resets only from the random start state, and ``make ci`` runs it from
+the zero start state as well (``make sim SIM_TESTS=both_resets``). ``make
+sim`` runs all twelve tests.
 
 The testbench drives the DUT from power-up, whose state the simulator
 leaves unknown or random, and the both_resets run is repeated from a random
@@ -850,14 +914,41 @@ disabled between stripes, that each response arrives within the time that
 interface specification section 3.3 allows and that the counters match the
 traffic.
 
+Two further runs of the second testbench are listed in no sign-off
+configuration. Make targets run them with the probe of section 8.1 bound
+into the encoder, and each phase starts from an idle block and prints its
+code, column count and traffic. The runs are listed below.
+
+========== ====================================================================
+Run        Content
+========== ====================================================================
+schedule   a lone 32+8 column, 64 columns of 32+8, 32 of 48+16 and 32 of
+           48+4, a lone 1+16 column and 12 columns of 1+16, with both ports
+           free running
+every_code all 144 valid codes from the model's vectors, six columns with both
+           ports free running, then four with the source idle in every third
+           cycle and the sink idle in three cycles of every five
+========== ====================================================================
+
+``make sim-codes`` runs every_code and fails unless the bench passes, which
+checks every parity beat against the vectors, and unless the events of all
+288 phases equal the schedule model's, no five cycles carry three parity
+beats and no pair is taken in the cycle after a pair. It took 12 s with
+``make THREADS=4 sim-codes`` and runs in CI. ``make sim-codes-case`` shows
+it failing on a copy of the RTL whose egress reads one word at a time
+(tests/cases/egress_single_credit.patch), on which every run of ``make
+sim`` and ``make sim-extra`` passes.
+
 8.3 Sign-off
 ------------
 
-The design has one level, rs_encoder, with modes func and shift. Its limits
-stand in signoff/rs_encoder.limits.toml, and ``make signoff`` rebuilds it
-from a clean checkout to GDS and runs the sign-off command
-(``signoff run signoff/rs_encoder.toml``) together with the project's own
-scripts. These cover what the command does not measure:
+The design has one level, rs_encoder, with modes func and shift. It is
+signed off at the two grades of section 11.1 with the configurations
+signoff/rs_encoder.toml and signoff/rs_encoder_1200.toml, each with its own
+locked limits. ``make signoff`` rebuilds the layout from a clean checkout
+to GDS, runs the sign-off command on it with both configurations and then
+the project's own scripts at each grade's period. These cover what the
+command does not measure:
 
 * SLVT share and utilization,
 * clock skew and insertion delay,
@@ -868,34 +959,52 @@ scripts. These cover what the command does not measure:
 * scan shift simulation through every chain,
 * a four-state simulation in which no control output is unknown after reset.
 
-On every landing, CI runs the reference model's tests,
-``signoff run signoff/rs_encoder.toml --only lock,design,bench,coverage,mutants``,
-synthesis with the constraint check, the flow through placement repair with
-the floorplan check and the check that the IR feed points match the power
-grid, the equivalence checker on the placed netlist against the RTL, and
-``signoff run --early`` on the placed layout. The static IR drop is judged
-by the sign-off command itself, fed at the points that the integration
-notes give (section 6.4).
+On every landing, CI (``make ci``, scripts/ci.sh) runs the steps listed
+below and prints one line for each.
 
-Release 1.1 has a configuration of its own,
-``signoff/rs_encoder_eco.toml`` (section 10), with the same limits. CI also
-runs ``--only lock,design,bench`` on it.
+============= ==================================================================
+Step          Content
+============= ==================================================================
+model         ``make model model-cases schedule-compare-case`` (section 8.1)
+codes         ``make sim-codes sim-codes-case`` (section 8.2)
+lock          ``signoff lock``
+sdc_grades    every grade's SDCs and the port budget table of the integration
+              notes against the locked limits, with their cases
+function      the sign-off command on the lock, design description, testbench,
+              coverage and mutants at 937.5 ps
+function_1200 the same without mutants at 833.3 ps
+both_resets   ``make sim SIM_TESTS=both_resets`` from the zero start state
+synthesis     synthesis with the constraint check of all four SDCs
+layout        the flow through placement repair against the 833.3 ps
+              constraints, the floorplan check, the check that the IR feed
+              points match the power grid and the placed timing by class,
+              with their cases
+equivalence   the equivalence checker on the placed netlist against the RTL
+early         ``signoff run --early`` on the placed layout with each
+              configuration
+============= ==================================================================
 
-The full sign-off also plants the faults of this design listed below, each
-a patch in tests/faults/ applied to a copy of the project, and requires the
-named check to fail on it. The crossings fault synthesizes the patched RTL
-and takes the floorplan's DEF as the final one, because that check reads
-its netlist from the DEF.
+The static IR drop is judged by the sign-off command itself, fed at the
+points that the integration notes give (section 6.4).
+
+The full sign-off also plants the faults of this design listed below in
+both configurations. Each is a patch in tests/faults/, applied to rtl/ in a
+copy of the project, and the named check must fail on it. The crossings
+fault synthesizes the patched RTL and takes the floorplan's DEF as the
+final one, because that check reads its netlist from the DEF.
 
 =========================== =================================================== =========================
 Patch                       Fault                                               Fails
 =========================== =================================================== =========================
-skew_read_swapped           release 1.1 only: the SKEW read-back returns entry  bench, on skew_readback
-                            2n in bits [31:16] and 2n+1 in bits [15:0]
+skew_read_swapped           the SKEW read-back returns entry 2n in bits [31:16] bench, on skew_readback
+                            and 2n+1 in bits [15:0]
 bank_map_shared             bank bit 0 leaves out bit 0 of the word index, so   bench, on the write
                             both words of a distance-1 butterfly share a bank   crossbar's source check
 bank_write_late             a second bank write register, so that writes land   bench, on the bank's
                             six edges after their reads (section 3.4)           read and write check
+conflict_egress_dropped     the registered read conflicts of each context leave bench, on the scheduler's
+                            out the bank of the egress read chosen in the same  registered conflict check
+                            cycle, so a butterfly can read that bank
 request_unsynchronized      request toggle into the core domain without its     crossings, item of the
                             synchronizer (section 4.3)                          handshake synchronizers
 =========================== =================================================== =========================
@@ -904,8 +1013,8 @@ request_unsynchronized      request toggle into the core domain without its     
 8.4 RTL freeze
 --------------
 
-The RTL is frozen at commit b154865, the last change to the logic of rtl/
-and models/, which held the bank write registers in packed arrays so that
+The RTL of release 1.0 was frozen at commit b154865, the last change to
+the logic of rtl/ and models/ in that release, which held the bank write registers in packed arrays so that
 the sign-off command's RTL reader could read them. Its synthesis at SS
 gives 64,586 cells (64,578 standard cells and the eight SRAMs), 12,314
 flops and 9,388.5 um2 of standard cells, and the outline of section 6.1 is
@@ -914,7 +1023,8 @@ gate wrapper and the SRAM model, and leave the synthesized netlist the same
 (run record "Mutant survivors and design faults"). Every later change to
 the RTL must give its reason from a sign-off report, a review finding or a
 failing test, in its commit message and in the run record that follows it.
-The outline never grows after the freeze.
+The outline never grows after the freeze. The freeze of release 2.0 is
+given in section 11.3.
 
 
 9 Risks
