@@ -91,7 +91,7 @@ rs_ingress ``pair_valid``          -2     0           a pair can be formed from 
                                                       pair state, and no pair was taken in the cycle
 rs_ingress pair fields             -2     none        column start, stripe end, k, m, chunks,
 (``pair_*``, ``pair_*_q``)                            chunk, index, words used and beats popped
-``pair_bank_a``, ``pair_bank_b``  -2     none        banks of the pair in the pair register, from
+``pair_bank_a``, ``pair_bank_b``   -2     none        banks of the pair in the pair register, from
                                                       the pair being formed and its context
 ``allocate_busy_q``                -2     0           busy flag of the context that the next column
                                                       start takes, one cycle late
@@ -178,15 +178,20 @@ It counts the egress skid and the reads in flight as the RTL does and
 raises on a skid overflow, sees a beat after the pipeline's ingress lag,
 allocates a context when the column's first pair is taken, and sees a freed
 context after the pipeline's free delay. The three hazard rules are checked
-on every access. The figures below were given by these commands:
+on every access. With the release 2.0 pipeline the model follows the RTL
+event for event over all 144 codes (block specification, section 8.1). The
+figures below were given by these commands, each also with ``--pipeline
+1.1``:
 
 .. code-block:: sh
 
+   make model
    cd model
-   python3 -m unittest test_schedule
    python3 schedule.py --pipeline 2.0
    python3 schedule.py --pipeline 2.0 --k 48 --m 16 --columns 32
    python3 schedule.py --pipeline 2.0 --k 48 --m 4 --columns 32
+   python3 schedule.py --pipeline 2.0 --columns 1
+   python3 schedule.py --pipeline 2.0 --k 1 --m 16 --columns 1
    python3 schedule.py --pipeline 2.0 --all
 
 Throughput for sustained stripes, from the first accepted beat to the last
@@ -196,40 +201,39 @@ first beat of a single column to its last parity beat.
 =================================== ========== =========== ========== ====== ======
 Pipeline                            32+8 (64)  48+16 (32)  48+4 (32)  32+8   1+16
 =================================== ========== =========== ========== ====== ======
-release 1.1                         1.228      1.797       1.035      115    134
-release 2.0                         1.246      1.805       1.036      120    143
-release 2.0, egress in the decision 1.237      1.794       1.035      116    135
+release 1.1                         1.256      1.797       1.033      114    133
+release 2.0                         1.268      1.804       1.035      119    142
 =================================== ========== =========== ========== ====== ======
 
-The last row keeps the egress choice in the decision cycle and was
-modelled and not taken, because it leaves the egress credit and bank in
-the decision cone. Sustained 32+8 stays under the model's bar of 1.25
-cycles per beat and the target of 1.35, with 0.004 to spare against the
-bar. These are the model's figures: on the same measure the RTL gives
-1.268 for 32+8 over 64 columns, over the model's bar and under the target,
-and the cause of the difference was not traced (design review, row 43).
-The bench's figure, on the interface's measure, is 1.1949. Nearly all of the loss against release 1.1 is the longer egress
-credit, since a column stays resident until egress has read its parity.
-The worst valid code is 1+16 at 50.5 cycles per beat (46.7 in release
-1.1), where the sixteen egress reads of each one-beat column set the pace.
-It has no target.
+A third pipeline, which kept the egress choice in the decision cycle, was
+modelled with the model's earlier bank map and not taken, because it
+leaves the egress credit and bank in the decision cone. The model no
+longer holds it. Sustained 32+8 misses the model's bar of 1.25 cycles per
+beat on this measure in both releases (design review, row 43), and meets
+the target of 1.35 on the interface's measure, where the model and the
+bench both give 1.1949 over 256 columns (1.1903 in release 1.1). Nearly
+all of the loss against release 1.1 is the longer egress credit, since a
+column stays resident until egress has read its parity. The worst valid
+code is 1+16 at 51.0 cycles per beat (46.75 in release 1.1), where the
+sixteen egress reads of each one-beat column set the pace. It has no
+target.
 
 Every valid (k, m) keeps the three rules over 6 columns without stalls and
 over 4 columns with gaps at both ports (source idle one cycle in three,
-sink idle three cycles in five). The tests also hold each effect to its
-figure (the first pair of a 32+8 column is taken 1 + lag cycles after its
-first beat, a freed context starts a column after 1 + free delay cycles,
-and a 1+16 column's egress reads are 4 + lead cycles apart in threes), and
-the model rejects each wrong variant below with the report given.
+sink idle three cycles in five). The tests also hold each effect of the
+release 2.0 pipeline to the figure of a traced RTL run (the first pair of
+a 32+8 column, the pair spacing, a freed context's reuse and the spacing
+of a 1+16 column's egress reads), and the model rejects each wrong variant
+below with the report given.
 
 =============================================== ========= =============================================
 Variant                                         Code      Model's report
 =============================================== ========= =============================================
-pair register not cleared by a take             32+8      pair 0 of context 0 taken twice at 4
-egress choice checks the writes of its own      32+8      bank 3 used twice at 150: write and egress
+pair register not cleared by a take             32+8      pair 0 of column 0 taken twice at 4
+egress choice checks the writes of its own      32+8      bank 5 used twice at 142: write and egress
 decision cycle
-egress bank not kept from the next butterflies  32+8      bank 0 used twice at 157: egress and read
-egress credit without the choice register       1+16      egress buffer overflow at 124 (sink idle 15
+egress bank not kept from the next butterflies  32+8      bank 5 used twice at 143: egress and read
+egress credit without the choice register       1+16      egress buffer overflow at 142 (sink idle 15
                                                           cycles in 20)
 pair bank mask of the previous pair             32+8      bank 7 used twice at 32: pair write and write
 release from stage 1                            5+4       word 61 of context 0 read at 22 before its

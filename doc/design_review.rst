@@ -478,31 +478,53 @@ below.
        RTL misses the model's own bar of 1.25, and a lone 32+8 column takes
        119 cycles in the RTL against the model's 120. 48+16 and 48+4 agree.
      - medium
-     - Open. The interface's throughput figure (1.1949 in the bench, limit
-       1.35) is the RTL's, and the model's figures are marked as the
-       model's in the interface specification and the change note. The
-       cause of the difference was not traced.
-     - Review's own RTL bench over every valid code (not in the project).
-       Workload run at both grades (run).
+     - Closed. A cycle-by-cycle comparison of a traced RTL run with the
+       model showed the first difference at a bank conflict: the model's
+       bank map left out the w[5] and x[2] terms of bank[2:1] (section
+       3.4), which the RTL has. With the map fixed the model gives the
+       RTL's 1.268 for 32+8 over 64 columns from context 0, 119 cycles for
+       a lone 32+8 column and 1.1949 on the interface's measure, so the
+       RTL loses no cycle against the model. The model's bar of 1.25 is
+       then missed by release 1.1 (1.256) and release 2.0 (1.268) alike,
+       and its test now holds the interface's target of 1.35.
+     - ``make schedule-compare``, six phases of the traced schedule run
+       equal to the model event for event, and ``make sim-codes``, 288
+       phases of all 144 codes, each seen to fail on its case (``make
+       schedule-compare-case``, ``make sim-codes-case``). Both in CI (run).
    * - 44
      - Some model tests cannot fail on an RTL change: the pair register's
        not-cleared variant raises on a hard-coded condition, and the tests
        of the ingress lag, the free delay and the egress credit compare the
        model with its own parameters.
      - medium
-     - Open. The parameters match the RTL by reasoning and by the review's
-       RTL bench (first pair taken 2 cycles after a beat), but no project
-       test ties them to RTL figures.
-     - None yet.
+     - Closed. ``make schedule-figures`` writes the RTL's first pair after
+       a beat, pair spacing, egress spacing, context reuse and six cycle
+       spans from the traced schedule run, and each test runs the model
+       on the traffic of the figure's phase and compares both the result
+       and its parameter with the RTL's figure. A missing or unreadable
+       figure file fails them. The pair register is now modelled as a
+       register, and a pair offered twice is refused.
+     - ``make model`` and ``make model-cases`` (every figure moved by one,
+       one left out, no file), in CI (run). On patched RTL copies, not
+       kept, a column start one cycle late failed the first pair test (4
+       against 3), the allocation flag one cycle late the context reuse
+       test (3 against 2) and a single egress credit the egress test (10
+       against 5), each with the span test. A pair register not cleared
+       fails the run's own RTL assertions (run).
    * - 45
      - The registered conflict flags are not in the model, so only the
        RTL assertion guards them.
      - low
-     - The specification says so (section 11.2). The assertion fired on a
-       copy of the RTL with the same-cycle egress mask left out of the
-       read conflict flags ("context 3 bank conflict registered wrongly").
-     - RTL assertion in every bench run (run). No fault patch in the
-       sign-off's faults check yet.
+     - Closed. The specification says so (section 11.2). The assertion
+       fired on a copy of the RTL with the same-cycle egress mask left out
+       of the read conflict flags ("context 3 bank conflict registered
+       wrongly"), and that copy is now the fault conflict_egress_dropped of
+       the sign-off's faults check in both configurations.
+     - RTL assertion in every bench run (run). On the fault, all twelve
+       runs of ``make sim`` fail with that assertion, a bank accessed twice
+       and parity errors (run), and the faults check of both
+       configurations (``--only faults``) catches it in the bench's
+       workload run by that assertion (run).
    * - 46
      - The reset term of the context gate enables clocks nothing: with
        ready, fill and the pair register cleared one edge into reset, no
@@ -526,6 +548,10 @@ below.
      - No RTL run covers every valid (k, m); that claim holds for the
        model only.
      - low
-     - Open. The review's scratch bench ran all 144 codes in four traffic
-       patterns with no failure, outside the project.
-     - None in the project yet.
+     - Closed. ``make sim-codes`` runs every valid code through the second
+       testbench, six columns with both ports free and four with the
+       model's gaps, checks every parity beat against the model's vectors,
+       every phase's events against the schedule model, at most two parity
+       beats in five cycles and pairs two cycles apart. It took 12 s.
+     - ``make sim-codes`` in CI, and ``make sim-codes-case``, which fails
+       it with one egress credit on a copy of the RTL (run).

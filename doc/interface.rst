@@ -112,10 +112,10 @@ the block has no room left for another column. No beat is lost.
 
 The block reads a parity word only while its two egress entries have room
 for every read in flight, so with m_axis_tready held at 1 it sends at most
-two parity beats in any five core_clk cycles (two in four in release 1.1). In the
-schedule model, the last parity beat of a lone 32+8 column leaves 120
-cycles after its first data beat (115 in release 1.1); the RTL gives one
-cycle less in each.
+two parity beats in any five core_clk cycles (two in four in release 1.1). A
+lone 32+8 column takes 119 cycles from its first data beat to its last
+parity beat, both counted, in the RTL and in the schedule model (block
+specification, section 8.1), whose release 1.1 pipeline gives 114.
 
 2.3 Throughput
 --------------
