@@ -158,7 +158,8 @@ MODEL_CASE_DIR  := $(BUILD)/model_cases
 CODES_CASE      := tests/cases/egress_single_credit.patch
 CODES_CASE_DIR  := $(BUILD)/codes_case
 
-.PHONY: model schedule-figures schedule-compare sim-codes model-cases schedule-compare-case sim-codes-case
+.PHONY: model schedule-figures schedule-compare schedule-contexts sim-codes model-cases schedule-compare-case \
+        sim-codes-case
 
 $(CODES_VECTORS)/written: model/gen_vectors.py model/rs_model.py
 	$(PYTHON) model/gen_vectors.py --codes $(CODES_VECTORS) --columns $(CODE_COLUMNS)
@@ -175,6 +176,10 @@ model: $(FIGURES_FILE)
 
 schedule-compare: $(SCHEDULE_LOG)
 	$(PYTHON) model/schedule_trace.py compare $(SCHEDULE_LOG) --verbose
+
+# The model's throughput of both pipelines with 4, 6 and 8 contexts
+schedule-contexts:
+	$(PYTHON) model/schedule.py --contexts-table
 
 # Every valid code, each parity beat checked against the model's vectors in
 # the bench and each phase's events against the schedule model

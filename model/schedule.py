@@ -214,7 +214,8 @@ class HazardError(Exception):
 
 
 def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
-             check=True, pipeline=RELEASE_1_1, first_context=0):
+             check=True, pipeline=RELEASE_1_1, first_context=0, context_count=None):
+    context_count = context_count or CONTEXTS
     write_delay = WRITE_LATENCY
     release_delay = pipeline.release_delay()
     lead = pipeline.egress_lead
@@ -226,12 +227,12 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
     source_held = False
     queued = []
     pairs = ingress_pairs(k, m)
-    contexts = [None] * CONTEXTS
+    contexts = [None] * context_count
     context_order = []
     next_context = first_context
     column_pairs = 0
     events = []
-    free_at = [0] * CONTEXTS
+    free_at = [0] * context_count
 
     writes_at = {}
     completions_at = {}
@@ -389,7 +390,7 @@ def simulate(k, m, columns, source_gaps=None, sink_gaps=None, limit=200000,
                     free_at[next_context] = limit
                     contexts[next_context] = pair_context
                     context_order.append(pair_context)
-                    next_context = (next_context + 1) % CONTEXTS
+                    next_context = (next_context + 1) % context_count
                     column_pairs += 1
                 else:
                     pair_context = next(c for c in context_order if c.column == column)
@@ -483,6 +484,34 @@ def cycles_per_beat(result):
     return (result["last_parity"] - result["first_beat"] + 1) / result["beats"]
 
 
+# sustained stripes of the contexts table, with their column counts
+TABLE_CODES = [(32, 8, 64), (48, 16, 32), (48, 4, 32)]
+TABLE_CONTEXTS = (4, 6, 8)
+
+
+def mean_residence(result):
+    """Mean cycles from a column's first pair to its last egress choice."""
+    starts = [cycle for cycle, start in result["pair_takes"] if start]
+    return sum(done - start for start, done in zip(starts, result["column_done"])) / len(starts)
+
+
+def contexts_table():
+    """Drain throughput of each pipeline with 4, 6 and 8 contexts, as a table."""
+    widths = (8, 8, 10, 11, 10, 13)
+    rule = " ".join("=" * width for width in widths)
+    header = ["Pipeline", "Contexts"] + ["%d+%d" % (k, m) for k, m, _ in TABLE_CODES] + ["32+8 resident"]
+    lines = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for pipeline in (RELEASE_2_0, RELEASE_1_1):
+        for count in TABLE_CONTEXTS:
+            results = [simulate(k, m, columns, pipeline=pipeline, context_count=count)
+                       for k, m, columns in TABLE_CODES]
+            row = [pipeline.name, str(count)] + ["%.3f" % cycles_per_beat(result) for result in results]
+            row.append("%.0f" % mean_residence(results[0]))
+            lines.append(" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--k", type=int, default=32)
@@ -491,9 +520,14 @@ def main():
     parser.add_argument("--pipeline", choices=sorted(PIPELINES), default="2.0")
     parser.add_argument("--first-context", type=int, default=0)
     parser.add_argument("--all", action="store_true")
+    parser.add_argument("--contexts-table", action="store_true")
     parser.add_argument("--trace", action="store_true", help="print every event")
     args = parser.parse_args()
     pipeline = PIPELINES[args.pipeline]
+
+    if args.contexts_table:
+        print(contexts_table())
+        return 0
 
     if args.all:
         worst = 0.0
