@@ -341,29 +341,44 @@ three rules, the first two with a scoreboard of the 512 words.
 
 The schedule was settled in the cycle-level model (model/schedule.py) before
 the scheduler was written. The model checks the three rules for every valid
-(k, m), with and without stalls at both ports. The table below gives its
-throughput for sustained stripes of 64 columns (32 for the larger codes),
-from the first accepted beat to the last parity beat, for three numbers of
-contexts.
+(k, m), with and without stalls at both ports, and with the issue pipeline
+of release 2.0 it follows the RTL event for event (section 8.1). The table
+below was printed by ``make schedule-contexts``. It gives the model's
+throughput for sustained stripes from context 0 (64 columns of 32+8 and 32
+of the larger codes), from the first accepted beat to the last parity beat,
+with each pipeline and three numbers of contexts. The last column is the
+mean time that a 32+8 column holds its context, in cycles from its first
+pair to its last egress choice.
 
-========= ========== =========== ==========
-Contexts  32+8       48+16       48+4
-========= ========== =========== ==========
-4         1.427      2.032       1.031
-6         1.277      1.846       1.031
-8         1.225      1.766       1.031
-========= ========== =========== ==========
+======== ======== ========== =========== ========== =============
+Pipeline Contexts 32+8       48+16       48+4       32+8 resident
+======== ======== ========== =========== ========== =============
+2.0      4        1.476      2.109       1.035      179
+2.0      6        1.306      1.878       1.035      230
+2.0      8        1.268      1.804       1.035      286
+1.1      4        1.445      2.046       1.033      175
+1.1      6        1.300      1.868       1.033      230
+1.1      8        1.256      1.797       1.033      286
+======== ======== ========== =========== ========== =============
 
-Eight contexts keep 32+8 under the model's bar of 1.25 cycles per beat.
-These figures are those of release 1.1. Release 2.0 gives 1.246, 1.805 and
-1.036 for the three codes with eight contexts, mostly because an egress
-read holds its credit one cycle longer. A
-32+8 column is resident for about 170 cycles under load, so fewer contexts
-leave the ingress waiting for a free one. Without the separate accumulators
-an accumulation would hold its unit for the whole run, and the model then
-gave 1.34 cycles per beat with eight contexts. 48+16 is bound by the units
-(120 butterflies for 48 beats) and by the single issue per context, and it
-has no throughput target.
+When the schedule was settled, the model's bar for sustained 32+8 was 1.25
+cycles per beat on this measure. With eight contexts the bar is not met,
+neither by release 2.0 (1.268) nor by release 1.1 (1.256). The bar was the
+model's own aim and not a limit of the block. The limit is 1.35 cycles per
+beat on the measure of interface specification section 2.3, from the first
+accepted data beat to the last over 256 columns, and it is met. The locked
+testbench's workload run gives 1.1949 (``make sim SIM_TESTS=workload``, and
+the sign-off bench of runs 32 and 34), and the model gives the same
+(``python3 model/schedule.py --columns 256``). The model's throughput test
+holds that limit.
+
+With eight contexts a 32+8 column starts every 40.6 cycles (32 beats at
+1.268) and holds its context for 286, so about seven contexts are in use
+at a time. With four or six, nearly all of them are held and ingress waits
+for one to be freed, which costs far more than the difference between the
+two pipelines. 48+16 is
+bound by the units (120 butterflies for 48 beats) and by the single issue
+per context, and it has no throughput target.
 
 4 Clocks, resets and modes
 ==========================
@@ -757,14 +772,9 @@ tied test failing on a file with each figure moved by one
 (tests/cases/schedule_figures_changed.txt), on a file with one figure left
 out (tests/cases/schedule_figures_short.txt) and on no file.
 
-From context 0, 32+8 over 64 columns takes 1.268 cycles per beat from the
-first beat to the last parity beat with the release 2.0 pipeline and 1.256
-with that of release 1.1 (``python3 model/schedule.py --pipeline 2.0`` and
-``--pipeline 1.1``), so neither meets the model's bar of 1.25. The model's
-throughput test holds the target of interface specification section 2.3
-on that section's measure instead, where the model gives 1.1949 for
-release 2.0 over 256 columns (``python3 model/schedule.py --columns
-256``), the workload run's figure.
+The model's throughput test holds the limit of interface specification
+section 2.3 on that section's measure, because the model's earlier bar of
+1.25 on its own measure is met by neither pipeline (section 3.4).
 
 8.2 Testbench
 -------------
@@ -1156,10 +1166,13 @@ registers and counters              counters in 16-bit halves with a registered 
 
 The schedule model checks the changed issue pipeline with its three rules
 over every valid (k, m), with and without stalls. It does not model the
-registered conflict flags, which an RTL assertion guards, and its cycle
-counts differ a little from the RTL's (design review, row 43). The design
-review lists the findings on the change with their resolution (rows 30 to
-48).
+registered conflict flags, which an RTL assertion guards. Its cycle counts
+agree with the RTL's since its bank map was given the w[5] and x[2] terms
+of section 3.4 (design review, row 43). ``make schedule-compare`` finds the
+six phases of the traced schedule run equal to the model event for event,
+and ``make sim-codes`` finds the same for all 288 phases of the 144 valid
+codes (sections 8.1 and 8.2). The design review lists the findings on the
+change with their resolution (rows 30 to 48).
 
 11.3 RTL freeze
 ---------------
