@@ -1068,42 +1068,55 @@ in release 1.0.
 
 rs_skew_table gets a third read port, the word of entries 2n and 2n+1 for
 the request address's low five bits, and rs_regs returns it for a read of
-0x20 to 0x3F with status OK, whatever enable and idle are. The change is
-eco/skew_read_rtl.patch. No register is added, so the clock tree and the
-scan chains are those of release 1.0. The read port is a 32-bit, 32-way
-multiplexer behind the ring node's request address, which the core reads
-only after the request toggle has passed its synchronizer (section 4.3). Its
-paths from the address are bounded by the set_max_delay of the crossing,
-and those from the table registers are core_clk paths into the response
-register.
+0x20 to 0x3F with status OK, whatever enable and idle are. No register is
+added, so the clock tree and the scan chains are those of release 1.0. The
+read port is a 32-bit, 32-way multiplexer behind the ring node's request
+address, which the core reads only after the request toggle has passed its
+synchronizer (section 4.3). Its paths from the address are bounded by the
+set_max_delay of the crossing, and those from the table registers are
+core_clk paths into the response register.
+
+The read port is part of rtl/ (rs_skew_table.sv, rs_regs.sv and
+rs_encoder.sv) since release 2.0, which also registers the word before the
+response (section 4.3).
 
 10.2 ECO
 --------
 
-Release 1.0 is signed off and handed over, so release 1.1 is made as an ECO
-on its routed database. rtl/, tb/ and the layout scripts stay as released,
-and make still rebuilds that database from them. ``make eco`` then:
+Release 1.0 was signed off and handed over, so release 1.1 was made as an
+ECO on its routed database, at commit 35650c9. There the change was kept as
+patches to copies of the released rtl/ and tb/, and a sign-off
+configuration of its own froze ports, pins, pin order, outline, placement
+and clock tree against release 1.0's routed layout. It held cells_moved to
+0 and cells_added to 2,012, twice the 1,006 cells that the patched RTL
+added in synthesis (65,592 cells). Release 1.1 is rebuilt from that commit,
+and the figures of the ECO are in the run record "Release 1.1 ECO".
 
-1. applies the patches in eco/ to copies in build/eco,
-2. synthesizes the patched RTL with the script of release 1.0,
-3. copies the cones of the response registers from that netlist into the
-   database (scripts/eco_cones.py), taking the register outputs and every
-   net whose cone is unchanged from the database,
-4. removes the gates that drive nothing afterwards, and lists them,
-5. places the new cells beside the pins that they connect to, with every
-   released cell locked,
-6. repairs slew, load and timing on the new cells and the touched nets
-   only, with every other cell and net held,
-7. routes the touched nets incrementally, repairs antennas, fills and
+The ECO stages stay in the project for a later ECO on a routed database.
+They are not part of the release run, and neither ``make signoff`` nor
+``make ci`` runs them. ``make eco`` takes the changed registers in
+ECO_REGISTERS and runs the steps below, writing its results to build/eco/.
+
+1. It builds the routed database (``make final``).
+2. It synthesizes rtl/ a second time, in build/eco/.
+3. It lists the whole fan-in cones of the named registers in that netlist
+   (scripts/eco_cones.py) and copies them into the database, which gives
+   only its register outputs and input ports to the new cones.
+4. It removes the gates that drive nothing afterwards, and lists them.
+5. It places the new cells beside the pins that they connect to, with
+   every released cell locked.
+6. It repairs slew, load and timing on the new cells and the touched nets
+   only, with every other cell and net held.
+7. It routes the touched nets incrementally, repairs antennas, fills and
    writes the database, DEF, netlist and merged GDS.
 
-The stages are flow/eco_place.tcl, eco_route.tcl and eco_final.tcl, which a
-later ECO reuses with a new cell list. The sign-off configuration freezes
-ports, pins, pin order, outline, placement and clock tree against release
-1.0's routed layout, and holds cells_moved to 0 and cells_added to twice the
-size of the patch in synthesis. The patched RTL synthesizes to 65,592
-cells, 1,006 more than release 1.0, so cells_added may be 2,012 at most.
-The figures of the ECO are in the run record "Release 1.1 ECO".
+From the copy onwards, the steps are the layout stages flow/eco_place.tcl,
+eco_route.tcl and eco_final.tcl, whose make recipes stand in tools/eco.mk.
+Note that ``make final`` and the synthesis of step 2 both read rtl/ as it
+stands, so after an RTL change step 1 rebuilds the layout from the changed
+RTL and does not keep the released one. ``make eco`` has not been run since
+the release 1.1 ECO (runs 23 to 25 in runs/README.rst), and a later ECO
+must first give it the released database to start from.
 
 
 11 Release 2.0
