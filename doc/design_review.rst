@@ -59,7 +59,13 @@ below.
        eight contexts in flight, accumulators apart from the result
        registers, and a bank map that keeps every butterfly's words apart.
      - Model's schedule check (32+8 at 1.25 cycles per beat or less),
-       workload run.
+       workload run. Since the model's bank map was fixed (row 43), the
+       model gives 1.268 for 32+8 on that measure with eight contexts
+       (``make schedule-contexts``), over the bar, and its test holds the
+       interface's limit of 1.35 instead. The model and the workload run
+       give 1.1949 on the interface's measure
+       (``python3 model/schedule.py --columns 256`` and
+       ``make sim SIM_TESTS=workload``).
    * - 2
      - The multiplier is 496 cells a lane, and a reset on every flop adds
        about 9,600 gates, so the total nears 59,000 cells. Fitting 50,000
@@ -421,7 +427,10 @@ below.
        as parameters, counts the skid as the RTL does and allocates at the
        first pair. Release 2.0 gives 1.246 for 32+8. The two tests are
        replaced by tests of each effect and of its wrong variant, and read
-       to write is left to the bank latency check.
+       to write is left to the bank latency check. With the bank map fixed
+       (row 43) the model gives 1.268 for 32+8, the RTL's figure
+       (``python3 model/schedule.py``), and the tests of each effect are
+       tied to a traced RTL run (row 44).
      - Model tests (run). Bank latency check on the placed netlist of run
        27, 5 to 6 cycles (run). The bank_write_late fault, caught by the
        workload run's bank assertion (run).
