@@ -211,9 +211,9 @@ leaves the egress credit and bank in the decision cone. The model no
 longer holds it. Sustained 32+8 misses the model's bar of 1.25 cycles per
 beat on this measure in both releases (design review, row 43), and meets
 the target of 1.35 on the interface's measure, where the model and the
-bench both give 1.1949 over 256 columns (1.1903 in release 1.1). Nearly
-all of the loss against release 1.1 is the longer egress credit, since a
-column stays resident until egress has read its parity. The worst valid
+bench both give 1.1949 over 256 columns (1.1903 in release 1.1). The
+share of the egress credit in the loss against release 1.1 was not
+measured with the fixed model. The worst valid
 code is 1+16 at 51.0 cycles per beat (46.75 in release 1.1), where the
 sixteen egress reads of each one-beat column set the pace. It has no
 target.
