@@ -304,11 +304,16 @@ def main():
                 if kind == "physical" and watts != 0.0:
                     fail(f"{path}: physical cell {name} has {watts} W")
                 group = (units[key] or attributed[key], kind)
+                if not units[key]:
+                    added[(kind, group[0])] += 1
             sums[group] += watts
             counts[group] += 1
         return sums, counts
 
+    added = collections.Counter()
+
     whole, counts = place(read_table(args.instances), args.instances)
+    layout_added = dict(added)
     columns = ["whole_mw"]
     stripes = idle = None
     if args.stripes:
@@ -350,6 +355,12 @@ def main():
     print("columns: cells, whole run" + (", stripes, rest of the run" if stripes is not None else "") + ", mW")
     summary("by class", lambda group: group[1])
     summary("by unit", lambda group: group[0])
+    print(f"cells outside every unit: {sum(layout_added.values())}, given a unit as below")
+    for kind in CLASSES:
+        row = {unit: number for (k, unit), number in layout_added.items() if k == kind}
+        if row:
+            print(f"  {kind:16s} {sum(row.values()):6d}  "
+                  + ", ".join(f"{unit} {number}" for unit, number in sorted(row.items(), key=lambda x: -x[1])))
     total = sum(whole.values())
     print(f"total {1e3 * total:.3f} mW over {sum(counts.values())} instances")
 
