@@ -13,6 +13,8 @@ MODEL_FILES   ?= $(sort $(wildcard models/*.sv))
 # Synthesis and layout close against the 1.2 GHz grade's constraints, the
 # tighter of the two grades (see Speed grades below).
 GRADES        := $(DESIGN) $(DESIGN)_1200
+design_file_$(DESIGN)      := design.json
+design_file_$(DESIGN)_1200 := design_1200.json
 GRADE_MODES   := func shift
 FLOW_GRADE    := $(DESIGN)_1200
 SDC_FUNC      := constraints/$(FLOW_GRADE)_func.sdc
@@ -140,6 +142,95 @@ own-checks-cases:
 	  SLICE_SETTINGS=tests/cases/slices_settings.tcl; \
 	echo "own-checks-cases: $$((7 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Schedule model against the RTL
+# ----------------------------------------------------------------------------
+
+# The simulator recipes of the traced runs stand in tools/tools.mk. The
+# vectors' column count is the every_code run's CODE_COLUMNS.
+FIGURES_FILE    := $(SCHEDULE_DIR)/figures.txt
+CODE_COLUMNS    := 10
+TIED_TESTS      := test_first_pair_waits_for_the_ingress_lag test_pairs_are_taken_two_cycles_apart \
+                   test_freed_context_is_reused_after_the_free_delay \
+                   test_egress_credit_is_held_until_the_sink_takes_the_word test_cycle_counts_match_the_rtl
+MODEL_CASE_DIR  := $(BUILD)/model_cases
+CODES_CASE      := tests/cases/egress_single_credit.patch
+CODES_CASE_DIR  := $(BUILD)/codes_case
+
+.PHONY: model schedule-figures schedule-compare schedule-contexts sim-codes model-cases schedule-compare-case \
+        sim-codes-case
+
+$(CODES_VECTORS)/written: model/gen_vectors.py model/rs_model.py
+	$(PYTHON) model/gen_vectors.py --codes $(CODES_VECTORS) --columns $(CODE_COLUMNS)
+	sha256sum $(CODES_VECTORS)/*.hex > $@
+
+$(FIGURES_FILE): $(SCHEDULE_LOG) model/schedule_trace.py
+	$(PYTHON) model/schedule_trace.py figures $(SCHEDULE_LOG) --out $@
+
+schedule-figures: $(FIGURES_FILE)
+
+# Both models' tests, the schedule model's against the figures of the RTL
+model: $(FIGURES_FILE)
+	cd model && SCHEDULE_FIGURES=$(abspath $(FIGURES_FILE)) $(PYTHON) -m unittest discover -p 'test_*.py'
+
+schedule-compare: $(SCHEDULE_LOG)
+	$(PYTHON) model/schedule_trace.py compare $(SCHEDULE_LOG) --verbose
+
+# The model's throughput of both pipelines with 4, 6 and 8 contexts
+schedule-contexts:
+	$(PYTHON) model/schedule.py --contexts-table
+
+# Every valid code, each parity beat checked against the model's vectors in
+# the bench and each phase's events against the schedule model
+sim-codes: $(CODES_LOG)
+	$(PYTHON) model/schedule_trace.py compare $(CODES_LOG) --every-code
+
+# Figure files that the tied tests must refuse: every figure moved by one,
+# one figure left out, and no file at all
+model-cases:
+	@mkdir -p $(MODEL_CASE_DIR)
+	@failed=0; \
+	run_case() { \
+	  name=$$1; figures=$$2; expected=$$3; missed=0; \
+	  (cd model && SCHEDULE_FIGURES=$(abspath .)/$$figures $(PYTHON) -m unittest test_schedule.Release20Test) \
+	    > $(MODEL_CASE_DIR)/$$name.log 2>&1 && { echo "FAIL  $$name: the model tests passed"; failed=1; return; }; \
+	  for test in $(TIED_TESTS); do \
+	    if ! grep -A12 "^FAIL: $$test " $(MODEL_CASE_DIR)/$$name.log | grep -qE "$$expected"; then \
+	      echo "FAIL  $$name: $$test did not fail on the figures, log $(MODEL_CASE_DIR)/$$name.log"; missed=1; \
+	    fi; \
+	  done; \
+	  [ $$missed -eq 0 ] && echo "pass  $$name: the $(words $(TIED_TESTS)) tied tests failed as they must"; \
+	  [ $$missed -eq 0 ] || failed=1; \
+	}; \
+	run_case changed tests/cases/schedule_figures_changed.txt "the model differs from the RTL|AssertionError: [0-9]+ != [0-9]+"; \
+	run_case short tests/cases/schedule_figures_short.txt "egress_spacing of 1\+16 over 1 columns appears 0 times"; \
+	run_case missing tests/cases/no_figures.txt "no_figures.txt is missing"; \
+	[ $$failed -eq 0 ]
+
+# A trace of the lone 32+8 column with one butterfly moved a cycle later
+schedule-compare-case:
+	@mkdir -p $(MODEL_CASE_DIR)
+	@$(PYTHON) model/schedule_trace.py compare tests/cases/schedule_trace_shifted.log > $(MODEL_CASE_DIR)/compare.log 2>&1; \
+	status=$$?; cat $(MODEL_CASE_DIR)/compare.log; \
+	if [ $$status -eq 1 ] && grep -q "cycle 74 after the first beat: RTL \[\], model \[('op', 0, 0, 1)\]" $(MODEL_CASE_DIR)/compare.log; then \
+	  echo "pass  the comparison found the moved butterfly"; \
+	else \
+	  echo "FAIL  the comparison did not find the moved butterfly (exit $$status)"; exit 1; \
+	fi
+
+# The every-code run on a copy of the RTL with the egress credit cut to one
+sim-codes-case:
+	@rm -rf $(CODES_CASE_DIR) && mkdir -p $(CODES_CASE_DIR)
+	@cp -r rtl $(CODES_CASE_DIR)/ && patch -s -p1 -d $(CODES_CASE_DIR) < $(CODES_CASE)
+	@$(MAKE) --no-print-directory sim-codes BUILD=$(CODES_CASE_DIR) \
+	  RTL_FILES="$(addprefix $(CODES_CASE_DIR)/,$(RTL_FILES))" > $(CODES_CASE_DIR)/case.log 2>&1; \
+	status=$$?; grep -m 6 "FAIL" $(CODES_CASE_DIR)/case.log; \
+	if [ $$status -ne 0 ] && grep -qE "^FAIL  schedule: [0-9]+ of 288 phases differ" $(CODES_CASE_DIR)/case.log; then \
+	  echo "pass  sim-codes failed as it must on $(CODES_CASE)"; \
+	else \
+	  echo "FAIL  sim-codes did not fail on $(CODES_CASE) (exit $$status), log $(CODES_CASE_DIR)/case.log"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -469,6 +560,87 @@ own-checks-grades:
 	echo "own checks at 833.3 ps (design_1200.json)"; \
 	$(MAKE) --no-print-directory own-checks DESIGN_FILE=design_1200.json CHECKS_DIR=build/checks_1200 || ok=0; \
 	[ $$ok -eq 1 ]
+
+# ----------------------------------------------------------------------------
+# Power over the stripes
+# ----------------------------------------------------------------------------
+
+# Each grade has a configuration that adds the stripe window of its workload
+# run to [power]. stripe-configs-check fails when a committed one differs
+# from what the run gives, and power-stripes runs its power and ir checks on
+# the final layout.
+STRIPE_CONFIGS   := $(foreach grade,$(GRADES),signoff/$(grade)_stripes.toml)
+STRIPES_WORK     := $(BUILD)/stripes/configs
+
+.PHONY: stripe-configs stripe-configs-check power-stripes
+
+# $(call stripe_configs,OUTDIR) writes every grade's configuration into OUTDIR
+define stripe_configs
+	@mkdir -p $(1)
+	@for grade in $(GRADES); do \
+	  $(PYTHON) scripts/stripe_window.py --log $(BUILD)/stripes/$$grade.log \
+	    --base signoff/$$grade.toml --out $(1)/$${grade}_stripes.toml || exit 1; \
+	done
+endef
+
+stripe-configs: $(foreach grade,$(GRADES),$(BUILD)/stripes/$(grade).log)
+	$(call stripe_configs,signoff)
+
+stripe-configs-check: $(foreach grade,$(GRADES),$(BUILD)/stripes/$(grade).log)
+	$(call stripe_configs,$(STRIPES_WORK))
+	@failed=0; for grade in $(GRADES); do \
+	  if cmp -s $(STRIPES_WORK)/$${grade}_stripes.toml signoff/$${grade}_stripes.toml; then \
+	    echo "pass  signoff/$${grade}_stripes.toml matches the workload run"; \
+	  else \
+	    echo "FAIL  signoff/$${grade}_stripes.toml differs from what the workload run gives"; failed=1; \
+	  fi; \
+	done; [ $$failed -eq 0 ]
+
+power-stripes: final
+	@ok=1; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$${grade}_stripes.toml \
+	    OUT=build/signoff/stripes/$$grade SIGNOFF_ARGS="--only power,ir" || ok=0; \
+	done; [ $$ok -eq 1 ]
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# The sign-off's power of each instance summed by unit and cell class at each
+# grade, for the whole workload run and, split by energy, for the stripes and
+# the rest of the run. It reads the runs of make signoff and make
+# power-stripes, and stops on a row that it can't place.
+POWER_DIR        := $(BUILD)/power
+POWER_LEFS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+.PHONY: power-breakdown power-breakdown-cases
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@for grade in $(GRADES); do \
+	  case $$grade in $(DESIGN)) whole=$(SIGNOFF_OUT) ;; *) whole=$(SIGNOFF_1200_OUT) ;; esac; \
+	  echo "== $$grade"; \
+	  $(PYTHON) scripts/power_breakdown.py --instances $$whole/power/instances.tsv \
+	    --netlist $(LAYOUT_DIR)/final.v --lef $(POWER_LEFS) --report $$whole/report.json \
+	    --stripes build/signoff/stripes/$$grade/power/instances.tsv \
+	    --stripes-config signoff/$${grade}_stripes.toml \
+	    --out $(POWER_DIR)/breakdown_$$grade.tsv > $(POWER_DIR)/breakdown_$$grade.txt || exit 1; \
+	  cat $(POWER_DIR)/breakdown_$$grade.txt; \
+	done
+
+# A small netlist with one table that places and one with a cell that the
+# netlist lacks, which must stop the script.
+power-breakdown-cases:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_breakdown.py --instances tests/cases/power_breakdown_good.tsv \
+	  --netlist tests/cases/power_breakdown_case.v --lef $(POWER_LEFS) --out $(POWER_DIR)/case_good.tsv
+	@cmp tests/cases/power_breakdown_good.expected $(POWER_DIR)/case_good.tsv \
+	  && echo "pass  the good case gives the expected sums"
+	@if $(PYTHON) scripts/power_breakdown.py --instances tests/cases/power_breakdown_unplaced.tsv \
+	    --netlist tests/cases/power_breakdown_case.v --lef $(POWER_LEFS) --out $(POWER_DIR)/case_unplaced.tsv; then \
+	  echo "FAIL  a cell missing from the netlist was not refused"; exit 1; \
+	else echo "pass  a cell missing from the netlist was refused"; fi
 
 # ----------------------------------------------------------------------------
 # Hand-off views
