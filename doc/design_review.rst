@@ -611,8 +611,8 @@ below.
        because the spare is full only while the output register is, with
        the load on the D side, since it depends on m_axis_tready.
      - Assertion that the spare loads only through an open gate, seen to
-       fire on the spare_gate_own_valid fault, which fails nine of the
-       eleven runs of ``make sim`` (run). Backpressure run and the extra bench's
+       fire on the spare_gate_own_valid fault, which fails ten of the
+       twelve runs of ``make sim`` (run). Backpressure run and the extra bench's
        egress run at both grades (run).
    * - 53
      - The five event counters (165 flops) are clocked in every cycle.
@@ -684,7 +684,7 @@ below.
      - Each new gate has an assertion that its flops never need an edge
        while it is closed, and a fault in tests/faults/ listed in both
        sign-off configurations.
-     - ``signoff run --only faults`` with each configuration: 10 of 10
+     - ``signoff run --only faults`` with each configuration: 11 of 11
        faults caught, each new one on its own assertion (run).
    * - 59
      - A gate that needs the distance from issue to bank write, the pair
