@@ -596,10 +596,20 @@ stripe-configs-check: $(foreach grade,$(GRADES),$(BUILD)/stripes/$(grade).log)
 	  fi; \
 	done; [ $$failed -eq 0 ]
 
+# Both grades run side by side. A run passes when both checks passed; its
+# verdict is partial, since the other checks are left out.
+STRIPES_OUT      ?= build/signoff/stripes
+
 power-stripes: final
-	@ok=1; for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$${grade}_stripes.toml \
-	    OUT=build/signoff/stripes/$$grade SIGNOFF_ARGS="--only power,ir" || ok=0; \
+	@mkdir -p $(STRIPES_OUT)
+	@for grade in $(GRADES); do \
+	  timeout $(SIGNOFF_TIME_S) $(SIGNOFF) run signoff/$${grade}_stripes.toml --only power,ir -j 4 \
+	    --out $(STRIPES_OUT)/$$grade > $(STRIPES_OUT)/$$grade.log 2>&1 & \
+	done; wait; \
+	ok=1; for grade in $(GRADES); do \
+	  log=$(STRIPES_OUT)/$$grade.log; \
+	  echo "stripes, $$grade: $$(grep -h '^figures:' $$log), $$(tail -1 $$log | cut -c1-60)"; \
+	  grep -q "^PASS  power" $$log && grep -q "^PASS  ir" $$log || { grep -E "^(FAIL|ERROR)" $$log; ok=0; }; \
 	done; [ $$ok -eq 1 ]
 
 # ----------------------------------------------------------------------------
@@ -623,7 +633,7 @@ power-breakdown:
 	  echo "== $$grade"; \
 	  $(PYTHON) scripts/power_breakdown.py --instances $$whole/power/instances.tsv \
 	    --netlist $(LAYOUT_DIR)/final.v --lef $(POWER_LEFS) --report $$whole/report.json \
-	    --stripes build/signoff/stripes/$$grade/power/instances.tsv \
+	    --stripes $(STRIPES_OUT)/$$grade/power/instances.tsv \
 	    --stripes-config signoff/$${grade}_stripes.toml \
 	    --out $(POWER_DIR)/breakdown_$$grade.tsv > $(POWER_DIR)/breakdown_$$grade.txt || exit 1; \
 	  cat $(POWER_DIR)/breakdown_$$grade.txt; \
