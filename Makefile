@@ -52,6 +52,7 @@ include tools/tools.mk
 -include tools/layout.mk
 -include tools/views.mk
 include tools/checks.mk
+-include tools/power.mk
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -269,6 +270,43 @@ placed-classes-case: $(PLACED_DIR)/$(FLOW_GRADE).tsv
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Power estimate against a sign-off run
+# ----------------------------------------------------------------------------
+
+# The estimate of a stage (power-estimate, see tools/power.mk) is compared
+# with the power check of a sign-off run of the same layout, group by group
+# and cell by cell. POWER_SIGNOFF_<grade> names each grade's run folder.
+POWER_SIGNOFF_$(DESIGN)      ?= $(SIGNOFF_OUT)
+POWER_SIGNOFF_$(DESIGN)_1200 ?= $(SIGNOFF_1200_OUT)
+POWER_TOLERANCE              ?= 3
+POWER_CASE_DIR               := $(BUILD)/power/case
+
+.PHONY: power-compare power-compare-case
+
+power-compare:
+	@failed=0; for grade in $(GRADES); do \
+	  case $$grade in $(DESIGN)) signoff_dir=$(POWER_SIGNOFF_$(DESIGN)) ;; *) signoff_dir=$(POWER_SIGNOFF_$(DESIGN)_1200) ;; esac; \
+	  $(PYTHON) scripts/power_estimate.py compare --estimate $(POWER_DIR)/$$grade --limits signoff/$$grade.limits.toml \
+	    --signoff $$signoff_dir --tolerance $(POWER_TOLERANCE) || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# The case is a copy of the 1.2 GHz grade's sign-off power with the clock
+# network's figure edited. The comparison must fail on that group.
+power-compare-case:
+	@rm -rf $(POWER_CASE_DIR) && mkdir -p $(POWER_CASE_DIR)/signoff/power
+	@cp tests/cases/power_report_clock_edited.json $(POWER_CASE_DIR)/signoff/report.json
+	@ln -s $(abspath $(POWER_SIGNOFF_$(DESIGN)_1200))/power/instances.tsv $(POWER_CASE_DIR)/signoff/power/instances.tsv
+	@$(PYTHON) scripts/power_estimate.py compare --estimate $(POWER_DIR)/$(FLOW_GRADE) \
+	  --limits signoff/$(FLOW_GRADE).limits.toml --signoff $(POWER_CASE_DIR)/signoff --tolerance $(POWER_TOLERANCE) \
+	  > $(POWER_CASE_DIR)/case.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  power estimate off sign-off by more than .*clock network" $(POWER_CASE_DIR)/case.log; then \
+	  echo "pass  power comparison failed as it must: $$(tail -1 $(POWER_CASE_DIR)/case.log)"; \
+	else \
+	  echo "FAIL  power comparison did not fail on the edited clock figure (exit $$status), log $(POWER_CASE_DIR)/case.log"; \
+	  exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Supply feed points
