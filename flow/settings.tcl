@@ -173,6 +173,25 @@ set grt_setup_margin       5
 set grt_hold_margin        10
 
 # ----------------------------------------------------------------------------
+# Power recovery on the routed database
+# ----------------------------------------------------------------------------
+
+# The floors are release 2.0's own figures after routing at 833.3 ps,
+# rounded down (setup +35.8 ps at slow, hold +8.6 ps at fast), which the
+# sign-off read as +51.6 ps and +7.2 ps. The sizing tries its margins in
+# turn.
+set recover_setup_margins  {40 50 30}
+set recover_hold_margin    9
+set recover_setup_floor    35
+set recover_hold_floor     8.6
+
+# A buffer goes where its driver keeps 60 ps of setup and its loads 20 ps
+# of hold without it, and the net that it leaves spans 10 um at most.
+set recover_unbuffer_setup 60
+set recover_unbuffer_hold  20
+set recover_unbuffer_reach 10
+
+# ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 
