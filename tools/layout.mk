@@ -170,7 +170,7 @@ $(PLACED_DIR)/%.tsv: $(PLACED_DIR)/%.sha256
 
 # From the clock tree on, every stage times the shift mode too.
 LAYOUT_ENV      += SHIFT_SDC_FILE=$(SDC_SHIFT)
-ROUTE_STAGES    := 9_cts 10_grt 11_drt 12_final
+ROUTE_STAGES    := 9_cts 10_grt 11_drt 11_recover 12_final
 
 .PHONY: route final $(addprefix layout-,$(ROUTE_STAGES))
 
@@ -204,10 +204,22 @@ $(LAYOUT_DIR)/11_drt.odb: $(LAYOUT_DIR)/11_drt.sha256 | $(LAYOUT_DIR)/10_grt.odb
 	$(call layout_stage,drt,11_drt)
 	@grep -E "^(router|antenna) violations|^(slow|fast|shift_slow|shift_fast) +setup" $(LAYOUT_DIR)/logs/11_drt.log
 
-$(LAYOUT_DIR)/12_final.sha256: $(LAYOUT_DIR)/11_drt.sha256 FORCE
-	$(call content_stamp,$@,$(LAYOUT_DIR)/11_drt.sha256 flow/final.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+# The recovery stage runs on THREADS threads, and fails when it has not
+# kept its margins (recover-check in the Makefile).
+$(LAYOUT_DIR)/11_recover.sha256: $(LAYOUT_DIR)/11_drt.sha256 FORCE
+	$(call content_stamp,$@,$(LAYOUT_DIR)/11_drt.sha256 flow/recover.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
 
-$(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/12_final.sha256 | $(LAYOUT_DIR)/11_drt.odb
+$(LAYOUT_DIR)/11_recover.odb: private LAYOUT_ENV += THREADS=$(THREADS)
+$(LAYOUT_DIR)/11_recover.odb: $(LAYOUT_DIR)/11_recover.sha256 scripts/check_recovery.py | $(LAYOUT_DIR)/11_drt.odb
+	$(call layout_stage,recover,11_recover)
+	@grep -E "^(buffers|cells|threshold|nets|setup margin|stage time)|^(slow|fast|shift_slow|shift_fast) +setup" \
+	  $(LAYOUT_DIR)/logs/11_recover.log | grep -v "^cells held"
+	@$(MAKE) --no-print-directory recover-check
+
+$(LAYOUT_DIR)/12_final.sha256: $(LAYOUT_DIR)/11_recover.sha256 FORCE
+	$(call content_stamp,$@,$(LAYOUT_DIR)/11_recover.sha256 flow/final.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+
+$(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/12_final.sha256 | $(LAYOUT_DIR)/11_recover.odb
 	$(call layout_stage,final,12_final)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/12_final.odb
