@@ -66,7 +66,7 @@ FLOORPLAN_DEF    ?= $(BUILD)/layout/1_floorplan.def
 SLICES_DEF       ?= $(BUILD)/layout/6_slices.def
 SLICE_SETTINGS   ?= flow/settings.tcl
 SCAN_CHAIN_LIST  ?= $(BUILD)/layout/scan_chains.txt
-CLOCK_REPORTS    ?= $(addprefix $(BUILD)/layout/reports/,9_cts_clocks.rpt 11_drt_clocks.rpt)
+CLOCK_REPORTS    ?= $(addprefix $(BUILD)/layout/reports/,9_cts_clocks.rpt 11_recover_clocks.rpt)
 CLOCK_CORNERS    ?= slow fast
 DESIGN_FILE      ?= design.json
 
@@ -305,6 +305,33 @@ power-compare-case:
 	  echo "pass  power comparison failed as it must: $$(tail -1 $(POWER_CASE_DIR)/case.log)"; \
 	else \
 	  echo "FAIL  power comparison did not fail on the edited clock figure (exit $$status), log $(POWER_CASE_DIR)/case.log"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Margins of the power recovery
+# ----------------------------------------------------------------------------
+
+# The recovery stage must keep setup and hold at their floors in
+# flow/settings.tcl, the SLVT share within its limit and the route clean.
+RECOVER_SUMMARY  ?= $(LAYOUT_DIR)/reports/11_recover_summary.rpt
+RECOVER_CASE     := tests/cases/recover_summary_hold_short.rpt
+
+.PHONY: recover-check recover-check-case
+
+recover-check:
+	$(PYTHON) scripts/check_recovery.py --before $(LAYOUT_DIR)/reports/11_drt_summary.rpt \
+	  --after $(RECOVER_SUMMARY) --counts $(LAYOUT_DIR)/reports/11_recover_counts.rpt --settings flow/settings.tcl
+
+# The case is a stage summary whose hold at fast lies under the floor. The
+# check must fail on it.
+recover-check-case:
+	@$(MAKE) --no-print-directory recover-check RECOVER_SUMMARY=$(RECOVER_CASE) > $(LAYOUT_DIR)/recover_case.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  recovery: hold .* under" $(LAYOUT_DIR)/recover_case.log; then \
+	  echo "pass  recovery check failed as it must: $$(grep "^FAIL" $(LAYOUT_DIR)/recover_case.log)"; \
+	else \
+	  echo "FAIL  recovery check did not fail on $(RECOVER_CASE) (exit $$status), log $(LAYOUT_DIR)/recover_case.log"; \
 	  exit 1; \
 	fi
 

@@ -3,7 +3,7 @@
 # Fill, supply connections and the final DEF and netlist
 # ============================================================================
 
-set stage_input 11_drt
+set stage_input 11_recover
 set stage_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
