@@ -281,3 +281,26 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/image.tcl
 route: $(LAYOUT_DIR)/11_drt.odb
 
 final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
+
+# ----------------------------------------------------------------------------
+# Slack of a saved stage at each grade
+# ----------------------------------------------------------------------------
+
+# Setup and hold in every scene of a stage from the clock tree on, against
+# each grade's func and shift SDCs, on extracted wires once the stage is
+# routed. TIMING_DIR can name another layout's folder, for example a trial's.
+TIMING_STAGE    ?= 12_final
+TIMING_DIR      ?= $(LAYOUT_DIR)
+
+.PHONY: stage-timing
+
+stage-timing:
+	@mkdir -p $(TIMING_DIR)/reports
+	@for grade in $(GRADES); do \
+	  report=$(TIMING_DIR)/reports/$(TIMING_STAGE)_timing_$$grade; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TIMING_DIR) REPORTS_DIR=$(TIMING_DIR)/reports \
+	    SDC_FILE=constraints/$${grade}_func.sdc SHIFT_SDC_FILE=constraints/$${grade}_shift.sdc \
+	    TIMING_STAGE=$(TIMING_STAGE) TIMING_REPORT=$$report.rpt THREADS=$(THREADS) \
+	    $(LAYPNR) -exit flow/stage_timing.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
+	  sed "s|^# |$$grade: |" $$report.rpt; \
+	done

@@ -20,23 +20,23 @@ grade_period_ns  = $(shell $(PYTHON) -c 'import json, sys; print([c["period_ns"]
 
 $(POWER_NETLIST): $(POWER_DB) flow/stage_netlist.tcl flow/settings.tcl
 	@mkdir -p $(POWER_DIR)
-	STAGE_DB=$(POWER_DB) STAGE_NETLIST=$@ $(LAYPNR) -exit flow/stage_netlist.tcl \
+	@STAGE_DB=$(POWER_DB) STAGE_NETLIST=$@ $(LAYPNR) -exit flow/stage_netlist.tcl \
 	  > $(POWER_DIR)/netlist.log 2>&1 || { tail -20 $(POWER_DIR)/netlist.log; exit 1; }
 
 # The locked testbench's workload run on the netlist, from X, without cell
 # timing. Poppy writes the toggles of every net of the top scope.
 $(POWER_DIR)/%.saif: $(POWER_NETLIST) $(CELL_VT_MODELS) $(TB_FILES) $(MODEL_FILES)
-	timeout $(CHECK_TIMEOUT_S) env $(POPPY_GATES) --top $(TB_TOP) --seed $(POWER_SEED) $(TB_FILES) \
+	@timeout $(CHECK_TIMEOUT_S) env $(POPPY_GATES) --top $(TB_TOP) --seed $(POWER_SEED) $(TB_FILES) \
 	  $(POWER_NETLIST) $(MODEL_FILES) $(GATE_MODELS) +test=workload +period_ns=$(call grade_period_ns,$*) \
 	  --activity $@.run --activity-scope $(TB_TOP).dut > $(POWER_DIR)/$*_workload.log 2>&1; \
 	status=$$?; errors=$$(grep -c "^ERROR: " $(POWER_DIR)/$*_workload.log); \
 	result=$$(tail -1 $(POWER_DIR)/$*_workload.log); \
 	echo "workload on $(notdir $(POWER_NETLIST)) at $(call grade_period_ns,$*) ns: $$result (exit $$status, $$errors simulator errors)"; \
 	case "$$status $$errors $$result" in "0 0 BENCH PASS") ;; *) rm -f $@.run; exit 1 ;; esac
-	mv $@.run $@
+	@mv $@.run $@
 
 $(POWER_DIR)/%.json: $(POWER_DIR)/%.saif $(POWER_DB) flow/power.tcl flow/settings.tcl constraints/%_func.sdc
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) POWER_DB=$(POWER_DB) POWER_SDC=constraints/$*_func.sdc \
+	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) POWER_DB=$(POWER_DB) POWER_SDC=constraints/$*_func.sdc \
 	  POWER_TREE=$(POWER_TREE) POWER_ACTIVITY=$< POWER_REPORT=$(POWER_DIR)/$* \
 	  $(LAYPNR) -exit flow/power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
