@@ -167,6 +167,9 @@ proc print_slacks {label} {
 # Timing before
 # ----------------------------------------------------------------------------
 
+# The database after each routed step is kept beside the stage's own, so
+# that each step can be estimated and timed on its own.
+
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 set report [open $reports_dir/11_recover_before.rpt w]
 puts $report [join [scene_slacks] \n]
@@ -199,6 +202,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Cells on the paths from the input ports and to the output ports keep
+# their sizes too. The stage times the 1.2 GHz grade alone, and the port
+# budgets of the two grades differ, so port paths that keep slack at 833.3
+# ps can still be the worst of the 937.5 ps grade.
+set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
+  [get_fanin -to [all_outputs] -only_cells]]
+foreach cell $port_cells {
+  set name [get_full_name $cell]
+  if {$name ne ""} {
+    lappend held [[$block findInst $name] getName]
+  }
+}
+set held [lsort -unique $held]
 set_dont_touch [get_cells [exact $held]]
 puts "cells held: [llength $held]"
 
@@ -324,6 +341,7 @@ set nets_routed [place_and_route $routed]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 print_slacks unbuffered
 puts "unbuffered and routed: $nets_routed nets, [expr {[clock seconds] - $start}] s into the stage"
+write_db $results_dir/11_recover_unbuffered.odb
 
 # ----------------------------------------------------------------------------
 # Sizes and thresholds
@@ -350,6 +368,7 @@ incr nets_routed [place_and_route $unbuffered_states]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 print_slacks resized
 puts "resized and routed: [expr {[clock seconds] - $start}] s into the stage"
+write_db $results_dir/11_recover_resized.odb
 
 # ----------------------------------------------------------------------------
 # Setup after the new wires
