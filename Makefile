@@ -52,6 +52,7 @@ include tools/tools.mk
 -include tools/layout.mk
 -include tools/views.mk
 include tools/checks.mk
+-include tools/power.mk
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -65,7 +66,7 @@ FLOORPLAN_DEF    ?= $(BUILD)/layout/1_floorplan.def
 SLICES_DEF       ?= $(BUILD)/layout/6_slices.def
 SLICE_SETTINGS   ?= flow/settings.tcl
 SCAN_CHAIN_LIST  ?= $(BUILD)/layout/scan_chains.txt
-CLOCK_REPORTS    ?= $(addprefix $(BUILD)/layout/reports/,9_cts_clocks.rpt 11_drt_clocks.rpt)
+CLOCK_REPORTS    ?= $(addprefix $(BUILD)/layout/reports/,9_cts_clocks.rpt 11_recover_clocks.rpt)
 CLOCK_CORNERS    ?= slow fast
 DESIGN_FILE      ?= design.json
 
@@ -358,6 +359,70 @@ placed-classes-case: $(PLACED_DIR)/$(FLOW_GRADE).tsv
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Power estimate against a sign-off run
+# ----------------------------------------------------------------------------
+
+# The estimate of a stage (power-estimate, see tools/power.mk) is compared
+# with the power check of a sign-off run of the same layout, group by group
+# and cell by cell. POWER_SIGNOFF_<grade> names each grade's run folder.
+POWER_SIGNOFF_$(DESIGN)      ?= $(SIGNOFF_OUT)
+POWER_SIGNOFF_$(DESIGN)_1200 ?= $(SIGNOFF_1200_OUT)
+POWER_TOLERANCE              ?= 3
+POWER_CASE_DIR               := $(BUILD)/power/case
+
+.PHONY: power-compare power-compare-case
+
+power-compare:
+	@failed=0; for grade in $(GRADES); do \
+	  case $$grade in $(DESIGN)) signoff_dir=$(POWER_SIGNOFF_$(DESIGN)) ;; *) signoff_dir=$(POWER_SIGNOFF_$(DESIGN)_1200) ;; esac; \
+	  $(PYTHON) scripts/power_estimate.py compare --estimate $(POWER_DIR)/$$grade --limits signoff/$$grade.limits.toml \
+	    --signoff $$signoff_dir --tolerance $(POWER_TOLERANCE) || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# The case is a copy of the 1.2 GHz grade's sign-off power with the clock
+# network's figure edited. The comparison must fail on that group.
+power-compare-case:
+	@rm -rf $(POWER_CASE_DIR) && mkdir -p $(POWER_CASE_DIR)/signoff/power
+	@cp tests/cases/power_report_clock_edited.json $(POWER_CASE_DIR)/signoff/report.json
+	@ln -s $(abspath $(POWER_SIGNOFF_$(DESIGN)_1200))/power/instances.tsv $(POWER_CASE_DIR)/signoff/power/instances.tsv
+	@$(PYTHON) scripts/power_estimate.py compare --estimate $(POWER_DIR)/$(FLOW_GRADE) \
+	  --limits signoff/$(FLOW_GRADE).limits.toml --signoff $(POWER_CASE_DIR)/signoff --tolerance $(POWER_TOLERANCE) \
+	  > $(POWER_CASE_DIR)/case.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  power estimate off sign-off by more than .*clock network" $(POWER_CASE_DIR)/case.log; then \
+	  echo "pass  power comparison failed as it must: $$(tail -1 $(POWER_CASE_DIR)/case.log)"; \
+	else \
+	  echo "FAIL  power comparison did not fail on the edited clock figure (exit $$status), log $(POWER_CASE_DIR)/case.log"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Margins of the power recovery
+# ----------------------------------------------------------------------------
+
+# The recovery stage must keep setup and hold at their floors in
+# flow/settings.tcl, the SLVT share within its limit and the route clean.
+RECOVER_SUMMARY  ?= $(LAYOUT_DIR)/reports/11_recover_summary.rpt
+RECOVER_CASE     := tests/cases/recover_summary_hold_short.rpt
+
+.PHONY: recover-check recover-check-case
+
+recover-check:
+	$(PYTHON) scripts/check_recovery.py --before $(LAYOUT_DIR)/reports/11_drt_summary.rpt \
+	  --after $(RECOVER_SUMMARY) --counts $(LAYOUT_DIR)/reports/11_recover_counts.rpt --settings flow/settings.tcl
+
+# The case is a stage summary whose hold at fast lies under the floor. The
+# check must fail on it.
+recover-check-case:
+	@$(MAKE) --no-print-directory recover-check RECOVER_SUMMARY=$(RECOVER_CASE) > $(LAYOUT_DIR)/recover_case.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  recovery: hold .* under" $(LAYOUT_DIR)/recover_case.log; then \
+	  echo "pass  recovery check failed as it must: $$(grep "^FAIL" $(LAYOUT_DIR)/recover_case.log)"; \
+	else \
+	  echo "FAIL  recovery check did not fail on $(RECOVER_CASE) (exit $$status), log $(LAYOUT_DIR)/recover_case.log"; \
+	  exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Supply feed points

@@ -170,7 +170,7 @@ $(PLACED_DIR)/%.tsv: $(PLACED_DIR)/%.sha256
 
 # From the clock tree on, every stage times the shift mode too.
 LAYOUT_ENV      += SHIFT_SDC_FILE=$(SDC_SHIFT)
-ROUTE_STAGES    := 9_cts 10_grt 11_drt 12_final
+ROUTE_STAGES    := 9_cts 10_grt 11_drt 11_recover 12_final
 
 .PHONY: route final $(addprefix layout-,$(ROUTE_STAGES))
 
@@ -204,10 +204,22 @@ $(LAYOUT_DIR)/11_drt.odb: $(LAYOUT_DIR)/11_drt.sha256 | $(LAYOUT_DIR)/10_grt.odb
 	$(call layout_stage,drt,11_drt)
 	@grep -E "^(router|antenna) violations|^(slow|fast|shift_slow|shift_fast) +setup" $(LAYOUT_DIR)/logs/11_drt.log
 
-$(LAYOUT_DIR)/12_final.sha256: $(LAYOUT_DIR)/11_drt.sha256 FORCE
-	$(call content_stamp,$@,$(LAYOUT_DIR)/11_drt.sha256 flow/final.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+# The recovery stage runs on THREADS threads, and fails when it has not
+# kept its margins (recover-check in the Makefile).
+$(LAYOUT_DIR)/11_recover.sha256: $(LAYOUT_DIR)/11_drt.sha256 FORCE
+	$(call content_stamp,$@,$(LAYOUT_DIR)/11_drt.sha256 flow/recover.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
 
-$(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/12_final.sha256 | $(LAYOUT_DIR)/11_drt.odb
+$(LAYOUT_DIR)/11_recover.odb: private LAYOUT_ENV += THREADS=$(THREADS)
+$(LAYOUT_DIR)/11_recover.odb: $(LAYOUT_DIR)/11_recover.sha256 scripts/check_recovery.py | $(LAYOUT_DIR)/11_drt.odb
+	$(call layout_stage,recover,11_recover)
+	@grep -E "^(buffers|cells|threshold|nets|setup margin|stage time)|^(slow|fast|shift_slow|shift_fast) +setup" \
+	  $(LAYOUT_DIR)/logs/11_recover.log | grep -v "^cells held"
+	@$(MAKE) --no-print-directory recover-check
+
+$(LAYOUT_DIR)/12_final.sha256: $(LAYOUT_DIR)/11_recover.sha256 FORCE
+	$(call content_stamp,$@,$(LAYOUT_DIR)/11_recover.sha256 flow/final.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+
+$(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/12_final.sha256 | $(LAYOUT_DIR)/11_recover.odb
 	$(call layout_stage,final,12_final)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/12_final.odb
@@ -269,3 +281,26 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/image.tcl
 route: $(LAYOUT_DIR)/11_drt.odb
 
 final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
+
+# ----------------------------------------------------------------------------
+# Slack of a saved stage at each grade
+# ----------------------------------------------------------------------------
+
+# Setup and hold in every scene of a stage from the clock tree on, against
+# each grade's func and shift SDCs, on extracted wires once the stage is
+# routed. TIMING_DIR can name another layout's folder, for example a trial's.
+TIMING_STAGE    ?= 12_final
+TIMING_DIR      ?= $(LAYOUT_DIR)
+
+.PHONY: stage-timing
+
+stage-timing:
+	@mkdir -p $(TIMING_DIR)/reports
+	@for grade in $(GRADES); do \
+	  report=$(TIMING_DIR)/reports/$(TIMING_STAGE)_timing_$$grade; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TIMING_DIR) REPORTS_DIR=$(TIMING_DIR)/reports \
+	    SDC_FILE=constraints/$${grade}_func.sdc SHIFT_SDC_FILE=constraints/$${grade}_shift.sdc \
+	    TIMING_STAGE=$(TIMING_STAGE) TIMING_REPORT=$$report.rpt THREADS=$(THREADS) \
+	    $(LAYPNR) -exit flow/stage_timing.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
+	  sed "s|^# |$$grade: |" $$report.rpt; \
+	done
