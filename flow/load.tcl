@@ -4,7 +4,10 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $thread_count
+
+# THREADS from make, where given, overrides the setting. The results do not
+# depend on the count.
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir  $::env(RESULTS_DIR)
