@@ -28,7 +28,7 @@ LAYOUT_VERSIONS := $(LAYPNR) -version; echo "$(LAYOUT_ENV)"
 # STAGE.odb for the next stage and STAGE.def for the other tools.
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/logs
-	$(LAYOUT_ENV) $(LAYPNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 \
+	THREADS=$(THREADS) $(LAYOUT_ENV) $(LAYPNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
 endef
 
@@ -223,7 +223,7 @@ CLOCK_GROUP_REPORTS := $(foreach stage,$(CLOCK_GROUP_STAGES),\
                          $(foreach corner,slow fast,$(LAYOUT_DIR)/reports/$(stage)_clock_groups_$(corner).rpt))
 
 define clock_groups
-	$(LAYOUT_ENV) CLOCK_STAGE=$(1) CLOCK_CORNER=$(2) $(LAYPNR) -exit flow/clock_report.tcl \
+	THREADS=$(THREADS) $(LAYOUT_ENV) CLOCK_STAGE=$(1) CLOCK_CORNER=$(2) $(LAYPNR) -exit flow/clock_report.tcl \
 	  > $(LAYOUT_DIR)/logs/$(1)_clock_groups_$(2).log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/$(1)_clock_groups_$(2).log; exit 1; }
 endef
