@@ -271,6 +271,34 @@ placed-classes-case: $(PLACED_DIR)/$(FLOW_GRADE).tsv
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Hold buffers by kind of path
+# ----------------------------------------------------------------------------
+
+# Each stage counts the hold buffers that are new to it. A buffer whose path
+# cannot be told fails the count.
+HOLD_STAGES      ?= 9_cts 10_grt
+HOLD_CASE        := tests/cases/hold_buffers_unplaced.def
+HOLD_CASE_LOG    := $(BUILD)/hold_buffers_case.log
+
+.PHONY: hold-buffers hold-buffers-case
+
+hold-buffers:
+	$(PYTHON) scripts/hold_buffers.py $(foreach stage,$(HOLD_STAGES),--def $(BUILD)/layout/$(stage).def) \
+	  --platform $(PLATFORM_DIR)
+
+# The case has one hold buffer on a shift path and one that drives nothing.
+# The count must fail on the second, with exit 1.
+hold-buffers-case:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/hold_buffers.py --def $(HOLD_CASE) --platform $(PLATFORM_DIR) > $(HOLD_CASE_LOG) 2>&1; \
+	status=$$?; cat $(HOLD_CASE_LOG); \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  hold buffers: hold2 feeds no endpoint" $(HOLD_CASE_LOG); then \
+	  echo "pass  hold buffer count failed on the buffer that drives nothing, as it must"; \
+	else \
+	  echo "FAIL  hold buffer count did not fail on the case (exit $$status)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
 
