@@ -136,9 +136,9 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -max
   {*}$tree_options
 report_cts -out_file $reports_dir/9_cts_tree.rpt
 
-# Every cell that drives a clock net is locked, so that legalizing the hold
-# buffers cannot move it. Those buffers crowd the mouths of the SRAM pin
-# channels, where the bank gates stand, and had pushed them up to 11 um aside.
+# Every cell that drives a clock net is locked, so that legalizing repair
+# buffers cannot move it. Hold buffers at the mouths of the SRAM pin channels,
+# where the bank gates stand, had pushed them up to 11 um aside.
 set clock_cells 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -177,9 +177,30 @@ foreach mode {shift func} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 }
 
+# Hold into the SRAMs is repaired at global routing alone. The placement
+# estimate prices the SRAM clock nets at signal values and the data wires in
+# the pin channels short, and read the write data inputs 36 ps worse than
+# extraction on average, so five in six of this stage's hold buffers went
+# there. The global route estimate came within 2 ps of extraction.
+set sram_inputs {}
+foreach sram [get_cells -filter "ref_name == $sram_master"] {
+  set sram_inputs [concat $sram_inputs [get_pins -of_objects $sram -filter "direction == input && name != clk"]]
+}
+foreach mode {func shift} {
+  set_mode $mode
+  set_false_path -hold -to $sram_inputs
+}
+set_mode func
+
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
+
+foreach mode {func shift} {
+  set_mode $mode
+  unset_path_exceptions -hold -to $sram_inputs
+}
+set_mode func
 check_placement -verbose
 check_firm_places $firm_before
 
