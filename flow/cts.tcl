@@ -136,6 +136,20 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -max
   {*}$tree_options
 report_cts -out_file $reports_dir/9_cts_tree.rpt
 
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_chains.tcl]
+set scan_chain_file 9_cts_scan_chains.txt
+set leaf_of [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    dict set leaf_of [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+restitch_chains
+
 # Every cell that drives a clock net is locked, so that legalizing repair
 # buffers cannot move it. Hold buffers at the mouths of the SRAM pin channels,
 # where the bank gates stand, had pushed them up to 11 um aside.

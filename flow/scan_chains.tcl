@@ -3,6 +3,11 @@
 # Scan chain order and stitching by location
 # ============================================================================
 
+# File of the chain list. The clock tree stage stitches the chains again by
+# clock leaf and writes its own list, which the checks of the routed netlist
+# read.
+set scan_chain_file scan_chains.txt
+
 # ----------------------------------------------------------------------------
 # Synchronizer first stages
 # ----------------------------------------------------------------------------
@@ -16,7 +21,8 @@ proc is_capture {inst} {
   set nets [list [[$inst findITerm D] getNet]]
   for {set depth 0} {$depth < $scan_cone_depth} {incr depth} {
     set next {}
-    foreach net $nets {
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
       if {$net eq "NULL"} {
         continue
       }
@@ -40,9 +46,11 @@ proc is_capture {inst} {
         if {[$driver isBlock] || [[$driver getMaster] isSequential]} {
           continue
         }
+        # Buffers and inverters from repair do not count as a level.
+        set level [expr {[regexp {^(BUF|INV)} [[$driver getMaster] getName]] ? "nets" : "next"}]
         foreach input [$driver getITerms] {
           if {[$input isInputSignal]} {
-            lappend next [$input getNet]
+            lappend $level [$input getNet]
           }
         }
       }
@@ -63,8 +71,8 @@ proc is_capture {inst} {
 proc chain_order {members} {
   set by_height [lsort -real -index 2 $members]
   set half [expr {[llength $by_height] / 2}]
-  set lower [lsort -real -decreasing -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
-  set upper [lsort -real -index 1 [lrange $by_height $half end]]
+  set lower [leaf_order [lrange $by_height 0 [expr {$half - 1}]] -decreasing]
+  set upper [leaf_order [lrange $by_height $half end] -increasing]
   set order [concat $upper $lower]
 
   set last [expr {[llength $order] - 1}]
@@ -80,6 +88,34 @@ proc chain_order {members} {
     set flop [lindex $order $index]
     set order [lreplace $order $index $index]
     lappend order $flop
+  }
+  return $order
+}
+
+# Orders members by x. Once the clock tree is built, leaf_of names the leaf
+# clock net of each flop, and flops of one leaf go one after the other, by the
+# x of their leaf's centroid. A shift path between two leaves of distant
+# branches sees their whole skew, and took most of the scan hold buffers.
+proc leaf_order {members direction} {
+  global leaf_of
+  if {![info exists leaf_of]} {
+    return [lsort -real $direction -index 1 $members]
+  }
+  set groups [dict create]
+  foreach member $members {
+    dict lappend groups [dict get $leaf_of [[lindex $member 0] getName]] $member
+  }
+  set keyed {}
+  dict for {leaf group} $groups {
+    set sum 0.0
+    foreach member $group {
+      set sum [expr {$sum + [lindex $member 1]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $group]}] [lsort -real $direction -index 1 $group]]
+  }
+  set order {}
+  foreach entry [lsort -real $direction -index 0 $keyed] {
+    set order [concat $order [lindex $entry 1]]
   }
   return $order
 }
@@ -170,8 +206,8 @@ proc remove_dead_driver {net} {
 }
 
 proc stitch_chains {chains} {
-  global block results_dir
-  set chain_file [open $results_dir/scan_chains.txt w]
+  global block results_dir scan_chain_file
+  set chain_file [open $results_dir/$scan_chain_file w]
   puts $chain_file "# chain position clock instance"
   puts $chain_file "# Instances are named as in the netlist, first after scan_in."
   puts $chain_file "# Every scan flop has only QN, so each stage inverts the shifted bit."
