@@ -186,8 +186,10 @@ $(LAYOUT_DIR)/9_cts.sha256: $(LAYOUT_DIR)/8_resize.sha256 FORCE
 $(LAYOUT_DIR)/9_cts.odb: private LAYOUT_ENV += CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)"
 $(LAYOUT_DIR)/9_cts.odb: $(LAYOUT_DIR)/9_cts.sha256 | $(LAYOUT_DIR)/8_resize.odb
 	$(call layout_stage,cts,9_cts)
-	@grep -E "^scan enable tree:|^slice registers|^(slow|fast|shift_slow|shift_fast) +setup" \
+	@grep -E "^scan enable tree:|^scan hops|^slice registers|^(slow|fast|shift_slow|shift_fast) +setup" \
 	  $(LAYOUT_DIR)/logs/9_cts.log
+
+$(LAYOUT_DIR)/9_cts_scan_chains.txt: $(LAYOUT_DIR)/9_cts.odb
 
 $(LAYOUT_DIR)/10_grt.sha256: $(LAYOUT_DIR)/9_cts.sha256 FORCE
 	$(call content_stamp,$@,$(LAYOUT_DIR)/9_cts.sha256 flow/grt.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
