@@ -133,7 +133,7 @@ estimate_parasitics -placement
 # registers.
 set tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : {}}]
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells -max_skew $clock_max_skew \
-  {*}$tree_options
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 report_cts -out_file $reports_dir/9_cts_tree.rpt
 
 # ----------------------------------------------------------------------------
