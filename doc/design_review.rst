@@ -32,7 +32,9 @@ with a choice register. The change was revised to the design in the note
 rs_encoder 2.0 scheduler and ingress changes, and the findings below give
 what each became. Rows 49 to 61 record the clock gates that were added to
 cut the clock power of the workload, one row for each gate or group of
-like gates and one for each rule that the gates keep.
+like gates and one for each rule that the gates keep. Findings 62 to 66
+come from a review of the plan of release 2.1 (power recovery at both
+grades) against the measure and the budgets, with release 2.0 as its facts.
 
 
 1 Findings
@@ -712,3 +714,49 @@ below.
        new ENA pins have +191.6 ps or more, and the class +89.8 ps against
        +66.7 ps for the same flow on release 2.0's RTL (run). Not timed
        after routing.
+   * - 62
+     - The SRAMs' part of the power has no lever. Each bank is clocked and
+       enabled only in a cycle with an access and every value is read
+       exactly once, so the cut must come from the standard cells alone:
+       3.74 mW of 35.22 at 937.5 ps and 4.43 mW of 38.83 at 833.3 ps.
+     - high
+     - The goals of release 2.1 (84.0 and 93.0 mW) are set from the
+       standard cells' levers, and no change touches the banks.
+     - Power breakdown by unit and class before and after, at both grades
+       (``make power-breakdown``, runs 35 and 36, runs/power_2_1.rst).
+   * - 63
+     - Stopping the block while it is disabled would stop STALLS, which
+       counts then, and CODE written while disabled would not reach the
+       ingress code registers. The idle phases are about 3 mW of the
+       1.2 GHz measure, so the cut is sought in the stripes.
+     - high
+     - No gate follows the block's enable (row 56).
+     - Registers and disable runs of the locked testbench at both grades
+       (run), and the breakdown of the stripes and the rest of the run.
+   * - 64
+     - A gate enable one cycle ahead cannot serve a beat-queue entry, which
+       loads on the stream handshake of its own cycle, or the egress output
+       register, which loads in every workload cycle.
+     - medium
+     - Enables are registers or registered supersets of the load with the
+       load kept on the D side, no port reaches an enable, and the egress
+       output register stays ungated (rows 50, 52 and 55).
+     - Placed timing of the new enable pins (row 61), and the sign-off's
+       timing at both grades (run).
+   * - 65
+     - A gate forced open during reset can overwrite a register that must
+       keep its value through a reset, such as the skew table.
+     - medium
+     - The skew table keeps its write select on the D side and is checked
+       to hold at every edge of its gate but a write of its word (row 57).
+     - The skew_hold_removed fault in both configurations (run), and the
+       core_reset and both_resets runs.
+   * - 66
+     - Release 2.0's commit keeps its own limits without the power goal,
+       so its sign-off cannot pass beside the present lock.
+     - low
+     - The README says how release 2.0 is rebuilt and what the rebuild
+       reproduces, and the power goals stay pending until they are met.
+     - Run 35: a clean clone of 4756738 with no lock beside it rebuilt the
+       layout byte for byte (12_final.odb as in run 31) and gave SIGNOFF
+       PASS in both configurations at 87.74 and 97.43 mW.
