@@ -713,14 +713,14 @@ power-stripes: final
 # grade, for the whole workload run and, split by energy, for the stripes and
 # the rest of the run. It reads the runs of make signoff and make
 # power-stripes, and stops on a row that it can't place.
-POWER_DIR        := $(BUILD)/power
+BREAKDOWN_DIR    := $(BUILD)/power_breakdown
 POWER_LEFS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                     $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 .PHONY: power-breakdown power-breakdown-cases
 
 power-breakdown:
-	@mkdir -p $(POWER_DIR)
+	@mkdir -p $(BREAKDOWN_DIR)
 	@for grade in $(GRADES); do \
 	  case $$grade in $(DESIGN)) whole=$(SIGNOFF_OUT) ;; *) whole=$(SIGNOFF_1200_OUT) ;; esac; \
 	  echo "== $$grade"; \
@@ -728,20 +728,20 @@ power-breakdown:
 	    --netlist $(LAYOUT_DIR)/final.v --lef $(POWER_LEFS) --report $$whole/report.json \
 	    --stripes $(STRIPES_OUT)/$$grade/power/instances.tsv \
 	    --stripes-config signoff/$${grade}_stripes.toml \
-	    --out $(POWER_DIR)/breakdown_$$grade.tsv > $(POWER_DIR)/breakdown_$$grade.txt || exit 1; \
-	  cat $(POWER_DIR)/breakdown_$$grade.txt; \
+	    --out $(BREAKDOWN_DIR)/breakdown_$$grade.tsv > $(BREAKDOWN_DIR)/breakdown_$$grade.txt || exit 1; \
+	  cat $(BREAKDOWN_DIR)/breakdown_$$grade.txt; \
 	done
 
 # A small netlist with one table that places and one with a cell that the
 # netlist lacks, which must stop the script.
 power-breakdown-cases:
-	@mkdir -p $(POWER_DIR)
+	@mkdir -p $(BREAKDOWN_DIR)
 	$(PYTHON) scripts/power_breakdown.py --instances tests/cases/power_breakdown_good.tsv \
-	  --netlist tests/cases/power_breakdown_case.v --lef $(POWER_LEFS) --out $(POWER_DIR)/case_good.tsv
-	@cmp tests/cases/power_breakdown_good.expected $(POWER_DIR)/case_good.tsv \
+	  --netlist tests/cases/power_breakdown_case.v --lef $(POWER_LEFS) --out $(BREAKDOWN_DIR)/case_good.tsv
+	@cmp tests/cases/power_breakdown_good.expected $(BREAKDOWN_DIR)/case_good.tsv \
 	  && echo "pass  the good case gives the expected sums"
 	@if $(PYTHON) scripts/power_breakdown.py --instances tests/cases/power_breakdown_unplaced.tsv \
-	    --netlist tests/cases/power_breakdown_case.v --lef $(POWER_LEFS) --out $(POWER_DIR)/case_unplaced.tsv; then \
+	    --netlist tests/cases/power_breakdown_case.v --lef $(POWER_LEFS) --out $(BREAKDOWN_DIR)/case_unplaced.tsv; then \
 	  echo "FAIL  a cell missing from the netlist was not refused"; exit 1; \
 	else echo "pass  a cell missing from the netlist was refused"; fi
 
