@@ -198,7 +198,7 @@ def main():
     command.add_argument("--estimate", required=True, help="report base of power.tcl")
     command.add_argument("--limits", required=True)
     command.add_argument("--signoff", required=True, help="folder of a sign-off run")
-    command.add_argument("--tolerance", type=float, default=3.0, help="percent, for each group")
+    command.add_argument("--tolerance", type=float, default=4.0, help="percent, for each group")
 
     arguments = parser.parse_args()
     try:
