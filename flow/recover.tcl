@@ -167,9 +167,6 @@ proc print_slacks {label} {
 # Timing before
 # ----------------------------------------------------------------------------
 
-# The database after each routed step is kept beside the stage's own, so
-# that each step can be estimated and timed on its own.
-
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 set report [open $reports_dir/11_recover_before.rpt w]
 puts $report [join [scene_slacks] \n]
@@ -204,9 +201,9 @@ foreach inst [$block getInsts] {
 }
 
 # Cells on the paths from the input ports and to the output ports keep
-# their sizes too. The stage times the 1.2 GHz grade alone, and the port
-# budgets of the two grades differ, so port paths that keep slack at 833.3
-# ps can still be the worst of the 937.5 ps grade.
+# their sizes too. The stage times the 1.2 GHz grade alone, and a port
+# budget does not grow with the period as a register path does, so a port
+# path with slack to spare at 833.3 ps can be the worst at 937.5 ps.
 set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
   [get_fanin -to [all_outputs] -only_cells]]
 foreach cell $port_cells {
@@ -225,14 +222,11 @@ global_route -start_incremental
 # Buffers with slack on both sides
 # ----------------------------------------------------------------------------
 
-# A buffer is a candidate when the pin that drives it has setup slack to
-# spare, its own output has hold slack to spare and the net that it would
-# leave is short. Without it, the driver takes the whole load. The timer
-# sees the joined net without wires until it is routed again, so only short
-# nets are judged fairly. Each round takes out candidates that share no
-# net, so that no two of them stand in a chain or under one driver, and
-# then puts back every buffer whose removal left its driver or its loads
-# under the margins, or broke a slew or load limit.
+# The timer sees a joined net without wires until it is routed again, so
+# only buffers whose joined net would be short are taken out. Candidates of
+# one round share no net, so that no two of them stand in a chain or under
+# one driver. A buffer is put back when its driver or loads fell under the
+# margins without it, or a slew or load limit broke.
 proc buffer_state {inst} {
   global dbu
   set driver ""
@@ -275,6 +269,7 @@ proc limits_broken {driver} {
   return [regexp {VIOLATED} $text]
 }
 
+# Rounds of removal
 set unbuffered 0
 set put_back 0
 set refused {}
@@ -316,6 +311,7 @@ foreach round {1 2} {
     }
   }
 
+  # Margins without the buffer
   set failed {}
   dict for {name state} $batch {
     lassign $state driver loads
@@ -337,10 +333,14 @@ foreach round {1 2} {
 }
 puts "buffers removed: $unbuffered, $put_back put back"
 
+# Wires of the joined nets
 set nets_routed [place_and_route $routed]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 print_slacks unbuffered
 puts "unbuffered and routed: $nets_routed nets, [expr {[clock seconds] - $start}] s into the stage"
+
+# Each routed step's database is kept, so that the step can be estimated
+# and timed by itself.
 write_db $results_dir/11_recover_unbuffered.odb
 
 # ----------------------------------------------------------------------------
@@ -364,6 +364,7 @@ puts "sizes and thresholds recovered at a setup margin of $recovered_margin ps"
 print_slacks recovered
 repair_timing -hold -hold_margin $recover_hold_margin
 
+# Wires of the changed cells
 incr nets_routed [place_and_route $unbuffered_states]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 print_slacks resized
@@ -374,7 +375,7 @@ write_db $results_dir/11_recover_resized.odb
 # Setup after the new wires
 # ----------------------------------------------------------------------------
 
-# The new wires of resized cells can take a few ps from paths that the
+# The new wires of resized cells can take tens of ps from paths that the
 # recovery left near its margin. Those are sized up again on the extracted
 # wires.
 if {[worst_slack -max -scene slow] < $recover_setup_floor} {
@@ -398,6 +399,7 @@ report_stage 11_recover
 
 save_stage 11_recover
 
+# Counts against the routed stage
 set removed 0
 set resized 0
 set swapped 0
