@@ -120,9 +120,11 @@ failing by ``make recover-check-case``). The port paths are held because
 the stage times the 833.3 ps grade alone, and a port path's budget does
 not grow with the period as a register path's does, so a port path with
 slack to spare at 833.3 ps can be the worst at 937.5 ps. The first version
-of the stage resized them, and the sign-off's setup at 937.5 ps fell from
-+124.1 to +115.1 ps on an input port path (s_axis_tuser[4] to
-u_ingress.stripe_end_q[1]).
+of the stage resized them. Its layout, that of trial r9 below, went
+through the same sign-off groups as run 37, and setup at 937.5 ps fell
+from +124.1 to +115.1 ps on an input port path (s_axis_tuser[4] to
+u_ingress.stripe_end_q[1]), while 833.3 ps read +50.9 ps and the power
+87.11 and 96.74 mW.
 
 The final stage now reads 11_recover, and its outputs keep their names.
 flow/cts.tcl is unchanged. Where the tree stage would change for power
