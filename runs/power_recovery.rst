@@ -320,6 +320,12 @@ in section 5. The stage holds the flow's own figure to 35 ps and does not
 time the 937.5 ps grade, whose port paths are held instead. A stage that
 timed both grades' constraints was not tried.
 
+Of the 2,347 buffers of setup repair, the removal took out 4, the only
+ones whose joined net would span 10 um or less. The others join longer
+nets, which the timer cannot judge before they are routed, and trials r1
+and r5 showed what that costs. Their 2,985 inverters are not candidates.
+A removal that priced the joined net before judging it was not written.
+
 The first buffer round puts back about one buffer in four and the second
 about two in three. A put-back buffer stands where the old one stood, but
 takes a new name (hold1145317247 in place of hold11453), and its nets are
