@@ -37,9 +37,13 @@ proc count_overflow {report} {
 # Global route
 # ----------------------------------------------------------------------------
 
+# The first route goes without timing. The router ends its rounds against
+# congestion early either way, with gcells along the band's M5 straps over the
+# reserve, but without timing it left fewer in every trial (658 against 743 on
+# this tree). Timing is repaired on its routes below.
 set congestion $reports_dir/10_grt_congestion.rpt
 file delete $congestion
-global_route -allow_congestion -congestion_report_file $congestion -verbose
+global_route -allow_congestion -congestion_report_file $congestion -verbose -critical_nets_percentage 0
 count_overflow $congestion
 file rename -force $congestion $reports_dir/10_grt_congestion_first.rpt
 
