@@ -142,6 +142,7 @@ report_cts -out_file $reports_dir/9_cts_tree.rpt
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 set scan_chain_file 9_cts_scan_chains.txt
+set keep_port_buffers 1
 set leaf_of [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} {

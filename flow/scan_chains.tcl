@@ -5,8 +5,9 @@
 
 # File of the chain list. The clock tree stage stitches the chains again by
 # clock leaf and writes its own list, which the checks of the routed netlist
-# read.
+# read. It also keeps the port buffers of placement repair on scan_out.
 set scan_chain_file scan_chains.txt
+set keep_port_buffers 0
 
 # ----------------------------------------------------------------------------
 # Synchronizer first stages
@@ -205,6 +206,32 @@ proc remove_dead_driver {net} {
   odb::dbNet_destroy $net
 }
 
+# The buffer that placement repair put between a scan_out port and the last
+# flop of its chain, or "". A chain stitched again after that stage keeps it,
+# or the port would meet the flop's functional loads unbuffered.
+proc port_buffer {net} {
+  global keep_port_buffers
+  if {!$keep_port_buffers || $net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set input [$inst findITerm A]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    foreach driver [[$input getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "QN"} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
 proc stitch_chains {chains} {
   global block results_dir scan_chain_file
   set chain_file [open $results_dir/$scan_chain_file w]
@@ -238,8 +265,16 @@ proc stitch_chains {chains} {
 
     set scan_out [$block findBTerm scan_out\[$index\]]
     set old_net [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
+    set buffer [port_buffer $old_net]
+    if {$buffer ne ""} {
+      set input [$buffer findITerm A]
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect $previous
+    } else {
+      $scan_out disconnect
+      $scan_out connect $previous
+    }
     if {$old_net ne "NULL"} {
       remove_dead_driver $old_net
     }
