@@ -39,7 +39,7 @@ proc count_overflow {report} {
 
 # The first route goes without timing. The router ends its rounds against
 # congestion early either way, with gcells along the band's M5 straps over the
-# reserve, but without timing it left fewer in every trial (658 against 743 on
+# reserve, but without timing it left fewer in every trial (658 against 733 on
 # this tree). Timing is repaired on its routes below.
 set congestion $reports_dir/10_grt_congestion.rpt
 file delete $congestion
