@@ -70,11 +70,11 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               on a full disk
 34  4756738   release sign-off of both     +35.8      0.0          +8.6      1,364      0        24,278
               grades and views
-35  4211957   power recovery trials on     +35.5      0.0          +11.9     1,364      0        24,143
-              run 34's routed database
-36  e0e4164   sizing at the end of the     +25.0      0.0          +10.2     29         0        24,295
+38  4211957   power recovery trials on     +35.5      0.0          +11.9     1,364      0        24,143
+              run 35's routed database
+39  e0e4164   sizing at the end of the     +25.0      0.0          +10.2     29         0        24,295
               tree stage, detailed route
-37  4211957   GDS with the recovery        +35.5      0.0          +11.9     1,364      0        24,143
+40  4211957   GDS with the recovery        +35.5      0.0          +11.9     1,364      0        24,143
               stage, sign-off power and
               slack of both grades
 === ========= ============================ ========== ============ ========= ========== ======== ============
@@ -116,10 +116,10 @@ passed every check but record, whose figures had moved with the design.
 Run 31 has the release 2.0 clock tree (clock_tree_2_0.rst). Runs 32 to 34 sign off run
 31's layout, rebuilt byte for byte from a clean clone in runs 33 and 34,
 and give the flow's figures of that layout. Run 32's sign-off figures of
-both grades are those now in signoff.csv. Runs 35 to 37 give the flow's timing at
-833.3 ps after its recovery stage (run 36 after detailed routing, with no
-recovery stage), on the flow's own extraction, and run 35 that of its kept
-trial. Run 37's sign-off figures were setup +48.5 ps and hold +13.0 ps at
+both grades are those now in signoff.csv. Runs 38 to 40 give the flow's timing at
+833.3 ps after its recovery stage (run 39 after detailed routing, with no
+recovery stage), on the flow's own extraction, and run 38 that of its kept
+trial. Run 40's sign-off figures were setup +48.5 ps and hold +13.0 ps at
 833.3 ps and +124.9 and +13.0 ps at 937.5 ps.
 
 The records are:
@@ -144,7 +144,7 @@ The records are:
 * the release 2.0 clock tree, trials on run 29's netlist: clock_tree_2_0.rst
 * runs 29 to 34, release 2.0: release_2_0.rst, and for run 32's sign-off
   timing worst_paths.rst (937.5 ps) and worst_paths_1200.rst (833.3 ps)
-* runs 35 to 37, the power estimate and the recovery stage:
+* runs 38 to 40, the power estimate and the recovery stage:
   power_recovery.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants

@@ -121,7 +121,7 @@ the stage times the 833.3 ps grade alone, and a port path's budget does
 not grow with the period as a register path's does, so a port path with
 slack to spare at 833.3 ps can be the worst at 937.5 ps. The first version
 of the stage resized them. Its layout, that of trial r9 below, went
-through the same sign-off groups as run 37, and setup at 937.5 ps fell
+through the same sign-off groups as run 40, and setup at 937.5 ps fell
 from +124.1 to +115.1 ps on an input port path (s_axis_tuser[4] to
 u_ingress.stripe_end_q[1]), while 833.3 ps read +50.9 ps and the power
 87.11 and 96.74 mW.
@@ -135,7 +135,7 @@ is named in section 6.
 
 Each trial ran the stage or the flow from the release 2.0 rebuild's
 databases in build/trials/NAME. The trials of the recovery on 11_drt (run
-35) are listed below with the standard cells' estimate of the result at
+38) are listed below with the standard cells' estimate of the result at
 833.3 ps and the flow's slack at 833.3 ps (setup at SS, hold at FF).
 
 ===== ================================================== ========= ======= ======
@@ -165,7 +165,7 @@ cost up to 270 ps once routed. In r7 the new wires of resized cells took
 gives back. The 937.5 ps grade, timed by ``make stage-timing``, read +112.36 ps
 at SS on 11_drt, +102.68 ps after r9 and +113.08 ps after r10.
 
-Two trials ran the same sizing earlier in the flow (run 36), through
+Two trials ran the same sizing earlier in the flow (run 39), through
 11_drt from 7_place (e2) and from 8_resize (e1), with the stage scripts
 changed in the worktree alone and no recovery stage after them. Their
 results after detailed routing are listed below at 833.3 ps.
@@ -190,17 +190,17 @@ sizing at the end of the tree stage clears the overflow was not found.
 =========
 
 ``make final`` ran the whole flow in build/rs_encoder from the release 2.0
-rebuild's databases (run 37). The change of flow/settings.tcl redid stages
+rebuild's databases (run 40). The change of flow/settings.tcl redid stages
 1_floorplan to 11_drt, which came out byte for byte as before, then
 11_recover, 12_final, the GDS and the picture. The sign-off command ran
 the groups power, slack and electrical on the result with each
 configuration (``signoff run signoff/rs_encoder_1200.toml --only
 power,slack,electrical --out build/signoff/check_1200``, and the same with
 signoff/rs_encoder.toml to build/signoff/check). The figures of release
-2.0 (run 32) and of run 37 are listed below.
+2.0 (run 32) and of run 40 are listed below.
 
 =============================== ========== ========== ========== ==========
-Figure                          2.0,       run 37,    2.0,       run 37,
+Figure                          2.0,       run 40,    2.0,       run 40,
                                 937.5 ps   937.5 ps   833.3 ps   833.3 ps
 =============================== ========== ========== ========== ==========
 setup, worst at SS              +124.1 ps  +124.9 ps  +51.6 ps   +48.5 ps
@@ -238,7 +238,7 @@ release 2.0. The 3.1 ps is 0.4% of the period and is taken for the 0.61
 mW. The 937.5 ps grade keeps its worst path (m_axis_tready into
 the egress output register). Hold gains 5.8 ps at FF, since hold is
 repaired to 9 ps in the stage. ``make own-checks-grades`` passed 7 of 7 at
-both periods on run 37.
+both periods on run 40.
 
 Against release 2.0's routed database, 1,673 buffers are gone (1,668 hold
 buffers, 4 of setup repair and 1 of slew repair) and 866 are new, put back
@@ -294,7 +294,7 @@ Lines of the reports follow.
    signoff, power, slack and electrical at 937.5 ps
    figures: power_mw=87.184 period_ns=0.9375 setup_slack_ns=0.12493 hold_slack_ns=0.012965
 
-   make power-compare on run 37, 833.3 ps
+   make power-compare on run 40, 833.3 ps
      combinational            17.347 mW  16.829 mW      +3.08 %
      standard cells           38.940 mW  38.222 mW      +1.88 %
    pass  power estimate within 4.0 % of sign-off in every group
@@ -340,7 +340,7 @@ release_2_0.rst). It was not followed, since it cost 10.8 ps of setup after
 routing.
 
 Of the sign-off command, only the groups power, slack and electrical were
-run on run 37. DRC, LVS, IR drop, the routed netlist's equivalence, the
+run on run 40. DRC, LVS, IR drop, the routed netlist's equivalence, the
 gate-level simulation, the placement and routing checks and the record
 were not run, and neither were ``make views`` and the views' read-backs.
 The new cases (``make power-compare-case``, ``make recover-check-case``)
