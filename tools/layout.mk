@@ -224,7 +224,10 @@ $(LAYOUT_DIR)/12_final.sha256: $(LAYOUT_DIR)/11_recover.sha256 FORCE
 $(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/12_final.sha256 | $(LAYOUT_DIR)/11_recover.odb
 	$(call layout_stage,final,12_final)
 
+# The final stage writes both. The recipe makes make look at their dates
+# again, so that the GDS and the picture follow a redone final stage.
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/12_final.odb
+	@test -s $@
 
 # ----------------------------------------------------------------------------
 # Clock tree by sink group
