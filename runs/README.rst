@@ -70,6 +70,8 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               on a full disk
 34  4756738   release sign-off of both     +35.8      0.0          +8.6      1,364      0        24,278
               grades and views
+35  1d90bfa   GDS with the release 2.1     +31.7      0.0          +12.1     585        0        24,057
+              tree and hold repair
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -109,7 +111,10 @@ passed every check but record, whose figures had moved with the design.
 Run 31 has the release 2.0 clock tree (clock_tree_2_0.rst). Runs 32 to 34 sign off run
 31's layout, rebuilt byte for byte from a clean clone in runs 33 and 34,
 and give the flow's figures of that layout. Run 32's sign-off figures of
-both grades are those now in signoff.csv.
+both grades are those now in signoff.csv. Run 35 rebuilt release 2.0's
+placement with the release 2.1 clock tree, hold repair and first global
+route (clock_tree_2_1.rst), and gives the flow's figures as runs 29 to 31
+do.
 
 The records are:
 
@@ -133,6 +138,8 @@ The records are:
 * the release 2.0 clock tree, trials on run 29's netlist: clock_tree_2_0.rst
 * runs 29 to 34, release 2.0: release_2_0.rst, and for run 32's sign-off
   timing worst_paths.rst (937.5 ps) and worst_paths_1200.rst (833.3 ps)
+* run 35 and the trials on release 2.0's placement, the release 2.1 clock
+  tree, hold buffers and overflow: clock_tree_2_1.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
@@ -153,6 +160,10 @@ congestion_run21_first.png gcells listed after the first global route   10_grt_c
                            of run 21, by tracks used over capacity      ``make congestion-map RUN=21``
 congestion_run21.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
                            21, by tracks used over capacity             ``make congestion-map RUN=21``
+congestion_run35_first.png gcells listed after the first global route   10_grt_congestion_first.rpt, 10_grt.def,
+                           of run 35, by tracks used over capacity      ``make congestion-map RUN=35``
+congestion_run35.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
+                           35, by tracks used over capacity             ``make congestion-map RUN=35``
 ========================== ============================================ ==========================================
 
 The report after the repair route of run 14 lists 844 gcells, 646 of them
