@@ -70,6 +70,13 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               on a full disk
 34  4756738   release sign-off of both     +35.8      0.0          +8.6      1,364      0        24,278
               grades and views
+35  4756738   release 2.0 rebuilt from a   +35.8      0.0          +8.6      1,364      0        24,278
+              clean clone, sign-off of
+              both grades
+36  4756738   power and IR drop over the   +35.8      0.0          +8.6      1,364      0        24,278
+              stripes of run 35's layout
+37  d2aa4a0   GDS with the clock gates of  +22.1      0.0          +11.0     19         0        24,528
+              release 2.1, sign-off power
 38  4211957   power recovery trials on     +35.5      0.0          +11.9     1,364      0        24,143
               run 35's routed database
 39  e0e4164   sizing at the end of the     +25.0      0.0          +10.2     29         0        24,295
@@ -77,6 +84,13 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 40  4211957   GDS with the recovery        +35.5      0.0          +11.9     1,364      0        24,143
               stage, sign-off power and
               slack of both grades
+41  1d90bfa   GDS with the release 2.1     +31.7      0.0          +12.1     585        0        24,057
+              tree and hold repair
+42  869b0f2   GDS with the clock gates,    +36.2      0.0          +13.0     1,324      0        not read
+              recovery and part of the
+              tree change, sign-off power
+43  RELEASE   GDS of release 2.1, sign-    +36.6      0.0          +14.1     832        0        24,203
+              off of both grades
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -120,7 +134,10 @@ both grades are those now in signoff.csv. Runs 38 to 40 give the flow's timing a
 833.3 ps after its recovery stage (run 39 after detailed routing, with no
 recovery stage), on the flow's own extraction, and run 38 that of its kept
 trial. Run 40's sign-off figures were setup +48.5 ps and hold +13.0 ps at
-833.3 ps and +124.9 and +13.0 ps at 937.5 ps.
+833.3 ps and +124.9 and +13.0 ps at 937.5 ps. Run 41 rebuilt release 2.0's
+placement with the release 2.1 clock tree, hold repair and first global
+route (clock_tree_2_1.rst), and gives the flow's figures as runs 29 to 31
+do. Runs 42 and 43 give the flow's figures after the recovery stage.
 
 The records are:
 
@@ -144,8 +161,12 @@ The records are:
 * the release 2.0 clock tree, trials on run 29's netlist: clock_tree_2_0.rst
 * runs 29 to 34, release 2.0: release_2_0.rst, and for run 32's sign-off
   timing worst_paths.rst (937.5 ps) and worst_paths_1200.rst (833.3 ps)
+* runs 35 to 37 and 42 to 43, the power breakdown and release 2.1:
+  power_2_1.rst
 * runs 38 to 40, the power estimate and the recovery stage:
   power_recovery.rst
+* run 41 and the trials on release 2.0's placement, the release 2.1 clock
+  tree, hold buffers and overflow: clock_tree_2_1.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
@@ -166,6 +187,10 @@ congestion_run21_first.png gcells listed after the first global route   10_grt_c
                            of run 21, by tracks used over capacity      ``make congestion-map RUN=21``
 congestion_run21.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
                            21, by tracks used over capacity             ``make congestion-map RUN=21``
+congestion_run41_first.png gcells listed after the first global route   10_grt_congestion_first.rpt, 10_grt.def,
+                           of run 41, by tracks used over capacity      ``make congestion-map RUN=41``
+congestion_run41.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
+                           41, by tracks used over capacity             ``make congestion-map RUN=41``
 ========================== ============================================ ==========================================
 
 The report after the repair route of run 14 lists 844 gcells, 646 of them
