@@ -52,6 +52,10 @@ run codes        make sim-codes sim-codes-case
 run lock         signoff lock
 run sdc_grades   make sdc-grades-check sdc-grades-check-case integration-budgets-check integration-budgets-check-case
 
+# The stripe windows of both grades against the workload run, and the power
+# breakdown and hold buffer count on the cases they must refuse
+run power_tools  make stripe-configs-check power-breakdown-cases hold-buffers-case
+
 # Both grades' benches, the extra bench through coverage at each period, and
 # the mutants once, since the RTL is one
 run function     signoff_partial signoff/rs_encoder.toml "$LOGS/function" --only lock,design,bench,coverage,mutants \
