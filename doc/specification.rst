@@ -1259,3 +1259,67 @@ cells (66,675 standard cells and the eight SRAMs), 12,541 registers and
 (section 8.4). The outline of section 6.1 stays as it is, and the
 floorplan reads 51.6% of the free area against 50% within 2 points. Every
 later change to the RTL must give its reason as section 8.4 says.
+
+12 Release 2.1
+==============
+
+Release 2.1 is one new layout of the block that brings the power of each
+instance in the workload run within 84.0 mW at the 937.5 ps grade and
+93.0 mW at the 833.3 ps grade, measured as in release 2.0: the sign-off's
+power figure of the locked testbench's workload run on the final netlist at
+TT, with each SRAM at its typical model and the limits' SRAM estimate on
+top. Function, ports, outline, pins, register map, throughput and every
+other limit are those of release 2.0.
+
+12.1 Where the power goes
+-------------------------
+
+The SRAMs' part is fixed, since each bank is clocked and enabled only in a
+cycle with an access and every value is read exactly once. The cut comes
+from the standard cells, 3.74 mW of 35.22 mW at 937.5 ps and 4.43 mW of
+38.83 mW at 833.3 ps. The breakdown of release 2.0's layout by unit and
+cell class (``make power-breakdown``) put 6.0 mW at 937.5 ps in the 4,205
+registers that no gate stopped, 1.17 mW of it in the skew table alone and
+2.32 mW in rs_ingress, and 5.1 mW of them in the phases outside the
+stripes (run record "Power of release 2.1").
+
+12.2 Changes
+------------
+
+The changes below are each measured in that run record.
+
+=================================== ===========================================================
+Part                                Change
+=================================== ===========================================================
+clock gates (RTL)                   twelve new gates on registers that load rarely: the skew
+                                    table, each beat-queue data entry, the pair words, the
+                                    egress spare and the five event counters (section 4.5),
+                                    which stop 2,876 registers
+power recovery (layout)             a stage after detailed routing that removes buffers with
+                                    slack on both sides, sizes cells down and moves them to a
+                                    slower threshold on paths with slack, at the 833.3 ps
+                                    constraints, keeping setup at SS and hold at FF at the
+                                    floors of flow/settings.tcl
+clock tree and hold repair (layout) the core_clk tree from larger buffers in fewer levels, the
+                                    scan chains stitched again along the tree's leaf nets, and
+                                    hold into the SRAMs repaired at global routing alone
+=================================== ===========================================================
+
+Every new gate's enable is a register or a registered superset of its load
+with the load kept on the D side, and no port reaches a gate enable. The
+skew table keeps its write select on the D side, since it keeps its
+contents through either reset and reset opens every gate. The distance
+from issue to bank write, the pair handshake and the hazard window are
+unchanged, so the schedule model's rules are untouched. The design review
+lists each gate and rule with its assertion and fault (rows 49 to 66).
+
+12.3 RTL freeze
+---------------
+
+The RTL of release 2.1 is frozen at commit 1242ba5. Its logic last changed
+at 9627940, and the two later commits changed an assertion and a comment.
+Synthesis at SS against the 833.3 ps grade gives 66,827 cells (66,819
+standard cells and the eight SRAMs), 12,546 registers and 9,708.8 um2 of
+standard cells, 7.3 um2 more than release 2.0. The floorplan reads 51.7% of
+the free area against 50% within 2 points. Every later change to the RTL
+must give its reason as section 8.4 says.
