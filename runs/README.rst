@@ -89,8 +89,11 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 42  869b0f2   GDS with the clock gates,    +36.2      0.0          +13.0     1,324      0        not read
               recovery and part of the
               tree change, sign-off power
-43  RELEASE   GDS of release 2.1, sign-    +36.6      0.0          +14.1     832        0        24,203
-              off of both grades
+43  5b93689   GDS of release 2.1, sign-    +36.6      0.0          +14.1     832        0        24,203
+              off of both grades with
+              --record
+44  5b93689   power and IR drop over the   +36.6      0.0          +14.1     832        0        24,203
+              stripes of run 43's layout
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -161,7 +164,7 @@ The records are:
 * the release 2.0 clock tree, trials on run 29's netlist: clock_tree_2_0.rst
 * runs 29 to 34, release 2.0: release_2_0.rst, and for run 32's sign-off
   timing worst_paths.rst (937.5 ps) and worst_paths_1200.rst (833.3 ps)
-* runs 35 to 37 and 42 to 43, the power breakdown and release 2.1:
+* runs 35 to 37 and 42 to 44, the power breakdown and release 2.1:
   power_2_1.rst
 * runs 38 to 40, the power estimate and the recovery stage:
   power_recovery.rst
@@ -187,6 +190,9 @@ congestion_run21_first.png gcells listed after the first global route   10_grt_c
                            of run 21, by tracks used over capacity      ``make congestion-map RUN=21``
 congestion_run21.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
                            21, by tracks used over capacity             ``make congestion-map RUN=21``
+route_run43.png            routed layout of run 43 with signal wiring   final.def, ``make route-picture``
+congestion_run43.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
+                           43, by tracks used over capacity             ``make congestion-map RUN=43``
 congestion_run41_first.png gcells listed after the first global route   10_grt_congestion_first.rpt, 10_grt.def,
                            of run 41, by tracks used over capacity      ``make congestion-map RUN=41``
 congestion_run41.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
