@@ -1280,8 +1280,8 @@ from the standard cells, 3.74 mW of 35.22 mW at 937.5 ps and 4.43 mW of
 38.83 mW at 833.3 ps. The breakdown of release 2.0's layout by unit and
 cell class (``make power-breakdown``) put 6.0 mW at 937.5 ps in the 4,205
 registers that no gate stopped, 1.17 mW of it in the skew table alone and
-2.32 mW in rs_ingress, and 5.1 mW of them in the phases outside the
-stripes (run record "Power of release 2.1").
+2.32 mW in rs_ingress. Outside the stripes they drew 5.1 mW, the largest
+class there (run record "Power of release 2.1").
 
 12.2 Changes
 ------------
