@@ -94,6 +94,9 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               --record
 44  5b93689   power and IR drop over the   +36.6      0.0          +14.1     832        0        24,203
               stripes of run 43's layout
+45  5b93689   release run from a clean     +36.6      0.0          +14.1     832        0        24,203
+              clone, sign-off of both
+              grades and views
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -164,7 +167,7 @@ The records are:
 * the release 2.0 clock tree, trials on run 29's netlist: clock_tree_2_0.rst
 * runs 29 to 34, release 2.0: release_2_0.rst, and for run 32's sign-off
   timing worst_paths.rst (937.5 ps) and worst_paths_1200.rst (833.3 ps)
-* runs 35 to 37 and 42 to 44, the power breakdown and release 2.1:
+* runs 35 to 37 and 42 to 45, the power breakdown and release 2.1:
   power_2_1.rst
 * runs 38 to 40, the power estimate and the recovery stage:
   power_recovery.rst

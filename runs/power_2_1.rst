@@ -5,7 +5,7 @@
    ============================================================================
 
 =====================================
- Power of release 2.1, runs 35 to 44
+ Power of release 2.1, runs 35 to 45
 =====================================
 
 Release 2.1 must bring the sign-off's power figure of the workload run, at
@@ -44,6 +44,8 @@ Run Commit    Content
 43  5b93689   release 2.1's layout, full sign-off of both configurations
               with --record
 44  5b93689   the power and ir checks over the stripes of run 43's layout
+45  5b93689   the release run: ``make signoff SIGNOFF_ARGS=--release`` in a
+              clean clone with the lock beside it, then ``make views``
 === ========= ==================================================================
 
 2 Breakdown of release 2.0
@@ -146,8 +148,12 @@ command gave::
 The goals check failed only on the pending rows of the two power goals,
 which the run had met ("nothing fails under the pending row
 rs_encoder:goals:power_mw: remove the row"). The rows were removed at
-5b93689, with the recorded figures, and the release run repeats the
-sign-off on that commit from a clean clone. The own checks passed 7 of 7
+5b93689, with the recorded figures. The release run 45 repeated the
+sign-off on that commit from a clean clone: the routed database came out
+byte for byte as in run 43 (12_final.odb, sha256 d474645bd1de), both
+configurations gave SIGNOFF PASS with 30 checks each (goals 5 of 5, faults
+11 of 11, record 16 of 16) at 83.344 and 92.493 mW, and the own checks
+passed 7 of 7 at both periods. The own checks passed 7 of 7
 at both periods. Run 44 gave 94.75 mW over the stripes at 937.5 ps and
 106.51 mW at 833.3 ps, with a static drop of 1.78% and 2.00% on VDD.
 
