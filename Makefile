@@ -604,6 +604,46 @@ $(ECO_CELLS): $(ECO_DIR)/cells.sha256
 -include tools/eco.mk
 
 # ----------------------------------------------------------------------------
+# Sources of release 2.2.1
+# ----------------------------------------------------------------------------
+
+# The patches in eco/ change copies of rtl/, tb/ and the extra bench in
+# $(ECO_DIR), so that rtl/ and tb/ stay as release 2.2 has them. Each patch
+# applies with patch -p1 from the project's root.
+ECO_PATCHES       := $(sort $(wildcard eco/*.patch))
+ECO_EXTRA_SOURCES := tests/rs_encoder_extra_tb.sv
+ECO_RTL_FILES     := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_TB_FILES      := $(addprefix $(ECO_DIR)/,$(TB_FILES))
+ECO_EXTRA_FILES   := $(addprefix $(ECO_DIR)/,$(ECO_EXTRA_SOURCES))
+
+.PHONY: eco-sources eco-sim eco-sim-extra
+
+eco-sources: $(ECO_DIR)/sources.applied
+
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(TB_FILES) $(ECO_EXTRA_SOURCES) $(ECO_PATCHES),patch --version | head -1)
+
+$(ECO_DIR)/sources.applied: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	cp $(TB_FILES) $(ECO_DIR)/tb/
+	cp $(ECO_EXTRA_SOURCES) $(ECO_DIR)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	touch $@
+
+# The benches of release 2.2.1 on its RTL, in build folders of their own
+eco-sim: $(ECO_DIR)/sources.applied
+	$(MAKE) --no-print-directory sim BUILD=$(ECO_DIR)/design RTL_FILES="$(ECO_RTL_FILES)" \
+	  TB_FILES="$(ECO_TB_FILES)" $(if $(ECO_SIM_TESTS),SIM_TESTS="$(ECO_SIM_TESTS)")
+
+eco-sim-extra: $(ECO_DIR)/sources.applied
+	$(MAKE) --no-print-directory sim-extra BUILD=$(ECO_DIR)/design RTL_FILES="$(ECO_RTL_FILES)" \
+	  EXTRA_FILES="$(ECO_EXTRA_FILES)" $(if $(ECO_EXTRA_RUNS),EXTRA_RUNS="$(ECO_EXTRA_RUNS)")
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
