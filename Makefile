@@ -587,8 +587,10 @@ eco:
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-layout
 
-eco-synth:
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)
+# The patched RTL goes through the synthesis of release 2.2, script and
+# settings alike, and its netlist is the reference of the ECO's equivalence.
+eco-synth: $(ECO_DIR)/sources.applied
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-cells: $(ECO_CELLS)
 
