@@ -606,6 +606,42 @@ $(ECO_CELLS): $(ECO_DIR)/cells.sha256
 -include tools/eco.mk
 
 # ----------------------------------------------------------------------------
+# Masks of the ECO
+# ----------------------------------------------------------------------------
+
+# The ECO's GDS against the start's, layer by layer. Only the masks of the
+# route's layers (V1 to M4) may differ in a metal-only change, so any other
+# layer fails the target.
+KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+ECO_LAYOUT       := $(ECO_DIR)/layout
+ECO_MASK_LAYERS  := V1,M2,V2,M3,V3,M4
+ECO_MASK_CASE    := tests/cases/masks_before.gds tests/cases/masks_after_upper.gds
+
+.PHONY: eco-masks eco-masks-case
+
+define mask_compare
+	$(KLAYOUT_PYTHON) scripts/mask_compare.py --before $(1) --after $(2) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow $(ECO_MASK_LAYERS)
+endef
+
+eco-masks: $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT)/final.gds
+	@mkdir -p $(ECO_LAYOUT)/reports
+	@$(call mask_compare,$(LAYOUT_DIR)/final.gds,$(ECO_LAYOUT)/final.gds) > $(ECO_LAYOUT)/reports/masks.rpt; \
+	status=$$?; cat $(ECO_LAYOUT)/reports/masks.rpt; exit $$status
+
+# The case moves an M5 wire and a V4 via and adds a via whose M1 pad lies
+# inside a cell's pin. It must fail on V4 and M5 and on nothing else.
+eco-masks-case:
+	@mkdir -p $(ECO_DIR)
+	@$(call mask_compare,$(word 1,$(ECO_MASK_CASE)),$(word 2,$(ECO_MASK_CASE))) > $(ECO_DIR)/masks_case.log 2>&1; \
+	status=$$?; cat $(ECO_DIR)/masks_case.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  masks: 5 layers differ, 2 beyond the allowed: V4 M5$$" $(ECO_DIR)/masks_case.log; then \
+	  echo "pass  mask comparison failed the case as it must"; \
+	else \
+	  echo "FAIL  mask comparison did not fail the case on V4 and M5 (exit $$status)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Sources of release 2.2.1
 # ----------------------------------------------------------------------------
 

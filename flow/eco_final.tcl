@@ -1,26 +1,27 @@
 # ============================================================================
 # eco_final.tcl
-# ECO fill, supply connections and final views
+# ECO timing on extracted wires and final views
 # ============================================================================
 
-set stage_input eco_2_route
+set stage_input eco_4_read
 set stage_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
 # ----------------------------------------------------------------------------
-# Fill
+# Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_stage eco_5_final
 
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 
-save_stage eco_3_final
+# Fill and supply connections come from the start as they are, since no
+# cell is added, moved or removed.
+save_stage eco_5_final
 write_def $results_dir/final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $results_dir/final.v
 puts "wrote $results_dir/final.def and final.v"

@@ -1,77 +1,66 @@
 # ============================================================================
 # eco_route.tcl
-# ECO detailed route of the touched nets
+# Route of the touched nets among held wiring
 # ============================================================================
 
-set stage_input eco_1_place
-set stage_corners {slow fast}
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock $min_clock_layer-$max_routing_layer
-set places_before [dict create]
-foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [$inst getLocation]
-}
+set platform_dir $::env(PLATFORM_DIR)
+set reports_dir  $::env(REPORTS_DIR)
+file mkdir $reports_dir
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Scratch design
 # ----------------------------------------------------------------------------
 
-# The router keeps the released wires and routes the nets that the ECO
-# left without wires. A rerouted net can break an antenna rule again, so
-# bridges are repaired and the router runs again, up to three times.
-set drc_report $reports_dir/eco_route_drc.rpt
-detailed_route -output_drc $drc_report \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_end_iter $drt_end_iterations -verbose 1
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports_dir/eco_route_antenna.rpt]
-set round 0
-while {$antennas > 0 && $violations == 0 && [incr round] <= 3} {
-  puts "antenna round $round: $antennas violations"
-  repair_antennas -jumper_only
-  detailed_route -output_drc $drc_report \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter $drt_end_iterations -verbose 1
-  set violations [detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $reports_dir/eco_route_antenna.rpt]
+# The session starts from the held DEF, in which every net but the touched
+# and new ones is special wiring. The router's database of the layout
+# crashes in this step, so it is never read here.
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+read_lef $platform_dir/lef/$sram_master.lef
+read_def $::env(ECO_HELD_DEF)
+set block [ord::get_db_block]
 
-set moved 0
-dict for {name place} $places_before {
-  if {[[$block findInst $name] getLocation] ne $place} {
-    incr moved
+set routed_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr routed_nets
   }
 }
-puts "cells moved by routing: $moved"
-
-# ----------------------------------------------------------------------------
-# Timing on extracted wires
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-report_stage eco_route
-set report [open $reports_dir/eco_route_timing.rpt w]
-foreach scene {slow fast} {
-  with_output_to_variable text {
-    report_checks -path_delay min_max -to [get_pins {u_regs.response_*/D}] -scenes $scene -digits 1 }
-  puts $report $text
+puts "nets to route: $routed_nets"
+if {$routed_nets == 0} {
+  error "the held DEF has no net to route"
 }
-close $report
 
-save_stage eco_2_route
+# ----------------------------------------------------------------------------
+# Global and detailed route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
+set_routing_layers -clock $eco_bottom_layer-$eco_top_layer
+global_route -verbose
+
+set drc_report $reports_dir/eco_route_drc.rpt
+detailed_route -output_drc $drc_report \
+  -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
+  -droute_end_iter $eco_drt_end_iterations -verbose 1
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports_dir/eco_route_antenna.rpt]
+
+write_def $::env(ECO_ROUTED_DEF)
 
 set report [open $reports_dir/eco_route_counts.rpt w]
-foreach line [list "router violations  $violations" "antenna violations $antennas" "cells moved        $moved"] {
+foreach line [list "nets routed        $routed_nets" "router violations  $violations" \
+                   "antenna violations $antennas"] {
   puts $line
   puts $report $line
 }
 close $report
 if {$violations > 0} {
-  error "detailed route left $violations violations, listed in $drc_report"
-}
-if {$moved > 0} {
-  error "$moved cells moved in routing"
+  error "the held-wiring route left $violations violations, listed in $drc_report"
 }
