@@ -567,43 +567,34 @@ integration-budgets-check-case:
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# An ECO synthesizes rtl/ apart, in $(ECO_DIR), and copies the whole fan-in
-# cones of the registers that ECO_REGISTERS names from that netlist into the
-# routed database of $(BUILD); every other cell stays where it is, and the
-# ECO stages place, repair and route only what is new. Release 1.1 was made
-# so (its commit holds the patches and its sign-off configuration).
+# Release 2.2.1 is made as an ECO on release 2.2's routed database. The
+# patched RTL is synthesized apart, in $(ECO_DIR), as the reference of the
+# equivalence check. The layout stages (tools/eco.mk) derive the change from
+# the database by query, map it onto spare cells, and route the touched nets
+# among the held wiring of every other net. Release 1.1's ECO, which added
+# cells, is rebuilt from its own commit.
 ECO_DIR           := build/eco
-ECO_REGISTERS     ?=
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_CELLS         := $(ECO_DIR)/eco_cells.tcl
-ECO_LEFS          := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                     $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+ECO_LAYOUT        := $(ECO_DIR)/layout
 
-.PHONY: eco eco-synth eco-cells
+.PHONY: eco eco-synth
 
 eco:
-	@test -n "$(ECO_REGISTERS)" || { echo "eco: name the changed registers with ECO_REGISTERS=..."; exit 1; }
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-masks
 
 # The patched RTL goes through the synthesis of release 2.2, script and
 # settings alike, and its netlist is the reference of the ECO's equivalence.
 eco-synth: $(ECO_DIR)/sources.applied
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
-eco-cells: $(ECO_CELLS)
-
-$(ECO_DIR)/cells.sha256: FORCE
-	$(call content_stamp,$@,$(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/final.v scripts/eco_cones.py,\
-	  echo "registers $(ECO_REGISTERS)")
-
-$(ECO_CELLS): $(ECO_DIR)/cells.sha256
-	$(PYTHON) scripts/eco_cones.py --new $(ECO_SYNTH_NETLIST) \
-	  --database $(LAYOUT_DIR)/final.v $(addprefix --lef ,$(ECO_LEFS)) \
-	  $(addprefix --registers ,$(ECO_REGISTERS)) --out $@
-
+# The synthesis of the patched RTL runs with BUILD=$(ECO_DIR), whose layout
+# folder is the ECO's, so the ECO's recipes stay out of that run.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 -include tools/eco.mk
+endif
 
 # ----------------------------------------------------------------------------
 # Masks of the ECO
@@ -613,7 +604,6 @@ $(ECO_CELLS): $(ECO_DIR)/cells.sha256
 # route's layers (V1 to M4) may differ in a metal-only change, so any other
 # layer fails the target.
 KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
-ECO_LAYOUT       := $(ECO_DIR)/layout
 ECO_MASK_LAYERS  := V1,M2,V2,M3,V3,M4
 ECO_MASK_CASE    := tests/cases/masks_before.gds tests/cases/masks_after_upper.gds
 
@@ -639,6 +629,24 @@ eco-masks-case:
 	  echo "pass  mask comparison failed the case as it must"; \
 	else \
 	  echo "FAIL  mask comparison did not fail the case on V4 and M5 (exit $$status)"; exit 1; \
+	fi
+
+# The case moves a wire of a net that the touched list does not name, next
+# to a touched net that changed its pins. It must fail on that net alone.
+ECO_UNTOUCHED_CASE := tests/cases/untouched_start.def tests/cases/untouched_moved_wire.def
+
+.PHONY: eco-untouched-case
+
+eco-untouched-case:
+	@mkdir -p $(ECO_DIR)
+	@$(PYTHON) scripts/eco_untouched.py --start $(word 1,$(ECO_UNTOUCHED_CASE)) \
+	  --final $(word 2,$(ECO_UNTOUCHED_CASE)) --nets tests/cases/untouched_nets.txt \
+	  > $(ECO_DIR)/untouched_case.log 2>&1; status=$$?; cat $(ECO_DIR)/untouched_case.log; \
+	if [ $$status -eq 1 ] && grep -q "^  untouched net net_b differs$$" $(ECO_DIR)/untouched_case.log \
+	    && grep -q "^FAIL  untouched: 1 differences" $(ECO_DIR)/untouched_case.log; then \
+	  echo "pass  untouched check failed the case as it must"; \
+	else \
+	  echo "FAIL  untouched check did not fail the case on net_b alone (exit $$status)"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

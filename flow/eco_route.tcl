@@ -45,11 +45,20 @@ set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
 set_routing_layers -clock $eco_bottom_layer-$eco_top_layer
 global_route -verbose
 
+# A call that stops with violations left is followed by another from its
+# result, which often clears the last few between neighbouring spare pins.
 set drc_report $reports_dir/eco_route_drc.rpt
-detailed_route -output_drc $drc_report \
-  -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
-  -droute_end_iter $eco_drt_end_iterations -verbose 1
-set violations [detailed_route_num_drvs]
+set pass 0
+while {1} {
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
+    -droute_end_iter $eco_drt_end_iterations -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "route pass $pass: $violations violations"
+  if {$violations == 0 || [incr pass] >= $eco_drt_passes} {
+    break
+  }
+}
 set antennas [check_antennas -report_file $reports_dir/eco_route_antenna.rpt]
 
 write_def $::env(ECO_ROUTED_DEF)

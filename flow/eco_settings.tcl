@@ -12,3 +12,54 @@
 set eco_bottom_layer       M2
 set eco_top_layer          M4
 set eco_drt_end_iterations 64
+set eco_drt_passes         3
+
+# ----------------------------------------------------------------------------
+# Change of release 2.2.1
+# ----------------------------------------------------------------------------
+
+# CONTROL bit 1 clears every counter and bit 2+n counter n alone. The clear
+# terms enter the counters from the pending register and from bit 1 of the
+# ring node's held request data, whose bits 2 to 6 are the selects.
+set eco_pending_register   u_regs.clear_pending_q
+set eco_select_register    {u_ring.request_data[%d]}
+set eco_select_bits        {1 2 3 4 5 6}
+set eco_counters           {0 1 2 3 4}
+set eco_counter_pattern    {^u_regs\.gen_counter\[(\d+)\]\.}
+
+# A larger cone means the netlist is not the one this change was made for.
+set eco_cone_limit         1000
+
+# ----------------------------------------------------------------------------
+# Repair with spares
+# ----------------------------------------------------------------------------
+
+# Rounds of slew, load and hold repair before the stage gives up, the
+# buffer masters preferred for each, the hold margin of the route stages,
+# and the slowest sink slew (ps at SS) that a new net may have.
+set eco_repair_rounds      4
+set eco_strong_buffer      BUFx6f*
+set eco_hold_buffer        BUFx2_*
+set eco_hold_margin        10
+set eco_slew_target        120
+
+# ----------------------------------------------------------------------------
+# Spare functions
+# ----------------------------------------------------------------------------
+
+# Cells that serve a function with their other inputs left on the tie-low
+# net, as {function {master pin map} ...}: AOI21 with B low is a NAND2 of
+# A1 and A2, OAI21 with A2 low a NAND2 of A1 and B, XNOR2 with B low an
+# inverter and XOR2 with B low a buffer.
+set eco_function_cells {
+  NAND2 {NAND2 {A A B B} AOI21 {A A1 B A2} AOI22 {A A1 B A2} OAI21 {A A1 B B} OAI22 {A A1 B B1}}
+  NOR2  {NOR2 {A A B B}}
+  AND2  {AND2 {A A B B}}
+  OR2   {OR2 {A A B B}}
+  INV   {INV {A A} XNOR2 {A A}}
+  BUF   {BUF {A A} XOR2 {A A}}
+}
+
+# Weight of each function in the choice between De Morgan forms, from how
+# many cells of a cluster serve it (6 NAND2, 4 INV, 2 NOR2, 1 AND2, 1 OR2).
+set eco_function_weights   {NAND2 1.3 INV 1.5 NOR2 2.0 AND2 3.0 OR2 3.0}

@@ -56,8 +56,8 @@ run sdc_grades   make sdc-grades-check sdc-grades-check-case integration-budgets
 # breakdown and hold buffer count on the cases they must refuse
 run power_tools  make stripe-configs-check power-breakdown-cases hold-buffers-case
 
-# The ECO's mask comparison on the case it must fail
-run eco_masks    make eco-masks-case
+# The ECO's mask comparison and untouched-net check on the cases they must fail
+run eco_checks   make eco-masks-case eco-untouched-case
 
 # Both grades' benches, the extra bench through coverage at each period, and
 # the mutants once, since the RTL is one

@@ -3,13 +3,19 @@
 # Holds every other net's wiring as special wiring
 # ============================================================================
 
-"""Write the scratch DEF of the ECO route.
+"""Write the pruned and the scratch DEF of the ECO route.
 
-Every net that is not to be routed moves to SPECIALNETS, and its regular
-wiring becomes special wiring of the same shapes: each segment a rectangle
-with its width and end extensions, each RECT patch a rectangle, each via the
-same via at the same point. The router then sees them as fixed shapes and
-lays only the nets that stay in NETS, which lose their old wiring.
+Nets that only lost pins keep their wiring but for the branches that led to
+those pins: the via onto each lost pin goes, then every wire or via left
+touching at most one other shape, until none is left. The pruned DEF holds
+the patched DEF with those nets cut back.
+
+In the scratch DEF every net that is not to be routed moves to SPECIALNETS,
+and its regular wiring becomes special wiring of the same shapes: each
+segment a rectangle with its width and end extensions, each RECT patch a
+rectangle, each via the same via at the same point. The router then sees
+them as fixed shapes and lays only the new nets and the nets that gained
+pins, which stay in NETS.
 """
 
 import argparse
@@ -202,6 +208,172 @@ def via_layer_map(lef_path, def_vias):
     return lookup
 
 
+def via_shapes(lef_path, def_vias):
+    """Metal rectangles of each via by layer, relative to its origin."""
+    shapes = {}
+    via = None
+    layer = None
+    units = 1000
+    with open(lef_path) as lef:
+        for raw in lef:
+            words = raw.split("#")[0].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "DATABASE" and len(words) >= 3 and words[1] == "MICRONS":
+                units = int(float(words[2]))
+            elif words[0] == "VIA" and len(words) >= 2:
+                via, layer = words[1], None
+                shapes[via] = []
+            elif via and words[0] == "LAYER":
+                layer = words[1]
+            elif via and layer and words[0] == "RECT" and not layer.startswith("V"):
+                box = [round(float(value) * units) for value in words[1:5]]
+                shapes[via].append((layer, *box))
+            elif words[0] == "END" and len(words) == 2 and words[1] == via:
+                via = None
+    for line in def_vias:
+        match = re.match(r"\s*- (\S+) ", line)
+        if match and " RECT " in line:
+            shapes[match.group(1)] = [
+                (layer, int(x1), int(y1), int(x2), int(y2))
+                for layer, x1, y1, x2, y2 in re.findall(
+                    r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if not layer.startswith("V")]
+    return shapes
+
+
+def element_shapes(line, state, widths, extensions, vias):
+    """Metal rectangles of one wiring line, and whether it is a pin via."""
+    statement = re.sub(r"^\s*(\+ ROUTED|NEW)\s+", "", line.strip().rstrip(";").strip())
+    rects, placed = shapes([f"+ ROUTED {statement}"], None, widths, extensions, {})
+    result = list(rects)
+    pin_via = False
+    for name, x, y in placed:
+        if name not in vias:
+            raise WiringError(f"via {name} has no shapes")
+        for layer, x1, y1, x2, y2 in vias[name]:
+            result.append((layer, x + x1, y + y1, x + x2, y + y2))
+            if layer == "M1":
+                pin_via = True
+    return result, pin_via, bool(placed), " RECT " in statement
+
+
+def touching(first, second):
+    for layer, x1, y1, x2, y2 in first:
+        for other, u1, v1, u2, v2 in second:
+            if layer == other and x1 <= u2 and u1 <= x2 and y1 <= v2 and v1 <= y2:
+                return True
+    return False
+
+
+def idle_via(index, elements, neighbours):
+    """A via that touches kept metal on one of its layers alone, and whose
+    neighbours hold together without it, joins nothing and would leave a pad
+    under the minimum area."""
+    layers = {box[0] for box in elements[index][0]}
+    touched = set()
+    for other in neighbours[index]:
+        for layer in layers:
+            mine = [box for box in elements[index][0] if box[0] == layer]
+            if touching(mine, elements[other][0]):
+                touched.add(layer)
+    if len(touched) > 1:
+        return False
+    members = sorted(neighbours[index])
+    if not members:
+        return True
+    reached = {members[0]}
+    front = [members[0]]
+    while front:
+        current = front.pop()
+        for other in members:
+            if other not in reached and touching(elements[current][0], elements[other][0]):
+                reached.add(other)
+                front.append(other)
+    return len(reached) == len(members)
+
+
+def prune(text, boxes, widths, extensions, vias):
+    """Statement with the branches to the lost pins cut, or None when the
+    wiring is not one element a line."""
+    lines = text.rstrip("\n").split("\n")
+    starts = [index for index, line in enumerate(lines) if line.strip().startswith("+ ROUTED")]
+    if len(starts) != 1 or any(" ROUTED " in line for line in lines[:starts[0]]):
+        return None
+    head = "\n".join(lines[:starts[0]])
+    body = lines[starts[0]:]
+    elements = []
+    for line in body:
+        if line.strip().startswith("+") and not line.strip().startswith("+ ROUTED"):
+            return None
+        elements.append(element_shapes(line, None, widths, extensions, vias))
+
+    neighbours = [set() for _ in elements]
+    for index in range(len(elements)):
+        for other in range(index + 1, len(elements)):
+            if touching(elements[index][0], elements[other][0]):
+                neighbours[index].add(other)
+                neighbours[other].add(index)
+
+    # Only what loses a neighbour is looked at again, so a stub that the
+    # router left in the released wiring stays as it is.
+    alive = set(range(len(elements)))
+    queue = []
+    for index, (shapes_, pin_via, is_via, patch) in enumerate(elements):
+        if pin_via:
+            cut = [box for box in shapes_ if box[0] == "M1"][0]
+            x = (cut[1] + cut[3]) // 2
+            y = (cut[2] + cut[4]) // 2
+            if any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in boxes):
+                queue.append(index)
+    while queue:
+        index = queue.pop()
+        if index not in alive:
+            continue
+        alive.discard(index)
+        for other in neighbours[index]:
+            neighbours[other].discard(index)
+            if other not in alive:
+                continue
+            shapes_, pin_via, is_via, patch = elements[other]
+            if not pin_via and len(neighbours[other]) <= (0 if patch else 1):
+                queue.append(other)
+            elif is_via and not pin_via and idle_via(other, elements, neighbours):
+                queue.append(other)
+    # Kept lines stay as written, but for the keyword of the first and the
+    # end of the statement.
+    kept = [re.sub(r"\s*;\s*$", "", body[index]) if index == len(body) - 1 else body[index]
+            for index in sorted(alive)]
+    if not kept:
+        return head + " ;\n"
+    kept[0] = re.sub(r"^(\s*)NEW ", r"\1+ ROUTED ", kept[0])
+    kept[-1] = kept[-1].rstrip() + " ;"
+    return "\n".join([head] + kept) + "\n"
+
+
+def strip_wiring(text):
+    """Statement without its wiring, for a net that is routed again whole."""
+    name, connections, attributes, wiring = split_statement(text)
+    if not wiring:
+        return text
+    return " ".join([f"    - {name}", connections] + attributes + [";\n"])
+
+
+def read_nets_file(path):
+    kinds = {}
+    boxes = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "lost":
+                boxes.setdefault(words[1], []).append(tuple(int(value) for value in words[3:7]))
+            else:
+                kinds[words[0]] = words[1] if len(words) > 1 else "route"
+    return kinds, boxes
+
+
 def net_statements(lines):
     statement = []
     for line in lines:
@@ -216,13 +388,23 @@ def net_statements(lines):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--route-nets", required=True, help="file of net names, one a line")
+    parser.add_argument("--nets", required=True,
+                        help="touched nets as NAME KIND (new, gain or lose), and lost pin boxes")
     parser.add_argument("--lef", required=True, help="technology LEF")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--pruned", required=True, help="patched DEF with the losing nets cut back")
+    parser.add_argument("--out", required=True, help="scratch DEF of the route")
+    parser.add_argument("--route-list", required=True, help="nets that the route lays, one a line")
+    parser.add_argument("--reroute", help="losing nets to route again whole, one a line")
     args = parser.parse_args()
 
-    with open(args.route_nets) as handle:
-        route = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    kinds, boxes = read_nets_file(args.nets)
+    if args.reroute:
+        with open(args.reroute) as handle:
+            for line in handle:
+                if line.split() and line.split()[0] in kinds:
+                    kinds[line.split()[0]] = "gain"
+    route = {name for name, kind in kinds.items() if kind in ("new", "gain", "route")}
+    losing = {name for name, kind in kinds.items() if kind == "lose"}
     with open(args.def_file) as handle:
         lines = handle.readlines()
 
@@ -241,17 +423,34 @@ def main():
         if "NONDEFAULTRULES" in marks else {}
     via_layers = via_layer_map(args.lef, lines[marks["VIAS"] + 1:marks["END VIAS"]] if "VIAS" in marks else [])
 
+    via_metal = via_shapes(args.lef, lines[marks["VIAS"] + 1:marks["END VIAS"]] if "VIAS" in marks else [])
     held = []
     routed = []
+    pruned_lines = list(lines[:marks["NETS"] + 1])
     found = set()
     held_rects = 0
     held_vias = 0
+    pruned_count = 0
     for text in net_statements(lines[marks["NETS"] + 1:marks["END NETS"]]):
+        name = text.split()[1]
+        if name in losing:
+            found.add(name)
+            cut = prune(text, boxes.get(name, []), widths, extensions, via_metal)
+            if cut is None:
+                print(f"net {name}: wiring is not one shape a line, so it is routed again whole")
+                route.add(name)
+            else:
+                removed = text.count("\n") - cut.count("\n")
+                print(f"net {name}: {removed} wiring lines cut back to {len(boxes.get(name, []))} lost pins")
+                text = cut
+                pruned_count += 1
+        if name in route:
+            text = strip_wiring(text)
+        pruned_lines.append(text)
         name, connections, attributes, wiring = split_statement(text)
         if name in route:
             found.add(name)
-            kept = [part for part in attributes if part.split()[1] != "NONDEFAULTRULE"]
-            routed.append(" ".join([f"    - {name}", connections] + kept + [";\n"]))
+            routed.append(text)
             continue
         rule = None
         for part in attributes:
@@ -264,7 +463,11 @@ def main():
         held_vias += len(vias)
         held.append(special_statement(name, connections, attributes, rects, vias, via_layers))
 
-    missing = sorted(route - found)
+    pruned_lines.extend(lines[marks["END NETS"]:])
+    with open(args.pruned, "w") as out:
+        out.writelines(pruned_lines)
+
+    missing = sorted((route | losing) - found)
     if missing:
         raise WiringError(f"{len(missing)} nets to route are not in the DEF: {' '.join(missing[:5])}")
 
@@ -279,9 +482,13 @@ def main():
         out.writelines(routed)
         out.writelines(lines[marks["END NETS"]:])
 
+    with open(args.route_list, "w") as out:
+        out.writelines(f"{name}\n" for name in sorted(route))
+
     print(f"held nets     {len(held)}")
     print(f"held shapes   {held_rects} wires, {held_vias} vias")
     print(f"nets to route {len(routed)}")
+    print(f"nets cut back {pruned_count}")
 
 
 if __name__ == "__main__":

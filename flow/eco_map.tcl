@@ -1,0 +1,1170 @@
+# ============================================================================
+# eco_map.tcl
+# Counter clear change mapped onto spare cells
+# ============================================================================
+
+set stage_input eco_0_start
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
+
+set nets_file   $results_dir/eco_1_map_nets.txt
+set spares_file $::env(ECO_SPARES)
+set plan_only   [expr {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)}]
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc stop {message} {
+  error "eco map: $message"
+}
+
+# Register instance by its RTL name, which synthesis keeps with a suffix
+proc register_inst {name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    set instance_name [plain [$inst getName]]
+    if {$instance_name eq $name || [string first "$name\$" $instance_name] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    stop "[llength $found] instances of register $name, 1 expected"
+  }
+  return [lindex $found 0]
+}
+
+proc output_iterms {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+proc output_net {inst} {
+  foreach iterm [output_iterms $inst] {
+    if {[$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_clock_gate {inst} {
+  global clock_gate_cells
+  foreach pattern $clock_gate_cells {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_storage {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [is_clock_gate $inst] || [$master isBlock]}]
+}
+
+# Function of a gate master, for example NOR2 of NOR2x1_ASAP7_75t_SL
+proc gate_function {master_name} {
+  if {![regexp {^([A-Z]+[0-9]*)x} $master_name -> function]} {
+    stop "no function in master name $master_name"
+  }
+  return $function
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Registers of the change
+# ----------------------------------------------------------------------------
+
+# A source's net carries the register's value, or its complement on QN.
+proc register_source {name} {
+  set inst [register_inst $name]
+  set outputs {}
+  foreach iterm [output_iterms $inst] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $outputs] != 1} {
+    stop "register $name drives [llength $outputs] nets, 1 expected"
+  }
+  set iterm [lindex $outputs 0]
+  set inverted [expr {[[$iterm getMTerm] getName] eq "QN"}]
+  return [list inst $inst net [[$iterm getNet] getName] polarity $inverted]
+}
+
+set pending_source [register_source $eco_pending_register]
+set select_sources {}
+foreach bit $eco_select_bits {
+  dict set select_sources $bit [register_source [format $eco_select_register $bit]]
+}
+set clear_bit [lindex $eco_select_bits 0]
+set pending_net [dict get $pending_source net]
+set clear_net   [dict get $select_sources $clear_bit net]
+set pending_inst_name [[dict get $pending_source inst] getName]
+puts "pending register [plain $pending_inst_name] on net $pending_net"
+puts "clear bit register [plain [[dict get $select_sources $clear_bit inst] getName]] on net $clear_net"
+
+# ----------------------------------------------------------------------------
+# Cone and groups
+# ----------------------------------------------------------------------------
+
+# A sink belongs to counter n when it is a register or clock gate of that
+# counter, to the pending group when it is the pending register's D, and to
+# the rest otherwise. Scan pins keep their nets.
+proc clock_gate_counter {inst} {
+  global eco_counter_pattern
+  set counters {}
+  set front [list [output_net $inst]]
+  set seen {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[regexp $eco_counter_pattern [plain [$sink getName]] -> counter]} {
+        lappend counters $counter
+      } elseif {![is_storage $sink] && [llength [output_iterms $sink]] == 1} {
+        lappend front [output_net $sink]
+      }
+    }
+  }
+  return [lsort -unique $counters]
+}
+
+proc sink_group {iterm} {
+  global eco_counter_pattern pending_inst_name
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {$pin in {SI SE}} {
+    return rest
+  }
+  if {[$inst getName] eq $pending_inst_name} {
+    return [expr {$pin eq "D" ? "pending" : "rest"}]
+  }
+  if {[regexp $eco_counter_pattern [plain [$inst getName]] -> counter]} {
+    return counter$counter
+  }
+  if {[is_clock_gate $inst]} {
+    set counters [clock_gate_counter $inst]
+    if {[llength $counters] > 1} {
+      stop "clock gate [$inst getName] clocks counters $counters"
+    }
+    if {[llength $counters] == 1} {
+      return counter[lindex $counters 0]
+    }
+  }
+  return rest
+}
+
+set cone {}
+set cone_driver [dict create]
+set front [list $pending_net $clear_net]
+while {[llength $front]} {
+  set net [$block findNet [lindex $front 0]]
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_storage $inst] || [dict exists $cone_driver [$inst getName]]} {
+      continue
+    }
+    if {[llength [output_iterms $inst]] != 1} {
+      stop "gate [$inst getName] in the cone has [llength [output_iterms $inst]] outputs"
+    }
+    dict set cone_driver [$inst getName] [[output_net $inst] getName]
+    lappend cone [$inst getName]
+    lappend front [[output_net $inst] getName]
+  }
+  if {[llength $cone] > $eco_cone_limit} {
+    stop "the cone of the clear terms passes $eco_cone_limit gates"
+  }
+}
+set cone_net [dict create]
+dict for {name net} $cone_driver {
+  dict set cone_net $net $name
+}
+
+# Groups that each gate reaches, from the sinks back
+array set reach {}
+proc gate_reach {name} {
+  global reach block cone_driver
+  if {[info exists reach($name)]} {
+    return $reach($name)
+  }
+  set groups {}
+  set net [$block findNet [dict get $cone_driver $name]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[dict exists $cone_driver [$sink getName]]} {
+      set groups [concat $groups [gate_reach [$sink getName]]]
+    } else {
+      lappend groups [sink_group $iterm]
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    lappend groups rest
+  }
+  set reach($name) [lsort -unique $groups]
+  return $reach($name)
+}
+
+set reached {}
+foreach name $cone {
+  set reached [concat $reached [gate_reach $name]]
+}
+set reached [lsort -unique $reached]
+set counter_groups {}
+foreach counter $eco_counters {
+  lappend counter_groups counter$counter
+}
+foreach group [concat $counter_groups pending] {
+  if {$group ni $reached} {
+    stop "the cone of the clear terms does not reach $group"
+  }
+}
+
+# Topological order, sources first
+set order {}
+array set visited {}
+proc visit {name} {
+  global visited order block cone_driver
+  if {[info exists visited($name)]} {
+    return
+  }
+  set visited($name) 1
+  foreach iterm [[$block findNet [dict get $cone_driver $name]] getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [dict exists $cone_driver [$sink getName]]} {
+      visit [$sink getName]
+    }
+  }
+  set order [linsert $order 0 $name]
+}
+foreach name $cone {
+  visit $name
+}
+
+set shared 0
+foreach name $order {
+  if {[llength $reach($name)] > 1} {
+    incr shared
+  }
+}
+puts "cone: [llength $cone] gates, $shared reach more than one group"
+
+set sum_x 0
+set sum_y 0
+foreach name $cone {
+  lassign [center [$block findInst $name]] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set eco_center [list [expr {$sum_x / [llength $cone]}] [expr {$sum_y / [llength $cone]}]]
+
+# ----------------------------------------------------------------------------
+# Versions of the cone
+# ----------------------------------------------------------------------------
+
+# Each gate keeps its cell for one group: the rest if it reaches them, else
+# the group that keeps the cell of a gate driving it, so that chains of
+# buffers stay whole, else the group with most sinks on its net. The other
+# groups get the gate's function as a signal: buffers and inverters fold
+# into it, two-input gates become AND or OR of their inputs, and anything
+# else becomes a copy.
+proc sink_count {name group} {
+  global block cone_driver reach
+  set count 0
+  foreach iterm [[$block findNet [dict get $cone_driver $name]] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[dict exists $cone_driver [$sink getName]]} {
+      if {$group in $reach([$sink getName])} {
+        incr count
+      }
+    } elseif {[sink_group $iterm] eq $group} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc input_nets {name} {
+  global block
+  set inputs {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  return $inputs
+}
+
+set owner [dict create]
+foreach name $order {
+  if {"rest" in $reach($name)} {
+    dict set owner $name rest
+    continue
+  }
+  set best {}
+  foreach {pin net} [input_nets $name] {
+    if {[dict exists $cone_net $net]} {
+      set driver_owner [dict get $owner [dict get $cone_net $net]]
+      if {$driver_owner in $reach($name)} {
+        set best $driver_owner
+        break
+      }
+    }
+  }
+  set best_count -1
+  foreach group [expr {$best eq "" ? $reach($name) : {}}] {
+    set count [sink_count $name $group]
+    if {$count > $best_count} {
+      set best $group
+      set best_count $count
+    }
+  }
+  dict set owner $name $best
+}
+
+# Signals are {net NAME polarity P} for a net carrying the value XOR P, or
+# {gate ID} for a two-input gate that is placed once its polarity is asked
+# for, or {not SIGNAL}.
+set gates [dict create]
+set gate_count 0
+set cells {}
+set inverters [dict create]
+set new_net_count 0
+
+set new_nets [dict create]
+proc new_net_name {} {
+  global new_net_count new_nets
+  incr new_net_count
+  dict set new_nets eco_net_$new_net_count 1
+  return eco_net_$new_net_count
+}
+
+proc new_cell {function inputs} {
+  global cells
+  set output [new_net_name]
+  lappend cells [list function $function inputs $inputs output $output]
+  return $output
+}
+
+proc make_gate {op first second} {
+  global gates gate_count
+  incr gate_count
+  dict set gates $gate_count [dict create op $op inputs [list $first $second] net {} polarity {}]
+  return [list gate $gate_count]
+}
+
+proc invert {signal} {
+  if {[lindex $signal 0] eq "net"} {
+    return [list net [dict get $signal net] polarity [expr {1 - [dict get $signal polarity]}]]
+  }
+  if {[lindex $signal 0] eq "not"} {
+    return [lindex $signal 1]
+  }
+  return [list not $signal]
+}
+
+# Extra inverters that asking for a signal at this polarity would take
+proc ask_cost {signal polarity} {
+  global gates
+  switch [lindex $signal 0] {
+    net {
+      global new_nets
+      set relative [expr {$polarity ^ [dict get $signal polarity]}]
+      if {[dict exists $new_nets [dict get $signal net]]} {
+        return $relative
+      }
+      if {[low_equivalent [dict get $signal net] $relative] ne ""} {
+        return 0
+      }
+      if {[low_equivalent [dict get $signal net] [expr {1 - $relative}]] ne ""} {
+        return 1
+      }
+      return [expr {$relative ? 1.5 : 0.5}]
+    }
+    not {
+      return [ask_cost [lindex $signal 1] [expr {1 - $polarity}]]
+    }
+    gate {
+      set gate [dict get $gates [lindex $signal 1]]
+      if {[dict get $gate net] eq "" || [dict get $gate polarity] == $polarity} {
+        return 0
+      }
+      return 1
+    }
+  }
+}
+
+proc inverted_net {net} {
+  global inverters
+  if {![dict exists $inverters $net]} {
+    dict set inverters $net [new_cell INV [list A $net]]
+  }
+  return [dict get $inverters $net]
+}
+
+# Highest routing layer of a net's wiring, 0 without wiring
+proc top_layer {net} {
+  global top_layers
+  set name [$net getName]
+  if {[dict exists $top_layers $name]} {
+    return [dict get $top_layers $name]
+  }
+  set top 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+        set top [$layer getRoutingLevel]
+      }
+    }
+  }
+  dict set top_layers $name $top
+  return $top
+}
+set top_layers [dict create]
+set eco_top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
+
+# Nets that carry the same signal through buffers and inverters, as
+# {net polarity} with the polarity against the given net. Nets of cone gates
+# that change function are left out.
+proc single_input_function {inst} {
+  if {[is_storage $inst]} {
+    return ""
+  }
+  set function [gate_function [[$inst getMaster] getName]]
+  return [expr {$function in {BUF INV} ? $function : ""}]
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc changes_function {inst} {
+  global owner
+  return [expr {[dict exists $owner [$inst getName]] && [dict get $owner [$inst getName]] ne "rest"}]
+}
+
+proc equivalent_nets {name} {
+  global block eco_cone_limit
+  set net [$block findNet $name]
+  set polarity 0
+  while {1} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || [single_input_function $driver] eq "" || [changes_function $driver]} {
+      break
+    }
+    set input [lindex [input_nets [$driver getName]] 1]
+    if {[single_input_function $driver] eq "INV"} {
+      set polarity [expr {1 - $polarity}]
+    }
+    set net [$block findNet $input]
+  }
+  set found [dict create [$net getName] $polarity]
+  set front [list [$net getName]]
+  while {[llength $front] && [dict size $found] < $eco_cone_limit} {
+    set current [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [[$block findNet $current] getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [single_input_function $sink] eq "" || [changes_function $sink]} {
+        continue
+      }
+      set output [[output_net $sink] getName]
+      if {[dict exists $found $output]} {
+        continue
+      }
+      set flip [expr {[single_input_function $sink] eq "INV" ? 1 : 0}]
+      dict set found $output [expr {[dict get $found $current] ^ $flip}]
+      lappend front $output
+    }
+  }
+  set relative [dict get $found $name]
+  set result {}
+  dict for {other other_polarity} $found {
+    lappend result [list $other [expr {$other_polarity ^ $relative}]]
+  }
+  return $result
+}
+
+# A new pin on a net lets the route lay that net again on M2 to M4 alone, so
+# a net with wiring above them is replaced by an equivalent net without,
+# the one whose driver stands nearest the change, where there is one.
+proc usable_net {name relative} {
+  global new_nets
+  if {[dict exists $new_nets $name]} {
+    return [expr {$relative ? [inverted_net $name] : $name}]
+  }
+  set found [low_equivalent $name $relative]
+  if {$found ne ""} {
+    return $found
+  }
+  set found [low_equivalent $name [expr {1 - $relative}]]
+  if {$found ne ""} {
+    return [inverted_net $found]
+  }
+  return [expr {$relative ? [inverted_net $name] : $name}]
+}
+
+# Nets that only reach scan inputs carry hold buffers of the chains.
+proc functional_sinks {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ni {SI SE}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Equivalent net at the relative polarity whose wiring stays on the route's
+# layers, or none
+proc low_equivalent {name relative} {
+  global block eco_top_level eco_center
+  set net [$block findNet $name]
+  if {$relative == 0 && [top_layer $net] <= $eco_top_level} {
+    return $name
+  }
+  set best {}
+  set best_distance Inf
+  foreach candidate [equivalent_nets $name] {
+    lassign $candidate other other_polarity
+    set other_net [$block findNet $other]
+    if {$other_polarity != $relative || [top_layer $other_net] > $eco_top_level} {
+      continue
+    }
+    set driver [driver_inst $other_net]
+    if {$driver eq "NULL" || [llength [$other_net getBTerms]] || ![functional_sinks $other_net]} {
+      continue
+    }
+    lassign [center $driver] x y
+    set distance [expr {abs($x - [lindex $eco_center 0]) + abs($y - [lindex $eco_center 1])}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Net that carries the signal's value XOR polarity
+proc ask {signal polarity} {
+  global gates
+  switch [lindex $signal 0] {
+    net {
+      return [usable_net [dict get $signal net] [expr {$polarity ^ [dict get $signal polarity]}]]
+    }
+    not {
+      return [ask [lindex $signal 1] [expr {1 - $polarity}]]
+    }
+    gate {
+      set id [lindex $signal 1]
+      set gate [dict get $gates $id]
+      if {[dict get $gate net] eq ""} {
+        place_gate $id $polarity
+        set gate [dict get $gates $id]
+      }
+      if {[dict get $gate polarity] == $polarity} {
+        return [dict get $gate net]
+      }
+      return [inverted_net [dict get $gate net]]
+    }
+  }
+}
+
+# AND or OR of two inputs. Inputs come true or complemented and the output
+# at either polarity, and De Morgan picks the cell: AND of true inputs is
+# AND2 (NAND2 complemented), AND of complemented inputs is NOR2 (OR2
+# complemented), and OR the other way. Of the four, the one with the least
+# weight of cells wins, inverters that the inputs or the output then need
+# included, so that the scarce cells of a cluster are spared.
+proc place_gate {id polarity} {
+  global gates eco_function_weights
+  set gate [dict get $gates $id]
+  lassign [dict get $gate inputs] first second
+  set table {AND,0,0 AND2 AND,0,1 NAND2 AND,1,0 NOR2 AND,1,1 OR2
+             OR,0,0 OR2 OR,0,1 NOR2 OR,1,0 NAND2 OR,1,1 AND2}
+  set inverter [dict get $eco_function_weights INV]
+  set best {}
+  set best_cost Inf
+  foreach input_polarity {0 1} {
+    foreach output_polarity [list $polarity [expr {1 - $polarity}]] {
+      set function [dict get $table [dict get $gate op],$input_polarity,$output_polarity]
+      set cost [expr {$inverter * ([ask_cost $first $input_polarity] + [ask_cost $second $input_polarity]
+        + ($output_polarity != $polarity)) + [dict get $eco_function_weights $function]}]
+      if {$cost < $best_cost} {
+        set best [list $input_polarity $output_polarity $function]
+        set best_cost $cost
+      }
+    }
+  }
+  lassign $best input_polarity output_polarity function
+  set net [new_cell $function [list A [ask $first $input_polarity] B [ask $second $input_polarity]]]
+  dict set gates $id net $net
+  dict set gates $id polarity $output_polarity
+}
+
+# Source signals of each group. The clear bit of counter n is replaced by
+# the OR of it and the counter's own select bit, the pending register by its
+# AND with that mask, and the pending group takes the OR of every bit.
+proc register_signal {source} {
+  return [list net [dict get $source net] polarity [dict get $source polarity]]
+}
+
+set source_signal [dict create]
+set masks {}
+foreach counter $eco_counters {
+  set select [register_signal [dict get $select_sources [expr {$clear_bit + 1 + $counter}]]]
+  set mask [make_gate OR [register_signal [dict get $select_sources $clear_bit]] $select]
+  lappend masks $mask
+  set group counter$counter
+  dict set source_signal $group $clear_net \
+    [expr {[dict get $select_sources $clear_bit polarity] ? [invert $mask] : $mask}]
+  set pending [make_gate AND [register_signal $pending_source] $mask]
+  dict set source_signal $group $pending_net \
+    [expr {[dict get $pending_source polarity] ? [invert $pending] : $pending}]
+}
+while {[llength $masks] > 1} {
+  set next {}
+  foreach {first second} $masks {
+    lappend next [expr {$second eq "" ? $first : [make_gate OR $first $second]}]
+  }
+  set masks $next
+}
+set any_select [lindex $masks 0]
+dict set source_signal pending $clear_net \
+  [expr {[dict get $select_sources $clear_bit polarity] ? [invert $any_select] : $any_select}]
+dict set source_signal pending $pending_net [register_signal $pending_source]
+
+# Signal of a net in a group
+proc net_signal {net group} {
+  global source_signal cone_net owner versions
+  if {$group eq "rest"} {
+    return [list net $net polarity 0]
+  }
+  if {[dict exists $source_signal $group $net]} {
+    return [dict get $source_signal $group $net]
+  }
+  if {[dict exists $cone_net $net]} {
+    return [dict get $versions [dict get $cone_net $net] $group]
+  }
+  return [list net $net polarity 0]
+}
+
+
+set versions [dict create]
+foreach name $order {
+  set function [gate_function [[[$block findInst $name] getMaster] getName]]
+  set inputs [input_nets $name]
+  foreach group $reach($name) {
+    if {$group eq "rest"} {
+      continue
+    }
+    if {[dict get $owner $name] eq $group} {
+      dict set versions $name $group [list net [dict get $cone_driver $name] polarity 0]
+      continue
+    }
+    set signals {}
+    foreach {pin net} $inputs {
+      lappend signals [net_signal $net $group]
+    }
+    switch $function {
+      BUF   { set signal [lindex $signals 0] }
+      INV   { set signal [invert [lindex $signals 0]] }
+      AND2  { set signal [make_gate AND {*}$signals] }
+      OR2   { set signal [make_gate OR {*}$signals] }
+      NAND2 { set signal [invert [make_gate AND {*}$signals]] }
+      NOR2  { set signal [invert [make_gate OR {*}$signals]] }
+      default {
+        set copy_inputs {}
+        foreach {pin net} $inputs signal $signals {
+          lappend copy_inputs $pin [ask $signal 0]
+        }
+        set signal [list net [new_cell $function $copy_inputs] polarity 0]
+      }
+    }
+    dict set versions $name $group $signal
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pin moves
+# ----------------------------------------------------------------------------
+
+# Every sink of a cone or source net goes to its group's version, and every
+# kept gate's inputs to its own group's versions.
+set moves {}
+set source_nets [list $pending_net $clear_net]
+foreach net [concat $source_nets [dict keys $cone_net]] {
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[dict exists $cone_driver [$sink getName]]} {
+      set group [dict get $owner [$sink getName]]
+    } else {
+      set group [sink_group $iterm]
+    }
+    set signal [net_signal $net $group]
+    if {$group eq "rest" || $signal eq [list net $net polarity 0]} {
+      continue
+    }
+    set target [ask $signal 0]
+    if {$target ne $net} {
+      lappend moves [list [$sink getName] [[$iterm getMTerm] getName] $net $target]
+    }
+  }
+}
+puts "pins moved: [llength $moves], new cells: [llength $cells]"
+
+set needed [dict create]
+foreach cell $cells {
+  dict incr needed [dict get $cell function]
+}
+dict for {function count} $needed {
+  puts [format "needed %-6s %3d" $function $count]
+}
+if {$plan_only} {
+  foreach move $moves {
+    puts "move [plain [lindex $move 0]]/[lindex $move 1] from [lindex $move 2] to [lindex $move 3]"
+  }
+  foreach cell $cells {
+    puts "cell [dict get $cell function] [dict get $cell inputs] -> [dict get $cell output]"
+  }
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# A spare is free while its output is open and its inputs are on a tie net.
+set free [dict create]
+set spare_place [dict create]
+set spare_cluster [dict create]
+# Spares that an earlier route could not reach are left out.
+set avoided {}
+if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+  set handle [open $::env(ECO_AVOID)]
+  set avoided [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+set spare_handle [open $spares_file]
+while {[gets $spare_handle line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name master cluster region x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    stop "spare $name of $spares_file is not in the layout"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    stop "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[is_storage $inst] || [output_net $inst] ne "NULL" || $name in $avoided} {
+    continue
+  }
+  dict set spare_place $name [center $inst]
+  dict set spare_cluster $name $cluster
+  dict lappend free [gate_function $master] $name
+}
+close $spare_handle
+if {[dict size $spare_place] == 0} {
+  stop "no free spare gate in $spares_file"
+}
+
+# The free spare nearest a point that serves a function, as {name pin map
+# distance}. A cell of the function itself is taken before one that serves
+# it with inputs left low, within a 2 um margin, and a master matching
+# prefer within a margin of half the distance and 2 um.
+proc take_spare {function x y {prefer {}}} {
+  global free spare_place block eco_function_cells dbu
+  if {![dict exists $eco_function_cells $function]} {
+    stop "no spare serves function $function"
+  }
+  set best {}
+  set best_cost Inf
+  foreach {native pins} [dict get $eco_function_cells $function] {
+    foreach name [expr {[dict exists $free $native] ? [dict get $free $native] : {}}] {
+      lassign [dict get $spare_place $name] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      set cost $distance
+      if {$native ne $function} {
+        set cost [expr {$cost + 2 * $dbu}]
+      }
+      if {$prefer ne "" && ![string match $prefer [[[$block findInst $name] getMaster] getName]]} {
+        set cost [expr {$cost * 1.5 + 2 * $dbu}]
+      }
+      if {$cost < $best_cost} {
+        set best [list $name $pins [expr {$distance / double($dbu)}] $native]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    stop "no free spare left for function $function"
+  }
+  lassign $best name pins distance native
+  dict set free $native [lsearch -all -inline -not -exact [dict get $free $native] $name]
+  return [list $name $pins $distance]
+}
+
+proc mean_place {places} {
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+
+# Cells are placed from the sinks back, each on the free spare nearest the
+# mean of its sinks.
+set sink_places [dict create]
+foreach move $moves {
+  lassign $move inst_name pin from target
+  dict lappend sink_places $target [center [$block findInst $inst_name]]
+}
+for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
+  set cell [lindex $cells $index]
+  set output [dict get $cell output]
+  if {![dict exists $sink_places $output]} {
+    stop "new net $output has no sink"
+  }
+  lassign [mean_place [dict get $sink_places $output]] target_x target_y
+  lassign [take_spare [dict get $cell function] $target_x $target_y] spare pins distance
+  lset cells $index [dict merge $cell [dict create spare $spare pins $pins distance $distance]]
+  foreach {pin net} [dict get $cell inputs] {
+    dict lappend sink_places $net [dict get $spare_place $spare]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Rewiring
+# ----------------------------------------------------------------------------
+
+# Nets that gain a pin are routed again whole, so their wiring goes. Nets
+# that only lose pins keep theirs, cut back later where it led to a lost pin.
+set gained [dict create]
+set lost [dict create]
+proc pin_box {iterm} {
+  set box [$iterm getBBox]
+  return [list [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Spares and their tie nets are dont_touch, which holds for every edit, so
+# the mark is lifted for the move and set again after it.
+proc move_pin {iterm target} {
+  global block gained lost new_nets
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set net [$block findNet $target]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $target]
+  }
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    dict lappend lost [$old getName] [pin_box $iterm]
+    $iterm disconnect
+  }
+  if {![dict exists $new_nets $target]} {
+    dict set gained $target 1
+  }
+  $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+foreach cell $cells {
+  set inst [$block findInst [dict get $cell spare]]
+  foreach {pin net} [dict get $cell inputs] {
+    move_pin [$inst findITerm [dict get $cell pins $pin]] $net
+  }
+  set output [lindex [output_iterms $inst] 0]
+  move_pin $output [dict get $cell output]
+}
+foreach move $moves {
+  lassign $move inst_name pin from target
+  move_pin [[$block findInst $inst_name] findITerm $pin] $target
+}
+
+
+# ----------------------------------------------------------------------------
+# Slew and load of the new wiring
+# ----------------------------------------------------------------------------
+
+# Wires are estimated from placement. A net over its slew or load limit, or
+# with a sink slower than the slew target, gets a spare buffer in front of
+# the half of its sinks farthest from the driver, strong buffers first, and
+# is checked again. The target keeps the new paths, which cross from the
+# ring node into the counters within one core_clk period, as fast as the
+# released ones.
+proc violating_nets {names} {
+  global eco_slew_target
+  set violating [dict create]
+  foreach name $names {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $eco_slew_target} {
+        dict set violating $name 1
+      }
+    }
+  }
+  foreach scene {slow fast} {
+    with_output_to_variable text {
+      report_check_types -max_slew -max_capacitance -violators -scenes $scene
+    }
+    foreach line [split $text "\n"] {
+      if {![string match "*VIOLATED*" $line] && ![regexp {\s-[0-9.]+\s*$} $line]} {
+        continue
+      }
+      set pins [get_pins -quiet [lindex $line 0]]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects $pins]]
+      if {$net in $names} {
+        dict set violating $net 1
+      }
+    }
+  }
+  return [dict keys $violating]
+}
+
+proc sink_iterms {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set repairs {}
+proc insert_buffer {net sinks prefer purpose} {
+  global block repairs dbu
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  lassign [take_spare BUF $x $y $prefer] spare pins distance
+  set inst [$block findInst $spare]
+  set output [new_net_name]
+  move_pin [$inst findITerm [dict get $pins A]] [$net getName]
+  move_pin [lindex [output_iterms $inst] 0] $output
+  foreach iterm $sinks {
+    move_pin $iterm $output
+  }
+  lappend repairs [list spare $spare function BUF purpose $purpose net $output distance $distance]
+  return $output
+}
+
+proc checked_nets {} {
+  global new_nets gained
+  return [concat [dict keys $new_nets] [dict keys $gained]]
+}
+
+set repair_round 0
+while {1} {
+  estimate_parasitics -placement
+  set violating [violating_nets [checked_nets]]
+  puts "slew and load round $repair_round: [llength $violating] nets over their limits"
+  if {[llength $violating] == 0} {
+    break
+  }
+  if {[incr repair_round] > $eco_repair_rounds} {
+    stop "nets still over their slew or load limits: $violating"
+  }
+  foreach name $violating {
+    set net [$block findNet $name]
+    set driver [driver_inst $net]
+    lassign [center $driver] driver_x driver_y
+    set ranked {}
+    foreach iterm [sink_iterms $net] {
+      lassign [center [$iterm getInst]] x y
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    set far {}
+    foreach entry [lrange $ranked 0 [expr {max(0, [llength $ranked] / 2 - 1)}]] {
+      lappend far [lindex $entry 1]
+    }
+    insert_buffer $net $far $eco_strong_buffer "slew or load of $name"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Hold on the new paths
+# ----------------------------------------------------------------------------
+
+# Endpoints that the change feeds, held to the flow's margin at the fast
+# corner with a spare buffer each where they miss it.
+proc changed_endpoints {} {
+  set endpoints {}
+  foreach name [checked_nets] {
+    foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock] == 0} {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+        if {$inst ne "NULL" && [is_storage $inst]} {
+          lappend endpoints $pin
+        }
+      }
+    }
+  }
+  return $endpoints
+}
+
+set hold_round 0
+while {1} {
+  estimate_parasitics -placement
+  set short {}
+  set worst Inf
+  foreach pin [changed_endpoints] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack ne "" && $slack < $eco_hold_margin} {
+      lappend short $pin
+    }
+  }
+  puts [format "hold round %d: worst changed endpoint %.1f ps, %d under %.1f ps" $hold_round $worst \
+    [llength $short] $eco_hold_margin]
+  if {[llength $short] == 0} {
+    break
+  }
+  if {[incr hold_round] > $eco_repair_rounds} {
+    stop "[llength $short] changed endpoints still short of hold"
+  }
+  foreach pin $short {
+    set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin name]]
+    insert_buffer [$iterm getNet] [list $iterm] $eco_hold_buffer "hold of [get_full_name $pin]"
+  }
+}
+
+foreach name [dict keys $gained] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $reports_dir/eco_1_map_spares.rpt w]
+set by_function [dict create]
+set by_cluster [dict create]
+foreach entry [concat $cells $repairs] {
+  set spare [dict get $entry spare]
+  set function [dict get $entry function]
+  set cluster [dict get $spare_cluster $spare]
+  set net [expr {[dict exists $entry output] ? [dict get $entry output] : [dict get $entry net]}]
+  set purpose [expr {[dict exists $entry purpose] ? [dict get $entry purpose] : "logic"}]
+  set master [[[$block findInst $spare] getMaster] getName]
+  puts $report [format "%-24s %-6s %-22s %-4s %6.2f um  %-12s %s" $spare $function $master $cluster \
+    [dict get $entry distance] $net $purpose]
+  dict incr by_function $function
+  dict lappend by_cluster $cluster $function
+}
+puts $report ""
+foreach function [lsort [dict keys $by_function]] {
+  puts $report [format "function %-6s %3d" $function [dict get $by_function $function]]
+}
+foreach cluster [lsort [dict keys $by_cluster]] {
+  puts $report [format "cluster  %-6s %3d  %s" $cluster [llength [dict get $by_cluster $cluster]] \
+    [lsort [dict get $by_cluster $cluster]]]
+}
+close $report
+
+# Touched nets for the route: new and gaining nets are routed whole, and
+# nets that only lose pins keep their wiring but for the branches to those
+# pins, whose boxes are listed.
+set handle [open $nets_file w]
+puts $handle "# net kind, then lost pins with their boxes for the nets that only lose pins"
+foreach name [lsort [dict keys $new_nets]] {
+  puts $handle "$name new"
+}
+foreach name [lsort [dict keys $gained]] {
+  if {![dict exists $new_nets $name]} {
+    puts $handle "$name gain"
+  }
+}
+set lose_only 0
+foreach name [lsort [dict keys $lost]] {
+  if {[dict exists $new_nets $name] || [dict exists $gained $name]} {
+    continue
+  }
+  puts $handle "$name lose"
+  foreach box [dict get $lost $name] {
+    puts $handle "lost $name $box"
+  }
+  incr lose_only
+}
+close $handle
+
+puts "spares used: [expr {[llength $cells] + [llength $repairs]}] ([llength $cells] logic, [llength $repairs] buffers)"
+dict for {function count} $by_function {
+  puts [format "spares %-6s %3d" $function $count]
+}
+puts "nets new: [dict size $new_nets], gaining pins: [expr {[dict size $gained] - [llength [dict keys [dict filter $gained script {name value} {dict exists $new_nets $name}]]]}], only losing pins: $lose_only"
+puts "pins moved: [llength $moves]"
+
+foreach line [scene_slacks] {
+  puts $line
+}
+save_stage eco_1_map
