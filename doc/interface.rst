@@ -221,7 +221,7 @@ read as 0 and are ignored on write. The map is given below.
 =========== ========= ====== ============ ===========================================
 Address     Name      Access Reset        Content
 =========== ========= ====== ============ ===========================================
-0x00        CONTROL   RW     0x00000000   enable, clear_counters
+0x00        CONTROL   RW     0x00000000   enable, clear_counters, clear_counter
 0x01        CODE      RW     0x00000820   k, m
 0x02        STATUS    RO     0x00000001   idle, enable, stripe_open
 0x03        STRIPES   RO     0x00000000   stripes closed at ingress
@@ -243,6 +243,10 @@ Register    Bits    Field            Meaning
 =========== ======= ================ =====================================================
 CONTROL     0       enable           1 lets new stripes start
 CONTROL     1       clear_counters   writing 1 clears all five counters, reads 0
+CONTROL     [6:2]   clear_counter    release 2.2.1: writing 1 to bit 2+n clears
+                                     counter n alone (n = 0 to 4: STRIPES, BEATS,
+                                     PARITY, ERRORS, STALLS), reads 0. Releases
+                                     2.2 and earlier ignore these bits on write.
 CODE        [5:0]   k                data shards, 1 to 48
 CODE        [12:8]  m                parity shards, 4, 8 or 16
 STATUS      0       idle             no stripe open, no column held, all parity sent
@@ -252,7 +256,11 @@ STATUS      2       stripe_open      a stripe has started and its tlast beat has
 =========== ======= ================ =====================================================
 
 A write of CONTROL sets enable from bit 0 every time, so a write that only
-clears the counters must repeat the current enable value. Clearing enable
+clears counters must repeat the current enable value. In release 2.2.1 a
+write may set bit 1 and any of bits [6:2] together: the counters cleared
+are all five if bit 1 is set, else those whose bit is set. A write with
+bits [6:1] at 0 clears none, and one with bits [6:2] at 0 behaves as in
+release 2.2 and earlier. Clearing enable
 takes effect at the next stripe boundary. An open stripe is still accepted
 to its end, and s_axis_tready then stays 0 while enable is 0. Setting
 enable again before the boundary has no visible effect. stripe_open stays 1
@@ -264,8 +272,9 @@ A valid code has 1 <= k <= 48, m in {4, 8, 16} and k + m <= 64.
 4.3 Counters
 ------------
 
-Each counter is 32 bits wide, wraps, and is cleared by a core reset and by
-clear_counters. A ring reset leaves the counters as they are. The events
+Each counter is 32 bits wide, wraps, and is cleared by a core reset, by
+clear_counters and, in release 2.2.1, by its own clear_counter bit. A ring
+reset leaves the counters as they are. The events
 counted are given below.
 
 =========== ===================================================================
@@ -280,9 +289,21 @@ STALLS      core_clk cycle out of reset with s_axis_tvalid 1 and
 =========== ===================================================================
 
 A beat with tlast that ends the discarding after a framing error is counted
-in BEATS only, since the stripe was already counted at the error. When
-clear_counters and a counted event fall in the same core_clk cycle, the
-clear wins and the event is not counted.
+in BEATS only, since the stripe was already counted at the error. When a
+clear of a counter (clear_counters, or its clear_counter bit in release
+2.2.1) and a counted event of that counter fall in the same core_clk
+cycle, the clear wins and the event is not counted. A counter that a write
+does not clear counts on unchanged.
+
+The per-counter clear of release 2.2.1 serves a driver that measures
+throughput and stalls over windows of its own choosing while it keeps
+ERRORS and STRIPES as running totals from reset, which it compares with
+its own count of handled errors. Clearing ERRORS after handling an error
+could lose the next one: a clear write reaches the core at least one ring
+round trip after the read that saw the count, and an error in between
+would be cleared unseen while STRIPES counted it. Such a driver clears
+BEATS, PARITY and STALLS (bits 3, 4 and 6) at the start of each window and
+never clears ERRORS or STRIPES.
 
 4.4 Skew table
 --------------
