@@ -133,12 +133,13 @@ $(SIM_DIR)/sim.passed: $(SIM_DIR)/sim.sha256
 
 # The second bench of the same top, with the runs and seeds of its sign-off
 # entry. The core_clk period can be set, for example 0.8333 for the 1.2 GHz
-# grade.
+# grade, and EXTRA_PLUSARGS adds to every run (+ring_period_ns=3.0).
 EXTRA_DIR       := $(SIM_DIR)/extra
 EXTRA_TOP       := rs_encoder_extra_tb
 EXTRA_FILES     := tests/rs_encoder_extra_tb.sv
 EXTRA_RUNS      ?= ingress:1 egress:2 hazard:3 skew:4 gating:5
 EXTRA_PERIOD_NS ?= 0.9375
+EXTRA_PLUSARGS  ?=
 
 .PHONY: sim-extra
 
@@ -146,7 +147,7 @@ sim-extra: $(EXTRA_DIR)/sim.passed
 
 $(EXTRA_DIR)/sim.sha256: FORCE
 	$(call content_stamp,$@,$(RTL_FILES) $(MODEL_FILES) $(EXTRA_FILES) $(TB_DATA), \
-	  $(POPPY) --version; echo "runs $(EXTRA_RUNS) period $(EXTRA_PERIOD_NS)")
+	  $(POPPY) --version; echo "runs $(EXTRA_RUNS) period $(EXTRA_PERIOD_NS) $(EXTRA_PLUSARGS)")
 
 $(EXTRA_DIR)/sim.passed: $(EXTRA_DIR)/sim.sha256
 	rm -f $@
@@ -154,7 +155,7 @@ $(EXTRA_DIR)/sim.passed: $(EXTRA_DIR)/sim.sha256
 	for run in $(EXTRA_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; \
 	  $(POPPY_SIM) --top $(EXTRA_TOP) --seed $$seed $(EXTRA_FILES) $(RTL_FILES) $(MODEL_FILES) \
-	    -v $(CELL_MODELS) +test=$$test +seed=$$seed +period_ns=$(EXTRA_PERIOD_NS) \
+	    -v $(CELL_MODELS) +test=$$test +seed=$$seed +period_ns=$(EXTRA_PERIOD_NS) $(EXTRA_PLUSARGS) \
 	    > $(EXTRA_DIR)/$$test.log 2>&1; \
 	  status=$$?; \
 	  result=$$(tail -1 $(EXTRA_DIR)/$$test.log); \
