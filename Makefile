@@ -644,6 +644,41 @@ eco-sim-extra: $(ECO_DIR)/sources.applied
 	  EXTRA_FILES="$(ECO_EXTRA_FILES)" $(if $(ECO_EXTRA_RUNS),EXTRA_RUNS="$(ECO_EXTRA_RUNS)")
 
 # ----------------------------------------------------------------------------
+# Bench checks on bad inputs
+# ----------------------------------------------------------------------------
+
+# Each case is a patch in tests/cases applied to a copy of the RTL. The named
+# run must fail, and its log must show the check's own message.
+CHECK_CASE_DIR   := $(BUILD)/check_cases
+
+.PHONY: bench-check-cases
+
+bench-check-cases:
+	@failed=0; \
+	run_case() { \
+	  name=$$1; case_patch=$$2; sources=$$3; expected=$$4; shift 4; \
+	  dir=$(CHECK_CASE_DIR)/$$name; rm -rf $$dir && mkdir -p $$dir && cp -r $$sources $$dir/rtl; \
+	  if ! patch -s -p1 -d $$dir < $$case_patch; then echo "FAIL  $$name: $$case_patch does not apply"; failed=$$((failed + 1)); return; fi; \
+	  $(MAKE) --no-print-directory "$$@" BUILD=$$dir RTL_FILES="$$(ls $$dir/rtl/*.sv | tr '\n' ' ')" \
+	    > $$dir/case.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -rqE "$$expected" $$dir/sim; then \
+	    echo "pass  $$name failed as it must: $$(grep -rhE "$$expected" $$dir/sim | head -1)"; \
+	  else \
+	    echo "FAIL  $$name did not fail on its check (exit $$status), log $$dir/case.log"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	run_case stall_gate_open tests/cases/stall_gate_open.patch rtl \
+	  "clock gate of counter 4 passed an edge with no event and no clear" sim-extra EXTRA_RUNS=gating:5; \
+	run_case product_gate_test_pin tests/cases/product_gate_test_pin.patch rtl \
+	  "test enable of .*u_product_gate.* is 1 with scan_en 0" sim-extra EXTRA_RUNS=gating:5; \
+	run_case context_gate_no_reset tests/cases/context_gate_no_reset.patch rtl \
+	  "clock gate .*u_gate.* passed no edge in reset" sim-extra EXTRA_RUNS=gating:5; \
+	run_case skew_reset_clears tests/cases/skew_reset_clears.patch rtl \
+	  "core reset: read of SKEW word [0-9]+ at the first edge out of reset" sim SIM_TESTS=skew_readback; \
+	echo "bench-check-cases: $$((4 - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -43,6 +43,8 @@ module rs_encoder_extra_tb;
   localparam real RUN_LIMIT_NS        = 400000.0;
   localparam real CODES_LIMIT_NS      = 4000000.0;
   localparam int  ERROR_LIMIT         = 10;
+  localparam int  GATE_LIMIT          = 64;
+  localparam int  CLEAR_TAIL_CYCLES   = 4;
 
   localparam int SINK_FREE   = 0;
   localparam int SINK_RANDOM = 1;
@@ -139,6 +141,7 @@ module rs_encoder_extra_tb;
   int          seed           = 1;
   real         core_period_ns = 0.9375;
   real         run_limit_ns   = RUN_LIMIT_NS;
+  real         ring_half_ns   = RING_HALF_PERIOD_NS;
   logic [31:0] random_state   = 32'h1;
   bit          bench_ready    = 1'b0;
   bit          checks_armed   = 1'b0;
@@ -208,6 +211,23 @@ module rs_encoder_extra_tb;
   int           stripe_start_gap    = -1;
   longint       stripe_start_delay  = 0;
 
+  // Clock gates, each reported by the probe bound into its cell. A counter's
+  // gate may pass an edge for that counter's event of the cycle before, in a
+  // clear's window, or in reset.
+  int           gate_count            = 0;
+  string        gate_name [GATE_LIMIT];
+  int           gate_counter [GATE_LIMIT];
+  bit           gate_pulsed [GATE_LIMIT];
+  bit           counter_event_now [5];
+  bit           counter_event_before [5];
+  int           clear_requests        = 0;
+  logic [4:0]   clear_window_mask     = '0;
+  longint       clear_window_end      = -1;
+  int           core_low_edges        = 0;
+  int           core_high_edges       = 0;
+  longint       counter_edges_checked = 0;
+  longint       reset_edges_checked   = 0;
+
   // Ring requester
   request_t    request_queue [$];
   logic [31:0] read_data_queue [$];
@@ -227,6 +247,8 @@ module rs_encoder_extra_tb;
     $display("checked %0d parity beats and %0d register accesses", parity_index, ring_completions);
     $display("%0d stripes started right after a tlast, %0d BUSY answers, longest ingress stall %0d cycles",
              back_to_back_starts, busy_answers, longest_stall);
+    $display("%0d clock gates probed, %0d counter gate edges and %0d edges in reset checked",
+             gate_count, counter_edges_checked, reset_edges_checked);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -459,7 +481,7 @@ module rs_encoder_extra_tb;
   initial begin : ring_clock
     wait (bench_ready);
     #3.7;
-    forever #(RING_HALF_PERIOD_NS) ring_clk = ~ring_clk;
+    forever #(ring_half_ns) ring_clk = ~ring_clk;
   end
 
   // ==========================================================================
@@ -567,6 +589,8 @@ module rs_encoder_extra_tb;
     int      idle_before;
     if (bench_ready) begin
       core_cycle = core_cycle + 1;
+      core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+      core_high_edges = core_rst_n ? core_high_edges + 1 : 0;
       accepted = s_axis_tvalid && (s_axis_tready === 1'b1);
       sent = (m_axis_tvalid === 1'b1) && m_axis_tready;
 
@@ -650,6 +674,83 @@ module rs_encoder_extra_tb;
       end
       if (longest_stall < current_stall)
         longest_stall = current_stall;
+
+      // Events of this edge reach the counters at the next one
+      counter_event_before = counter_event_now;
+      counter_event_now[0] = accepted && s_axis_tlast;
+      counter_event_now[1] = accepted;
+      counter_event_now[2] = sent;
+      counter_event_now[3] = 1'b0;
+      counter_event_now[4] = s_axis_tvalid && s_axis_tready === 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Clock gate checks
+  // ==========================================================================
+
+  function automatic bit has_text(input string path, input string text);
+    for (int i = 0; i + text.len() <= path.len(); i++)
+      if (path.substr(i, i + text.len() - 1) == text)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int register_gate(input string path);
+    int index;
+    if (gate_count >= GATE_LIMIT) begin
+      fail($sformatf("more than %0d clock gates", GATE_LIMIT));
+      return GATE_LIMIT - 1;
+    end
+    index = gate_count;
+    gate_count = gate_count + 1;
+    gate_name[index] = path;
+    gate_counter[index] = -1;
+    gate_pulsed[index] = 1'b0;
+    for (int n = 0; n < 5; n++)
+      if (has_text(path, $sformatf("gen_counter[%0d].", n)))
+        gate_counter[index] = n;
+    return index;
+  endfunction
+
+  function automatic void gate_edge(input int gate);
+    gate_pulsed[gate] = 1'b1;
+  endfunction
+
+  function automatic void gate_test_pin(input int gate, input logic test_enable);
+    if (bench_ready && test_enable !== scan_en)
+      fail($sformatf("test enable of %s is %b with scan_en %b", gate_name[gate], test_enable, scan_en));
+  endfunction
+
+  // Counters clear on bit 1 of a CONTROL write
+  function automatic logic [4:0] clear_mask(input logic [31:0] data);
+    return {5{data[1]}};
+  endfunction
+
+  // The synchronized reset forces every gate on from the third edge after
+  // core_rst_n falls. Out of reset a counter's gate passes an edge only for
+  // an event of its counter at the edge before, or in the window of a clear.
+  always @(negedge core_clk) begin : gate_checker
+    bit in_reset;
+    int n;
+    if (bench_ready) begin
+      if (clear_requests == 0 && core_cycle > clear_window_end)
+        clear_window_mask = '0;
+      in_reset = core_low_edges >= 4;
+      if (in_reset)
+        reset_edges_checked = reset_edges_checked + 1;
+      for (int gate = 0; gate < gate_count; gate++) begin
+        n = gate_counter[gate];
+        if (in_reset) begin
+          if (!gate_pulsed[gate])
+            fail($sformatf("clock gate %s passed no edge in reset", gate_name[gate]));
+        end else if (n >= 0 && checks_armed && core_high_edges >= 4) begin
+          counter_edges_checked = counter_edges_checked + 1;
+          if (gate_pulsed[gate] && !counter_event_before[n] && !clear_window_mask[n])
+            fail($sformatf("clock gate of counter %0d passed an edge with no event and no clear", n));
+        end
+        gate_pulsed[gate] = 1'b0;
+      end
     end
   end
 
@@ -699,6 +800,10 @@ module rs_encoder_extra_tb;
     if (outstanding.write && flit[45:44] == STATUS_OK && outstanding.address == ADDRESS_CONTROL
         && !outstanding.data[0])
       enable_known_off = 1'b1;
+    if (outstanding.write && outstanding.address == ADDRESS_CONTROL && clear_mask(outstanding.data) != '0) begin
+      clear_requests = clear_requests - 1;
+      clear_window_end = core_cycle + CLEAR_TAIL_CYCLES;
+    end
     if (!outstanding.write)
       read_data_queue.push_back(data);
     outstanding_valid = 1'b0;
@@ -791,6 +896,10 @@ module rs_encoder_extra_tb;
     request_queue.push_back(request);
     if (write && address == ADDRESS_CONTROL && data[0] && expect_status == STATUS_OK)
       enable_known_off = 1'b0;
+    if (write && address == ADDRESS_CONTROL && clear_mask(data) != '0) begin
+      clear_requests = clear_requests + 1;
+      clear_window_mask = clear_window_mask | clear_mask(data);
+    end
 
     // Writes are queued only while no stripe is in flight, so the reference may take them at once
     if (write && address >= ADDRESS_SKEW && expect_status == STATUS_OK)
@@ -1323,6 +1432,21 @@ module rs_encoder_extra_tb;
     check_counters();
   endtask
 
+  // Every counter has its own gate, and the probes must have found them all
+  function automatic void check_gate_census();
+    int found [5];
+    for (int n = 0; n < 5; n++)
+      found[n] = 0;
+    for (int gate = 0; gate < gate_count; gate++)
+      if (gate_counter[gate] >= 0)
+        found[gate_counter[gate]] = found[gate_counter[gate]] + 1;
+    for (int n = 0; n < 5; n++)
+      if (found[n] != 1)
+        fail($sformatf("%0d clock gates found for counter %0d among %0d probed, expected 1", found[n], n, gate_count));
+    if (reset_edges_checked == 0)
+      fail("no edge of the power-on reset was checked at the clock gates");
+  endfunction
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1344,6 +1468,8 @@ module rs_encoder_extra_tb;
       random_state = 32'h1;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.9375;
+    if ($value$plusargs("ring_period_ns=%f", ring_half_ns))
+      ring_half_ns = ring_half_ns / 2.0;
     if (test_name == "every_code")
       run_limit_ns = CODES_LIMIT_NS;
     $timeformat(-9, 3, " ns", 12);
@@ -1364,6 +1490,7 @@ module rs_encoder_extra_tb;
     ring_rst_n = 1'b1;
     repeat (8) @(posedge ring_clk);
     checks_armed = 1'b1;
+    check_gate_census();
 
     load_table(1'b1);
     case (test_name)
@@ -1387,3 +1514,26 @@ module rs_encoder_extra_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Clock gate probe, bound into every ICG cell
+// ============================================================================
+
+module rs_gate_probe (
+  input logic CLK,
+  input logic ENA,
+  input logic SE,
+  input logic GCLK
+);
+
+  int gate = 0;
+
+  initial gate = rs_encoder_extra_tb.register_gate($sformatf("%m"));
+
+  always @(posedge GCLK) rs_encoder_extra_tb.gate_edge(gate);
+
+  always @(negedge CLK) rs_encoder_extra_tb.gate_test_pin(gate, SE);
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R rs_gate_probe u_gate_probe (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
