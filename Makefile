@@ -612,6 +612,8 @@ $(ECO_CELLS): $(ECO_DIR)/cells.sha256
 # applies with patch -p1 from the project's root.
 ECO_PATCHES       := $(sort $(wildcard eco/*.patch))
 ECO_EXTRA_SOURCES := tests/rs_encoder_extra_tb.sv
+ECO_SIM_TESTS     ?= $(SIM_TESTS) counter_clear
+ECO_EXTRA_RUNS    ?= $(EXTRA_RUNS) counter_gates:6
 ECO_RTL_FILES     := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_TB_FILES      := $(addprefix $(ECO_DIR)/,$(TB_FILES))
 ECO_EXTRA_FILES   := $(addprefix $(ECO_DIR)/,$(ECO_EXTRA_SOURCES))
@@ -637,23 +639,24 @@ $(ECO_DIR)/sources.applied: $(ECO_DIR)/sources.sha256
 # The benches of release 2.2.1 on its RTL, in build folders of their own
 eco-sim: $(ECO_DIR)/sources.applied
 	$(MAKE) --no-print-directory sim BUILD=$(ECO_DIR)/design RTL_FILES="$(ECO_RTL_FILES)" \
-	  TB_FILES="$(ECO_TB_FILES)" $(if $(ECO_SIM_TESTS),SIM_TESTS="$(ECO_SIM_TESTS)")
+	  TB_FILES="$(ECO_TB_FILES)" SIM_TESTS="$(ECO_SIM_TESTS)"
 
 eco-sim-extra: $(ECO_DIR)/sources.applied
 	$(MAKE) --no-print-directory sim-extra BUILD=$(ECO_DIR)/design RTL_FILES="$(ECO_RTL_FILES)" \
-	  EXTRA_FILES="$(ECO_EXTRA_FILES)" $(if $(ECO_EXTRA_RUNS),EXTRA_RUNS="$(ECO_EXTRA_RUNS)")
+	  EXTRA_FILES="$(ECO_EXTRA_FILES)" EXTRA_RUNS="$(ECO_EXTRA_RUNS)"
 
 # ----------------------------------------------------------------------------
 # Bench checks on bad inputs
 # ----------------------------------------------------------------------------
 
-# Each case is a patch in tests/cases applied to a copy of the RTL. The named
-# run must fail, and its log must show the check's own message.
+# Each case is a patch in tests/cases applied to a copy of the RTL, rtl/ or
+# release 2.2.1's in $(ECO_DIR)/rtl. The named run must fail, and its log
+# must show the check's own message.
 CHECK_CASE_DIR   := $(BUILD)/check_cases
 
 .PHONY: bench-check-cases
 
-bench-check-cases:
+bench-check-cases: $(ECO_DIR)/sources.applied
 	@failed=0; \
 	run_case() { \
 	  name=$$1; case_patch=$$2; sources=$$3; expected=$$4; shift 4; \
@@ -675,7 +678,13 @@ bench-check-cases:
 	  "clock gate .*u_gate.* passed no edge in reset" sim-extra EXTRA_RUNS=gating:5; \
 	run_case skew_reset_clears tests/cases/skew_reset_clears.patch rtl \
 	  "core reset: read of SKEW word [0-9]+ at the first edge out of reset" sim SIM_TESTS=skew_readback; \
-	echo "bench-check-cases: $$((4 - failed)) passed, $$failed failed"; \
+	run_case counter_gate_all_pending tests/cases/counter_gate_all_pending.patch $(ECO_DIR)/rtl \
+	  "clock gate of counter [0-9] passed an edge with no event and no clear" sim-extra \
+	  EXTRA_FILES=$(ECO_EXTRA_FILES) EXTRA_RUNS=counter_gates:6; \
+	run_case request_data_unheld tests/cases/request_data_unheld.patch $(ECO_DIR)/rtl \
+	  "request data changed in the cycle after a counter clear" sim-extra \
+	  EXTRA_FILES=$(ECO_EXTRA_FILES) EXTRA_RUNS=counter_gates:6 EXTRA_PLUSARGS=+ring_period_ns=3.0; \
+	echo "bench-check-cases: $$((6 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
