@@ -287,6 +287,94 @@ foreach name $cone {
 set eco_center [list [expr {$sum_x / [llength $cone]}] [expr {$sum_y / [llength $cone]}]]
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+proc mean_place {places} {
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+
+# A spare is free while its output is open and its inputs are on a tie net.
+set free [dict create]
+set spare_place [dict create]
+set spare_cluster [dict create]
+set cluster_spares [dict create]
+# Spares that an earlier route could not reach are left out.
+set avoided {}
+if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+  set handle [open $::env(ECO_AVOID)]
+  set avoided [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+set spare_handle [open $spares_file]
+while {[gets $spare_handle line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name master cluster region x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    stop "spare $name of $spares_file is not in the layout"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    stop "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[is_storage $inst] || [output_net $inst] ne "NULL" || $name in $avoided} {
+    continue
+  }
+  dict set spare_place $name [center $inst]
+  dict set spare_cluster $name $cluster
+  dict lappend cluster_spares $cluster $name
+}
+close $spare_handle
+
+# Only clusters whose centre lies within the reach of the cone's centre
+# serve, so that no new path leaves the counters' area for a far cluster.
+set clusters_used {}
+dict for {cluster names} $cluster_spares {
+  lassign [mean_place [lmap name $names {dict get $spare_place $name}]] x y
+  set distance [expr {(abs($x - [lindex $eco_center 0]) + abs($y - [lindex $eco_center 1])) / double($dbu)}]
+  if {$distance <= $eco_cluster_reach} {
+    lappend clusters_used [format "%s %.1f um" $cluster $distance]
+    foreach name $names {
+      dict lappend free [gate_function [[[$block findInst $name] getMaster] getName]] $name
+    }
+  }
+}
+puts "clusters within $eco_cluster_reach um of the cone: [join $clusters_used {, }]"
+
+# Weight of each function in the choice between De Morgan forms, from how
+# many free spares of the serving clusters can take it less the cells of
+# that function already planned
+set function_supply [dict create]
+dict for {function serving} $eco_function_cells {
+  set count 0
+  foreach {native pins} $serving {
+    if {[dict exists $free $native]} {
+      incr count [llength [dict get $free $native]]
+    }
+  }
+  dict set function_supply $function $count
+}
+set function_demand [dict create]
+proc function_weight {function} {
+  global function_supply function_demand
+  set left [expr {[dict get $function_supply $function]
+    - ([dict exists $function_demand $function] ? [dict get $function_demand $function] : 0)}]
+  return [expr {$left > 0 ? 1.0 + 6.0 / $left : 100.0}]
+}
+if {[dict size $free] == 0} {
+  stop "no free spare gate within reach in $spares_file"
+}
+puts "function supply: $function_supply"
+
+# ----------------------------------------------------------------------------
 # Versions of the cone
 # ----------------------------------------------------------------------------
 
@@ -371,7 +459,8 @@ proc new_net_name {} {
 }
 
 proc new_cell {function inputs} {
-  global cells
+  global cells function_demand
+  dict incr function_demand $function
   set output [new_net_name]
   lappend cells [list function $function inputs $inputs output $output]
   return $output
@@ -616,19 +705,19 @@ proc ask {signal polarity} {
 # weight of cells wins, inverters that the inputs or the output then need
 # included, so that the scarce cells of a cluster are spared.
 proc place_gate {id polarity} {
-  global gates eco_function_weights
+  global gates
   set gate [dict get $gates $id]
   lassign [dict get $gate inputs] first second
   set table {AND,0,0 AND2 AND,0,1 NAND2 AND,1,0 NOR2 AND,1,1 OR2
              OR,0,0 OR2 OR,0,1 NOR2 OR,1,0 NAND2 OR,1,1 AND2}
-  set inverter [dict get $eco_function_weights INV]
+  set inverter [function_weight INV]
   set best {}
   set best_cost Inf
   foreach input_polarity {0 1} {
     foreach output_polarity [list $polarity [expr {1 - $polarity}]] {
       set function [dict get $table [dict get $gate op],$input_polarity,$output_polarity]
       set cost [expr {$inverter * ([ask_cost $first $input_polarity] + [ask_cost $second $input_polarity]
-        + ($output_polarity != $polarity)) + [dict get $eco_function_weights $function]}]
+        + ($output_polarity != $polarity)) + [function_weight $function]}]
       if {$cost < $best_cost} {
         set best [list $input_polarity $output_polarity $function]
         set best_cost $cost
@@ -675,7 +764,7 @@ dict set source_signal pending $pending_net [register_signal $pending_source]
 
 # Signal of a net in a group
 proc net_signal {net group} {
-  global source_signal cone_net owner versions
+  global source_signal cone_net owner versions side_provider
   if {$group eq "rest"} {
     return [list net $net polarity 0]
   }
@@ -685,9 +774,72 @@ proc net_signal {net group} {
   if {[dict exists $cone_net $net]} {
     return [dict get $versions [dict get $cone_net $net] $group]
   }
+  if {[dict exists $side_provider $net]} {
+    return [dict get $side_provider $net]
+  }
   return [list net $net polarity 0]
 }
 
+
+# A side input whose wiring rises above the route's layers, with no
+# equivalent net on them, would be laid again whole if a copy took it. A
+# NOR2 or OR2 of the cone that reads it gives it instead: its other input
+# goes to the nearest spare tie-low net, so that its net carries the side
+# input alone, and every group rebuilds the gate's own function.
+set tie_nets {}
+set spare_handle [open $spares_file]
+while {[gets $spare_handle line] >= 0} {
+  if {![string match "#*" $line] && [string match TIELO* [lindex $line 1]]} {
+    set tie [$block findInst [lindex $line 0]]
+    if {$tie ne "NULL" && [output_net $tie] ne "NULL"} {
+      lappend tie_nets [list [[output_net $tie] getName] [center $tie]]
+    }
+  }
+}
+close $spare_handle
+
+set side_provider [dict create]
+set tie_moves {}
+foreach name $order {
+  set function [gate_function [[[$block findInst $name] getMaster] getName]]
+  if {[dict get $owner $name] eq "rest" || $function ni {NOR2 OR2} || [llength $reach($name)] < 2} {
+    continue
+  }
+  set inputs [input_nets $name]
+  foreach {pin net} $inputs {
+    if {[dict exists $cone_net $net] || $net in [list $pending_net $clear_net]
+        || [dict exists $side_provider $net]} {
+      continue
+    }
+    if {[top_layer [$block findNet $net]] <= $eco_top_level
+        || [low_equivalent $net 0] ne "" || [low_equivalent $net 1] ne ""} {
+      continue
+    }
+    lassign [center [$block findInst $name]] x y
+    set best {}
+    set best_distance Inf
+    foreach tie $tie_nets {
+      lassign [lindex $tie 1] tie_x tie_y
+      set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+      if {$distance < $best_distance} {
+        set best [lindex $tie 0]
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    foreach {other_pin other_net} $inputs {
+      if {$other_pin ne $pin} {
+        lappend tie_moves [list $name $other_pin $other_net $best]
+      }
+    }
+    dict set side_provider $net [list net [dict get $cone_driver $name] polarity [expr {$function eq "NOR2"}]]
+    dict set owner $name none
+    puts "side input $net taken from [plain $name] with [lindex [lindex $tie_moves end] 1] on $best"
+    break
+  }
+}
 
 set versions [dict create]
 foreach name $order {
@@ -731,6 +883,7 @@ foreach name $order {
 # Every sink of a cone or source net goes to its group's version, and every
 # kept gate's inputs to its own group's versions.
 set moves {}
+set group_endpoints [dict create]
 set source_nets [list $pending_net $clear_net]
 foreach net [concat $source_nets [dict keys $cone_net]] {
   foreach iterm [[$block findNet $net] getITerms] {
@@ -742,9 +895,15 @@ foreach net [concat $source_nets [dict keys $cone_net]] {
       set group [dict get $owner [$sink getName]]
     } else {
       set group [sink_group $iterm]
+      if {$group ne "rest" && [is_storage $sink]} {
+        dict set group_endpoints [$sink getName]/[[$iterm getMTerm] getName] 1
+      }
+    }
+    if {$group in {rest none}} {
+      continue
     }
     set signal [net_signal $net $group]
-    if {$group eq "rest" || $signal eq [list net $net polarity 0]} {
+    if {$signal eq [list net $net polarity 0]} {
       continue
     }
     set target [ask $signal 0]
@@ -753,6 +912,7 @@ foreach net [concat $source_nets [dict keys $cone_net]] {
     }
   }
 }
+set moves [concat $moves $tie_moves]
 puts "pins moved: [llength $moves], new cells: [llength $cells]"
 
 set needed [dict create]
@@ -773,51 +933,25 @@ if {$plan_only} {
 }
 
 # ----------------------------------------------------------------------------
-# Spares
+# Spare choice
 # ----------------------------------------------------------------------------
 
-# A spare is free while its output is open and its inputs are on a tie net.
-set free [dict create]
-set spare_place [dict create]
-set spare_cluster [dict create]
-# Spares that an earlier route could not reach are left out.
-set avoided {}
-if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
-  set handle [open $::env(ECO_AVOID)]
-  set avoided [split [string trim [read $handle]] "\n"]
-  close $handle
-}
-set spare_handle [open $spares_file]
-while {[gets $spare_handle line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} {
-    continue
-  }
-  lassign $line name master cluster region x y
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    stop "spare $name of $spares_file is not in the layout"
-  }
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    stop "spare $name is [$inst getPlacementStatus], not fixed"
-  }
-  if {[is_storage $inst] || [output_net $inst] ne "NULL" || $name in $avoided} {
-    continue
-  }
-  dict set spare_place $name [center $inst]
-  dict set spare_cluster $name $cluster
-  dict lappend free [gate_function $master] $name
-}
-close $spare_handle
-if {[dict size $spare_place] == 0} {
-  stop "no free spare gate in $spares_file"
-}
 
 # The free spare nearest a point that serves a function, as {name pin map
 # distance}. A cell of the function itself is taken before one that serves
-# it with inputs left low, within a 2 um margin, and a master matching
-# prefer within a margin of half the distance and 2 um.
+# it with inputs left low, within a 2 um margin, a cell that serves fewer
+# functions before one that serves more, within the flexibility cost for
+# each, and a master matching prefer within a margin of half the distance
+# and 2 um.
+set uses [dict create]
+dict for {function serving} $eco_function_cells {
+  foreach {native pins} $serving {
+    dict incr uses $native
+  }
+}
+
 proc take_spare {function x y {prefer {}}} {
-  global free spare_place block eco_function_cells dbu
+  global free spare_place block eco_function_cells dbu uses eco_flexibility_cost
   if {![dict exists $eco_function_cells $function]} {
     stop "no spare serves function $function"
   }
@@ -827,7 +961,7 @@ proc take_spare {function x y {prefer {}}} {
     foreach name [expr {[dict exists $free $native] ? [dict get $free $native] : {}}] {
       lassign [dict get $spare_place $name] spare_x spare_y
       set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-      set cost $distance
+      set cost [expr {$distance + ([dict get $uses $native] - 1) * $eco_flexibility_cost * $dbu}]
       if {$native ne $function} {
         set cost [expr {$cost + 2 * $dbu}]
       }
@@ -848,15 +982,6 @@ proc take_spare {function x y {prefer {}}} {
   return [list $name $pins $distance]
 }
 
-proc mean_place {places} {
-  set sum_x 0
-  set sum_y 0
-  foreach place $places {
-    incr sum_x [lindex $place 0]
-    incr sum_y [lindex $place 1]
-  }
-  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
-}
 
 # Cells are placed from the sinks back, each on the free spare nearest the
 # mean of its sinks.
@@ -926,7 +1051,9 @@ proc move_pin {iterm target} {
 foreach cell $cells {
   set inst [$block findInst [dict get $cell spare]]
   foreach {pin net} [dict get $cell inputs] {
-    move_pin [$inst findITerm [dict get $cell pins $pin]] $net
+    foreach physical [dict get $cell pins $pin] {
+      move_pin [$inst findITerm $physical] $net
+    }
   }
   set output [lindex [output_iterms $inst] 0]
   move_pin $output [dict get $cell output]
@@ -947,15 +1074,20 @@ foreach move $moves {
 # is checked again. The target keeps the new paths, which cross from the
 # ring node into the counters within one core_clk period, as fast as the
 # released ones.
-proc violating_nets {names} {
+# Nets over a limit of the libraries, or with {slow} a sink over the slew
+# target
+proc violating_nets {names {slow 0}} {
   global eco_slew_target
   set violating [dict create]
-  foreach name $names {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
-      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $eco_slew_target} {
-        dict set violating $name 1
+  if {$slow} {
+    foreach name $names {
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $eco_slew_target} {
+          dict set violating $name 1
+        }
       }
     }
+    return [dict keys $violating]
   }
   foreach scene {slow fast} {
     with_output_to_variable text {
@@ -1003,7 +1135,9 @@ proc insert_buffer {net sinks prefer purpose} {
   lassign [take_spare BUF $x $y $prefer] spare pins distance
   set inst [$block findInst $spare]
   set output [new_net_name]
-  move_pin [$inst findITerm [dict get $pins A]] [$net getName]
+  foreach physical [dict get $pins A] {
+    move_pin [$inst findITerm $physical] [$net getName]
+  }
   move_pin [lindex [output_iterms $inst] 0] $output
   foreach iterm $sinks {
     move_pin $iterm $output
@@ -1017,33 +1151,121 @@ proc checked_nets {} {
   return [concat [dict keys $new_nets] [dict keys $gained]]
 }
 
-set repair_round 0
-while {1} {
-  estimate_parasitics -placement
-  set violating [violating_nets [checked_nets]]
-  puts "slew and load round $repair_round: [llength $violating] nets over their limits"
-  if {[llength $violating] == 0} {
+proc buffer_far_half {name purpose} {
+  global block eco_strong_buffer
+  set net [$block findNet $name]
+  lassign [center [driver_inst $net]] driver_x driver_y
+  set ranked {}
+  foreach iterm [sink_iterms $net] {
+    lassign [center [$iterm getInst]] x y
+    lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set far {}
+  foreach entry [lrange $ranked 0 [expr {max(0, [llength $ranked] / 2 - 1)}]] {
+    lappend far [lindex $entry 1]
+  }
+  return [insert_buffer $net $far $eco_strong_buffer $purpose]
+}
+
+# The limits must hold, so every round of the slew target, which is met as
+# far as its rounds allow, is followed by rounds on the limits alone.
+proc repair_limits {} {
+  global eco_repair_rounds
+  for {set round 0} {1} {incr round} {
+    estimate_parasitics -placement
+    set violating [violating_nets [checked_nets]]
+    if {[llength $violating] == 0} {
+      return $round
+    }
+    if {$round >= $eco_repair_rounds} {
+      stop "nets still over their slew or load limits: $violating"
+    }
+    foreach name $violating {
+      buffer_far_half $name "slew or load limit of $name"
+    }
+  }
+}
+
+set limit_rounds [repair_limits]
+for {set round 0} {$round < $eco_slew_rounds} {incr round} {
+  set slow_nets [violating_nets [checked_nets] 1]
+  puts "slew round $round: [llength $slow_nets] nets over the slew target"
+  if {[llength $slow_nets] == 0} {
     break
   }
-  if {[incr repair_round] > $eco_repair_rounds} {
-    stop "nets still over their slew or load limits: $violating"
+  foreach name $slow_nets {
+    buffer_far_half $name "slew target of $name"
   }
-  foreach name $violating {
-    set net [$block findNet $name]
-    set driver [driver_inst $net]
-    lassign [center $driver] driver_x driver_y
-    set ranked {}
-    foreach iterm [sink_iterms $net] {
-      lassign [center [$iterm getInst]] x y
-      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+  incr limit_rounds [repair_limits]
+}
+puts "slew and load: [llength [violating_nets [checked_nets] 1]] nets over the slew target,\
+  $limit_rounds rounds on the limits"
+
+# ----------------------------------------------------------------------------
+# Setup on the new paths
+# ----------------------------------------------------------------------------
+
+# The worst register or clock gate that the change feeds is followed back
+# along its latest path, and the new or touched net on it whose driver and
+# wire take longest gets a spare buffer in front of its farther sinks. A net
+# is buffered so twice at most.
+proc worst_endpoint {} {
+  global group_endpoints
+  set worst {}
+  set worst_slack Inf
+  foreach name [dict keys $group_endpoints] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
     }
-    set ranked [lsort -real -decreasing -index 0 $ranked]
-    set far {}
-    foreach entry [lrange $ranked 0 [expr {max(0, [llength $ranked] / 2 - 1)}]] {
-      lappend far [lindex $entry 1]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst_slack} {
+      set worst $pin
+      set worst_slack $slack
     }
-    insert_buffer $net $far $eco_strong_buffer "slew or load of $name"
   }
+  return [list $worst $worst_slack]
+}
+
+set buffered [dict create]
+set setup_round 0
+while {1} {
+  estimate_parasitics -placement
+  lassign [worst_endpoint] pin slack
+  puts [format "setup round %d: worst changed endpoint %.1f ps at %s" $setup_round $slack \
+    [expr {$pin eq "" ? "none" : [get_full_name $pin]}]]
+  if {$pin eq "" || $slack >= $eco_setup_margin || [incr setup_round] > $eco_setup_rounds} {
+    break
+  }
+  set points [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0] points]
+  set candidate {}
+  set candidate_delay -1
+  set checked [checked_nets]
+  for {set index 1} {$index + 1 < [llength $points]} {incr index 2} {
+    set driver_pin [get_property [lindex $points $index] pin]
+    set net_name [get_full_name [get_nets -of_objects $driver_pin]]
+    if {$net_name ni $checked || ([dict exists $buffered $net_name] && [dict get $buffered $net_name] >= 2)} {
+      continue
+    }
+    set before [get_property [lindex $points [expr {$index - 1}]] arrival]
+    set after [get_property [lindex $points [expr {$index + 1}]] arrival]
+    set net [$block findNet $net_name]
+    if {[llength [sink_iterms $net]] < 2} {
+      continue
+    }
+    if {$after - $before > $candidate_delay} {
+      set candidate $net_name
+      set candidate_delay [expr {$after - $before}]
+    }
+  }
+  if {$candidate eq ""} {
+    puts "setup: no net on the path left to buffer"
+    break
+  }
+  dict incr buffered $candidate
+  set output [buffer_far_half $candidate "setup through $candidate"]
+  dict set buffered $output 2
 }
 
 # ----------------------------------------------------------------------------
@@ -1166,5 +1388,9 @@ puts "pins moved: [llength $moves]"
 
 foreach line [scene_slacks] {
   puts $line
+}
+lassign [worst_endpoint] pin slack
+if {$pin ne ""} {
+  report_checks -path_delay max -to $pin -scenes slow -fields {slew cap fanout} -digits 1
 }
 save_stage eco_1_map

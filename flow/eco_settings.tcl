@@ -36,30 +36,39 @@ set eco_cone_limit         1000
 
 # Rounds of slew, load and hold repair before the stage gives up, the
 # buffer masters preferred for each, the hold margin of the route stages,
-# and the slowest sink slew (ps at SS) that a new net may have.
+# the slowest sink slew (ps at SS) that a new net may have, the farthest
+# cluster centre (um from the cone's centre) whose spares serve, the extra
+# distance (um) charged for each other function that a spare could serve,
+# and the setup margin (ps) and rounds of the buffering on the latest new
+# paths.
 set eco_repair_rounds      4
 set eco_strong_buffer      BUFx6f*
 set eco_hold_buffer        BUFx2_*
 set eco_hold_margin        10
-set eco_slew_target        120
+set eco_slew_target        200
+set eco_slew_rounds        0
+set eco_cluster_reach      42
+set eco_flexibility_cost   4
+set eco_setup_margin       10
+set eco_setup_rounds       0
 
 # ----------------------------------------------------------------------------
 # Spare functions
 # ----------------------------------------------------------------------------
 
 # Cells that serve a function with their other inputs left on the tie-low
-# net, as {function {master pin map} ...}: AOI21 with B low is a NAND2 of
-# A1 and A2, OAI21 with A2 low a NAND2 of A1 and B, XNOR2 with B low an
-# inverter and XOR2 with B low a buffer.
+# net, as {function {master pin map} ...}, where a logical pin may take
+# several of the cell's pins: AOI21 with B low is a NAND2 of A1 and A2, OAI21
+# with A2 low a NAND2 of A1 and B, NOR2 with B low or AOI21 with A1 and A2
+# low an inverter, a NAND2 with both inputs on one net an inverter too,
+# AOI21 or AOI22 with each AND on one net a NOR2, XNOR2 with B low an
+# inverter and XOR2 or OR2 with B low a buffer.
 set eco_function_cells {
   NAND2 {NAND2 {A A B B} AOI21 {A A1 B A2} AOI22 {A A1 B A2} OAI21 {A A1 B B} OAI22 {A A1 B B1}}
-  NOR2  {NOR2 {A A B B}}
   AND2  {AND2 {A A B B}}
   OR2   {OR2 {A A B B}}
-  INV   {INV {A A} XNOR2 {A A}}
-  BUF   {BUF {A A} XOR2 {A A}}
+  NOR2  {NOR2 {A A B B} AOI21 {A {A1 A2} B B} AOI22 {A {A1 A2} B {B1 B2}}}
+  INV   {INV {A A} XNOR2 {A A} NOR2 {A A} AOI21 {A B} NAND2 {A {A B}}}
+  BUF   {BUF {A A} XOR2 {A A} OR2 {A A}}
 }
 
-# Weight of each function in the choice between De Morgan forms, from how
-# many cells of a cluster serve it (6 NAND2, 4 INV, 2 NOR2, 1 AND2, 1 OR2).
-set eco_function_weights   {NAND2 1.3 INV 1.5 NOR2 2.0 AND2 3.0 OR2 3.0}
