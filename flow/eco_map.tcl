@@ -1012,10 +1012,17 @@ for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
 # that only lose pins keep theirs, cut back later where it led to a lost pin.
 set gained [dict create]
 set lost [dict create]
+# Name and M1 rectangles of a pin, since the box of a bent pin can hold
+# other pins of its cell
 proc pin_box {iterm} {
-  set box [$iterm getBBox]
-  return [list [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set shapes [list [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  foreach pair [$iterm getGeometries] {
+    lassign $pair layer rect
+    if {[$layer getName] eq "M1"} {
+      lappend shapes [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    }
+  }
+  return $shapes
 }
 
 # Spares and their tie nets are dont_touch, which holds for every edit, so
@@ -1074,20 +1081,18 @@ foreach move $moves {
 # is checked again. The target keeps the new paths, which cross from the
 # ring node into the counters within one core_clk period, as fast as the
 # released ones.
-# Nets over a limit of the libraries, or with {slow} a sink over the slew
-# target
-proc violating_nets {names {slow 0}} {
-  global eco_slew_target
+# Nets over a limit of the libraries, or with a sink slower than the ECO's
+# own slew limit, which keeps a margin below the libraries' for the
+# difference between estimated and extracted wires
+proc violating_nets {names} {
+  global eco_slew_limit
   set violating [dict create]
-  if {$slow} {
-    foreach name $names {
-      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
-        if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $eco_slew_target} {
-          dict set violating $name 1
-        }
+  foreach name $names {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $eco_slew_limit} {
+        dict set violating $name 1
       }
     }
-    return [dict keys $violating]
   }
   foreach scene {slow fast} {
     with_output_to_variable text {
@@ -1168,48 +1173,28 @@ proc buffer_far_half {name purpose} {
   return [insert_buffer $net $far $eco_strong_buffer $purpose]
 }
 
-# The limits must hold, so every round of the slew target, which is met as
-# far as its rounds allow, is followed by rounds on the limits alone.
-proc repair_limits {} {
-  global eco_repair_rounds
-  for {set round 0} {1} {incr round} {
-    estimate_parasitics -placement
-    set violating [violating_nets [checked_nets]]
-    if {[llength $violating] == 0} {
-      return $round
-    }
-    if {$round >= $eco_repair_rounds} {
-      stop "nets still over their slew or load limits: $violating"
-    }
-    foreach name $violating {
-      buffer_far_half $name "slew or load limit of $name"
-    }
-  }
-}
-
-set limit_rounds [repair_limits]
-for {set round 0} {$round < $eco_slew_rounds} {incr round} {
-  set slow_nets [violating_nets [checked_nets] 1]
-  puts "slew round $round: [llength $slow_nets] nets over the slew target"
-  if {[llength $slow_nets] == 0} {
+set repair_round 0
+while {1} {
+  estimate_parasitics -placement
+  set violating [violating_nets [checked_nets]]
+  puts "slew and load round $repair_round: [llength $violating] nets over their limits"
+  if {[llength $violating] == 0} {
     break
   }
-  foreach name $slow_nets {
-    buffer_far_half $name "slew target of $name"
+  if {[incr repair_round] > $eco_repair_rounds} {
+    stop "nets still over their slew or load limits: $violating"
   }
-  incr limit_rounds [repair_limits]
+  foreach name $violating {
+    buffer_far_half $name "slew or load of $name"
+  }
 }
-puts "slew and load: [llength [violating_nets [checked_nets] 1]] nets over the slew target,\
-  $limit_rounds rounds on the limits"
 
 # ----------------------------------------------------------------------------
 # Setup on the new paths
 # ----------------------------------------------------------------------------
 
-# The worst register or clock gate that the change feeds is followed back
-# along its latest path, and the new or touched net on it whose driver and
-# wire take longest gets a spare buffer in front of its farther sinks. A net
-# is buffered so twice at most.
+# Reported only: buffers on the latest paths took spares of clusters
+# farther off and made them later.
 proc worst_endpoint {} {
   global group_endpoints
   set worst {}
@@ -1228,45 +1213,10 @@ proc worst_endpoint {} {
   return [list $worst $worst_slack]
 }
 
-set buffered [dict create]
-set setup_round 0
-while {1} {
-  estimate_parasitics -placement
-  lassign [worst_endpoint] pin slack
-  puts [format "setup round %d: worst changed endpoint %.1f ps at %s" $setup_round $slack \
-    [expr {$pin eq "" ? "none" : [get_full_name $pin]}]]
-  if {$pin eq "" || $slack >= $eco_setup_margin || [incr setup_round] > $eco_setup_rounds} {
-    break
-  }
-  set points [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0] points]
-  set candidate {}
-  set candidate_delay -1
-  set checked [checked_nets]
-  for {set index 1} {$index + 1 < [llength $points]} {incr index 2} {
-    set driver_pin [get_property [lindex $points $index] pin]
-    set net_name [get_full_name [get_nets -of_objects $driver_pin]]
-    if {$net_name ni $checked || ([dict exists $buffered $net_name] && [dict get $buffered $net_name] >= 2)} {
-      continue
-    }
-    set before [get_property [lindex $points [expr {$index - 1}]] arrival]
-    set after [get_property [lindex $points [expr {$index + 1}]] arrival]
-    set net [$block findNet $net_name]
-    if {[llength [sink_iterms $net]] < 2} {
-      continue
-    }
-    if {$after - $before > $candidate_delay} {
-      set candidate $net_name
-      set candidate_delay [expr {$after - $before}]
-    }
-  }
-  if {$candidate eq ""} {
-    puts "setup: no net on the path left to buffer"
-    break
-  }
-  dict incr buffered $candidate
-  set output [buffer_far_half $candidate "setup through $candidate"]
-  dict set buffered $output 2
-}
+estimate_parasitics -placement
+lassign [worst_endpoint] worst_pin worst_slack
+puts [format "setup: worst changed endpoint %.1f ps at %s" $worst_slack \
+  [expr {$worst_pin eq "" ? "none" : [get_full_name $worst_pin]}]]
 
 # ----------------------------------------------------------------------------
 # Hold on the new paths
@@ -1357,7 +1307,7 @@ close $report
 # nets that only lose pins keep their wiring but for the branches to those
 # pins, whose boxes are listed.
 set handle [open $nets_file w]
-puts $handle "# net kind, then lost pins with their boxes for the nets that only lose pins"
+puts $handle "# net kind, then lost pins with their M1 rectangles for the nets that only lose pins"
 foreach name [lsort [dict keys $new_nets]] {
   puts $handle "$name new"
 }

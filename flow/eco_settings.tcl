@@ -35,22 +35,18 @@ set eco_cone_limit         1000
 # ----------------------------------------------------------------------------
 
 # Rounds of slew, load and hold repair before the stage gives up, the
-# buffer masters preferred for each, the hold margin of the route stages,
-# the slowest sink slew (ps at SS) that a new net may have, the farthest
-# cluster centre (um from the cone's centre) whose spares serve, the extra
-# distance (um) charged for each other function that a spare could serve,
-# and the setup margin (ps) and rounds of the buffering on the latest new
-# paths.
+# buffer masters preferred for each, the hold margin (ps) of the route
+# stages, the slowest sink slew (ps at SS) that a new net may have on
+# estimated wires, below the libraries' 320 ps, the farthest cluster centre
+# (um from the cone's centre) whose spares serve, and the extra distance (um)
+# charged for each other function that a spare could serve.
 set eco_repair_rounds      4
 set eco_strong_buffer      BUFx6f*
 set eco_hold_buffer        BUFx2_*
 set eco_hold_margin        10
-set eco_slew_target        200
-set eco_slew_rounds        0
+set eco_slew_limit         240
 set eco_cluster_reach      42
 set eco_flexibility_cost   4
-set eco_setup_margin       10
-set eco_setup_rounds       0
 
 # ----------------------------------------------------------------------------
 # Spare functions

@@ -368,7 +368,9 @@ def read_nets_file(path):
             if not words or words[0].startswith("#"):
                 continue
             if words[0] == "lost":
-                boxes.setdefault(words[1], []).append(tuple(int(value) for value in words[3:7]))
+                values = [int(value) for value in words[3:]]
+                boxes.setdefault(words[1], []).extend(
+                    tuple(values[index:index + 4]) for index in range(0, len(values) - 3, 4))
             else:
                 kinds[words[0]] = words[1] if len(words) > 1 else "route"
     return kinds, boxes
@@ -389,7 +391,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--nets", required=True,
-                        help="touched nets as NAME KIND (new, gain or lose), and lost pin boxes")
+                        help="touched nets as NAME KIND (new, gain or lose), and lost pins' M1 rectangles")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--pruned", required=True, help="patched DEF with the losing nets cut back")
     parser.add_argument("--out", required=True, help="scratch DEF of the route")
