@@ -152,7 +152,8 @@ proc save_stage {name} {
 # Checks and reports from the clock tree on
 # ----------------------------------------------------------------------------
 
-# Places of the register slices, which are FIRM from their stage on.
+# Places of the SRAMs, the register slices and the spare cells, which are
+# FIRM from their stages on.
 proc firm_places {} {
   global block
   set places [dict create]
@@ -170,14 +171,14 @@ proc check_firm_places {before} {
   dict for {name place} $before {
     if {![dict exists $after $name] || [dict get $after $name] ne $place} {
       if {[incr moved] <= 10} {
-        puts "slice register $name moved or lost its fixed place"
+        puts "fixed cell $name moved or lost its fixed place"
       }
     }
   }
   if {$moved > 0} {
-    error "$moved slice registers moved"
+    error "$moved fixed cells moved"
   }
-  puts "slice registers: [dict size $before] in place"
+  puts "fixed cells: [dict size $before] in place"
 }
 
 # One line of setup and hold slack for each scene (mode and corner).

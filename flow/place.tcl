@@ -14,11 +14,18 @@ global_placement -timing_driven -density $place_density
 restitch_chains
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 
 # The free area is the L-shaped core less the SRAM keep-outs, as the outline
-# was sized. Tap and end cells are not counted as cells.
+# was sized. Tap and end cells are not counted as cells. The spares are
+# counted in the cell area and given on their own too.
 set edges [die_edges]
 dict with edges {}
 set m $core_margin
@@ -46,6 +53,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   incr cell_count
 }
+set spare_share [expr {100.0 * $spare_area / $free_area}]
 
 set report [open $reports_dir/7_place_utilization.rpt w]
 foreach line [list \
@@ -55,7 +63,10 @@ foreach line [list \
   [format "cells              %10d" $cell_count] \
   [format "tap and end cells  %10d" $tap_count] \
   [format "cell area          %10.1f um2" $cell_area] \
-  [format "utilization        %10.1f %%" [expr {100.0 * $cell_area / $free_area}]]] {
+  [format "spare cells        %10d" $spare_count] \
+  [format "spare area         %10.1f um2" $spare_area] \
+  [format "utilization        %10.1f %%" [expr {100.0 * $cell_area / $free_area}]] \
+  [format "spare utilization  %10.2f %%" $spare_share]] {
   puts $line
   puts $report $line
 }

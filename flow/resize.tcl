@@ -5,6 +5,7 @@
 
 set stage_input 7_place
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] spare_checks.tcl]
 
 estimate_parasitics -placement
 
@@ -34,6 +35,32 @@ repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $repair_tns_
 detailed_placement
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Spare cells fixed
+# ----------------------------------------------------------------------------
+
+# Once legal, the spares are fixed (FIRM, as the slices), so that no later
+# repair, recovery or legalizing moves, sizes or removes them, and every
+# later stage checks their places. The list is written again with their
+# places.
+set spare_list_file $results_dir/spares.txt
+set spares [read_spare_list $spare_list_file]
+set handle [open $spare_list_file w]
+puts $handle "# name master cluster region x y"
+dict for {name entry} $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "spare $name is gone after placement repair"
+  }
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  lassign $entry master cluster region
+  puts $handle [format "%s %s %s %s %.3f %.3f" $name [[$inst getMaster] getName] $cluster $region \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $handle
+puts "spare cells fixed: [dict size $spares]"
+
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $reports_dir/8_resize_setup.rpt
@@ -49,12 +76,10 @@ report_tns >> $reports_dir/8_resize_slack.rpt
 # ----------------------------------------------------------------------------
 
 # Every endpoint must be constrained and every constraint must match, so any
-# finding of check_setup stops the flow.
-with_output_to_variable setup_findings { check_setup -verbose }
-if {[string trim $setup_findings] ne ""} {
-  puts $setup_findings
-  error "check_setup reports findings"
-}
+# finding of check_setup stops the flow. The clock pins of the listed spare
+# flops are the one exception, since they stay tied low until a metal change
+# uses a spare.
+stop_on_setup_findings $spares
 
 # Each supply net must reach every cell and macro through the grid.
 foreach net {VDD VSS} {

@@ -116,6 +116,46 @@ set slice_gap              2.16
 set place_density          0.80
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Cells of one cluster as {function master count}. Sizes are those that
+# repair itself picks, so that a metal change can use them in place of a new
+# cell. Hold repair of release 2.1 took BUFx2 for 645 of its 682 buffers.
+# The scan enable tree drives 24 loads from a BUFx4, so a BUFx6f serves a
+# net of about 32 loads over 20 um.
+set spare_mix              {nand2 NAND2x1 2  nor2 NOR2x1 2  inv INVx2 2  and2 AND2x2 1  or2 OR2x2 1
+                            aoi21 AOI21x1 1  oai21 OAI21x1 1  aoi22 AOI22x1 1  oai22 OAI22x1 1
+                            xor2 XOR2x2 1  xnor2 XNOR2x2 1  buf BUFx2 1  bufstrong BUFx6f 1}
+set spare_flop             SDFHx1
+set spare_tie              TIELOx1
+
+# The control units are RVT for 64% (scheduler) to 98% (ring node) of their
+# cells at placement, so every spare is RVT.
+set spare_vt               R
+
+# Regions as {name columns rows spare_flops}. The lower arm right of the
+# lower bank row, 95 x 88 um, holds the scheduler, registers, ring node,
+# egress control and the ingress framing registers (x 172 to 259 um, y 10 to
+# 80 um in release 2.1's placement). A 5 x 4 grid gives pitches of 19.0 and
+# 21.9 um there. The band, 164.5 x 59.9 um between the keep-outs, holds the
+# ingress write selects and the scheduler's ingress issue (x 134 to 157 um).
+# Its 8 columns stand in every second gap between the slice columns, 20.4 um
+# apart, and its 3 rows 20.0 um apart. Half the diagonal of either grid
+# cell, 14.5 and 14.3 um, is under the reach.
+set spare_regions          {lower 5 4 2  band 8 3 1}
+set spare_reach            15.0
+
+# Cells of one cluster are packed in rows of this width at most, so that a
+# band cluster fits the 3.96 um gap between two slice columns.
+set spare_row_width        3.24
+
+# Control registers that a metal change may touch, as name patterns. The
+# 256-bit data registers of ingress and egress are left out.
+set control_units          {u_regs u_ring u_scheduler u_ingress u_egress}
+set control_excluded       {u_ingress.data_q* u_ingress.pair_data_* u_egress.output_data_q* u_egress.spare_data_q*}
+
+# ----------------------------------------------------------------------------
 # Repair after placement
 # ----------------------------------------------------------------------------
 
