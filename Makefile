@@ -69,17 +69,27 @@ SCAN_CHAIN_LIST  ?= $(BUILD)/layout/9_cts_scan_chains.txt
 CLOCK_REPORTS    ?= $(addprefix $(BUILD)/layout/reports/,9_cts_clocks.rpt 11_recover_clocks.rpt)
 CLOCK_CORNERS    ?= slow fast
 DESIGN_FILE      ?= design.json
+SPARE_LIST       ?= $(BUILD)/layout/spares.txt
+SPARE_SETTINGS   ?= flow/settings.tcl
 
-OWN_CHECKS       := scan-shift reset-x slvt utilization clock-tree bank-latency slices
+OWN_CHECKS       := scan-shift reset-x slvt utilization clock-tree bank-latency slices spares
 
-.PHONY: own-checks own-checks-cases signoff $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-cases spares-check spares-check-case signoff $(addprefix check-,$(OWN_CHECKS))
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR)
 
 check-utilization:
 	$(PYTHON) scripts/check_utilization.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --spares $(SPARE_LIST)
+
+# Spare counts by region and cell, their fixed places, and the distance from
+# every control register to the nearest cluster
+check-spares:
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --spares $(SPARE_LIST) --settings $(SPARE_SETTINGS) \
+	  --platform $(PLATFORM_DIR)
+
+spares-check: check-spares
 
 check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py $(addprefix --report ,$(CLOCK_REPORTS)) --design $(DESIGN_FILE) \
@@ -141,8 +151,27 @@ own-checks-cases:
 	run_case slices "^FAIL  slices: 2 of 6 registers in place" check-slices \
 	  FINAL_DEF=tests/cases/slices_moved.def SLICES_DEF=tests/cases/slices_stage.def \
 	  SLICE_SETTINGS=tests/cases/slices_settings.tcl; \
-	echo "own-checks-cases: $$((7 - failed)) passed, $$failed failed"; \
+	run_case spares "u_ingress.write_q.0.._DFFE_PP_ is 56.8 um from the nearest cluster" check-spares \
+	  FINAL_DEF=tests/cases/spares_sparse.def SPARE_LIST=tests/cases/spares_sparse.txt \
+	  SPARE_SETTINGS=tests/cases/spares_settings.tcl; \
+	echo "own-checks-cases: $$((8 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The spare check's case alone: two clusters where three are due, and two
+# control registers out of reach
+SPARES_CASE_LOG  := $(BUILD)/spares_case.log
+
+spares-check-case:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory check-spares FINAL_DEF=tests/cases/spares_sparse.def \
+	  SPARE_LIST=tests/cases/spares_sparse.txt SPARE_SETTINGS=tests/cases/spares_settings.tcl \
+	  > $(SPARES_CASE_LOG) 2>&1; status=$$?; grep -E "^(FAIL|pass)|over 15" $(SPARES_CASE_LOG); \
+	if [ $$status -ne 0 ] && grep -q "u_ingress.write_q.0.._DFFE_PP_ is 56.8 um from the nearest cluster" \
+	     $(SPARES_CASE_LOG) && grep -q "band: 1 clusters, expected 2" $(SPARES_CASE_LOG); then \
+	  echo "pass  spare check failed as it must on the missing cluster and the far registers"; \
+	else \
+	  echo "FAIL  spare check did not fail on tests/cases/spares_sparse.def (exit $$status)"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Schedule model against the RTL

@@ -39,14 +39,35 @@ TOP_METAL = 7
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
+        lines = iter(handle)
+        for line in lines:
             match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
             if match:
                 value = match.group(2)
+                # A braced value may go on over several lines.
+                while value.startswith("{") and value.count("{") > value.count("}"):
+                    value += " " + next(lines).strip()
                 if value.startswith("{") and value.endswith("}"):
                     value = value[1:-1]
                 settings[match.group(1)] = value
     return settings
+
+
+def read_spare_list(path):
+    """Spares of the spare stage's list: name to (master, cluster, region, x, y)."""
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise ValueError("%s:%d: cannot read '%s'" % (path, number, line.strip()))
+            name, master, cluster, region, x, y = fields
+            spares[name] = (master, cluster, region, float(x), float(y))
+    if not spares:
+        raise ValueError("%s holds no spare" % path)
+    return spares
 
 
 def read_lef(paths):
@@ -318,7 +339,7 @@ def check_layers(settings, design, report):
     report.item("layers", problems, "M1 to M%d" % TOP_METAL)
 
 
-def check_utilization(settings, design, floorplan, masters, edges, keepouts, report):
+def check_utilization(settings, design, floorplan, masters, edges, keepouts, report, spares=None):
     margin = float(settings["core_margin"])
     core_area = ((edges["right"] - edges["left"] - 2 * margin) * (edges["top"] - edges["bottom"] - 2 * margin)
                  - (edges["right"] - edges["upper_right"]) * (edges["top"] - edges["lower_top"]))
@@ -335,15 +356,20 @@ def check_utilization(settings, design, floorplan, masters, edges, keepouts, rep
             area += width * height
         return area
 
+    # The floorplan figure is read before the spares exist. They are in the
+    # placed figure and given on their own.
     target = 100.0 * float(settings["free_utilization"])
     at_floorplan = 100.0 * cell_area(floorplan["components"]) / free_area
     placed = 100.0 * cell_area(design["components"]) / free_area
+    spare_components = {name: entry for name, entry in design["components"].items() if plain(name) in (spares or {})}
+    spare_area = cell_area(spare_components)
     problems = []
     if abs(at_floorplan - target) > UTILIZATION_TOLERANCE:
         problems.append("floorplan utilization %.1f%% is not within %.1f points of %.0f%%"
                         % (at_floorplan, UTILIZATION_TOLERANCE, target))
-    report.item("utilization", problems, "%.1f%% at the floorplan, %.1f%% placed, free area %.0f um2"
-                % (at_floorplan, placed, free_area))
+    report.item("utilization", problems, "%.1f%% at the floorplan, %.1f%% placed, free area %.0f um2, "
+                "%d spares of %.1f um2 (%.2f%%)" % (at_floorplan, placed, free_area, len(spare_components),
+                                                    spare_area, 100.0 * spare_area / free_area))
 
 
 def check_keepouts(settings, design, masters, srams, report):
@@ -468,7 +494,21 @@ def check_pins(design, masters, srams, edges, report):
     report.item("pins", problems, "%d ports, %d buses" % (len(placed), len(buses)))
 
 
-def check_chains(settings, design, masters, chains, report):
+def spare_flop_problems(netlist, name):
+    """Why a listed flop is not an unused spare: CLK, D, SI and SE must be on
+    a tie-low cell, and QN open."""
+    problems = []
+    for pin in ("CLK", "D", "SI", "SE"):
+        source = netlist.driver(netlist.net_of.get((name, pin)))
+        if source is None or not netlist.master_of.get(source[0], "").startswith("TIELO"):
+            problems.append("spare %s/%s is not on a tie-low cell" % (plain(name), pin))
+    for pin in netlist.signal_pins(name, "OUTPUT"):
+        if (name, pin) in netlist.net_of:
+            problems.append("spare %s/%s drives %s" % (plain(name), pin, netlist.net_of[(name, pin)]))
+    return problems
+
+
+def check_chains(settings, design, masters, chains, report, spares):
     netlist = Netlist(design, masters)
     count = int(settings["scan_chain_count"])
     core_chains = int(settings["scan_core_chains"])
@@ -485,10 +525,27 @@ def check_chains(settings, design, masters, chains, report):
                     problems.append("%s is on both clocks" % plain(instance))
                 domain[instance] = clock
     flops = [name for name in design["components"] if netlist.is_flop(name)]
+
+    # Listed spare flops stay off every clock and chain while unused, and
+    # are held to that in place of the rules below.
+    by_plain_all = {plain(name): name for name in design["components"]}
+    spare_flops = set()
+    for spare, entry in sorted(spares.items()):
+        name = by_plain_all.get(spare)
+        if name is None:
+            problems.append("spare %s is listed but not in the design" % spare)
+        elif design["components"][name]["master"] != entry[0]:
+            problems.append("spare %s is %s, listed as %s" % (spare, design["components"][name]["master"], entry[0]))
+        elif netlist.is_flop(name):
+            spare_flops.add(name)
+            problems += spare_flop_problems(netlist, name)
+            if name in domain:
+                problems.append("spare %s is on %s" % (spare, domain[name]))
+
     for name in flops:
         if not design["components"][name]["master"].startswith("SDF"):
             problems.append("%s is no scan flop" % plain(name))
-        if name not in domain:
+        if name not in domain and name not in spare_flops:
             problems.append("%s is on no clock port" % plain(name))
 
     def is_capture(name):
@@ -530,6 +587,8 @@ def check_chains(settings, design, masters, chains, report):
                 previous = None
                 continue
             listed.add(name)
+            if name in spare_flops:
+                problems.append("chain %d position %d: spare %s is on a chain" % (chain, position, instance))
             if clock != expected_clock or domain.get(name) != expected_clock:
                 problems.append("chain %d position %d: %s is on %s, the chain on %s"
                                 % (chain, position, instance, domain.get(name), expected_clock))
@@ -546,14 +605,15 @@ def check_chains(settings, design, masters, chains, report):
                 problems.append("chain %d ends on %s, fed from another clock or an asynchronous port"
                                 % (chain, members[-1][2]))
     for name in flops:
-        if name not in listed:
+        if name not in listed and name not in spare_flops:
             problems.append("%s is on no chain" % plain(name))
 
     core_lengths = [len(chains.get(chain, [])) for chain in range(core_chains)]
     if core_lengths and max(core_lengths) - min(core_lengths) > 1:
         problems.append("chains on %s are unbalanced: %s" % (clocks[0], core_lengths))
     lengths = ", ".join(str(len(chains.get(chain, []))) for chain in range(count))
-    report.item("chains", problems, "%d chains of %s flops" % (len(chains), lengths))
+    report.item("chains", problems, "%d chains of %s flops, %d listed spare flops on no clock and no chain"
+                % (len(chains), lengths, len(spare_flops)))
 
 
 # ----------------------------------------------------------------------------
@@ -567,9 +627,11 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list of the scan stage")
     parser.add_argument("--settings", required=True, help="layout settings")
     parser.add_argument("--platform", required=True, help="kit folder with lef/")
+    parser.add_argument("--spares", help="list of the spare stage; without it no flop may be off the chains")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    spares = read_spare_list(arguments.spares) if arguments.spares else {}
     lefs = glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
     lefs.append(os.path.join(arguments.platform, "lef", settings["sram_master"] + ".lef"))
     masters = read_lef(lefs)
@@ -588,11 +650,11 @@ def main():
     keepouts = [rect for rect in design["blockages"] if any(contains(rect, box) for box in sram_boxes)]
 
     check_layers(settings, design, report)
-    check_utilization(settings, design, floorplan, masters, edges, keepouts, report)
+    check_utilization(settings, design, floorplan, masters, edges, keepouts, report, spares)
     check_keepouts(settings, design, masters, srams, report)
     check_macros(settings, masters, srams, edges, report)
     check_pins(design, masters, srams, edges, report)
-    check_chains(settings, design, masters, chains, report)
+    check_chains(settings, design, masters, chains, report, spares)
 
     if report.failures:
         print("check_floorplan: %d of the targets failed" % report.failures)

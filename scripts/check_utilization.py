@@ -18,7 +18,7 @@ from def_cells import read_lef_classes
 
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER")
 FIGURES = re.compile(r"^(pass|FAIL)\s+utilization\s+([\d.]+)% at the floorplan, ([\d.]+)% placed, "
-                     r"free area (\d+) um2", re.M)
+                     r"free area (\d+) um2, (\d+) spares of ([\d.]+) um2", re.M)
 
 
 def read_without_wiring(path):
@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="design at the floorplan")
     parser.add_argument("--settings", required=True, help="layout settings")
     parser.add_argument("--platform", required=True, help="kit folder with lef/")
+    parser.add_argument("--spares", help="list of the spare stage, whose area is given on its own")
     arguments = parser.parse_args()
 
     try:
@@ -55,6 +56,7 @@ def main():
         classes = read_lef_classes(lefs)
         floorplan = check_floorplan.read_def(arguments.floorplan_def)
         design = read_without_wiring(arguments.def_file)
+        spares = check_floorplan.read_spare_list(arguments.spares) if arguments.spares else {}
     except OSError as error:
         print("FAIL  utilization: cannot read %s (%s)" % (error.filename, error.strerror))
         return 1
@@ -88,18 +90,20 @@ def main():
     report = check_floorplan.Report()
     output = io.StringIO()
     with contextlib.redirect_stdout(output):
-        check_floorplan.check_utilization(settings, design, floorplan, masters, edges, keepouts, report)
+        check_floorplan.check_utilization(settings, design, floorplan, masters, edges, keepouts, report, spares)
     print(output.getvalue().rstrip())
     match = FIGURES.search(output.getvalue())
     if match is None:
         print("FAIL  utilization: the floorplan check gave no figures")
         return 1
     at_floorplan, on_layout, free_area = float(match.group(2)), float(match.group(3)), int(match.group(4))
+    spare_count, spare_area = int(match.group(5)), float(match.group(6))
 
     target = 100.0 * float(settings["free_utilization"])
     figure = ("%.1f %% at the floorplan (target %.0f %% within %.1f points), %.1f %% on the layout "
-              "(%d taps, fill and decaps left out), free area %d um2"
-              % (at_floorplan, target, check_floorplan.UTILIZATION_TOLERANCE, on_layout, fill, free_area))
+              "(%d taps, fill and decaps left out), free area %d um2, %d spares of %.1f um2 in the layout figure"
+              % (at_floorplan, target, check_floorplan.UTILIZATION_TOLERANCE, on_layout, fill, free_area,
+                 spare_count, spare_area))
     if report.failures:
         print("FAIL  utilization: %s" % figure)
         return 1
