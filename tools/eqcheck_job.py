@@ -8,7 +8,10 @@
 eqcheck refuses paths through symbolic links and inputs in its own working
 folder, so everything is copied into FOLDER/inputs and the job names it
 relatively. Output ports that only the netlist has rewired (the scan outputs)
-are turned into plain wires in the copy of the netlist.
+are turned into plain wires in the copy of the netlist. Spare flops of the
+layout's spare list are taken off the copy, once each is found tied low on
+CLK, D, SI and SE with its output open. Any other flop without a clock stops
+the job.
 """
 
 import argparse
@@ -43,6 +46,64 @@ def strip_outputs(text, top, ports):
     return text[:body_start] + body + text[body_end:]
 
 
+STATEMENT = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.([A-Za-z_0-9]+)\(\s*([^()]*?)\s*\)")
+
+
+def take_off_spares(text, top, spare_list):
+    """The netlist without the listed spare flops, after each is checked."""
+    listed = set()
+    for line in spare_list.read_text().splitlines():
+        fields = line.split()
+        if fields and not line.startswith("#") and fields[1].startswith(("SDF", "DFF")):
+            listed.add(fields[0])
+
+    found = re.search(rf"^\s*module\s+{re.escape(top)}\b.*?;(.*?)^\s*endmodule", text, re.S | re.M)
+    if not found:
+        raise SystemExit(f"module {top} not found in the netlist")
+    flops = {}
+    tied = set()
+    constant = set()
+    for statement in found.group(1).split(";"):
+        match = STATEMENT.match(statement)
+        if not match:
+            continue
+        master, name, body = match.groups()
+        pins = dict(PIN.findall(body))
+        if master.startswith("TIE"):
+            constant.update(net for net in pins.values() if net)
+            if master.startswith("TIELO"):
+                tied.update(net for net in pins.values() if net)
+        elif master.startswith(("SDF", "DFF")):
+            flops[name.lstrip("\\").strip()] = (pins, statement)
+
+    problems = []
+    for name, (pins, statement) in sorted(flops.items()):
+        clock = pins.get("CLK", "")
+        unclocked = clock == "" or clock in constant or clock.startswith(("1'b", "0", "1"))
+        if unclocked and name not in listed:
+            problems.append(f"flop {name} has no clock and is not in the spare list")
+    for name in sorted(listed):
+        if name not in flops:
+            problems.append(f"spare flop {name} is listed but not in the netlist")
+            continue
+        pins = flops[name][0]
+        for pin in ("CLK", "D", "SI", "SE"):
+            if pins.get(pin, "") not in tied:
+                problems.append(f"spare flop {name}: {pin} is not on a tie-low cell")
+        for pin in ("Q", "QN"):
+            if pins.get(pin, ""):
+                problems.append(f"spare flop {name}: {pin} drives {pins[pin]}")
+    if problems:
+        raise SystemExit("\n".join(problems))
+
+    for name in listed:
+        text = text.replace(flops[name][1] + ";", "", 1)
+    print(f"{len(listed)} spare flops of {spare_list} are tied low on CLK, D, SI and SE with open outputs, "
+          "and are taken off the copy of the netlist")
+    return text
+
+
 def yaml_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -58,9 +119,14 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--spares", type=Path, help="spare list of the layout")
     parser.add_argument("--budget", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
     options = parser.parse_args()
+
+    netlist = options.netlist.read_text()
+    if options.spares:
+        netlist = take_off_spares(netlist, options.top, options.spares)
 
     folder = Path(os.path.realpath(options.folder))
     inputs = folder / "inputs"
@@ -69,7 +135,6 @@ def main():
 
     shutil.copyfile(options.reference, inputs / "ref.v")
     shutil.copyfile(f"{options.reference}.boxes", inputs / "ref.v.boxes")
-    netlist = options.netlist.read_text()
     if options.remove_port:
         netlist = strip_outputs(netlist, options.top, options.remove_port)
     (inputs / "net.v").write_text(netlist)

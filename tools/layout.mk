@@ -32,7 +32,7 @@ define layout_stage
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: layout layout-check layout-check-cases layout-image layout-early-def \
+.PHONY: layout layout-check layout-check-cases layout-setup-case layout-image layout-early-def \
         $(addprefix layout-,$(LAYOUT_STAGES))
 
 layout: $(LAYOUT_DIR)/8_resize.odb $(LAYOUT_DIR)/8_resize.png \
@@ -93,14 +93,14 @@ $(LAYOUT_DIR)/7_place.sha256: $(LAYOUT_DIR)/6_slices.sha256 FORCE
 
 $(LAYOUT_DIR)/7_place.odb: $(LAYOUT_DIR)/7_place.sha256 | $(LAYOUT_DIR)/6_slices.odb
 	$(call layout_stage,place,7_place)
-	@grep -E "^(core area|free area|cell area|utilization)|^(wns|tns) " $(LAYOUT_DIR)/logs/7_place.log
+	@grep -E "^(core area|free area|cell area|spare |utilization)|^(wns|tns) " $(LAYOUT_DIR)/logs/7_place.log
 
 $(LAYOUT_DIR)/8_resize.sha256: $(LAYOUT_DIR)/7_place.sha256 FORCE
 	$(call content_stamp,$@,$(LAYOUT_DIR)/7_place.sha256 flow/resize.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
 
 $(LAYOUT_DIR)/8_resize.odb: $(LAYOUT_DIR)/8_resize.sha256 | $(LAYOUT_DIR)/7_place.odb
 	$(call layout_stage,resize,8_resize)
-	@grep -E "^Design area|^(wns|tns) " $(LAYOUT_DIR)/logs/8_resize.log | tail -3
+	@grep -E "^Design area|^(wns|tns) |^spare cells fixed|^setup check" $(LAYOUT_DIR)/logs/8_resize.log | tail -5
 
 # ----------------------------------------------------------------------------
 # Picture, early check input and floorplan check
@@ -124,11 +124,14 @@ layout-early-def: $(LAYOUT_DIR)/$(DESIGN).early.def
 layout-check: $(LAYOUT_DIR)/8_resize.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/8_resize.def \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --chains $(LAYOUT_DIR)/scan_chains.txt \
-	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --spares $(LAYOUT_DIR)/spares.txt
 
-# The case is a deliberately broken floorplan. The check must fail on its
-# targets (exit 1), not on its own error.
+# The first case is a deliberately broken floorplan. The check must fail on
+# its targets (exit 1), not on its own error. The second holds a listed
+# spare flop and a stray one, tied low alike, and the check must name the
+# stray flop alone as on no clock port and on no chain.
 BROKEN_CASE := tests/cases/floorplan_broken
+SPARES_CASE := tests/cases/floorplan_spares
 
 layout-check-cases:
 	@mkdir -p $(LAYOUT_DIR)
@@ -140,6 +143,32 @@ layout-check-cases:
 	  else \
 	    echo "check_floorplan did not fail the broken floorplan on its targets (exit $$status)"; exit 1; \
 	  fi
+	@$(PYTHON) scripts/check_floorplan.py --def $(SPARES_CASE).def --floorplan-def $(SPARES_CASE).def \
+	  --chains $(BROKEN_CASE)_chains.txt --settings $(BROKEN_CASE)_settings.tcl --platform $(PLATFORM_DIR) \
+	  --spares $(SPARES_CASE).txt > $(LAYOUT_DIR)/check_spares_case.log 2>&1; status=$$?; \
+	  grep -E "chains|stray|spare" $(LAYOUT_DIR)/check_spares_case.log; \
+	  if [ $$status -eq 1 ] && grep -q "^      stray_flop_q is on no clock port" $(LAYOUT_DIR)/check_spares_case.log \
+	     && grep -q "^      stray_flop_q is on no chain" $(LAYOUT_DIR)/check_spares_case.log \
+	     && ! grep -q "^      .*spare_c00_flop_0" $(LAYOUT_DIR)/check_spares_case.log; then \
+	    echo "check_floorplan failed the stray flop and took the listed spare, as it must"; \
+	  else \
+	    echo "check_floorplan did not fail the stray flop alone (exit $$status)"; exit 1; \
+	  fi
+
+# The timing setup check of the resize stage, on its saved database with a
+# stray flop added, tied low like a spare but not listed. It must stop.
+SETUP_CASE_LOG  := $(LAYOUT_DIR)/setup_spares_case.log
+
+layout-setup-case: $(LAYOUT_DIR)/8_resize.odb
+	@CASE_STAGE=8_resize CASE_EDIT=tests/cases/spares_stray_flop.tcl THREADS=$(THREADS) $(LAYOUT_ENV) \
+	  REPORTS_DIR=$(LAYOUT_DIR)/case_reports $(LAYPNR) -exit flow/setup_case.tcl > $(SETUP_CASE_LOG) 2>&1; \
+	status=$$?; grep "^setup check" $(SETUP_CASE_LOG); \
+	if [ $$status -ne 0 ] && grep -q "^setup check: unclocked register pin stray_flop_q/CLK is no listed spare" \
+	     $(SETUP_CASE_LOG); then \
+	  echo "the setup check stopped on the stray flop, as it must"; \
+	else \
+	  echo "the setup check did not stop on the stray flop (exit $$status), log $(SETUP_CASE_LOG)"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Placed timing at each grade
@@ -186,7 +215,7 @@ $(LAYOUT_DIR)/9_cts.sha256: $(LAYOUT_DIR)/8_resize.sha256 FORCE
 $(LAYOUT_DIR)/9_cts.odb: private LAYOUT_ENV += CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)"
 $(LAYOUT_DIR)/9_cts.odb: $(LAYOUT_DIR)/9_cts.sha256 | $(LAYOUT_DIR)/8_resize.odb
 	$(call layout_stage,cts,9_cts)
-	@grep -E "^scan enable tree:|^scan hops|^slice registers|^(slow|fast|shift_slow|shift_fast) +setup" \
+	@grep -E "^scan enable tree:|^scan hops|^fixed cells|^(slow|fast|shift_slow|shift_fast) +setup" \
 	  $(LAYOUT_DIR)/logs/9_cts.log
 
 $(LAYOUT_DIR)/9_cts_scan_chains.txt: $(LAYOUT_DIR)/9_cts.odb
@@ -196,7 +225,7 @@ $(LAYOUT_DIR)/10_grt.sha256: $(LAYOUT_DIR)/9_cts.sha256 FORCE
 
 $(LAYOUT_DIR)/10_grt.odb: $(LAYOUT_DIR)/10_grt.sha256 | $(LAYOUT_DIR)/9_cts.odb
 	$(call layout_stage,grt,10_grt)
-	@grep -E "^global route:|^antenna violations|^slice registers|^(slow|fast|shift_slow|shift_fast) +setup" \
+	@grep -E "^global route:|^antenna violations|^fixed cells|^(slow|fast|shift_slow|shift_fast) +setup" \
 	  $(LAYOUT_DIR)/logs/10_grt.log
 
 $(LAYOUT_DIR)/11_drt.sha256: $(LAYOUT_DIR)/10_grt.sha256 FORCE

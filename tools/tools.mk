@@ -140,7 +140,7 @@ EXTRA_FILES     := tests/rs_encoder_extra_tb.sv
 EXTRA_RUNS      ?= ingress:1 egress:2 hazard:3 skew:4 gating:5
 EXTRA_PERIOD_NS ?= 0.9375
 
-.PHONY: sim-extra
+.PHONY: sim-extra equivalence-spares-case
 
 sim-extra: $(EXTRA_DIR)/sim.passed
 
@@ -237,12 +237,15 @@ $(CODES_LOG): $(CODES_DIR)/sim.sha256
 # The layout's netlist goes through the same recipe with EQ_NETLIST set and
 # an EQ_DIR of its own. The synthesis stages still guide that proof, since
 # layout keeps the register names. Scan outputs are left out of both sides,
-# because the chains are stitched after synthesis.
+# because the chains are stitched after synthesis. EQ_SPARES names the
+# layout's spare list: its flops, tied and unused, are taken off the copy of
+# the netlist, and any other flop without a clock stops the job.
 EQ_NETLIST   ?= $(SYNTH_NETLIST)
 EQ_STAGES    ?= $(SYNTH_DIR)/stages
 EQ_DIR       ?= $(BUILD)/eqcheck
 EQ_BUDGET_S  ?= 3600
-EQ_INPUTS    := $(RTL_FILES) $(EQ_NETLIST) tools/eqcheck_job.py
+EQ_SPARES    ?=
+EQ_INPUTS    := $(RTL_FILES) $(EQ_NETLIST) $(EQ_SPARES) tools/eqcheck_job.py
 
 equivalence: $(EQ_DIR)/passed
 
@@ -258,7 +261,24 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	$(PYTHON) tools/eqcheck_job.py --folder $(EQ_DIR)/run --top $(DESIGN) \
 	  --reference $(EQ_DIR)/ref.v --netlist $(EQ_NETLIST) $(if $(EQ_STAGES),--stages $(EQ_STAGES)) \
 	  $(addprefix --lib ,$(STD_LIBS) $(SRAM_LIB)) --clock core_clk --clock ring_clk \
-	  --hold scan_en=0 --remove-port scan_out --budget $(EQ_BUDGET_S) --threads $(THREADS)
+	  --hold scan_en=0 --remove-port scan_out --budget $(EQ_BUDGET_S) --threads $(THREADS) \
+	  $(if $(EQ_SPARES),--spares $(EQ_SPARES))
 	cd "$$(realpath $(EQ_DIR)/run)" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep "Verdict" eqcheck.out; exit $$status
 	grep "Verdict" $(EQ_DIR)/run/eqcheck.out > $@
+
+# The case is a netlist with a listed spare flop and a stray one, tied low
+# alike. The job must stop on the stray flop before eqcheck runs.
+EQ_CASE_DIR  := $(BUILD)/equivalence_spares_case
+
+equivalence-spares-case:
+	@rm -rf $(EQ_CASE_DIR) && mkdir -p $(EQ_CASE_DIR)
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=tests/cases/spares_stray.v \
+	  EQ_SPARES=tests/cases/spares_stray.txt EQ_DIR=$(EQ_CASE_DIR) > $(EQ_CASE_DIR)/case.log 2>&1; \
+	status=$$?; grep -E "spare|no clock" $(EQ_CASE_DIR)/case.log | grep -v "^PLATFORM\|eqcheck_job.py"; \
+	if [ $$status -ne 0 ] && grep -q "^flop stray_flop_q has no clock and is not in the spare list" $(EQ_CASE_DIR)/case.log \
+	     && ! grep -q "spare_c00_flop_0" $(EQ_CASE_DIR)/case.log && [ ! -e $(EQ_CASE_DIR)/run/eqcheck.out ]; then \
+	  echo "pass  the equivalence job stopped on the stray flop and took the listed spare"; \
+	else \
+	  echo "FAIL  the equivalence job did not stop on the stray flop (exit $$status), log $(EQ_CASE_DIR)/case.log"; exit 1; \
+	fi
