@@ -72,9 +72,11 @@ run both_resets  make sim SIM_TESTS=both_resets BUILD=build/ci_sim
 # -----------------------------------------------------------------------------
 
 run synthesis    make synth sdc-check
-run layout       make layout layout-check-cases power-sources-check placed-classes placed-classes-case \
-                   OUT=$LOGS/placed_classes.rst
-run equivalence  make equivalence EQ_NETLIST=$BUILD/layout/8_resize.v EQ_DIR=$BUILD/equivalence_layout
+run layout       make layout layout-check-cases layout-setup-case power-sources-check placed-classes \
+                   placed-classes-case OUT=$LOGS/placed_classes.rst
+run spares       make spares-check spares-check-case FINAL_DEF=$BUILD/layout/8_resize.def
+run equivalence  make equivalence equivalence-spares-case EQ_NETLIST=$BUILD/layout/8_resize.v \
+                   EQ_DIR=$BUILD/equivalence_layout EQ_SPARES=$BUILD/layout/spares.txt
 run early        signoff_partial signoff/rs_encoder.toml "$LOGS/early" --early "$BUILD/layout/rs_encoder.early.def" \
                    --out build/signoff/ci_early
 run early_1200   signoff_partial signoff/rs_encoder_1200.toml "$LOGS/early_1200" \
