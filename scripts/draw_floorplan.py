@@ -23,6 +23,7 @@ UNITS = [
     ("egress u_egress", 0xEE7733, r"u_egress\."),
     ("ring, registers, resets", 0x44AA99, r"u_(ring|regs|core_reset)(_\w+)?\."),
     ("bank wrappers gen_bank", 0x994F00, r"gen_bank\\?\["),
+    ("spare cells", 0x000000, r"spare_c\d+_"),
 ]
 OTHER = ("other cells, no unit", 0x7F7F7F)
 PHYSICAL = ("taps and fillers", 0xE4E4E4)

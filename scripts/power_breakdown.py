@@ -19,6 +19,8 @@ the cell that drives it, else it is shared. Classes:
     hold buffer      added by hold repair
     repair buffer    added by setup, slew and port repair
     scan enable      the scan enable tree
+    spare            an unused spare cell of the spare stage, tie cells
+                     included, counted in a unit of its own
     logic            every other cell with power
     physical         fill, tap and end cells, which must have none
 
@@ -45,8 +47,9 @@ import tomllib
 UNITS = re.compile(r"^\\?(u_[a-z_0-9]+|gen_bank\\?\[[0-9]+\\?\])[.]")
 CLONE = re.compile(r"^clone_[0-9]+_(.*)$")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|FILLERxp5)")
+SPARE = re.compile(r"^spare_c[0-9]+_")
 CLASSES = ["SRAM", "ungated flop", "gated flop", "clock gate", "clock buffer", "hold buffer",
-           "repair buffer", "scan enable", "logic", "physical"]
+           "repair buffer", "scan enable", "spare", "logic", "physical"]
 REPAIR_NAMES = ("rebuffer", "load_slew", "input", "output", "wire", "split", "max_length",
                 "clkgate_enable")
 INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\((.*)$")
@@ -189,7 +192,7 @@ def main():
     units = {}
     for name in cells:
         match = UNITS.match(name)
-        units[name] = match.group(1).replace("\\", "") if match else None
+        units[name] = match.group(1).replace("\\", "") if match else "spares" if SPARE.match(name) else None
     unit_names = sorted({unit for unit in units.values() if unit}, key=len, reverse=True)
     for name in cells:
         match = CLONE.match(name)
@@ -253,6 +256,8 @@ def main():
             return "physical"
         if master.startswith("ICG"):
             return "clock gate"
+        if SPARE.match(name):
+            return "spare"
         if master.startswith(("SDF", "DFF")):
             clock = trace_clock(name)
             if clock is None:

@@ -8,6 +8,7 @@ module rs_encoder (core_clk, enable, d, q);
  wire \u_regs.q0 ;
  wire \u_regs.q1 ;
  wire net1;
+ wire spare_c00_low;
 
  BUFx4_ASAP7_75t_R clkbuf_0_core_clk (.A(core_clk),
     .Y(clknet_0));
@@ -29,4 +30,11 @@ module rs_encoder (core_clk, enable, d, q);
     .Y(net1));
  INVx1_ASAP7_75t_R \u_regs._1_  (.A(\u_regs.q1 ),
     .Y(q));
+ TIELOx1_ASAP7_75t_R spare_c00_tie (.L(spare_c00_low));
+ SDFHx1_ASAP7_75t_R spare_c00_flop_0 (.CLK(spare_c00_low),
+    .D(spare_c00_low),
+    .SE(spare_c00_low),
+    .SI(spare_c00_low));
+ NAND2x1_ASAP7_75t_R spare_c00_nand2_0 (.A(spare_c00_low),
+    .B(spare_c00_low));
 endmodule
