@@ -89,14 +89,14 @@ $(LAYOUT_DIR)/6_slices.odb: $(LAYOUT_DIR)/6_slices.sha256 | $(LAYOUT_DIR)/5_scan
 	@grep -E "^slice registers|^datapath band" $(LAYOUT_DIR)/logs/6_slices.log
 
 $(LAYOUT_DIR)/7_place.sha256: $(LAYOUT_DIR)/6_slices.sha256 FORCE
-	$(call content_stamp,$@,$(LAYOUT_DIR)/6_slices.sha256 flow/place.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+	$(call content_stamp,$@,$(LAYOUT_DIR)/6_slices.sha256 flow/place.tcl flow/spares.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
 
 $(LAYOUT_DIR)/7_place.odb: $(LAYOUT_DIR)/7_place.sha256 | $(LAYOUT_DIR)/6_slices.odb
 	$(call layout_stage,place,7_place)
 	@grep -E "^(core area|free area|cell area|spare |utilization)|^(wns|tns) " $(LAYOUT_DIR)/logs/7_place.log
 
 $(LAYOUT_DIR)/8_resize.sha256: $(LAYOUT_DIR)/7_place.sha256 FORCE
-	$(call content_stamp,$@,$(LAYOUT_DIR)/7_place.sha256 flow/resize.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+	$(call content_stamp,$@,$(LAYOUT_DIR)/7_place.sha256 flow/resize.tcl flow/spare_checks.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
 
 $(LAYOUT_DIR)/8_resize.odb: $(LAYOUT_DIR)/8_resize.sha256 | $(LAYOUT_DIR)/7_place.odb
 	$(call layout_stage,resize,8_resize)
