@@ -10,6 +10,7 @@ import fnmatch
 import glob
 import math
 import os
+import re
 import sys
 
 import check_floorplan
@@ -18,6 +19,7 @@ from check_utilization import read_without_wiring
 
 # A listed place and the layout's may differ by rounding alone, in um.
 PLACE_TOLERANCE = 0.001
+TERMINAL = re.compile(r"\(\s*(spare_c[0-9]+_\S+)\s+(\S+)\s*\)")
 
 
 def region_boxes(design, masters, settings):
@@ -39,6 +41,28 @@ def region_boxes(design, masters, settings):
         "band": (edges["left"] + margin, max(rect[3] for rect in lower), lower_right, min(rect[1] for rect in upper)),
     }
     return boxes, keepouts
+
+
+def spare_terminals(path):
+    """Net of every spare pin in the layout, read from its NETS section."""
+    terminals = {}
+    inside = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"^\s*-\s+(\S+)", line)
+            if match:
+                net = match.group(1)
+            for instance, pin in TERMINAL.findall(line):
+                terminals[(instance, pin)] = net
+    return terminals
 
 
 def overlaps(a, b):
@@ -118,6 +142,20 @@ def main():
         area += width * height
         found[(region, entry["master"])] += 1
         clusters[cluster].append((region, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    # Unused: every input on the cluster's tie-low net, every output open
+    terminals = spare_terminals(arguments.def_file)
+    for name, (master, cluster, region, x, y) in sorted(spares.items()):
+        if name not in components or master not in masters:
+            continue
+        low = "spare_%s_low" % cluster
+        for pin, direction in sorted(masters[master]["pins"].items()):
+            net = terminals.get((name, pin))
+            if direction == "INPUT" and net != low:
+                problems.append("%s/%s is on %s, not on %s" % (name, pin, net, low))
+            elif direction == "OUTPUT" and master.startswith("TIELO") and net != low:
+                problems.append("%s/%s drives %s, not %s" % (name, pin, net, low))
+            elif direction == "OUTPUT" and not master.startswith("TIELO") and net is not None:
+                problems.append("%s/%s drives %s" % (name, pin, net))
     unlisted = sorted(name for name in components if name.startswith("spare_") and name not in spares)
     for name in unlisted:
         problems.append("%s is named as a spare but not listed" % name)

@@ -68,4 +68,43 @@ BLOCKAGES 4 ;
     - PLACEMENT RECT ( 85036 1096 ) ( 165536 51896 ) ;
     - PLACEMENT RECT ( 85036 111760 ) ( 165536 162560 ) ;
 END BLOCKAGES
+NETS 2 ;
+    - spare_c00_low
+      ( spare_c00_nand2_0 A ) ( spare_c00_nand2_0 B )
+      ( spare_c00_nand2_1 A ) ( spare_c00_nand2_1 B ) ( spare_c00_nor2_0 A )
+      ( spare_c00_nor2_0 B ) ( spare_c00_nor2_1 A ) ( spare_c00_nor2_1 B )
+      ( spare_c00_inv_0 A ) ( spare_c00_inv_1 A ) ( spare_c00_and2_0 A )
+      ( spare_c00_and2_0 B ) ( spare_c00_or2_0 A ) ( spare_c00_or2_0 B )
+      ( spare_c00_aoi21_0 A1 ) ( spare_c00_aoi21_0 A2 )
+      ( spare_c00_aoi21_0 B ) ( spare_c00_oai21_0 A1 )
+      ( spare_c00_oai21_0 A2 ) ( spare_c00_oai21_0 B )
+      ( spare_c00_aoi22_0 A1 ) ( spare_c00_aoi22_0 A2 )
+      ( spare_c00_aoi22_0 B1 ) ( spare_c00_aoi22_0 B2 )
+      ( spare_c00_oai22_0 A1 ) ( spare_c00_oai22_0 A2 )
+      ( spare_c00_oai22_0 B1 ) ( spare_c00_oai22_0 B2 )
+      ( spare_c00_xor2_0 A ) ( spare_c00_xor2_0 B ) ( spare_c00_xnor2_0 A )
+      ( spare_c00_xnor2_0 B ) ( spare_c00_buf_0 A )
+      ( spare_c00_bufstrong_0 A ) ( spare_c00_flop_0 CLK )
+      ( spare_c00_flop_0 D ) ( spare_c00_flop_0 SE ) ( spare_c00_flop_0 SI )
+      ( spare_c00_flop_1 CLK ) ( spare_c00_flop_1 D )
+      ( spare_c00_flop_1 SE ) ( spare_c00_flop_1 SI ) ( spare_c00_tie L ) + USE SIGNAL ;
+    - spare_c20_low
+      ( spare_c20_nand2_0 A ) ( spare_c20_nand2_0 B )
+      ( spare_c20_nand2_1 A ) ( spare_c20_nand2_1 B ) ( spare_c20_nor2_0 A )
+      ( spare_c20_nor2_0 B ) ( spare_c20_nor2_1 A ) ( spare_c20_nor2_1 B )
+      ( spare_c20_inv_0 A ) ( spare_c20_inv_1 A ) ( spare_c20_and2_0 A )
+      ( spare_c20_and2_0 B ) ( spare_c20_or2_0 A ) ( spare_c20_or2_0 B )
+      ( spare_c20_aoi21_0 A1 ) ( spare_c20_aoi21_0 A2 )
+      ( spare_c20_aoi21_0 B ) ( spare_c20_oai21_0 A1 )
+      ( spare_c20_oai21_0 A2 ) ( spare_c20_oai21_0 B )
+      ( spare_c20_aoi22_0 A1 ) ( spare_c20_aoi22_0 A2 )
+      ( spare_c20_aoi22_0 B1 ) ( spare_c20_aoi22_0 B2 )
+      ( spare_c20_oai22_0 A1 ) ( spare_c20_oai22_0 A2 )
+      ( spare_c20_oai22_0 B1 ) ( spare_c20_oai22_0 B2 )
+      ( spare_c20_xor2_0 A ) ( spare_c20_xor2_0 B ) ( spare_c20_xnor2_0 A )
+      ( spare_c20_xnor2_0 B ) ( spare_c20_buf_0 A )
+      ( spare_c20_bufstrong_0 A ) ( spare_c20_flop_0 CLK )
+      ( spare_c20_flop_0 D ) ( spare_c20_flop_0 SE ) ( spare_c20_flop_0 SI )
+      ( spare_c20_tie L ) + USE SIGNAL ;
+END NETS
 END DESIGN
