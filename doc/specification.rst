@@ -1323,3 +1323,89 @@ standard cells and the eight SRAMs), 12,546 registers and 9,708.8 um2 of
 standard cells, 7.3 um2 more than release 2.0. The floorplan reads 51.7% of
 the free area against 50% within 2 points. Every later change to the RTL
 must give its reason as section 8.4 says.
+
+
+13 Release 2.2
+==============
+
+Release 2.2 is one new layout of release 2.1's block with spare cells in
+its base layers, so that a later functional change can be made in the
+metal and via masks alone. RTL, function, ports, outline, pins, register
+map and every limit are those of release 2.1.
+
+13.1 Spare cells
+----------------
+
+Spares stand in clusters near the control logic, where a change made in
+metal lands: the registers, counters, ring node, scheduler, ingress framing
+and egress control. The 256-bit data registers of ingress and egress and
+the lanes are left out, since a change there needs hundreds of cells. Each
+cluster holds the cells below, every input on the cluster's tie-low cell and
+every output open. Sizes are those that repair picks, so that a change can
+use a spare where the flow would have placed a new cell. Hold repair of
+release 2.1 took BUFx2 for 645 of its 682 buffers, and the scan enable tree
+drives 24 loads from a BUFx4, so a BUFx6f serves about 32 loads over 20 um.
+The control units are RVT for 64% (scheduler) to 98% (ring node) of their
+cells at placement, so every spare is RVT.
+
+========================== ====================== =============== =========================
+Function                   Cell                   Per cluster     Serves
+========================== ====================== =============== =========================
+NAND2, NOR2, INV           NAND2x1, NOR2x1, INVx2 2 each          decode, enables, polarity
+AND2, OR2                  AND2x2, OR2x2          1 each          terms of a load or clear
+AOI21, OAI21, AOI22, OAI22 AOI21x1 and the like   1 each          selects, set and clear
+XOR2, XNOR2                XOR2x2, XNOR2x2        1 each          compares
+BUF                        BUFx2, BUFx6f          1 each          hold repair, long wires
+scan flop                  SDFHx1                 1 (lower arm 2) state
+tie-low                    TIELOx1                1               the spares' inputs
+========================== ====================== =============== =========================
+
+The grid follows release 2.1's placement. The lower arm right of the lower
+bank row, 95.0 x 87.8 um, holds the scheduler, registers, ring node, egress
+control and the ingress framing registers, which were placed at x 172 to
+259 um and y 10 to 80 um. The band between the SRAM keep-outs, 164.5 x
+59.9 um, holds the ingress write selects and the scheduler's ingress issue
+at x 134 to 157 um. Its columns stand in every second gap between the slice
+columns, so that a cluster never lands on a slice. Every control register
+must lie within 15 um of a cluster, and half the diagonal of a grid cell
+is under that in both regions.
+
+=========== ============= ============= =========== =======================
+Region      Grid          Pitch (um)    Clusters    Half diagonal (um)
+=========== ============= ============= =========== =======================
+lower arm   5 x 4         19.0 x 21.9   20          14.5
+band        8 x 3         20.4 x 20.0   24          14.3
+=========== ============= ============= =========== =======================
+
+The 44 clusters hold 812 cells (20 x 19 and 24 x 18). The placement stage
+creates them after global placement at their grid points, the resize stage
+fixes them once they are legal, and no later stage may move, resize or
+remove them. The floorplan utilization is read before the spares exist and
+stays 51.7%, while the placed utilization counts them and gives their area
+on its own. The spare flops have no clock and no scan chain while unused.
+The flow's timing setup check, the floorplan and scan check and the
+equivalence of the placed netlist accept exactly the flops of the spare
+list with all four inputs (CLK, D, SI, SE) tied and the output open, and
+stop on any other flop without a clock or chain.
+
+The layout built at commit 6ed607f (``make final THREADS=4``) gave the
+figures below. Release 2.1's are run 43's, and its placed utilization is
+from the placement log of a rebuild at 39714f8, whose figures after the
+recovery stage equal run 43's.
+
+======================================= ============== ==============
+Figure                                  Release 2.1    With spares
+======================================= ============== ==============
+spare cells, area                       none           812, 100.3 um2
+placed utilization (7_place)            59.3%          59.8%
+routed utilization (own check)          62.3%          62.7%
+worst distance, register to cluster     none           14.5 um
+setup at SS after recovery, 833.3 ps    +36.6 ps       +41.3 ps
+hold at FF after recovery               +14.1 ps       +12.7 ps
+global route, gcells over the reserve   832            457
+detailed route violations               0              0
+======================================= ============== ==============
+
+``make spares-check`` gave the distance on the final DEF, where the worst
+of the 2,166 control registers is a scheduler context register 14.5 um from
+cluster c11.
