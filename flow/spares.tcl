@@ -3,9 +3,6 @@
 # Spare cell clusters on a grid, tied and fixed
 # ============================================================================
 
-# Sourced by the placement stage after global placement. The resize stage
-# fixes the clusters once they are legal and writes the list again with
-# their places.
 set spare_list_file $results_dir/spares.txt
 
 # ----------------------------------------------------------------------------
@@ -95,9 +92,10 @@ proc spare_master {name} {
 # ----------------------------------------------------------------------------
 
 # Every input and the flops' CLK, D, SI and SE go to the cluster's tie-low
-# cell, and outputs stay open. Gates and the tie cell are dont_touch. The
-# flops are not, because the tree builder stops on a dont_touch flop; being
-# fixed keeps them in place and size.
+# cell, and outputs stay open. Gates, the tie cell and its net are
+# dont_touch, so that repair neither sizes them nor buffers the tie. The
+# flops are not, because the tree builder stops on a dont_touch flop, and
+# the resize stage fixes them with the rest once they are legal.
 set list_handle [open $spare_list_file w]
 puts $list_handle "# name master cluster region x y"
 set spare_count 0
