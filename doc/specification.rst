@@ -1404,8 +1404,18 @@ setup at SS after recovery, 833.3 ps    +36.6 ps       +41.3 ps
 hold at FF after recovery               +14.1 ps       +12.7 ps
 global route, gcells over the reserve   832            457
 detailed route violations               0              0
+sign-off setup, 937.5 ps                +126.6 ps      +102.6 ps
+sign-off setup, 833.3 ps                +50.0 ps       +43.2 ps
+sign-off hold, both grades              +12.3 ps       +13.4 ps
+sign-off power at TT, 937.5 ps          83.34 mW       83.16 mW
+sign-off power at TT, 833.3 ps          92.49 mW       92.29 mW
 ======================================= ============== ==============
 
 ``make spares-check`` gave the distance on the final DEF, where the worst
 of the 2,166 control registers is a scheduler context register 14.5 um from
-cluster c11.
+cluster c11. The sign-off figures with spares come from runs of the
+sign-off command with the slack, electrical and power checks of each grade
+(all logic, layout and timing checks but antenna at 833.3 ps), all of
+which passed. The spares draw 0.12 uW in the power check at 833.3 ps. The
+worst setup path of both grades is now the ingress port path from
+s_axis_tvalid to the beat queue (u_ingress.data_q[774]).
