@@ -1414,8 +1414,9 @@ sign-off power at TT, 833.3 ps          92.49 mW       92.29 mW
 ``make spares-check`` gave the distance on the final DEF, where the worst
 of the 2,166 control registers is a scheduler context register 14.5 um from
 cluster c11. The sign-off figures with spares come from runs of the
-sign-off command with the slack, electrical and power checks of each grade
-(all logic, layout and timing checks but antenna at 833.3 ps), all of
-which passed. The spares draw 0.12 uW in the power check at 833.3 ps. The
+sign-off command with the slack, electrical and power checks of each grade,
+and at 833.3 ps also size, equiv, rtl, structure, crossings, placement,
+macros, grid, routing and the other timing checks, all of which passed.
+The ir, drc, lvs, gatesim and record checks were not run on it. The spares draw 0.12 uW in the power check at 833.3 ps. The
 worst setup path of both grades is now the ingress port path from
 s_axis_tvalid to the beat queue (u_ingress.data_q[774]).
