@@ -8,8 +8,8 @@
  rs_encoder design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and worked from the requirements and the plan alone. Each finding below
+The plan was reviewed before any design work, from the requirements and
+the plan alone. Each finding below
 was shown with a failing case, and the plan was fixed before the RTL was
 started. Findings 1 to 10 come from the first review. Findings 11 to 14 come
 from a second review of the register ring, the skew table and the resets in
@@ -35,6 +35,10 @@ cut the clock power of the workload, one row for each gate or group of
 like gates and one for each rule that the gates keep. Findings 62 to 66
 come from a review of the plan of release 2.1 (power recovery at both
 grades) against the measure and the budgets, with release 2.0 as its facts.
+Findings 67 to 71 come from a reading of the plan of release 2.2 (spare
+cells, and the counter clear bits of release 2.2.1 as a metal-only change)
+against the requirements, the budgets and the project of release 2.1, and
+row 72 records the change itself.
 
 
 1 Findings
@@ -760,3 +764,77 @@ below.
      - Run 35: a clean clone of 4756738 with no lock beside it rebuilt the
        layout byte for byte (12_final.odb as in run 31) and gave SIGNOFF
        PASS in both configurations at 87.74 and 97.43 mW.
+   * - 67
+     - Release 2.1 clears a counter with no event one edge later through the
+       single clear_pending_q, so a pending bit for each counter would take
+       four spare flops. A flop's clock comes from a leaf net on M4 and
+       above, so it needs new M5 and V4 shapes, and an ECO route that
+       re-lays every touched net whole also moves neighbours and clock
+       trunks, so the held masks would change.
+     - high
+     - The change reads its counter mask from the ring node's request
+       data, which is held from the request toggle until the acknowledge
+       has been seen, so it takes no flop. Every untouched net, and the
+       kept wiring of a touched one, is held as special wiring in a scratch
+       session from the DEF; only the new connections are routed, on M2 to
+       M4, and spliced back. The masks that differ are measured from the
+       two GDS files.
+     - The frozen check of both ECO configurations with the held masks
+       listed, and the mask comparison of the two GDS files
+       (``make eco-masks``). The bench assertion that the request data hold
+       in the cycle after a clearing write (case request_data_unheld).
+   * - 68
+     - Unused spare flops with tied clocks stop the flow's setup check on
+       unclocked register pins, and the floorplan and scan check reports
+       each as on no clock port and on no chain.
+     - high
+     - The spare stage writes the list of spares. The setup check, the
+       floorplan and scan check and the equivalence job accept exactly the
+       listed flops, by name and count and with CLK, D, SI and SE on a tie
+       cell, and hold every other flop as before.
+     - CI's layout, floorplan and equivalence steps on release 2.2, and the
+       cases with an unlisted unclocked flop that each must fail on
+       (``make layout-setup-case``, ``layout-check-cases``,
+       ``equivalence-spares-case``).
+   * - 69
+     - A 30 um pitch in the band leaves an ingress framing register near
+       the left pin edge about 20 um from the nearest cluster, over the
+       15 um reach.
+     - medium
+     - The band's grid is 8 x 3 clusters at 20.4 x 20.0 um and the lower
+       arm's 5 x 4 at 19.0 x 21.9 um, 44 clusters in all (specification
+       section 13.1).
+     - The spare check's distance from each of the 2,166 control registers
+       to its nearest cluster (``make spares-check``): worst 14.5 um on the
+       final layout of the spare branch at 6ed607f, and its case.
+   * - 70
+     - Clearing ERRORS after handling an error can lose the next one: an
+       error between the driver's read and its clear write is cleared
+       unseen while STRIPES counted it.
+     - medium
+     - The request's reason, not its function, changes: the driver clears
+       the traffic counters at the start of a window and keeps ERRORS and
+       STRIPES as running totals. A clear still wins over an event of its
+       counter in the same cycle.
+     - The interface specification's counter section, and the ECO bench's
+       counter_clear run, which clears each bit in traffic with the other
+       counters checked as running totals.
+   * - 71
+     - Spares add about 100 um2 to 18,770 um2 of free area, which would
+       move the floorplan figure out of the floorplan check's band, while
+       that check reads the floorplan before the spares exist.
+     - low
+     - The floorplan utilization stays 51.7% by definition; the spares'
+       area is reported on its own and in the placed and routed
+       utilization.
+     - The floorplan check as before, and the spare count and area in the
+       spare check and the placement log (100.3 um2, placed 59.8%).
+   * - 72
+     - The change: CONTROL bits [6:2] clear one counter each (release
+       2.2.1), made in metal and via masks alone on release 2.2.
+     - medium
+     - eco/counter_clear_rtl.patch; the ECO maps it onto free spares near
+       the registers unit by query and reroutes only the touched nets.
+     - The patched benches (13 and 6 runs), the faults
+       counter_clear_bits_swapped and counter_clear_mask_all, and the
+       sign-off of both ECO configurations.
