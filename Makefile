@@ -455,6 +455,50 @@ hold-buffers-case:
 	fi
 
 # ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+
+# The SRAM read nets and the nets of 60 um or more of a routed stage, with
+# their wire on each layer and their setup slack (net-slacks in
+# tools/layout.mk, with NETS_STAGE, NETS_DIR and NETS_OUT). The read pins and
+# the layer range are those of the layout settings, and no read net may pass
+# LONG_NETS_MAX_LOW um below the range.
+LONG_NETS_MAX_LOW ?= 20
+SRAM_LEF          := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+LONG_NETS_CASE    := tests/cases/long_nets
+LONG_NETS_LOG     := $(BUILD)/long_nets_cases.log
+
+.PHONY: long-nets long-nets-cases
+
+long-nets: net-slacks
+	$(PYTHON) scripts/long_nets.py --def $(NETS_DIR)/$(NETS_STAGE).def \
+	  --slacks $(NETS_OUT)/$(NETS_STAGE)_net_slacks.tsv --macro-lef $(SRAM_LEF) --settings flow/settings.tcl \
+	  --max-low $(LONG_NETS_MAX_LOW) --out $(NETS_OUT)/$(NETS_STAGE)_long_nets.tsv
+
+# The good case passes. The others must fail with exit 1 on a line that the
+# reader does not know, a read pin on no net, a net of the class without its
+# slack and a read net laid 35 um on M2 and M3.
+long-nets-cases:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/long_nets.py --def $(LONG_NETS_CASE)_good.def --slacks $(LONG_NETS_CASE)_slacks.tsv \
+	  --macro-lef $(LONG_NETS_CASE)_sram.lef --max-low 20 > $(LONG_NETS_LOG) 2>&1 \
+	  || { cat $(LONG_NETS_LOG); echo "FAIL  long net report refused the good case"; exit 1; }
+	@echo "pass  long net report read the good case"
+	@for case in "unparsed:slacks:cannot read '150072'" "missing:slacks:missing net: 1 read pins are on no net" \
+	             "good:slacks_short:missing net: _0003_ of the class has no slack" \
+	             "low:slacks:1 of 2 read nets have more than 20.0 um below M4"; do \
+	  def=$${case%%:*}; rest=$${case#*:}; slacks=$${rest%%:*}; message=$${rest#*:}; \
+	  $(PYTHON) scripts/long_nets.py --def $(LONG_NETS_CASE)_$$def.def --slacks $(LONG_NETS_CASE)_$$slacks.tsv \
+	    --macro-lef $(LONG_NETS_CASE)_sram.lef --max-low 20 > $(LONG_NETS_LOG) 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  long nets: .*$$message" $(LONG_NETS_LOG); then \
+	    echo "pass  long net report failed $$def with $$slacks, as it must: $$(grep '^FAIL' $(LONG_NETS_LOG))"; \
+	  else \
+	    cat $(LONG_NETS_LOG); echo "FAIL  long net report did not fail $$def with $$slacks (exit $$status)"; exit 1; \
+	  fi; \
+	done
+
+# ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
 

@@ -56,6 +56,9 @@ run sdc_grades   make sdc-grades-check sdc-grades-check-case integration-budgets
 # breakdown and hold buffer count on the cases they must refuse
 run power_tools  make stripe-configs-check power-breakdown-cases hold-buffers-case
 
+# The long net report on the cases that it must refuse
+run long_nets    make long-nets-cases
+
 # Both grades' benches, the extra bench through coverage at each period, and
 # the mutants once, since the RTL is one
 run function     signoff_partial signoff/rs_encoder.toml "$LOGS/function" --only lock,design,bench,coverage,mutants \
