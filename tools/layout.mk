@@ -309,3 +309,25 @@ stage-timing:
 	    $(LAYPNR) -exit flow/stage_timing.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
 	  sed "s|^# |$$grade: |" $$report.rpt; \
 	done
+
+# ----------------------------------------------------------------------------
+# Slack of every net of a routed stage
+# ----------------------------------------------------------------------------
+
+# The worst setup slack through each signal net of a stage, on extracted
+# wires against the flow's constraints, for the long net report (long-nets in
+# the Makefile). NETS_DIR can name another layout's folder, and NETS_OUT the
+# folder that the lists go to.
+NETS_STAGE      ?= 12_final
+NETS_DIR        ?= $(LAYOUT_DIR)
+NETS_OUT        ?= $(NETS_DIR)/reports
+
+.PHONY: net-slacks
+
+net-slacks:
+	@mkdir -p $(NETS_OUT)
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(NETS_DIR) REPORTS_DIR=$(NETS_OUT) \
+	  SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) SLACK_STAGE=$(NETS_STAGE) \
+	  SLACK_FILE=$(NETS_OUT)/$(NETS_STAGE)_net_slacks.tsv $(LAYPNR) -exit flow/net_slacks.tcl \
+	  > $(NETS_OUT)/$(NETS_STAGE)_net_slacks.log 2>&1 || { tail -20 $(NETS_OUT)/$(NETS_STAGE)_net_slacks.log; exit 1; }
+	@tail -1 $(NETS_OUT)/$(NETS_STAGE)_net_slacks.log
