@@ -10,6 +10,8 @@ source [file join [file dirname [info script]] load.tcl]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock $min_clock_layer-$max_routing_layer
+source [file join [file dirname [info script]] long_nets.tcl]
+keep_long_nets_up
 set firm_before [firm_places]
 
 # ----------------------------------------------------------------------------

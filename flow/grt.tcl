@@ -13,6 +13,8 @@ set_routing_layers -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+source [file join [file dirname [info script]] long_nets.tcl]
+keep_long_nets_up
 set firm_before [firm_places]
 
 # Overflow against the reserve is counted, not a stop. The gcells over it

@@ -16,6 +16,8 @@ set_routing_layers -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+source [file join [file dirname [info script]] long_nets.tcl]
+keep_long_nets_up
 set firm_before [firm_places]
 set start [clock seconds]
 set extraction_rules $platform_dir/rcx_patterns.rules

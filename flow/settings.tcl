@@ -176,6 +176,18 @@ set grt_setup_margin       5
 set grt_hold_margin        10
 
 # ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+
+# The SRAM read nets route on M4 to M7 alone. M2 and M3 have 1.8 to 2.3
+# times the resistance of M4, and left free the detailed router laid one
+# read net 94 um on them in one build and not in another. Other long nets
+# stay free, because with the 2,807 nets whose pins span 60 um or more on
+# these layers too, detailed routing had not ended after 34 minutes.
+set long_net_pins          rd_out*
+set long_net_layers        M4-M7
+
+# ----------------------------------------------------------------------------
 # Power recovery on the routed database
 # ----------------------------------------------------------------------------
 
