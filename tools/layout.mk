@@ -168,8 +168,11 @@ $(PLACED_DIR)/%.tsv: $(PLACED_DIR)/%.sha256
 # Clock tree, routing and final stages
 # ----------------------------------------------------------------------------
 
-# From the clock tree on, every stage times the shift mode too.
-LAYOUT_ENV      += SHIFT_SDC_FILE=$(SDC_SHIFT)
+# From the clock tree on, every stage times the shift mode too. The routing
+# stages keep long nets to a layer range by laypnr's own command, which the
+# hook gives them.
+LAYOUT_ENV      += SHIFT_SDC_FILE=$(SDC_SHIFT) NET_LAYER_HOOK=tools/net_layers.tcl
+ROUTE_COMMON    := flow/long_nets.tcl tools/net_layers.tcl
 ROUTE_STAGES    := 9_cts 10_grt 11_drt 11_recover 12_final
 
 .PHONY: route final $(addprefix layout-,$(ROUTE_STAGES))
@@ -192,7 +195,7 @@ $(LAYOUT_DIR)/9_cts.odb: $(LAYOUT_DIR)/9_cts.sha256 | $(LAYOUT_DIR)/8_resize.odb
 $(LAYOUT_DIR)/9_cts_scan_chains.txt: $(LAYOUT_DIR)/9_cts.odb
 
 $(LAYOUT_DIR)/10_grt.sha256: $(LAYOUT_DIR)/9_cts.sha256 FORCE
-	$(call content_stamp,$@,$(LAYOUT_DIR)/9_cts.sha256 flow/grt.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+	$(call content_stamp,$@,$(LAYOUT_DIR)/9_cts.sha256 flow/grt.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON),$(LAYOUT_VERSIONS))
 
 $(LAYOUT_DIR)/10_grt.odb: $(LAYOUT_DIR)/10_grt.sha256 | $(LAYOUT_DIR)/9_cts.odb
 	$(call layout_stage,grt,10_grt)
@@ -200,7 +203,7 @@ $(LAYOUT_DIR)/10_grt.odb: $(LAYOUT_DIR)/10_grt.sha256 | $(LAYOUT_DIR)/9_cts.odb
 	  $(LAYOUT_DIR)/logs/10_grt.log
 
 $(LAYOUT_DIR)/11_drt.sha256: $(LAYOUT_DIR)/10_grt.sha256 FORCE
-	$(call content_stamp,$@,$(LAYOUT_DIR)/10_grt.sha256 flow/drt.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+	$(call content_stamp,$@,$(LAYOUT_DIR)/10_grt.sha256 flow/drt.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON),$(LAYOUT_VERSIONS))
 
 $(LAYOUT_DIR)/11_drt.odb: $(LAYOUT_DIR)/11_drt.sha256 | $(LAYOUT_DIR)/10_grt.odb
 	$(call layout_stage,drt,11_drt)
@@ -209,7 +212,7 @@ $(LAYOUT_DIR)/11_drt.odb: $(LAYOUT_DIR)/11_drt.sha256 | $(LAYOUT_DIR)/10_grt.odb
 # The recovery stage runs on THREADS threads, and fails when it has not
 # kept its margins (recover-check in the Makefile).
 $(LAYOUT_DIR)/11_recover.sha256: $(LAYOUT_DIR)/11_drt.sha256 FORCE
-	$(call content_stamp,$@,$(LAYOUT_DIR)/11_drt.sha256 flow/recover.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSIONS))
+	$(call content_stamp,$@,$(LAYOUT_DIR)/11_drt.sha256 flow/recover.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON),$(LAYOUT_VERSIONS))
 
 $(LAYOUT_DIR)/11_recover.odb: private LAYOUT_ENV += THREADS=$(THREADS)
 $(LAYOUT_DIR)/11_recover.odb: $(LAYOUT_DIR)/11_recover.sha256 scripts/check_recovery.py | $(LAYOUT_DIR)/11_drt.odb
