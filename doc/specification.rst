@@ -715,7 +715,9 @@ the 5% derates included, is bounded at 10% of its functional period. The
 derates alone take about a tenth of the insertion delay from that bound.
 Signals route on M1 to M7 only. Global routing keeps a quarter of M2 and
 M3, which carry the cell pins, for the detailed router, and a tenth of M4
-to M7.
+to M7. The 2,048 SRAM read nets route on M4 to M7 alone, apart from the
+ways into their loads' pins, so that none can be laid long on M2 and M3
+(run record "SRAM read nets on M4 to M7").
 
 
 7 Timing budgets

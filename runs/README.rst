@@ -97,6 +97,13 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 45  5b93689   release run from a clean     +36.6      0.0          +14.1     832        0        24,203
               clone, sign-off of both
               grades and views
+46  6d3fced   detailed route, SRAM read    +25.7      0.0          +9.0      55         0        24,352
+              nets on M4 to M7
+47  d2c8152   detailed route, read nets on +17.2      0.0          +7.9      1,086      0        24,373
+              M4 to M7, no scan_out[7]
+              port buffer
+48  39714f8   detailed route, no           +13.9      0.0          +11.9     1,080      0        24,317
+              scan_out[7] port buffer
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -143,7 +150,9 @@ trial. Run 40's sign-off figures were setup +48.5 ps and hold +13.0 ps at
 833.3 ps and +124.9 and +13.0 ps at 937.5 ps. Run 41 rebuilt release 2.0's
 placement with the release 2.1 clock tree, hold repair and first global
 route (clock_tree_2_1.rst), and gives the flow's figures as runs 29 to 31
-do. Runs 42 and 43 give the flow's figures after the recovery stage.
+do. Runs 42 and 43 give the flow's figures after the recovery stage. Runs 46
+to 48 give the flow's figures after detailed routing, as runs 29 to 31 do,
+on release 2.1's placement.
 
 The records are:
 
@@ -173,6 +182,8 @@ The records are:
   power_recovery.rst
 * run 41 and the trials on release 2.0's placement, the release 2.1 clock
   tree, hold buffers and overflow: clock_tree_2_1.rst
+* runs 46 to 48, the SRAM read nets on M4 to M7 and the one-buffer pairs
+  with and without them: long_nets_2_2.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
