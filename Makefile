@@ -69,17 +69,27 @@ SCAN_CHAIN_LIST  ?= $(BUILD)/layout/9_cts_scan_chains.txt
 CLOCK_REPORTS    ?= $(addprefix $(BUILD)/layout/reports/,9_cts_clocks.rpt 11_recover_clocks.rpt)
 CLOCK_CORNERS    ?= slow fast
 DESIGN_FILE      ?= design.json
+SPARE_LIST       ?= $(BUILD)/layout/spares.txt
+SPARE_SETTINGS   ?= flow/settings.tcl
 
-OWN_CHECKS       := scan-shift reset-x slvt utilization clock-tree bank-latency slices
+OWN_CHECKS       := scan-shift reset-x slvt utilization clock-tree bank-latency slices spares
 
-.PHONY: own-checks own-checks-cases signoff $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-cases spares-check spares-check-case signoff $(addprefix check-,$(OWN_CHECKS))
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR)
 
 check-utilization:
 	$(PYTHON) scripts/check_utilization.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	  --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --spares $(SPARE_LIST)
+
+# Spare counts by region and cell, their fixed places, and the distance from
+# every control register to the nearest cluster
+check-spares:
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --spares $(SPARE_LIST) --settings $(SPARE_SETTINGS) \
+	  --platform $(PLATFORM_DIR)
+
+spares-check: check-spares
 
 check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py $(addprefix --report ,$(CLOCK_REPORTS)) --design $(DESIGN_FILE) \
@@ -141,8 +151,27 @@ own-checks-cases:
 	run_case slices "^FAIL  slices: 2 of 6 registers in place" check-slices \
 	  FINAL_DEF=tests/cases/slices_moved.def SLICES_DEF=tests/cases/slices_stage.def \
 	  SLICE_SETTINGS=tests/cases/slices_settings.tcl; \
-	echo "own-checks-cases: $$((7 - failed)) passed, $$failed failed"; \
+	run_case spares "u_ingress.write_q.0.._DFFE_PP_ is 56.8 um from the nearest cluster" check-spares \
+	  FINAL_DEF=tests/cases/spares_sparse.def SPARE_LIST=tests/cases/spares_sparse.txt \
+	  SPARE_SETTINGS=tests/cases/spares_settings.tcl; \
+	echo "own-checks-cases: $$((8 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The spare check's case alone: two clusters where three are due, and two
+# control registers out of reach
+SPARES_CASE_LOG  := $(BUILD)/spares_case.log
+
+spares-check-case:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory check-spares FINAL_DEF=tests/cases/spares_sparse.def \
+	  SPARE_LIST=tests/cases/spares_sparse.txt SPARE_SETTINGS=tests/cases/spares_settings.tcl \
+	  > $(SPARES_CASE_LOG) 2>&1; status=$$?; grep -E "^(FAIL|pass)|over 15" $(SPARES_CASE_LOG); \
+	if [ $$status -ne 0 ] && grep -q "u_ingress.write_q.0.._DFFE_PP_ is 56.8 um from the nearest cluster" \
+	     $(SPARES_CASE_LOG) && grep -q "band: 1 clusters, expected 2" $(SPARES_CASE_LOG); then \
+	  echo "pass  spare check failed as it must on the missing cluster and the far registers"; \
+	else \
+	  echo "FAIL  spare check did not fail on tests/cases/spares_sparse.def (exit $$status)"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Schedule model against the RTL
@@ -453,6 +482,50 @@ hold-buffers-case:
 	else \
 	  echo "FAIL  hold buffer count did not fail on the case (exit $$status)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+
+# The SRAM read nets and the nets of 60 um or more of a routed stage, with
+# their wire on each layer and their setup slack (net-slacks in
+# tools/layout.mk, with NETS_STAGE, NETS_DIR and NETS_OUT). The read pins and
+# the layer range are those of the layout settings, and no read net may pass
+# LONG_NETS_MAX_LOW um below the range.
+LONG_NETS_MAX_LOW ?= 20
+SRAM_LEF          := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+LONG_NETS_CASE    := tests/cases/long_nets
+LONG_NETS_LOG     := $(BUILD)/long_nets_cases.log
+
+.PHONY: long-nets long-nets-cases
+
+long-nets: net-slacks
+	$(PYTHON) scripts/long_nets.py --def $(NETS_DIR)/$(NETS_STAGE).def \
+	  --slacks $(NETS_OUT)/$(NETS_STAGE)_net_slacks.tsv --macro-lef $(SRAM_LEF) --settings flow/settings.tcl \
+	  --max-low $(LONG_NETS_MAX_LOW) --out $(NETS_OUT)/$(NETS_STAGE)_long_nets.tsv
+
+# The good case passes. The others must fail with exit 1 on a line that the
+# reader does not know, a read pin on no net, a net of the class without its
+# slack and a read net laid 35 um on M2 and M3.
+long-nets-cases:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/long_nets.py --def $(LONG_NETS_CASE)_good.def --slacks $(LONG_NETS_CASE)_slacks.tsv \
+	  --macro-lef $(LONG_NETS_CASE)_sram.lef --max-low 20 > $(LONG_NETS_LOG) 2>&1 \
+	  || { cat $(LONG_NETS_LOG); echo "FAIL  long net report refused the good case"; exit 1; }
+	@echo "pass  long net report read the good case"
+	@for case in "unparsed:slacks:cannot read '150072'" "missing:slacks:missing net: 1 read pins are on no net" \
+	             "good:slacks_short:missing net: _0003_ of the class has no slack" \
+	             "low:slacks:1 of 2 read nets have more than 20.0 um below M4"; do \
+	  def=$${case%%:*}; rest=$${case#*:}; slacks=$${rest%%:*}; message=$${rest#*:}; \
+	  $(PYTHON) scripts/long_nets.py --def $(LONG_NETS_CASE)_$$def.def --slacks $(LONG_NETS_CASE)_$$slacks.tsv \
+	    --macro-lef $(LONG_NETS_CASE)_sram.lef --max-low 20 > $(LONG_NETS_LOG) 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  long nets: .*$$message" $(LONG_NETS_LOG); then \
+	    echo "pass  long net report failed $$def with $$slacks, as it must: $$(grep '^FAIL' $(LONG_NETS_LOG))"; \
+	  else \
+	    cat $(LONG_NETS_LOG); echo "FAIL  long net report did not fail $$def with $$slacks (exit $$status)"; exit 1; \
+	  fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Supply feed points
