@@ -1156,31 +1156,27 @@ and clock tree against release 1.0's routed layout. It held cells_moved to
 added in synthesis (65,592 cells). Release 1.1 is rebuilt from that commit,
 and the figures of the ECO are in the run record "Release 1.1 ECO".
 
-The ECO stages stay in the project for a later ECO on a routed database.
-They are not part of the release run, and neither ``make signoff`` nor
-``make ci`` runs them. ``make eco`` takes the changed registers in
-ECO_REGISTERS and runs the steps below, writing its results to build/eco/.
+Release 1.1's ECO stages copied the changed cones as new cells and stand
+in its commit. The ECO of release 2.2.1 adds no cell. ``make eco`` builds
+release 2.2's layout and then runs the steps below, writing its results to
+build/eco/. It is not part of the release run.
 
-1. It builds the routed database (``make final``).
-2. It synthesizes rtl/ a second time, in build/eco/.
-3. It lists the whole fan-in cones of the named registers in that netlist
-   (scripts/eco_cones.py) and copies them into the database, which gives
-   only its register outputs and input ports to the new cones.
-4. It removes the gates that drive nothing afterwards, and lists them.
-5. It places the new cells beside the pins that they connect to, with
-   every released cell locked.
-6. It repairs slew, load and timing on the new cells and the touched nets
-   only, with every other cell and net held.
-7. It routes the touched nets incrementally, repairs antennas, fills and
-   writes the database, DEF, netlist and merged GDS.
+1. It applies the patches of eco/ to copies of rtl/ and tb/ and synthesizes
+   the patched RTL with release 2.2's script, as the reference of the
+   equivalence check.
+2. It finds the cone of the changed clear terms in the routed database by
+   query and maps each counter's own copy onto the nearest free spares
+   (flow/eco_map.tcl), with spare buffers for slew and load.
+3. It holds every untouched net as special wiring of the same shapes, cuts
+   the wiring of nets that only lost pins back to their kept pins, and
+   routes the new and changed nets on M2 to M4 alone (flow/eco_route.tcl).
+4. It splices that wiring into the patched DEF, reads it back, times both
+   modes at SS and FF, and writes the final DEF, netlist and merged GDS.
+5. It compares every untouched net of the final DEF with release 2.2's,
+   byte for byte, and the two GDS files layer by layer.
 
-From the copy onwards, the steps are the layout stages flow/eco_place.tcl,
-eco_route.tcl and eco_final.tcl, whose make recipes stand in tools/eco.mk.
-Note that ``make final`` and the synthesis of step 2 both read rtl/ as it
-stands, so after an RTL change step 1 rebuilds the layout from the changed
-RTL and does not keep the released one. ``make eco`` has not been run since
-the release 1.1 ECO (runs 23 to 25 in runs/README.rst), and a later ECO
-must first give it the released database to start from.
+The make recipes of the layout steps stand in tools/eco.mk, and the run
+record "Release 2.2.1 ECO" holds the figures.
 
 
 11 Release 2.0
