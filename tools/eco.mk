@@ -57,7 +57,7 @@ $(ECO_LAYOUT)/eco_2_route.sha256: $(ECO_LAYOUT)/eco_0_start.sha256 FORCE
 
 $(ECO_LAYOUT)/eco_2_route.def: $(ECO_LAYOUT)/eco_2_route.sha256 | $(ECO_LAYOUT)/eco_0_start.odb
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
-	rm -f $(ECO_LAYOUT)/eco_avoid.txt $(ECO_LAYOUT)/eco_reroute.txt
+	rm -f $(ECO_LAYOUT)/eco_avoid.txt $(ECO_LAYOUT)/eco_reroute.txt $(ECO_LAYOUT)/logs/eco_2_route_try*.log
 	touch $(ECO_LAYOUT)/eco_avoid.txt $(ECO_LAYOUT)/eco_reroute.txt
 	@try=1; while :; do \
 	  echo "try $$try"; \
