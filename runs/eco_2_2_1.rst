@@ -41,7 +41,23 @@ otherwise. The route must be run again on release 2.2's own layout once
 that passes its recovery check.
 
 
-2 Map
+2 Trial on release 2.1
+======================
+
+The held-wiring route was first tried on release 2.1's routed layout (the
+main checkout's build of d48f4f0), where the inputs of three gates
+(u_regs._2375_, _2378_ and _2381_) were swapped pair by pair by a
+throw-away script, touching six nets. The held DEF, with every other net
+as special wiring, streamed through flow/merge_gds.py to a GDS in which
+scripts/mask_compare.py found no layer differing from the DEF's own. The
+route took 15 s with 0 violations and 15.62 um of new wire, and the
+spliced layout differed from release 2.1 in V1, M2, V2, M3, V3 and M4
+alone. The first version of the comparison also listed M1, for the pads
+of the new pin vias, until it compared each difference with everything
+drawn around it, the cells' pins included.
+
+
+3 Map
 =====
 
 The map stage found the cone of the pending register and of bit 1 of the
@@ -73,7 +89,7 @@ By cluster: c14 15, c19 15, c13 13, c09 6 and c18 4. A spare lies a median
 (reports/eco_1_map_spares.rpt).
 
 
-3 Route and splice
+4 Route and splice
 ==================
 
 72 nets were routed: the 53 new ones, 12 that gained pins and 7 that lost
@@ -106,7 +122,7 @@ The untouched-net check compared the final DEF with release 2.2's::
    pass  untouched: 80693 nets and every other section as they were
 
 
-4 Masks
+5 Masks
 =======
 
 ``make eco-masks`` compared the two GDS files::
@@ -129,7 +145,7 @@ kept wiring. V5 to V9 and M6 to M9 are unchanged. V4 and M5 stay misses of
 the six-mask aim.
 
 
-5 Timing
+6 Timing
 ========
 
 ``make stage-timing`` timed the start's 12_final.odb and the ECO's
@@ -161,7 +177,7 @@ lay farther off, so the map stage only reports its estimate (-181.0 ps at
 SS on placement wires).
 
 
-6 Sign-off
+7 Sign-off
 ==========
 
 Both ECO configurations ran with ``signoff run signoff/NAME.toml --only
@@ -188,10 +204,10 @@ The frozen check failed on three layers::
    fail layer/V4: 4 changes: _5104_ (VIA45 gone from 255.516 1.308), net11157 ..., net4896 ..., u_regs._0335_ ...
    fail layer/M5: 4 changes: (the same four vias)
 
-V4 and M5 are the misses of section 4. The M1 failure is the bottom pad of
+V4 and M5 are the misses of section 5. The M1 failure is the bottom pad of
 each new pin via (VIA12). The check counts those as M1 wiring, although
 they lie inside the cells' M1 pins and the M1 mask does not change (section
-4). Every ECO that connects a pin on this kit adds such pads, so the M1
+5). Every ECO that connects a pin on this kit adds such pads, so the M1
 entry of [frozen] layers cannot pass as the check reads it.
 
 At 937.5 ps the worst path ends at the clock gate enable of counter 4
@@ -199,7 +215,7 @@ At 937.5 ps the worst path ends at the clock gate enable of counter 4
 setup at TT also misses there (-58.1 ps, 8 endpoints).
 
 
-7 What was not run or not met
+8 What was not run or not met
 =============================
 
 * Release 2.2's layout of main did not reach its final stage, so the ECO
