@@ -210,6 +210,12 @@ they lie inside the cells' M1 pins and the M1 mask does not change (section
 5). Every ECO that connects a pin on this kit adds such pads, so the M1
 entry of [frozen] layers cannot pass as the check reads it.
 
+A further run of the routing, antenna and placement checks at 833.3 ps
+(``--only routing,antenna,placement --out build/signoff/eco_routing``)
+passed routing (6 of 6 items) and placement (4 of 4) on the spliced
+layout, and antenna had nothing to judge, since the kit has no antenna
+rules.
+
 At 937.5 ps the worst path ends at the clock gate enable of counter 4
 (u_regs.gen_counter[4].u_clock_gate.u_icg/ENA) from request_data[1], and
 setup at TT also misses there (-58.1 ps, 8 endpoints).
@@ -223,8 +229,8 @@ setup at TT also misses there (-58.1 ps, 8 endpoints).
 * Setup fails at SS at both grades (and at TT at 937.5 ps), so neither
   ECO configuration is signed off. The masks V4 and M5 differ, and the
   frozen check fails on M1 by the pads of the new pin vias.
-* The lock, function, layout, decks and project groups of the sign-off
-  were not run on the ECO, nor the goals check of its [frozen] figures
-  (the logic group gave them).
+* The lock and function groups, the macros, grid, power and IR checks, the
+  decks and the project group of the sign-off were not run on the ECO, nor
+  the goals check of its [frozen] figures (the logic group gave them).
 * Power, IR drop, DRC, LVS and gate-level simulation of the ECO were not
   run.
