@@ -28,7 +28,11 @@ proc long_nets {} {
 # hook named by NET_LAYER_HOOK gives as keep_nets_on_layers. The stage stops
 # without it, so that no build loses the range unnoticed.
 proc keep_long_nets_up {} {
-  global long_net_layers
+  global long_net_layers long_net_range
+  if {!$long_net_range} {
+    puts "long nets: layer range off (long_net_range 0), the SRAM read nets route on any layer"
+    return
+  }
   if {[info commands keep_nets_on_layers] eq ""} {
     if {![info exists ::env(NET_LAYER_HOOK)]} {
       error "NET_LAYER_HOOK names no script with keep_nets_on_layers, so the read nets would route on any layer"

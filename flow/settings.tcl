@@ -227,6 +227,13 @@ set grt_hold_margin        10
 set long_net_pins          rd_out*
 set long_net_layers        M4-M7
 
+# The range is off in release 2.2's layout. With the spares in place it left
+# +3.4 ps of setup at SS after detailed routing against +37.9 ps without it,
+# the recovery stage then missed its 35 ps floor (+5.2 ps), and detailed
+# routing took about 25 minutes and the recovery stage 56 against a few
+# minutes without it (runs/long_nets_2_2.rst, run 49). 1 turns it on.
+set long_net_range         0
+
 # ----------------------------------------------------------------------------
 # Power recovery on the routed database
 # ----------------------------------------------------------------------------

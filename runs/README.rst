@@ -104,6 +104,9 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               port buffer
 48  39714f8   detailed route, no           +13.9      0.0          +11.9     1,080      0        24,317
               scan_out[7] port buffer
+49  31b8647   recovery stage with spares   +5.2       0.0          +12.8     592        0        24,282
+              and read nets on M4 to M7,
+              under the 35 ps floor
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and

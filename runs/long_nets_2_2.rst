@@ -5,7 +5,7 @@
    ============================================================================
 
 ============================================
- SRAM read nets on M4 to M7, runs 46 to 48
+ SRAM read nets on M4 to M7, runs 46 to 49
 ============================================
 
 Each of the eight fakeram7_64x256 banks drives 256 read nets from its rd_out
@@ -182,3 +182,43 @@ build of this record, and build A's routing stages ran from a scratch copy
 of the scripts, not from make. The ECO route of release 2.2.1
 (flow/eco_route.tcl) does not yet apply the range to the nets that it
 routes again.
+
+6 Run 49: the range on the layout with spares
+=============================================
+
+Run 49 built the layout of commit 31b8647, the spare cells of release 2.2
+with the read nets on M4 to M7, from the netlist with ``make final``
+(THREADS=4). Its stage logs gave the figures below (setup at SS and hold at
+FF against the 1.2 GHz grade's constraints), beside the same flow without
+the range at commit 6ed607f (specification section 13.1).
+
+==================================== ============== ==============
+Figure                               Spares alone   Spares, range
+==================================== ============== ==============
+setup at SS at global route          -23.9 ps       +7.1 ps
+gcells over the reserve              606, 457       784, 592
+setup at SS after detailed routing   +37.9 ps       +3.4 ps
+hold at FF after detailed routing    +8.9 ps        +4.4 ps
+setup at SS after recovery           +41.3 ps       +5.2 ps
+hold at FF after recovery            +12.7 ps       +12.8 ps
+recovery stage                       passed         failed
+==================================== ============== ==============
+
+The recovery stage took 3,341 s, most of it in the router's single-thread
+phase on the ways off the SRAMs' pins for the read nets, and its check
+failed (``FAIL  recovery: setup 5.19 ps under 35.00``), so 12_final was not
+written. The two worst paths after detailed routing were the ingress port
+path from s_axis_tvalid to u_ingress.data_q[778] (+3.4 ps, with three hold
+buffers on the flop's D that the s_axis_tdata side of its AO32 needs) and
+the read path from bank 3's rd_out[43] through the egress read port to
+u_egress.output_data_q[43] (+5.0 ps, 273 ps from the read pin through the
+first gate). The second runs through a read net on the range.
+
+The range is therefore off in release 2.2's layout (long_net_range 0 in
+flow/settings.tcl, and the routing stages print that it is off), and the
+read nets route on any layer as in release 2.1. The aim of section 2 stays
+open in signoff/pending (flow:sram_read_net_layers): the range holds the
+read nets off M2 and M3 and cut the read nets' swing of worst slack from 11.5 to 1.3 ps between two builds
+one buffer apart, but on the layout with spares it cost setup, and its
+detailed routing time is over ten times that of the flow without it.
+
