@@ -56,6 +56,9 @@ run sdc_grades   make sdc-grades-check sdc-grades-check-case integration-budgets
 # breakdown and hold buffer count on the cases they must refuse
 run power_tools  make stripe-configs-check power-breakdown-cases hold-buffers-case
 
+# The ECO's mask comparison and untouched-net check on the cases they must fail
+run eco_checks   make eco-masks-case eco-untouched-case
+
 # The long net report on the cases that it must refuse
 run long_nets    make long-nets-cases
 
