@@ -715,9 +715,12 @@ the 5% derates included, is bounded at 10% of its functional period. The
 derates alone take about a tenth of the insertion delay from that bound.
 Signals route on M1 to M7 only. Global routing keeps a quarter of M2 and
 M3, which carry the cell pins, for the detailed router, and a tenth of M4
-to M7. The 2,048 SRAM read nets route on M4 to M7 alone, apart from the
-ways into their loads' pins, so that none can be laid long on M2 and M3
-(run record "SRAM read nets on M4 to M7").
+to M7. The flow can keep the 2,048 SRAM read nets on M4 to M7 alone,
+apart from the ways into their loads' pins, so that none can be laid long
+on M2 and M3 (long_net_range in flow/settings.tcl). The range is off in
+release 2.2's layout: with the spares it left the recovery stage under its
+setup floor, and its detailed routing took over ten times as long (run
+record "SRAM read nets on M4 to M7", run 49).
 
 
 7 Timing budgets
@@ -1418,3 +1421,40 @@ macros, grid, routing and the other timing checks, all of which passed.
 The ir, drc, lvs, gatesim and record checks were not run on it. The spares draw 0.12 uW in the power check at 833.3 ps. The
 worst setup path of both grades is now the ingress port path from
 s_axis_tvalid to the beat queue (u_ingress.data_q[774]).
+
+
+14 Release 2.2.1
+================
+
+Release 2.2.1 adds CONTROL bits [6:2], each clearing one counter, as the
+interface specification gives them (sections 4.2 and 4.3), and is made in
+metal and via masks alone on release 2.2's routed database (section 10.2).
+rtl/ and tb/ stay as release 2.2 has them, and the change is kept as
+patches in eco/.
+
+14.1 Logic
+----------
+
+rs_regs forms the mask clear_select, bit 1 for every counter OR-ed with bit
+2+n for counter n, from the ring node's request data. A CONTROL write with
+any of bits [6:1] set clears, in its own cycle, each selected counter that
+has an event then (clear_now), and sets clear_pending_q as before, which
+clears each selected counter one edge later (clear_pending), with that
+cycle's event counted from zero. Each counter's gate enable is its event or
+its own pending clear, so a counter that the write does not select keeps
+its gate closed. The mask is read again in the cycle after the access: the
+ring node holds the request data from its request toggle until it has seen
+the acknowledge, at least two ring_clk edges after the access, so the data
+still hold the write's bits. No register is added, so the change needs no
+spare flop, no clock connection and no change to the scan chains. The
+patched benches assert that the request data do not change in the cycle
+after a clearing write (case request_data_unheld).
+
+14.2 Status
+-----------
+
+The ECO of run 51 (runs/eco_2_2_1.rst) mapped the change onto 53 spares of
+five clusters and routed 72 nets on M2 to M4 with no router violation, but
+missed setup at SS by 260.5 ps on paths into the counters and changed two
+masks beyond the six (V4 and M5). Release 2.2.1 is therefore not signed
+off.

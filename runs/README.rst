@@ -107,6 +107,11 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 49  31b8647   recovery stage with spares   +5.2       0.0          +12.8     592        0        24,282
               and read nets on M4 to M7,
               under the 35 ps floor
+50  b00606d   release 2.2's layout, full   +41.3      0.0          +12.7     457        0        24,293
+              sign-off of both grades,
+              --record
+51  f513894   release 2.2.1 ECO on run     -260.5     -10,523.1    +12.7     none       0        24,293
+              50's layout, not closed
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
