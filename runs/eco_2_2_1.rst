@@ -113,3 +113,9 @@ copying the shared gates, so that the late address decode passes fewer
 spare levels; cut-back of lost pins that keeps M5 and V4 shapes and only
 trims M2 to M4; and, in the base layers, more and stronger buffers in the
 clusters around the registers unit.
+
+.. image:: images/route_run51.png
+   :alt: routed layout of run 51, the ECO
+
+The picture is run 51's spliced layout as ``make eco-layout`` draws it
+(build/eco/layout/final.png).

@@ -58,3 +58,9 @@ s_axis_tvalid to the beat queue. The drop is highest at the core_clk leaf
 buffer clkbuf_leaf_22 at (127.4, 92.6) um in both grades; why it rose from
 release 2.1's was not examined. The power over the stripes, the power
 breakdown by part and the views were not run on this layout.
+
+.. image:: images/route_run50.png
+   :alt: routed layout of run 50
+
+The picture is the routed layout of run 50 as ``make final`` draws it
+(build/rs_encoder/layout/final.png).
