@@ -206,9 +206,8 @@ setup at TT also misses there (-58.1 ps, 8 endpoints).
 
 The ECO is not closed: setup misses at SS at both grades (and at TT at
 937.5 ps), two masks beyond the six differ, and both ECO configurations
-fail frozen and slack (section 6). Power,
-the own checks and the views of release 2.2.1 were not run. Ways to close
-it, none tried yet: a map that applies each counter's mask at the counter's
+fail frozen and slack (section 6). Power, the own checks and the views of
+release 2.2.1 were not run. Ways to close it, none tried yet: a map that applies each counter's mask at the counter's
 clock gate enable and its clear inputs after the shared gates, rather than
 copying the shared gates, so that the late address decode passes fewer
 spare levels; cut-back of lost pins that keeps M5 and V4 shapes and only
