@@ -29,22 +29,27 @@
  
    assign count_event = {count_stall, count_error, count_parity, count_beat, count_stripe};
  
-@@ -175,7 +181,13 @@
+@@ -175,7 +181,18 @@
    // access, too late for a gate enable. A counter with no event then keeps
    // its gate closed at the clear and is cleared one edge later by
    // clear_pending_q, with the event of that cycle counted from zero. No
 -  // access can read a counter in between.
-+  // access can read a counter in between. The ring node holds the request
++  // access can read a counter in between. Bit 1 clears every counter with
++  // an event in the write's own cycle (clear_now), as in release 2.1. Bits
++  // [6:2] clear their counters through the deferred clear alone
++  // (clear_pending): an event in the write's cycle is counted at that edge
++  // and dropped at the next, which loads the next cycle's event from zero,
++  // so the clear wins as it does for bit 1. The ring node holds the request
 +  // data from its request toggle until it has seen the acknowledge, at
 +  // least two ring_clk edges after the access, so clear_select still names
 +  // the counters of that write in the cycle after it.
-+  assign clear_now     = control_write   ? clear_select : 5'd0;
++  assign clear_now     = {5{control_write && request_data[1]}};
 +  assign clear_pending = clear_pending_q ? clear_select : 5'd0;
 +
    always_ff @(posedge clk) begin
      if (rst) begin
        clear_pending_q <= 1'b0;
-@@ -194,7 +206,7 @@
+@@ -194,7 +211,7 @@
      logic [15:0] high_q;
      logic        low_full_q;
  
@@ -53,7 +58,7 @@
  
      rs_clock_gate u_clock_gate (
        .clk         (clk),
-@@ -204,10 +216,10 @@
+@@ -204,10 +221,10 @@
      );
  
      always_ff @(posedge counter_clk) begin
@@ -66,7 +71,7 @@
          low_q      <= 16'(count_event[n]);
          low_full_q <= 1'b0;
        end else if (count_event[n]) begin
-@@ -217,7 +229,7 @@
+@@ -217,7 +234,7 @@
      end
  
      always_ff @(posedge counter_clk) begin
@@ -75,7 +80,7 @@
          high_q <= '0;
        end else if (count_event[n] && low_full_q) begin
          high_q <= high_q + 16'd1;
-@@ -229,7 +241,7 @@
+@@ -229,7 +246,7 @@
      // events and the deferred clear pass the gate
      always_ff @(posedge clk) begin
        if (!rst) begin

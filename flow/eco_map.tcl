@@ -414,9 +414,47 @@ proc input_nets {name} {
   return $inputs
 }
 
+# Source nets whose signal the change alters, by group: the counters take
+# the pending register masked by their select, and the pending register's
+# D takes the OR of every clear bit. The counters keep bit 1's clear in the
+# write's own cycle as it is.
+set changed_sources [dict create pending [list $clear_net]]
+foreach counter $eco_counters {
+  dict set changed_sources counter$counter [list $pending_net]
+}
+
+# A gate changes in a group when one of its inputs does there. Where it does
+# not, its own net serves that group unchanged.
+array set changed {}
+foreach name $order {
+  foreach group $reach($name) {
+    set changed($name,$group) 0
+    if {$group eq "rest"} {
+      continue
+    }
+    foreach {pin net} [input_nets $name] {
+      if {($net in [dict get $changed_sources $group])
+          || ([dict exists $cone_net $net] && $changed([dict get $cone_net $net],$group))} {
+        set changed($name,$group) 1
+      }
+    }
+  }
+}
+
+proc unchanged_groups {name} {
+  global reach changed
+  set groups {}
+  foreach group $reach($name) {
+    if {!$changed($name,$group)} {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 set owner [dict create]
 foreach name $order {
-  if {"rest" in $reach($name)} {
+  if {[llength [unchanged_groups $name]]} {
     dict set owner $name rest
     continue
   }
@@ -730,9 +768,9 @@ proc place_gate {id polarity} {
   dict set gates $id polarity $output_polarity
 }
 
-# Source signals of each group. The clear bit of counter n is replaced by
-# the OR of it and the counter's own select bit, the pending register by its
-# AND with that mask, and the pending group takes the OR of every bit.
+# Source signals of each group. The pending register of counter n is
+# replaced by its AND with the OR of bit 1 and the counter's own select
+# bit, and the pending group takes the OR of every bit.
 proc register_signal {source} {
   return [list net [dict get $source net] polarity [dict get $source polarity]]
 }
@@ -744,8 +782,6 @@ foreach counter $eco_counters {
   set mask [make_gate OR [register_signal [dict get $select_sources $clear_bit]] $select]
   lappend masks $mask
   set group counter$counter
-  dict set source_signal $group $clear_net \
-    [expr {[dict get $select_sources $clear_bit polarity] ? [invert $mask] : $mask}]
   set pending [make_gate AND [register_signal $pending_source] $mask]
   dict set source_signal $group $pending_net \
     [expr {[dict get $pending_source polarity] ? [invert $pending] : $pending}]
@@ -849,7 +885,7 @@ foreach name $order {
     if {$group eq "rest"} {
       continue
     }
-    if {[dict get $owner $name] eq $group} {
+    if {[dict get $owner $name] eq $group || !$changed($name,$group)} {
       dict set versions $name $group [list net [dict get $cone_driver $name] polarity 0]
       continue
     }
