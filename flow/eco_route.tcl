@@ -47,11 +47,14 @@ global_route -verbose
 
 # A call that stops with violations left is followed by another from its
 # result, which often clears the last few between neighbouring spare pins.
+# Pin vias are kept inside the cells' M1 pins, so that their pads leave the
+# M1 mask as it is.
 set drc_report $reports_dir/eco_route_drc.rpt
 set pass 0
 while {1} {
   detailed_route -output_drc $drc_report \
     -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
     -droute_end_iter $eco_drt_end_iterations -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route pass $pass: $violations violations"

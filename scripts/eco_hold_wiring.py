@@ -10,6 +10,13 @@ those pins: the via onto each lost pin goes, then every wire or via left
 touching at most one other shape, until none is left. The pruned DEF holds
 the patched DEF with those nets cut back.
 
+A net that is routed again keeps its wiring on and above the anchor layer
+(M5 and the vias onto it), so that no mask from V4 up changes. Each
+connected piece of that wiring becomes a pin of the net in the scratch DEF,
+made of the piece's shapes on the route's layers, and the router joins the
+net's cell pins to those pieces. The pruned DEF keeps the pieces as the
+net's wiring, to which the splice adds the routed wiring.
+
 In the scratch DEF every net that is not to be routed moves to SPECIALNETS,
 and its regular wiring becomes special wiring of the same shapes: each
 segment a rectangle with its width and end extensions, each RECT patch a
@@ -351,6 +358,65 @@ def prune(text, boxes, widths, extensions, vias):
     return "\n".join([head] + kept) + "\n"
 
 
+def metal_level(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    return int(match.group(1)) if match else 0
+
+
+def anchor_pieces(text, widths, extensions, vias, level):
+    """Wiring lines on or above the anchor layer, as connected pieces of
+    (line, shapes), or None when the wiring is not one element a line."""
+    lines = text.rstrip("\n").split("\n")
+    starts = [index for index, line in enumerate(lines) if line.strip().startswith("+ ROUTED")]
+    if not starts:
+        return []
+    if len(starts) != 1 or "NONDEFAULTRULE" in text:
+        return None
+    elements = []
+    for line in lines[starts[0]:]:
+        if line.strip().startswith("+") and not line.strip().startswith("+ ROUTED"):
+            return None
+        shapes_ = element_shapes(line, None, widths, extensions, vias)[0]
+        if any(metal_level(box[0]) >= level for box in shapes_):
+            elements.append((re.sub(r"\s*;\s*$", "", line), shapes_))
+
+    piece_of = list(range(len(elements)))
+
+    def root(index):
+        while piece_of[index] != index:
+            piece_of[index] = piece_of[piece_of[index]]
+            index = piece_of[index]
+        return index
+
+    for index in range(len(elements)):
+        for other in range(index + 1, len(elements)):
+            if touching(elements[index][1], elements[other][1]):
+                piece_of[root(index)] = root(other)
+    pieces = {}
+    for index, element in enumerate(elements):
+        pieces.setdefault(root(index), []).append(element)
+    return list(pieces.values())
+
+
+def anchored_statement(text, pieces):
+    """The net's statement with its anchor wiring alone."""
+    head = text.split("+ ROUTED", 1)[0].rstrip()
+    kept = [line for piece in pieces for line, shapes_ in piece]
+    kept[0] = re.sub(r"^(\s*)NEW ", r"\1+ ROUTED ", kept[0])
+    return "\n".join([head] + kept) + " ;\n"
+
+
+def pin_statement(pin, net, shapes_, top_level):
+    lines = [f"    - {pin} + NET {net} + DIRECTION INOUT + USE SIGNAL", "      + PORT"]
+    for layer, x1, y1, x2, y2 in shapes_:
+        if 0 < metal_level(layer) <= top_level:
+            lines.append(f"        + LAYER {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+    if len(lines) == 2:
+        raise WiringError(f"net {net}: an anchor piece has no shape on the route's layers")
+    lines.append("        + FIXED ( 0 0 ) N ;")
+    return "\n".join(lines) + "\n"
+
+
 def strip_wiring(text):
     """Statement without its wiring, for a net that is routed again whole."""
     name, connections, attributes, wiring = split_statement(text)
@@ -397,7 +463,12 @@ def main():
     parser.add_argument("--out", required=True, help="scratch DEF of the route")
     parser.add_argument("--route-list", required=True, help="nets that the route lays, one a line")
     parser.add_argument("--reroute", help="losing nets to route again whole, one a line")
+    parser.add_argument("--anchor-layer", default="M5",
+                        help="lowest layer whose wiring a routed net keeps")
+    parser.add_argument("--top-layer", default="M4", help="top layer of the route")
     args = parser.parse_args()
+    anchor_level = metal_level(args.anchor_layer)
+    top_level = metal_level(args.top_layer)
 
     kinds, boxes = read_nets_file(args.nets)
     if args.reroute:
@@ -433,6 +504,8 @@ def main():
     held_rects = 0
     held_vias = 0
     pruned_count = 0
+    anchor_pins = []
+    anchored_nets = 0
     for text in net_statements(lines[marks["NETS"] + 1:marks["END NETS"]]):
         name = text.split()[1]
         if name in losing:
@@ -447,13 +520,28 @@ def main():
                 text = cut
                 pruned_count += 1
         if name in route:
-            text = strip_wiring(text)
+            pieces = anchor_pieces(text, widths, extensions, via_metal, anchor_level)
+            if pieces is None:
+                raise WiringError(f"net {name}: wiring is not one shape a line, so its anchors are unknown")
+            scratch = strip_wiring(text)
+            if pieces:
+                text = anchored_statement(text, pieces)
+                references = []
+                for piece in pieces:
+                    pin = f"eco_anchor_{len(anchor_pins) + 1}"
+                    anchor_pins.append(pin_statement(pin, name, [box for line, boxes in piece for box in boxes],
+                                                     top_level))
+                    references.append(f"( PIN {pin} )")
+                scratch = re.sub(r"^(\s*- \S+)", lambda match: match.group(1) + " " + " ".join(references), scratch)
+                anchored_nets += 1
+            else:
+                text = scratch
+            pruned_lines.append(text)
+            found.add(name)
+            routed.append(scratch)
+            continue
         pruned_lines.append(text)
         name, connections, attributes, wiring = split_statement(text)
-        if name in route:
-            found.add(name)
-            routed.append(text)
-            continue
         rule = None
         for part in attributes:
             if part.split()[1] == "NONDEFAULTRULE":
@@ -474,8 +562,15 @@ def main():
         raise WiringError(f"{len(missing)} nets to route are not in the DEF: {' '.join(missing[:5])}")
 
     special_count = int(lines[marks["SPECIALNETS"]].split()[1])
+    pins_start = next(index for index, line in enumerate(lines) if re.match(r"PINS \d+ ;", line))
+    pins_end = next(index for index, line in enumerate(lines) if line.rstrip() == "END PINS")
+    pin_count = int(lines[pins_start].split()[1])
     with open(args.out, "w") as out:
-        out.writelines(lines[:marks["SPECIALNETS"]])
+        out.writelines(lines[:pins_start])
+        out.write(f"PINS {pin_count + len(anchor_pins)} ;\n")
+        out.writelines(lines[pins_start + 1:pins_end])
+        out.writelines(anchor_pins)
+        out.writelines(lines[pins_end:marks["SPECIALNETS"]])
         out.write(f"SPECIALNETS {special_count + len(held)} ;\n")
         out.writelines(lines[marks["SPECIALNETS"] + 1:marks["END SPECIALNETS"]])
         out.writelines(held)
@@ -491,6 +586,7 @@ def main():
     print(f"held shapes   {held_rects} wires, {held_vias} vias")
     print(f"nets to route {len(routed)}")
     print(f"nets cut back {pruned_count}")
+    print(f"nets anchored {anchored_nets} on {len(anchor_pins)} pieces at {args.anchor_layer} and above")
 
 
 if __name__ == "__main__":

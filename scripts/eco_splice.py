@@ -7,7 +7,9 @@
 
 Each routed net's statement is taken from the scratch route's DEF, after a
 check that it connects the same pins as in the patched DEF and has wiring.
-Every other line of the patched DEF is written as it is. The wire length of
+A net that kept wiring on the anchor layers in the patched DEF gets the
+routed wiring after it. Every other line of the patched DEF is written as
+it is. The wire length of
 the new wiring is listed by layer and its vias by name.
 """
 
@@ -47,7 +49,17 @@ def statements(lines, start, end):
 
 def connections(text):
     head = re.split(r"\+ ", text, maxsplit=1)[0]
-    return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+    return sorted(pair for pair in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                  if not (pair[0] == "PIN" and pair[1].startswith("eco_anchor_")))
+
+
+def merged(old, new):
+    """The patched statement's anchor wiring followed by the routed wiring."""
+    if "+ ROUTED" not in old:
+        return new
+    head, kept = old.rstrip().rstrip(";").rstrip().split("+ ROUTED", 1)
+    routed = new.rstrip().rstrip(";").rstrip().split("+ ROUTED", 1)[1]
+    return f"{head}+ ROUTED{kept}\n      NEW{routed} ;\n"
 
 
 def wiring_figures(text, lengths, vias):
@@ -113,7 +125,7 @@ def main():
         if not wiring_figures(new, lengths, vias):
             problems.append(f"{name} has no wiring after the route")
             continue
-        replacements[patched_nets[name][0]] = (patched_nets[name][1], new)
+        replacements[patched_nets[name][0]] = (patched_nets[name][1], merged(old, new))
     if problems:
         for line in problems[:20]:
             print(f"eco_splice: {line}")
