@@ -497,12 +497,14 @@ proc new_net_name {} {
 }
 
 proc new_cell {function inputs} {
-  global cells function_demand
+  global cells function_demand cell_group
   dict incr function_demand $function
   set output [new_net_name]
-  lappend cells [list function $function inputs $inputs output $output]
+  lappend cells [list function $function inputs $inputs output $output group $cell_group]
   return $output
 }
+set cell_group ""
+
 
 proc make_gate {op first second} {
   global gates gate_count
@@ -741,9 +743,16 @@ proc ask {signal polarity} {
 # AND2 (NAND2 complemented), AND of complemented inputs is NOR2 (OR2
 # complemented), and OR the other way. Of the four, the one with the least
 # weight of cells wins, inverters that the inputs or the output then need
-# included, so that the scarce cells of a cluster are spared.
+# included, so that the scarce cells of a cluster are spared. A gate that
+# takes a released net is on a path through released logic, which is the
+# late one, so an inverter on that input or on the output costs a level.
+proc released_input {signal} {
+  global new_nets
+  return [expr {[lindex $signal 0] eq "net" && ![dict exists $new_nets [dict get $signal net]]}]
+}
+
 proc place_gate {id polarity} {
-  global gates
+  global gates eco_level_cost
   set gate [dict get $gates $id]
   lassign [dict get $gate inputs] first second
   set table {AND,0,0 AND2 AND,0,1 NAND2 AND,1,0 NOR2 AND,1,1 OR2
@@ -756,6 +765,18 @@ proc place_gate {id polarity} {
       set function [dict get $table [dict get $gate op],$input_polarity,$output_polarity]
       set cost [expr {$inverter * ([ask_cost $first $input_polarity] + [ask_cost $second $input_polarity]
         + ($output_polarity != $polarity)) + [function_weight $function]}]
+      set released 0
+      foreach signal [list $first $second] {
+        if {[released_input $signal]} {
+          incr released
+          if {[ask_cost $signal $input_polarity] > 0} {
+            set cost [expr {$cost + $eco_level_cost}]
+          }
+        }
+      }
+      if {$released && $output_polarity != $polarity} {
+        set cost [expr {$cost + $eco_level_cost}]
+      }
       if {$cost < $best_cost} {
         set best [list $input_polarity $output_polarity $function]
         set best_cost $cost
@@ -769,31 +790,39 @@ proc place_gate {id polarity} {
 }
 
 # Source signals of each group. The pending register of counter n is
-# replaced by its AND with the OR of bit 1 and the counter's own select
-# bit, and the pending group takes the OR of every bit.
+# replaced by its AND with the OR of bit 1 and the counter's own select bit,
+# one AOI21 of the three registers' complements, and the pending register's
+# D takes the OR of every clear bit.
 proc register_signal {source} {
   return [list net [dict get $source net] polarity [dict get $source polarity]]
 }
 
+proc complement_net {source} {
+  return [ask [register_signal $source] 1]
+}
+
 set source_signal [dict create]
-set masks {}
 foreach counter $eco_counters {
-  set select [register_signal [dict get $select_sources [expr {$clear_bit + 1 + $counter}]]]
-  set mask [make_gate OR [register_signal [dict get $select_sources $clear_bit]] $select]
-  lappend masks $mask
-  set group counter$counter
-  set pending [make_gate AND [register_signal $pending_source] $mask]
-  dict set source_signal $group $pending_net \
+  set cell_group counter$counter
+  set select_source [dict get $select_sources [expr {$clear_bit + 1 + $counter}]]
+  set masked [new_cell AOI21 [list A1 [complement_net [dict get $select_sources $clear_bit]] \
+    A2 [complement_net $select_source] B [complement_net $pending_source]]]
+  set pending [list net $masked polarity 0]
+  dict set source_signal counter$counter $pending_net \
     [expr {[dict get $pending_source polarity] ? [invert $pending] : $pending}]
 }
-while {[llength $masks] > 1} {
+set selects {}
+foreach bit $eco_select_bits {
+  lappend selects [register_signal [dict get $select_sources $bit]]
+}
+while {[llength $selects] > 1} {
   set next {}
-  foreach {first second} $masks {
+  foreach {first second} $selects {
     lappend next [expr {$second eq "" ? $first : [make_gate OR $first $second]}]
   }
-  set masks $next
+  set selects $next
 }
-set any_select [lindex $masks 0]
+set any_select [lindex $selects 0]
 dict set source_signal pending $clear_net \
   [expr {[dict get $select_sources $clear_bit polarity] ? [invert $any_select] : $any_select}]
 dict set source_signal pending $pending_net [register_signal $pending_source]
@@ -889,6 +918,7 @@ foreach name $order {
       dict set versions $name $group [list net [dict get $cone_driver $name] polarity 0]
       continue
     }
+    set cell_group $group
     set signals {}
     foreach {pin net} $inputs {
       lappend signals [net_signal $net $group]
@@ -942,6 +972,7 @@ foreach net [concat $source_nets [dict keys $cone_net]] {
     if {$signal eq [list net $net polarity 0]} {
       continue
     }
+    set cell_group $group
     set target [ask $signal 0]
     if {$target ne $net} {
       lappend moves [list [$sink getName] [[$iterm getMTerm] getName] $net $target]
@@ -977,8 +1008,8 @@ if {$plan_only} {
 # distance}. A cell of the function itself is taken before one that serves
 # it with inputs left low, within a 2 um margin, a cell that serves fewer
 # functions before one that serves more, within the flexibility cost for
-# each, and a master matching prefer within a margin of half the distance
-# and 2 um.
+# each, and a master matching prefer unless one that does not stands at
+# less than a third of its distance less 4 um.
 set uses [dict create]
 dict for {function serving} $eco_function_cells {
   foreach {native pins} $serving {
@@ -986,7 +1017,7 @@ dict for {function serving} $eco_function_cells {
   }
 }
 
-proc take_spare {function x y {prefer {}}} {
+proc take_spare {function x y {prefer {}} {native_only 0}} {
   global free spare_place block eco_function_cells dbu uses eco_flexibility_cost
   if {![dict exists $eco_function_cells $function]} {
     stop "no spare serves function $function"
@@ -994,6 +1025,9 @@ proc take_spare {function x y {prefer {}}} {
   set best {}
   set best_cost Inf
   foreach {native pins} [dict get $eco_function_cells $function] {
+    if {$native_only && $native ne $function} {
+      continue
+    }
     foreach name [expr {[dict exists $free $native] ? [dict get $free $native] : {}}] {
       lassign [dict get $spare_place $name] spare_x spare_y
       set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
@@ -1002,7 +1036,7 @@ proc take_spare {function x y {prefer {}}} {
         set cost [expr {$cost + 2 * $dbu}]
       }
       if {$prefer ne "" && ![string match $prefer [[[$block findInst $name] getMaster] getName]]} {
-        set cost [expr {$cost * 1.5 + 2 * $dbu}]
+        set cost [expr {$cost * 3 + 4 * $dbu}]
       }
       if {$cost < $best_cost} {
         set best [list $name $pins [expr {$distance / double($dbu)}] $native]
@@ -1019,33 +1053,118 @@ proc take_spare {function x y {prefer {}}} {
 }
 
 
+# Distance to the nearest free spare of the function's own cell
+proc nearest_spare {function x y} {
+  global free spare_place
+  set best Inf
+  foreach name [expr {[dict exists $free $function] ? [dict get $free $function] : {}}] {
+    lassign [dict get $spare_place $name] spare_x spare_y
+    set best [expr {min($best, abs($spare_x - $x) + abs($spare_y - $y))}]
+  }
+  return $best
+}
+
 # Cells are placed from the sinks back, each on the free spare nearest the
-# mean of its sinks.
+# mean of its sinks. A cell with many sinks takes a spare of its own
+# function, never a larger gate with inputs held low, and the stronger
+# master where there are two.
 set sink_places [dict create]
+set sink_counts [dict create]
 foreach move $moves {
   lassign $move inst_name pin from target
   dict lappend sink_places $target [center [$block findInst $inst_name]]
+  dict incr sink_counts $target
 }
+foreach cell $cells {
+  foreach {pin net} [dict get $cell inputs] {
+    dict incr sink_counts $net
+  }
+}
+# Cells on the counters' paths through released logic choose first, then
+# the counters' other cells, then the rest, each once its sinks are placed.
+proc placement_class {cell} {
+  global cone_net
+  if {![string match counter* [dict get $cell group]]} {
+    return 2
+  }
+  foreach {pin net} [dict get $cell inputs] {
+    if {[dict exists $cone_net $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set waiting {}
 for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
+  lappend waiting [list [placement_class [lindex $cells $index]] [expr {[llength $cells] - $index}] $index]
+}
+set waiting [lsort -integer -index 0 [lsort -integer -index 1 $waiting]]
+while {[llength $waiting]} {
+  set next -1
+  foreach entry $waiting {
+    if {[dict exists $sink_places [dict get [lindex $cells [lindex $entry 2]] output]]} {
+      set next [lsearch -exact $waiting $entry]
+      break
+    }
+  }
+  if {$next < 0} {
+    stop "new nets without sinks: [lmap entry $waiting {dict get [lindex $cells [lindex $entry 2]] output}]"
+  }
+  set index [lindex $waiting $next 2]
+  set waiting [lreplace $waiting $next $next]
   set cell [lindex $cells $index]
   set output [dict get $cell output]
-  if {![dict exists $sink_places $output]} {
-    stop "new net $output has no sink"
-  }
   lassign [mean_place [dict get $sink_places $output]] target_x target_y
-  lassign [take_spare [dict get $cell function] $target_x $target_y] spare pins distance
+  set strong [expr {[dict get $sink_counts $output] >= $eco_strong_fanout}]
+
+  # An AND2 or OR2 with none left, or a strong one with none left near its
+  # sinks, becomes a NAND2 or NOR2 and an inverter, which the clusters hold
+  # twice over.
+  set function [dict get $cell function]
+  set nearest [expr {$function in {AND2 OR2} ? [nearest_spare $function $target_x $target_y] : 0}]
+  if {$nearest == Inf || ($strong && $nearest > $eco_split_reach * $dbu)} {
+    set inner [new_net_name]
+    set cells [concat $cells [list [dict create function [expr {$function eq "AND2" ? "NAND2" : "NOR2"}] \
+      inputs [dict get $cell inputs] output $inner group [dict get $cell group]]]]
+    set cell [dict merge $cell [dict create function INV inputs [list A $inner]]]
+    lset cells $index $cell
+    lappend waiting [list 0 0 [expr {[llength $cells] - 1}]]
+    dict set sink_counts $inner 1
+    puts "split [string tolower $function] of $output into an inverting gate and an inverter"
+  }
+  lassign [take_spare [dict get $cell function] $target_x $target_y \
+    [expr {$strong ? $eco_strong_master : ""}] $strong] spare pins distance
   lset cells $index [dict merge $cell [dict create spare $spare pins $pins distance $distance]]
   foreach {pin net} [dict get $cell inputs] {
     dict lappend sink_places $net [dict get $spare_place $spare]
   }
 }
 
+# Worst sink slew of each released net that gains pins, before the change
+estimate_parasitics -placement
+set released_slew [dict create]
+foreach name [concat [lmap move $moves {lindex $move 3}] \
+    [concat {*}[lmap cell $cells {dict values [dict get $cell inputs]}]]] {
+  if {[dict exists $new_nets $name] || [dict exists $released_slew $name]} {
+    continue
+  }
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  dict set released_slew $name $worst
+}
+
 # ----------------------------------------------------------------------------
 # Rewiring
 # ----------------------------------------------------------------------------
 
-# Nets that gain a pin are routed again whole, so their wiring goes. Nets
-# that only lose pins keep theirs, cut back later where it led to a lost pin.
+# Nets that gain a pin are routed again, but for their wiring on M5 and up,
+# which the route keeps. Nets that only lose pins keep all of theirs, cut
+# back later where it led to a lost pin.
 set gained [dict create]
 set lost [dict create]
 # Name and M1 rectangles of a pin, since the box of a bent pin can hold
@@ -1120,13 +1239,24 @@ foreach move $moves {
 # Nets over a limit of the libraries, or with a sink slower than the ECO's
 # own slew limit, which keeps a margin below the libraries' for the
 # difference between estimated and extracted wires
+# On a released net that gains pins only the new pins are held to the ECO's
+# slew limit, or to the net's released worst slew where that is higher, less
+# a margin, since a buffer cannot make its own input faster.
 proc violating_nets {names} {
-  global eco_slew_limit
+  global eco_slew_limit new_nets spare_cluster released_slew eco_slew_margin
   set violating [dict create]
   foreach name $names {
+    set limit $eco_slew_limit
+    if {[dict exists $released_slew $name]} {
+      set limit [expr {max($limit, [dict get $released_slew $name] + $eco_slew_margin)}]
+    }
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
-      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $eco_slew_limit} {
-        dict set violating $name 1
+      if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} {
+        continue
+      }
+      set instance [get_full_name [get_property $pin instance]]
+      if {[dict exists $new_nets $name] || [dict exists $spare_cluster $instance]} {
+        dict set violating $name "slew [format %.0f [get_property $pin slew_max]] ps at [get_full_name $pin]"
       }
     }
   }
@@ -1144,9 +1274,12 @@ proc violating_nets {names} {
       }
       set net [get_full_name [get_nets -of_objects $pins]]
       if {$net in $names} {
-        dict set violating $net 1
+        dict set violating $net "$scene limit at [lindex $line 0]"
       }
     }
+  }
+  dict for {name reason} $violating {
+    puts "  $name: $reason"
   }
   return [dict keys $violating]
 }
@@ -1162,7 +1295,7 @@ proc sink_iterms {net} {
 }
 
 set repairs {}
-proc insert_buffer {net sinks prefer purpose} {
+proc insert_buffer {net sinks prefer purpose {place {}}} {
   global block repairs dbu
   set sum_x 0
   set sum_y 0
@@ -1173,6 +1306,9 @@ proc insert_buffer {net sinks prefer purpose} {
   }
   set x [expr {$sum_x / [llength $sinks]}]
   set y [expr {$sum_y / [llength $sinks]}]
+  if {$place ne ""} {
+    lassign $place x y
+  }
   lassign [take_spare BUF $x $y $prefer] spare pins distance
   set inst [$block findInst $spare]
   set output [new_net_name]
@@ -1192,10 +1328,20 @@ proc checked_nets {} {
   return [concat [dict keys $new_nets] [dict keys $gained]]
 }
 
+# A released net that its new pins load too much gets one buffer near its
+# driver for all of them, so that its released wiring stays as it was.
 proc buffer_far_half {name purpose} {
-  global block eco_strong_buffer
+  global block eco_strong_buffer new_nets spare_cluster
   set net [$block findNet $name]
   lassign [center [driver_inst $net]] driver_x driver_y
+  if {![dict exists $new_nets $name]} {
+    set added [lmap iterm [sink_iterms $net] {
+      expr {[dict exists $spare_cluster [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $added] > 1} {
+      return [insert_buffer $net $added $eco_strong_buffer $purpose [list $driver_x $driver_y]]
+    }
+  }
   set ranked {}
   foreach iterm [sink_iterms $net] {
     lassign [center [$iterm getInst]] x y
@@ -1303,12 +1449,6 @@ while {1} {
   }
 }
 
-foreach name [dict keys $gained] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -1339,7 +1479,7 @@ foreach cluster [lsort [dict keys $by_cluster]] {
 }
 close $report
 
-# Touched nets for the route: new and gaining nets are routed whole, and
+# Touched nets for the route: new and gaining nets are routed again, and
 # nets that only lose pins keep their wiring but for the branches to those
 # pins, whose boxes are listed.
 set handle [open $nets_file w]
