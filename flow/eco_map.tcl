@@ -1339,6 +1339,20 @@ foreach cluster [lsort [dict keys $by_cluster]] {
 }
 close $report
 
+# Spares taken, one a line, for the spare check of the ECO layout
+set used_lines {}
+foreach entry [concat $cells $repairs] {
+  set spare [dict get $entry spare]
+  lappend used_lines [format "%s %s %s %s" $spare [[[$block findInst $spare] getMaster] getName] \
+    [dict get $spare_cluster $spare] [dict get $entry function]]
+}
+set used_handle [open $results_dir/eco_1_map_spares.txt w]
+puts $used_handle "# name master cluster function"
+foreach line [lsort $used_lines] {
+  puts $used_handle $line
+}
+close $used_handle
+
 # Touched nets for the route: new and gaining nets are routed whole, and
 # nets that only lose pins keep their wiring but for the branches to those
 # pins, whose boxes are listed.
