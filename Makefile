@@ -71,6 +71,8 @@ CLOCK_CORNERS    ?= slow fast
 DESIGN_FILE      ?= design.json
 SPARE_LIST       ?= $(BUILD)/layout/spares.txt
 SPARE_SETTINGS   ?= flow/settings.tcl
+# On an ECO layout, the spares that the map took, which must be in use
+SPARES_USED      ?=
 
 OWN_CHECKS       := scan-shift reset-x slvt utilization clock-tree bank-latency slices spares
 
@@ -87,7 +89,7 @@ check-utilization:
 # every control register to the nearest cluster
 check-spares:
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --spares $(SPARE_LIST) --settings $(SPARE_SETTINGS) \
-	  --platform $(PLATFORM_DIR)
+	  --platform $(PLATFORM_DIR) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 spares-check: check-spares
 
@@ -101,7 +103,19 @@ check-bank-latency:
 check-slices:
 	$(PYTHON) scripts/check_slices.py --def $(FINAL_DEF) --slices-def $(SLICES_DEF) --settings $(SLICE_SETTINGS)
 
-# One line for each check, with its time and figure, then the count
+# Files that each check reads, from the variables that its recipe passes
+close             := )
+reads_scan-shift   = $(FINAL_NETLIST) $(SCAN_CHAIN_LIST)
+reads_reset-x      = $(addsuffix *.sv,$(sort $(dir $(RTL_FILES)))) $(FINAL_NETLIST)
+reads_slvt         = $(FINAL_DEF)
+reads_utilization  = $(FINAL_DEF) $(FLOORPLAN_DEF) $(SPARE_LIST)
+reads_clock-tree   = $(CLOCK_REPORTS) $(DESIGN_FILE)
+reads_bank-latency = $(FINAL_NETLIST)
+reads_slices       = $(FINAL_DEF) $(SLICES_DEF)
+reads_spares       = $(FINAL_DEF) $(SPARE_LIST) $(SPARES_USED)
+
+# One line for each check, with its time and figure and the files it read,
+# then the count
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@passed=0; failed=0; \
@@ -114,6 +128,8 @@ own-checks:
 	  fi; \
 	  figure=$$(grep -E "^(pass|FAIL)  " $(CHECKS_DIR)/$$check.log | tail -1 | cut -c7-); \
 	  printf '%-5s %-13s %4d s  %s\n' $$result $$check $$(( $$(date +%s) - start )) "$$figure"; \
+	  case $$check in $(foreach check,$(OWN_CHECKS),$(check)$(close) reads="$(reads_$(check))" ;;) esac; \
+	  echo "      reads $$reads"; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -720,6 +736,86 @@ eco-untouched-case:
 	  echo "pass  untouched check failed the case as it must"; \
 	else \
 	  echo "FAIL  untouched check did not fail the case on net_b alone (exit $$status)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO layout
+# ----------------------------------------------------------------------------
+
+# The own checks of release 2.2.1 read the ECO's DEF and netlist, its clock
+# report, the patched RTL and the chains traced through its netlist. The
+# floorplan and slice stages are release 2.2's, which the ECO keeps. The
+# spare check holds the spares that the map took in use and every other one
+# unused.
+ECO_SCAN_CHAINS  := $(ECO_LAYOUT)/scan_chains.txt
+ECO_SPARES_USED  := $(ECO_LAYOUT)/eco_1_map_spares.txt
+ECO_CLOCK_REPORT := $(ECO_LAYOUT)/reports/eco_5_final_clocks.rpt
+ECO_CHECK_FILES  := $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_CLOCK_REPORT) $(ECO_SCAN_CHAINS) \
+                    $(ECO_SPARES_USED) $(ECO_DIR)/sources.applied
+ECO_CHECK_INPUTS := FINAL_DEF=$(ECO_LAYOUT)/final.def FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
+                    CLOCK_REPORTS=$(ECO_CLOCK_REPORT) SCAN_CHAIN_LIST=$(ECO_SCAN_CHAINS) \
+                    SPARE_LIST=$(ECO_LAYOUT)/spares.txt SPARES_USED=$(ECO_SPARES_USED) \
+                    RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-own-checks eco-own-checks-grades eco-scan-chains eco-spares-case eco-scan-trace-case
+
+# The chain list of the ECO is traced through its routed netlist. The clock
+# tree stage's list of release 2.2 gives each flop's clock and is compared
+# chain by chain.
+$(ECO_SCAN_CHAINS): $(ECO_LAYOUT)/final.v $(LAYOUT_DIR)/9_cts_scan_chains.txt scripts/scan_trace.py
+	$(PYTHON) scripts/scan_trace.py --netlist $(ECO_LAYOUT)/final.v --top $(DESIGN) --count $(SCAN_CHAIN_COUNT) \
+	  --reference $(LAYOUT_DIR)/9_cts_scan_chains.txt --out $@
+
+eco-scan-chains: $(ECO_SCAN_CHAINS)
+
+# The map and final stages write these beside their databases.
+$(ECO_CLOCK_REPORT) $(ECO_SPARES_USED): $(ECO_LAYOUT)/final.def
+	@test -s $@ || { echo "$@ is missing: make eco-layout again"; exit 1; }
+
+# One period, by DESIGN_FILE into CHECKS_DIR
+eco-own-checks: $(ECO_CHECK_FILES)
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_INPUTS)
+
+eco-own-checks-grades: $(ECO_CHECK_FILES)
+	@ok=1; \
+	echo "own checks of the ECO at 937.5 ps (design.json)"; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_INPUTS) DESIGN_FILE=design.json \
+	  CHECKS_DIR=build/checks_eco || ok=0; \
+	echo "own checks of the ECO at 833.3 ps (design_1200.json)"; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_INPUTS) DESIGN_FILE=design_1200.json \
+	  CHECKS_DIR=build/checks_eco_1200 || ok=0; \
+	[ $$ok -eq 1 ]
+
+# The spare check on a small ECO layout whose map took three spares. With
+# the map's list it must pass, and with the buffer left off the list it must
+# fail on that buffer alone.
+ECO_SPARES_CASE  := FINAL_DEF=tests/cases/eco_spares.def SPARE_LIST=tests/cases/eco_spares.txt \
+                    SPARE_SETTINGS=tests/cases/spares_settings.tcl
+
+eco-spares-case:
+	@mkdir -p $(ECO_DIR)
+	@$(MAKE) --no-print-directory check-spares $(ECO_SPARES_CASE) SPARES_USED=tests/cases/eco_spares_used.txt \
+	  > $(ECO_DIR)/spares_case_good.log 2>&1; status=$$?; grep -E "^(pass|FAIL)  " $(ECO_DIR)/spares_case_good.log; \
+	if [ $$status -ne 0 ]; then echo "FAIL  spare check refused the ECO case with its map's list"; exit 1; fi
+	@$(MAKE) --no-print-directory check-spares $(ECO_SPARES_CASE) SPARES_USED=tests/cases/eco_spares_used_short.txt \
+	  > $(ECO_DIR)/spares_case_short.log 2>&1; status=$$?; grep -E "^(FAIL|pass)  |^      " $(ECO_DIR)/spares_case_short.log; \
+	if [ $$status -ne 0 ] && grep -q "^      spare_c00_buf_0/Y drives eco_net_3, and the ECO map did not take it$$" \
+	     $(ECO_DIR)/spares_case_short.log && [ $$(grep -c "^      " $(ECO_DIR)/spares_case_short.log) -eq 2 ]; then \
+	  echo "pass  spare check failed as it must on the buffer missing from the list"; \
+	else \
+	  echo "FAIL  spare check did not fail on spare_c00_buf_0 alone (exit $$status)"; exit 1; \
+	fi
+
+# The trace on two chains, the second broken after its first flop
+eco-scan-trace-case:
+	@mkdir -p $(ECO_DIR)
+	@$(PYTHON) scripts/scan_trace.py --netlist tests/cases/scan_trace_broken.v --top $(DESIGN) --count 2 \
+	  --reference tests/cases/scan_trace_chains.txt --out $(ECO_DIR)/scan_trace_case.txt \
+	  > $(ECO_DIR)/scan_trace_case.log 2>&1; status=$$?; cat $(ECO_DIR)/scan_trace_case.log; \
+	if [ $$status -eq 1 ] && grep -q "^      chain 1 after 1 flops reaches nothing$$" $(ECO_DIR)/scan_trace_case.log; then \
+	  echo "pass  scan trace failed as it must on the broken chain"; \
+	else \
+	  echo "FAIL  scan trace did not fail on the broken chain (exit $$status)"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

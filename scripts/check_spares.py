@@ -20,6 +20,7 @@ from check_utilization import read_without_wiring
 # A listed place and the layout's may differ by rounding alone, in um.
 PLACE_TOLERANCE = 0.001
 TERMINAL = re.compile(r"\(\s*(spare_c[0-9]+_\S+)\s+(\S+)\s*\)")
+ANY_TERMINAL = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 def region_boxes(design, masters, settings):
@@ -44,25 +45,84 @@ def region_boxes(design, masters, settings):
 
 
 def spare_terminals(path):
-    """Net of every spare pin in the layout, read from its NETS section."""
+    """Net of every spare pin in the layout, and every terminal of the nets
+    that reach a spare, read from its NETS section."""
     terminals = {}
+    members = {}
     inside = False
+    listing = False
     net = None
+    found = []
+    reaches_spare = False
     with open(path) as handle:
         for line in handle:
             if line.startswith("NETS "):
                 inside = True
                 continue
-            if line.startswith("END NETS"):
-                break
             if not inside:
                 continue
-            match = re.match(r"^\s*-\s+(\S+)", line)
-            if match:
-                net = match.group(1)
-            for instance, pin in TERMINAL.findall(line):
-                terminals[(instance, pin)] = net
-    return terminals
+            match = re.match(r"^\s*-\s+(\S+)(.*)", line)
+            if match or line.startswith("END NETS"):
+                if reaches_spare:
+                    members[net] = found
+                if not match:
+                    break
+                net = plain(match.group(1))
+                found = []
+                reaches_spare = False
+                listing = True
+                line = match.group(2)
+            elif line.lstrip().startswith(("+", "NEW")):
+                listing = False
+            if not listing:
+                continue
+            ended = "+" in line or ";" in line
+            line = line.split("+")[0].split(";")[0]
+            for instance, pin in ANY_TERMINAL.findall(line):
+                found.append((plain(instance), pin))
+                if TERMINAL.match("( %s %s )" % (instance, pin)):
+                    terminals[(instance, pin)] = net
+                    reaches_spare = True
+            listing = not ended
+    return terminals, members
+
+
+def read_used(path):
+    """Spares that the ECO map took: name to (master, cluster, function)."""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError("%s:%d: cannot read '%s'" % (path, number, line.strip()))
+            if fields[0] in used:
+                raise ValueError("%s:%d: %s is taken twice" % (path, number, fields[0]))
+            used[fields[0]] = tuple(fields[1:])
+    return used
+
+
+def used_problems(name, master, pins, terminals, members, tie_nets):
+    """A taken spare has every pin on a net, a signal on one input at least
+    (the clock too, for a flop), and an output with a load."""
+    problems = []
+    signals = 0
+    for pin, direction in sorted(pins.items()):
+        net = terminals.get((name, pin))
+        if net is None:
+            problems.append("%s/%s is open, though the ECO map took the cell" % (name, pin))
+        elif direction == "INPUT" and net not in tie_nets:
+            signals += 1
+        elif direction == "INPUT" and pin == "CLK":
+            problems.append("%s/CLK is on %s, though the ECO map took the flop" % (name, net))
+        elif direction == "OUTPUT" and net in tie_nets:
+            problems.append("%s/%s drives the tie net %s" % (name, pin, net))
+        elif direction == "OUTPUT" and not [terminal for terminal in members.get(net, []) if terminal[0] != name]:
+            problems.append("%s/%s drives %s, which has no load" % (name, pin, net))
+    if not signals:
+        problems.append("%s has every input on a tie net, though the ECO map took it" % name)
+    return problems
 
 
 def overlaps(a, b):
@@ -75,7 +135,11 @@ def main():
     parser.add_argument("--spares", required=True, help="list of the spare stage")
     parser.add_argument("--settings", required=True, help="layout settings with the spare mix and grid")
     parser.add_argument("--platform", required=True, help="kit folder with lef/")
+    parser.add_argument("--used", help="spares that the ECO map took, on an ECO layout")
     arguments = parser.parse_args()
+
+    print("reads: %s" % ", ".join(path for path in (arguments.def_file, arguments.spares, arguments.settings,
+                                                       arguments.used) if path))
 
     try:
         settings = check_floorplan.read_settings(arguments.settings)
@@ -83,6 +147,7 @@ def main():
         lefs.append(os.path.join(arguments.platform, "lef", settings["sram_master"] + ".lef"))
         masters = check_floorplan.read_lef(lefs)
         spares = check_floorplan.read_spare_list(arguments.spares)
+        used = read_used(arguments.used) if arguments.used else {}
         design = read_without_wiring(arguments.def_file)
         boxes, keepouts = region_boxes(design, masters, settings)
         mix = settings["spare_mix"].split()
@@ -142,20 +207,32 @@ def main():
         area += width * height
         found[(region, entry["master"])] += 1
         clusters[cluster].append((region, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-    # Unused: every input on the cluster's tie-low net, every output open
-    terminals = spare_terminals(arguments.def_file)
+    # Unused: every input on the cluster's tie-low net, every output open.
+    # A spare that the ECO map took drives a load and takes a signal.
+    terminals, members = spare_terminals(arguments.def_file)
+    tie_nets = {"spare_%s_low" % entry[1] for entry in spares.values()}
+    for name, (master, cluster, function) in sorted(used.items()):
+        if name not in spares:
+            problems.append("%s is taken by the ECO map but is no listed spare" % name)
+        elif master != spares[name][0]:
+            problems.append("%s is taken as %s, listed as %s" % (name, master, spares[name][0]))
     for name, (master, cluster, region, x, y) in sorted(spares.items()):
         if name not in components or master not in masters:
             continue
         low = "spare_%s_low" % cluster
-        for pin, direction in sorted(masters[master]["pins"].items()):
+        pins = masters[master]["pins"]
+        if name in used:
+            problems += used_problems(name, master, pins, terminals, members, tie_nets)
+            continue
+        for pin, direction in sorted(pins.items()):
             net = terminals.get((name, pin))
             if direction == "INPUT" and net != low:
                 problems.append("%s/%s is on %s, not on %s" % (name, pin, net, low))
             elif direction == "OUTPUT" and master.startswith("TIELO") and net != low:
                 problems.append("%s/%s drives %s, not %s" % (name, pin, net, low))
             elif direction == "OUTPUT" and not master.startswith("TIELO") and net is not None:
-                problems.append("%s/%s drives %s" % (name, pin, net))
+                problems.append("%s/%s drives %s%s" % (name, pin, net,
+                                ", and the ECO map did not take it" if arguments.used else ""))
     unlisted = sorted(name for name in components if name.startswith("spare_") and name not in spares)
     for name in unlisted:
         problems.append("%s is named as a spare but not listed" % name)
@@ -215,6 +292,10 @@ def main():
         print("%-6s      %s" % (region, ", ".join("%s %d" % (master.split("_ASAP7")[0], count)
                                                   for master, count in cells)))
     print("spares:     %d cells, %.1f um2" % (len(spares), area))
+    if arguments.used:
+        functions_used = collections.Counter(entry[2] for entry in used.values())
+        print("used:       %d taken by the ECO map (%s), %d unused" % (
+            len(used), ", ".join("%s %d" % item for item in sorted(functions_used.items())), len(spares) - len(used)))
     print("registers:  %d control registers, worst %.1f um (%s to cluster %s), reach %.1f um"
           % (len(registers), worst[0], worst[1], worst[2], reach))
 
@@ -222,6 +303,8 @@ def main():
               "worst %.1f um" % (len(spares), len(centres),
                                  ", ".join("%s %d" % (region, by_region[region]) for region in sorted(by_region)),
                                  area, len(registers) - far, reach, worst[0]))
+    if arguments.used:
+        figure += ", %d taken by the ECO map" % len(used)
     if problems:
         for problem in problems[:40]:
             print("      %s" % problem)

@@ -56,8 +56,9 @@ run sdc_grades   make sdc-grades-check sdc-grades-check-case integration-budgets
 # breakdown and hold buffer count on the cases they must refuse
 run power_tools  make stripe-configs-check power-breakdown-cases hold-buffers-case
 
-# The ECO's mask comparison and untouched-net check on the cases they must fail
-run eco_checks   make eco-masks-case eco-untouched-case
+# The ECO's mask comparison, untouched-net check, spare check and scan trace
+# on the cases they must fail
+run eco_checks   make eco-masks-case eco-untouched-case eco-spares-case eco-scan-trace-case
 
 # The long net report on the cases that it must refuse
 run long_nets    make long-nets-cases
