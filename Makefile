@@ -752,7 +752,7 @@ ECO_SPARES_USED  := $(ECO_LAYOUT)/eco_1_map_spares.txt
 ECO_CLOCK_REPORT := $(ECO_LAYOUT)/reports/eco_5_final_clocks.rpt
 ECO_CHECK_FILES  := $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_CLOCK_REPORT) $(ECO_SCAN_CHAINS) \
                     $(ECO_SPARES_USED) $(ECO_DIR)/sources.applied
-ECO_CHECK_INPUTS := FINAL_DEF=$(ECO_LAYOUT)/final.def FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
+ECO_CHECK_INPUTS  = FINAL_DEF=$(ECO_LAYOUT)/final.def FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
                     CLOCK_REPORTS=$(ECO_CLOCK_REPORT) SCAN_CHAIN_LIST=$(ECO_SCAN_CHAINS) \
                     SPARE_LIST=$(ECO_LAYOUT)/spares.txt SPARES_USED=$(ECO_SPARES_USED) \
                     RTL_FILES="$(ECO_RTL_FILES)"
@@ -1050,7 +1050,17 @@ power-breakdown-cases:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: views
+# Release 2.2.1's views come from the ECO's final database into
+# $(ECO_DIR)/views, and release 2.2's from its own into $(BUILD)/views.
+ECO_VIEWS        := LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_STAGE=eco_5_final VIEWS_DIR=$(ECO_DIR)/views
 
-views:
+.PHONY: views views-check-2.2.1 views-2.2
+
+views: $(ECO_LAYOUT)/eco_5_final.odb
+	$(MAKE) --no-print-directory database-views $(ECO_VIEWS)
+
+views-check-2.2.1:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+
+views-2.2:
 	$(MAKE) --no-print-directory database-views
