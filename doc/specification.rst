@@ -1181,6 +1181,19 @@ build/eco/. It is not part of the release run.
 The make recipes of the layout steps stand in tools/eco.mk, and the run
 record "Release 2.2.1 ECO" holds the figures.
 
+The own checks of the project run on the ECO layout at both periods with
+``make eco-own-checks-grades``. The scan chains are traced from scan_in to
+scan_out through the ECO's netlist, and the chain list written from the
+trace gives the shift run its lengths. The reset run takes the patched RTL
+and the ECO's netlist, and the clock check the final stage's clock report.
+The spare check reads the list of spares that the map took
+(build/eco/layout/eco_1_map_spares.txt). Each spare on that list must have
+every pin on a net, one input at least on a signal net and an output with
+a load, and every other spare must still be unused, with its inputs on the
+tie-low net and its output open. Counts, fixed places and reach are held as
+on release 2.2. ``make views`` writes the hand-off views of release 2.2.1
+from the ECO's final database.
+
 
 11 Release 2.0
 ==============
