@@ -772,9 +772,10 @@ eco-scan-chains: $(ECO_SCAN_CHAINS)
 $(ECO_CLOCK_REPORT) $(ECO_SPARES_USED): $(ECO_LAYOUT)/final.def
 	@test -s $@ || { echo "$@ is missing: make eco-layout again"; exit 1; }
 
-# One period, by DESIGN_FILE into CHECKS_DIR
+# One period, by DESIGN_FILE, into build/checks_eco unless CHECKS_DIR is given
 eco-own-checks: $(ECO_CHECK_FILES)
-	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_INPUTS)
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_INPUTS) \
+	  CHECKS_DIR=$(if $(filter command line,$(origin CHECKS_DIR)),$(CHECKS_DIR),build/checks_eco)
 
 eco-own-checks-grades: $(ECO_CHECK_FILES)
 	@ok=1; \
