@@ -914,6 +914,8 @@ bench-check-cases: $(ECO_DIR)/sources.applied
 SIGNOFF          ?= signoff
 SIGNOFF_OUT      ?= build/signoff/full
 SIGNOFF_1200_OUT ?= build/signoff/full_1200
+ECO_SIGNOFF_OUT  ?= build/signoff/eco
+ECO_SIGNOFF_1200_OUT ?= build/signoff/eco_1200
 SIGNOFF_TIME_S   ?= 14400
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
@@ -930,17 +932,40 @@ define signoff_run
 	case "$$status $$verdict" in "0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; *) exit 1 ;; esac
 endef
 
-.PHONY: signoff signoff-run own-checks-grades
+.PHONY: signoff signoff-base signoff-eco signoff-run own-checks-grades
 
-# The two configurations run side by side on the one layout, each on four
-# threads, which took about 22 GB together in run 32.
+# Release 2.2 and its ECO, release 2.2.1. The base configurations run side by
+# side, each on four threads (about 22 GB together in run 32), while the ECO
+# is built from the base layout, and then the ECO's configurations. The own
+# checks of both layouts follow at both periods.
 signoff: final
+	@ok=1; mkdir -p $(ECO_DIR); \
+	$(MAKE) --no-print-directory signoff-base & base=$$!; \
+	$(MAKE) --no-print-directory eco-synth > $(ECO_DIR)/eco_build.log 2>&1 \
+	  && $(MAKE) --no-print-directory eco-layout >> $(ECO_DIR)/eco_build.log 2>&1 || ok=0; \
+	tail -3 $(ECO_DIR)/eco_build.log; \
+	$(MAKE) --no-print-directory eco-masks || ok=0; \
+	wait $$base || ok=0; \
+	$(MAKE) --no-print-directory signoff-eco || ok=0; \
+	$(MAKE) --no-print-directory own-checks-grades || ok=0; \
+	$(MAKE) --no-print-directory eco-own-checks-grades || ok=0; \
+	[ $$ok -eq 1 ]
+
+signoff-base:
 	@ok=1; \
 	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN).toml OUT=$(SIGNOFF_OUT) & first=$$!; \
 	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_1200.toml OUT=$(SIGNOFF_1200_OUT) & second=$$!; \
 	wait $$first || ok=0; \
 	wait $$second || ok=0; \
-	$(MAKE) --no-print-directory own-checks-grades || ok=0; \
+	[ $$ok -eq 1 ]
+
+signoff-eco:
+	@ok=1; \
+	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_eco.toml OUT=$(ECO_SIGNOFF_OUT) & first=$$!; \
+	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_1200_eco.toml \
+	  OUT=$(ECO_SIGNOFF_1200_OUT) & second=$$!; \
+	wait $$first || ok=0; \
+	wait $$second || ok=0; \
 	[ $$ok -eq 1 ]
 
 signoff-run:
