@@ -7,8 +7,8 @@
 
 A pin that laypnr found no way onto (DRT-0073, DRT-0074) or walled in
 (DRT-9911) lost its old net, whose kept wiring still covers it: that net is
-routed again whole, as is every losing net that a violation names, since
-the router cannot mend held wiring. Without either, each violation names
+routed again, keeping only its wiring on M5 and above, as is every losing
+net that a violation names, since the router cannot mend held wiring. Without either, each violation names
 its nets, and the spares that two of them share, or else every spare on
 them, are left out of the next map. Tie nets are not followed. The exit status is 0 when
 the lists grew and 1 when there is nothing left to change.
