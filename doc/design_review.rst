@@ -838,3 +838,28 @@ below.
      - The patched benches (13 and 6 runs), the faults
        counter_clear_bits_swapped and counter_clear_mask_all, and the
        sign-off of both ECO configurations.
+   * - 73
+     - The write's own clear term comes through the ring node's address
+       decode, the latest path of the registers unit. Copied for each
+       counter onto spares it passed five spare levels and missed setup at
+       SS by 260.5 ps (run 51).
+     - high
+     - Bits [6:2] act through the deferred clear alone, so that term stays
+       on release 2.2's cells and the mask enters through the pending
+       register. The map keeps every gate whose inputs do not change,
+       places the cells of the counters' released paths first, and shares
+       one buffer near a register among its new loads.
+     - Setup +7.6 ps at 833.3 ps in the sign-off command's slack check of
+       run 52's build. The patched benches and the assertion that no access
+       meets clear_pending_q, which holds that no read falls between a
+       write and its deferred clear.
+   * - 74
+     - A net routed again by the ECO loses its M5 wiring, and the new pin
+       vias' M1 pads can stand outside a cell's pin, so V4, M5 and M1
+       would be remade as well.
+     - medium
+     - A routed-again net keeps its wiring on M5 and above as pins of the
+       scratch route, and the route keeps pin vias inside the M1 pins.
+     - ``make eco-masks`` on run 52: V1, M2, V2, M3, V3 and M4 alone. The
+       frozen check still counts the new pin vias' pads as M1 changes,
+       which stands in signoff/pending as an item of the sign-off command.

@@ -1168,11 +1168,19 @@ build/eco/. It is not part of the release run.
    the patched RTL with release 2.2's script, as the reference of the
    equivalence check.
 2. It finds the cone of the changed clear terms in the routed database by
-   query and maps each counter's own copy onto the nearest free spares
-   (flow/eco_map.tcl), with spare buffers for slew and load.
+   query and maps each counter's own copy of the gates whose inputs change
+   onto free spares (flow/eco_map.tcl). Gates whose inputs do not change
+   keep their cells. The cells on the counters' paths through released
+   logic choose their spares first, a cell with six sinks or more is a
+   strong cell of its own function (or a NAND2 or NOR2 and an INVx2 where
+   no AND2 or OR2 is left within 8 um), and the new loads of a register's
+   net share one spare buffer placed near the register.
 3. It holds every untouched net as special wiring of the same shapes, cuts
    the wiring of nets that only lost pins back to their kept pins, and
    routes the new and changed nets on M2 to M4 alone (flow/eco_route.tcl).
+   A changed net keeps its wiring on M5 and above, whose pieces become pins
+   of the net in the route, so that V4 and the masks above stay as they
+   are. Pin vias are kept inside the cells' M1 pins.
 4. It splices that wiring into the patched DEF, reads it back, times both
    modes at SS and FF, and writes the final DEF, netlist and merged GDS.
 5. It compares every untouched net of the final DEF with release 2.2's,
@@ -1450,18 +1458,27 @@ patches in eco/.
 
 rs_regs forms the mask clear_select, bit 1 for every counter OR-ed with bit
 2+n for counter n, from the ring node's request data. A CONTROL write with
-any of bits [6:1] set clears, in its own cycle, each selected counter that
-has an event then (clear_now), and sets clear_pending_q as before, which
-clears each selected counter one edge later (clear_pending), with that
-cycle's event counted from zero. Each counter's gate enable is its event or
-its own pending clear, so a counter that the write does not select keeps
-its gate closed. The mask is read again in the cycle after the access: the
-ring node holds the request data from its request toggle until it has seen
-the acknowledge, at least two ring_clk edges after the access, so the data
-still hold the write's bits. No register is added, so the change needs no
-spare flop, no clock connection and no change to the scan chains. The
-patched benches assert that the request data do not change in the cycle
-after a clearing write (case request_data_unheld).
+any of bits [6:1] set sets clear_pending_q as before, which clears each
+selected counter one edge later (clear_pending), with that cycle's event
+counted from zero. Bit 1 also clears, in the write's own cycle, every
+counter that has an event then (clear_now), as in release 2.2. Bits [6:2]
+act through the deferred clear alone, so an event of a selected counter in
+the write's cycle is counted at that edge and dropped at the next. The
+clear still wins over that event, and no access can read a counter in
+between, which the assertion on clear_pending_q in rs_regs holds. Each
+counter's gate enable is its event or its own pending clear, so a counter
+that the write does not select keeps its gate closed.
+
+The write's own cycle carries the late address decode of the ring node's
+request. Leaving that term as release 2.2 has it keeps the change off the
+decode path, and the per-counter mask enters only through the pending
+register, whose output is early. The mask is read again in the cycle after
+the access: the ring node holds the request data from its request toggle
+until it has seen the acknowledge, at least two ring_clk edges after the
+access, so the data still hold the write's bits. No register is added, so
+the change needs no spare flop, no clock connection and no change to the
+scan chains. The patched benches assert that the request data do not
+change in the cycle after a clearing write (case request_data_unheld).
 
 14.2 Status
 -----------

@@ -112,6 +112,9 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
               --record
 51  f513894   release 2.2.1 ECO on run     -260.5     -10,523.1    +12.7     none       0        24,293
               50's layout, not closed
+52  aea8497   release 2.2.1 ECO, deferred  -4.4       -8.6         +12.7     none       0        24,293
+              clear alone, M5 kept, masks
+              V1 to M4 only
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -160,7 +163,10 @@ placement with the release 2.1 clock tree, hold repair and first global
 route (clock_tree_2_1.rst), and gives the flow's figures as runs 29 to 31
 do. Runs 42 and 43 give the flow's figures after the recovery stage. Runs 46
 to 48 give the flow's figures after detailed routing, as runs 29 to 31 do,
-on release 2.1's placement.
+on release 2.1's placement, and runs 49 and 50 after the recovery stage.
+Runs 51 and 52 give the timing of the ECO's final stage on the flow's own
+extraction. The ECO routes only the nets that it touched, so it has no
+overflow of its own, and its area is release 2.2's.
 
 The records are:
 
@@ -191,7 +197,11 @@ The records are:
 * run 41 and the trials on release 2.0's placement, the release 2.1 clock
   tree, hold buffers and overflow: clock_tree_2_1.rst
 * runs 46 to 48, the SRAM read nets on M4 to M7 and the one-buffer pairs
-  with and without them: long_nets_2_2.rst
+  with and without them, and run 49, the same range with the spares:
+  long_nets_2_2.rst
+* run 50, release 2.2's layout with spares and its sign-off:
+  release_2_2.rst
+* runs 51 and 52, the release 2.2.1 ECO: eco_2_2_1.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
@@ -213,6 +223,12 @@ congestion_run21_first.png gcells listed after the first global route   10_grt_c
 congestion_run21.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
                            21, by tracks used over capacity             ``make congestion-map RUN=21``
 route_run43.png            routed layout of run 43 with signal wiring   final.def, ``make route-picture``
+route_run50.png            routed layout of run 50                      build/rs_encoder/layout/final.png,
+                                                                        ``make final``
+route_run51.png            spliced ECO layout of run 51                 build/eco/layout/final.png,
+                                                                        ``make eco-layout``
+route_run52.png            spliced ECO layout of run 52                 build/eco/layout/final.png,
+                                                                        ``make eco-layout``
 congestion_run43.png       gcells listed after the repair route of run  10_grt_congestion.rpt, 10_grt.def,
                            43, by tracks used over capacity             ``make congestion-map RUN=43``
 congestion_run41_first.png gcells listed after the first global route   10_grt_congestion_first.rpt, 10_grt.def,
