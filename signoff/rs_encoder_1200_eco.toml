@@ -24,7 +24,7 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/rs_encoder_1200_func.sdc"]
+sdc  = ["constraints/rs_encoder_1200_func.sdc", "constraints/eco_gate_crossing.sdc"]
 
 [[mode]]
 name = "shift"
