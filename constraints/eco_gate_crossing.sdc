@@ -18,6 +18,8 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
 }
 
+# Held request words, bounded by one core_clk period as the registers are
 set_max_delay [get_property [get_clocks core_clk] period] -ignore_clock_latency \
   -from $ring_registers -to $core_gate_enables
+# No hold between the two unrelated clocks
 set_false_path -hold -from $ring_registers -to $core_gate_enables
