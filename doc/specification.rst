@@ -1483,8 +1483,12 @@ change in the cycle after a clearing write (case request_data_unheld).
 14.2 Status
 -----------
 
-The ECO of run 51 (runs/eco_2_2_1.rst) mapped the change onto 53 spares of
-five clusters and routed 72 nets on M2 to M4 with no router violation, but
-missed setup at SS by 260.5 ps on paths into the counters and changed two
-masks beyond the six (V4 and M5). Release 2.2.1 is therefore not signed
-off.
+The ECO of run 52 (runs/eco_2_2_1.rst) mapped the change onto 35 spares of
+three clusters near the registers unit, routed 50 nets on M2 to M4 with no
+router violation, and changed the six masks V1, M2, V2, M3, V3 and M4
+alone. The mask puts the ring node's request data on the counters' clock
+gate enables, so the ECO's configurations add the grade's crossing bound
+for those pins (constraints/eco_gate_crossing.sdc). Runs 53 and 55 passed
+every check of both ECO configurations but the frozen check's M1 item,
+which stands open in signoff/pending as an item of the sign-off command.
+Release 2.2.1 is therefore not signed off.

@@ -166,7 +166,12 @@ to 48 give the flow's figures after detailed routing, as runs 29 to 31 do,
 on release 2.1's placement, and runs 49 and 50 after the recovery stage.
 Runs 51 and 52 give the timing of the ECO's final stage on the flow's own
 extraction. The ECO routes only the nets that it touched, so it has no
-overflow of its own, and its area is release 2.2's.
+overflow of its own, and its area is release 2.2's. Run 53 signed off run
+52's ECO layout again, with the crossing bound on the counters' clock gate
+enables, and its figures are those of signoff.csv for the ECO
+configurations. Run 54 ran the power and ir checks over the stripes of run
+50's layout (release_2_2.rst), and run 55 the exceptions check of both ECO
+configurations after the reason comments were added (eco_2_2_1.rst).
 
 The records are:
 
@@ -199,9 +204,9 @@ The records are:
 * runs 46 to 48, the SRAM read nets on M4 to M7 and the one-buffer pairs
   with and without them, and run 49, the same range with the spares:
   long_nets_2_2.rst
-* run 50, release 2.2's layout with spares and its sign-off:
-  release_2_2.rst
-* runs 51 and 52, the release 2.2.1 ECO: eco_2_2_1.rst
+* run 50, release 2.2's layout with spares and its sign-off, and run 54,
+  its power over the stripes: release_2_2.rst
+* runs 51 to 53 and 55, the release 2.2.1 ECO: eco_2_2_1.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.

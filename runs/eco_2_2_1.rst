@@ -4,6 +4,220 @@
    Release 2.2.1 ECO: the counter clear bits on release 2.2's spares
    ============================================================================
 
+=====================================
+ Release 2.2.1 ECO, runs 52, 53 and 55
+=====================================
+
+Run 52 built the ECO of release 2.2.1 at commit aea8497 in the main
+checkout (``make eco-layout eco-masks``, THREADS=4, on run 50's layout of
+release 2.2, 12_final.odb sha256 c274ea7cbce9; eco_5_final.odb sha256
+7111ade295c6) and signed off both ECO configurations on it with ``make
+signoff-eco SIGNOFF_ARGS=--record`` at commit d33ac37, whose changes from
+aea8497 are in comments alone. Runs 53 and 55 signed the same build off
+again after two constraint changes (section 4). Run 51 below missed setup
+by 260.5 ps and changed V4 and M5. Run 52 meets setup at both grades, once
+the crossing into the clock gates is bounded, and changes the six masks
+alone.
+
+1 What changed against run 51
+=============================
+
+The write's own clear term reaches the counters through the ring node's
+address decode, which is the latest path of the registers unit. Run 51
+copied that term for each counter onto spares, five levels deep. Bits
+[6:2] now act through the deferred clear alone (block specification,
+section 14.1), so the late term stays on release 2.2's cells and only the
+pending register's path carries the mask. The software view is unchanged,
+and the patched benches pass as before (``make eco-sim``, 13 of 13;
+``make eco-sim-extra``, 6 of 6).
+
+The map was then changed step by step in trial builds in the main
+checkout, each judged by the map's own estimate on placement wires and by
+the final stage's timing at 833.3 ps. The table gives them in order.
+
+============================================ ============ ============= =============
+Step                                         Map estimate SS func, final Masks beyond
+                                                                         V1 to M4
+============================================ ============ ============= =============
+deferred clear alone, gates with unchanged   -136.4 ps    -90.4 ps      V4, M5
+inputs keep their cells (d0e8d0e)
+a routed-again net keeps its M5 and V4       n/a          n/a           M1 (one pad,
+wiring as pins of the scratch route                                     0.0001 um2)
+pin vias inside the M1 pins                  n/a          n/a           none
+per-counter mask as one AOI21, no added      -120.2 ps    -73.9 ps      none
+inverter on a released path, strong cells
+for six sinks or more
+critical cells choose spares first, AND2     -84.6 ps     -63.6 ps      none
+split into NAND2 and INVx2 beyond 8 um,
+clusters within 26 um
+a register's new loads share one buffer      -0.6 ps      -4.4 ps       none
+near it (run 52)
+============================================ ============ ============= =============
+
+Two other steps were taken back. Placing each cell between its sinks and
+its inputs' drivers pulled the mask gates toward the ring node and gave
+-205.0 ps on the estimate. Keeping the pending register's gates and adding
+a correction for each counter after them took 41 spares and gave
+-118.9 ps.
+
+2 Map and route
+===============
+
+The map took 35 spares (30 logic, 5 buffers) of three clusters near the
+registers unit, with 27 cells planned and three AND2 split into a NAND2
+and an INVx2. The route closed in its third try, as in run 51. In the
+first, pins had no access point under the kept wiring of five nets that
+had lost them, and in the second the kept wiring of u_regs._1177_ touched
+a new net. Each of those nets was routed again with its wiring on M5 and
+above kept. The figures come from the make log and the stage reports in
+build/eco/layout.
+
+=============================== =========================================
+Figure                          Run 52
+=============================== =========================================
+spares used                     35: 30 logic, 5 buffers
+by cell                         AOI21 5 (two of them AOI22), NAND2 7, NOR2
+                                3, INV 15, BUF 5
+by cluster                      c13 12, c14 14, c19 9
+pins moved                      131
+nets routed                     50, 4 of them keeping M5 wiring (5 pieces)
+router violations               0
+new wiring                      992.3 um (M2 13.4, M3 544.0, M4 434.8)
+untouched nets                  80,698, identical to release 2.2's
+cells added, moved, removed     0, 0, 0
+=============================== =========================================
+
+``make eco-masks`` found six layers changed, as the aim is::
+
+   layer M2          20/0    area       1.0351 um2  shapes      368
+   layer V1          21/0    area       0.0787 um2  shapes      243
+   layer V2          25/0    area       0.1464 um2  shapes      452
+   layer M3          30/0    area      10.6527 um2  shapes      484
+   layer V3          35/0    area       0.2674 um2  shapes      619
+   layer M4          40/0    area      11.1129 um2  shapes      262
+   pass  masks: 6 layers differ, all of them allowed (M2 V1 V2 M3 V3 M4)
+
+3 Timing
+========
+
+The final stage timed the spliced layout at the 1.2 GHz grade's
+constraints. The worst path runs from the pending register through the
+shared buffer near it, the AOI21 and inverter of counter 1's mask, and the
+NAND2 and INVx2 that replace the gate of release 2.2 in front of the
+counter's 33 loads.
+
+=============================== ============== ==============
+Figure                          Release 2.2    Run 52
+=============================== ============== ==============
+setup, func, SS                 +41.3 ps       -4.4 ps
+setup, shift, SS                +102.0 ps      +8.7 ps
+hold, func, FF                  +12.7 ps       +12.7 ps
+=============================== ============== ==============
+
+The sign-off command's slack check, run on the same build at 833.3 ps
+before the record (``signoff run signoff/rs_encoder_1200_eco.toml --only
+slack``), gave setup +7.6 ps and hold +13.4 ps, and passed 36 of 36 items.
+Its extraction and the final stage's differ, as in run 51, where the
+sign-off read 25 ps better than the stage.
+
+4 Sign-off and own checks
+=========================
+
+``make signoff-eco SIGNOFF_ARGS=--record`` ran both configurations in full
+on run 52's build. The table gives their verdicts and figures.
+
+=============================== ======================= =======================
+Figure                          rs_encoder_eco          rs_encoder_1200_eco
+=============================== ======================= =======================
+verdict                         SIGNOFF FAIL: 28        SIGNOFF OPEN: 29
+                                passed, slack failed,   passed, frozen open
+                                frozen open
+power                           83.163 mW               92.289 mW
+setup                           -109.9 ps               +7.6 ps
+hold                            +13.4 ps                +13.4 ps
+cells added, removed, moved     0, 0, 0                 0, 0, 0
+nets rerouted                   54                      54
+=============================== ======================= =======================
+
+Equivalence with the patched RTL (equiv and rtl), the benches, coverage,
+mutants, the two faults of the change, gate-level simulation, routing,
+LVS, DRC, power, IR drop and the goals passed in both.
+
+The failure at 937.5 ps is a constraint gap that the change opens. The
+mask puts the ring node's request data on the counters' clock gate
+enables, and the grade's crossing bound covers only register endpoints
+(``set_max_delay -from $ring_registers -to $core_registers``), so the
+paths into the enables were timed on the clocks' edges. At 937.5 ps the
+nearest core_clk edge after a ring_clk edge is 312.5 ps later, and ten
+enables missed it, worst by 109.9 ps at
+u_regs.gen_counter[0].u_clock_gate.u_icg/ENA. At 833.3 ps the edges
+coincide and the full period applies. The request words are held from the
+request toggle until the acknowledge, as for the register endpoints, so
+constraints/eco_gate_crossing.sdc applies the same one-period bound and
+no hold check to those enables, and both ECO configurations read it in
+functional mode (commit 3295008). Read on run 52's layout with the 937.5 ps
+constraints, it gives the worst such path 659.6 ps of slack.
+
+Run 53 signed off the same build again at commit 3295008 with
+``make signoff-eco SIGNOFF_ARGS=--record``, and its figures are those of
+runs/signoff.csv for both ECO configurations.
+
+=============================== ======================= =======================
+Figure                          rs_encoder_eco          rs_encoder_1200_eco
+=============================== ======================= =======================
+verdict                         SIGNOFF FAIL: 28        SIGNOFF FAIL: 28
+                                passed, exceptions      passed, exceptions
+                                failed, frozen open     failed, frozen open
+power                           83.163 mW               92.289 mW
+setup                           +102.9 ps               +7.6 ps
+hold                            +13.4 ps                +13.4 ps
+exceptions, excepted endpoints  17, 1,336               17, 1,336
+=============================== ======================= =======================
+
+Slack passed at both grades. The exceptions check failed on the two new
+lines alone, whose reason stood above the loop that gathers the pins and
+not next to each line::
+
+   fail reasons: 2 of 17 exceptions have no reason (a comment of three words
+   or more right above or after it, or -comment): set_max_delay at
+   constraints/eco_gate_crossing.sdc:21, set_false_path at
+   constraints/eco_gate_crossing.sdc:23
+
+Commit 9548edf puts a reason above each. Run 55 ran the exceptions check
+alone on both ECO configurations at that commit (``signoff run
+signoff/NAME.toml --only exceptions``), and it passed 3 of 3 items in each,
+with the same 17 exceptions and 1,336 excepted endpoints. No full sign-off
+ran at 9548edf, so the verdicts rest on run 53 with run 55 in place of its
+exceptions check: every check passes in both configurations but frozen,
+whose M1 item is open (section 5).
+
+The own checks of the ECO layout passed 8 of 8 at both periods (the targets
+of ``make eco-own-checks-grades``, run with the ECO's inputs on the
+command line so that no stage was rebuilt during the sign-off). The scan
+shift ran 3,598 cycles through the ECO's netlist on the 8 chains traced
+from it, which equal release 2.2's chains, and the spare check found 35
+spares taken by the ECO, each connected, and every other spare unused.
+
+5 Open
+======
+
+The frozen check counts the M1 pad of each new pin via as an M1 change
+(53 of them), although the M1 mask from the GDS comparison is unchanged.
+Every connection to a cell pin of this kit needs such a via, so M1 held
+cannot pass as the check reads it. The item stands in signoff/pending with
+a 'tool:' reason, and ``make eco-masks`` stands in for it. Under
+``--release`` nothing may stay open, so a release run will fail the ECO
+configurations on it while the check reads M1 so. The release run of the
+four configurations from a clean clone has not been made. The margin on
+setup at 833.3 ps is 7.6 ps at sign-off, thin against the 43.2 ps of
+release 2.2, and rests on three clusters of spares near the registers unit.
+
+.. image:: images/route_run52.png
+   :alt: routed layout of run 52, the ECO
+
+The picture is run 52's spliced layout as ``make eco-layout`` draws it
+(build/eco/layout/final.png).
+
 =========================================
  Release 2.2.1 ECO, run 51 (not closed)
 =========================================

@@ -56,8 +56,38 @@ The power goals (84.0 and 93.0 mW) are met with 0.84 and 0.71 mW to
 spare. The worst setup path of both grades is the ingress port path from
 s_axis_tvalid to the beat queue. The drop is highest at the core_clk leaf
 buffer clkbuf_leaf_22 at (127.4, 92.6) um in both grades; why it rose from
-release 2.1's was not examined. The power over the stripes, the power
-breakdown by part and the views were not run on this layout.
+release 2.1's was not examined. The views were not built from this
+layout.
+
+3 Power by part
+===============
+
+In run 54, the sign-off command's power and ir checks ran over the stripes
+of the workload run on run 50's layout (``signoff run
+signoff/rs_encoder_stripes.toml --only power,ir`` and the same for
+rs_encoder_1200_stripes.toml, into build/signoff/stripes/), and ``make
+power-breakdown`` split run 50's whole-run power by cell class. The power
+over the stripes was 94.57 mW at 937.5 ps and 106.30 mW at 833.3 ps
+(release 2.1, run 44: 94.75 and 106.51 mW). The whole run at 833.3 ps is
+listed by class below, in mW, with release 2.1's from run 43
+(power_2_1.rst).
+
+================ ======= ======= ============================================
+Class            2.1     2.2     Note
+================ ======= ======= ============================================
+SRAM (typical)   13.509  13.502  none
+logic            9.844   9.903   the placement and repair of the new layout
+gated flop       9.538   9.502
+ungated flop     2.328   2.349
+repair buffer    6.025   5.789   6,640 cells
+clock buffer     3.590   3.280   490 cells
+clock gate       1.840   1.902   402 cells
+hold buffer      0.819   1.061   3,723 cells
+spare            none    0.000   812 cells, inputs tied, no switching
+================ ======= ======= ============================================
+
+The spares switch nothing in the workload, and their leakage does not show
+at the three decimals of the breakdown.
 
 .. image:: images/route_run50.png
    :alt: routed layout of run 50
