@@ -198,8 +198,9 @@ def pin_direction(masters, master, pin):
     return pins.get(bit_zero)
 
 
-def build_graph(instances, assigns, masters):
-    """Loads of each net, as (instance, pin, bit) with the bit counted from 0."""
+def net_root(assigns):
+    """Function that gives each net the one name that the netlist's assign
+    statements join it to."""
     alias = {}
 
     def root(net):
@@ -210,7 +211,12 @@ def build_graph(instances, assigns, masters):
     for left, right in assigns:
         if right != "constant" and root(left) != root(right):
             alias[root(left)] = root(right)
+    return root
 
+
+def build_graph(instances, assigns, masters):
+    """Loads of each net, as (instance, pin, bit) with the bit counted from 0."""
+    root = net_root(assigns)
     loads = {}
     outputs = {}
     for name, (master, pins) in instances.items():

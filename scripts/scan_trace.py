@@ -9,7 +9,7 @@ import collections
 import re
 import sys
 
-from check_bank_latency import NetlistError, read_netlist
+from check_bank_latency import NetlistError, net_root, read_netlist
 
 FLOP = re.compile(r"^SDF")
 # Hold repair puts buffers, and stitching may put inverters, between a flop's
@@ -49,17 +49,7 @@ def main():
         print("FAIL  scan trace: %s" % error)
         return 1
 
-    alias = {}
-
-    def root(net):
-        while net in alias:
-            net = alias[net]
-        return net
-
-    for left, right in assigns:
-        if right != "constant" and root(left) != root(right):
-            alias[root(left)] = root(right)
-
+    root = net_root(assigns)
     loads = collections.defaultdict(list)
     for name, (master, pins) in instances.items():
         for pin, bits in pins.items():
