@@ -1162,7 +1162,8 @@ and the figures of the ECO are in the run record "Release 1.1 ECO".
 Release 1.1's ECO stages copied the changed cones as new cells and stand
 in its commit. The ECO of release 2.2.1 adds no cell. ``make eco`` builds
 release 2.2's layout and then runs the steps below, writing its results to
-build/eco/. It is not part of the release run.
+build/eco/. ``make signoff`` builds it as well, beside the sign-off of
+release 2.2, and then signs off both ECO configurations on it.
 
 1. It applies the patches of eco/ to copies of rtl/ and tb/ and synthesizes
    the patched RTL with release 2.2's script, as the reference of the

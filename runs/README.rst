@@ -115,6 +115,9 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 52  aea8497   release 2.2.1 ECO, deferred  -4.4       -8.6         +12.7     none       0        24,293
               clear alone, M5 kept, masks
               V1 to M4 only
+56  008b4ef   release run from a clean     +41.3      0.0          +12.7     457        0        24,293
+              clone, sign-off of releases
+              2.2 and 2.2.1 and views
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -172,6 +175,10 @@ enables, and its figures are those of signoff.csv for the ECO
 configurations. Run 54 ran the power and ir checks over the stripes of run
 50's layout (release_2_2.rst), and run 55 the exceptions check of both ECO
 configurations after the reason comments were added (eco_2_2_1.rst).
+Run 56, the release run of releases 2.2 and 2.2.1, rebuilt run 50's
+layout and run 52's ECO byte for byte, so its flow figures are run 50's;
+its sign-off figures equal those of signoff.csv (release_2_2.rst,
+section 5).
 
 The records are:
 
@@ -204,8 +211,9 @@ The records are:
 * runs 46 to 48, the SRAM read nets on M4 to M7 and the one-buffer pairs
   with and without them, and run 49, the same range with the spares:
   long_nets_2_2.rst
-* run 50, release 2.2's layout with spares and its sign-off, and run 54,
-  its power over the stripes: release_2_2.rst
+* run 50, release 2.2's layout with spares and its sign-off, run 54,
+  its power over the stripes, and run 56, the release run of releases
+  2.2 and 2.2.1: release_2_2.rst
 * runs 51 to 53 and 55, the release 2.2.1 ECO: eco_2_2_1.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants

@@ -4,9 +4,9 @@
    Release 2.2.1 ECO: the counter clear bits on release 2.2's spares
    ============================================================================
 
-=====================================
+=======================================
  Release 2.2.1 ECO, runs 52, 53 and 55
-=====================================
+=======================================
 
 Run 52 built the ECO of release 2.2.1 at commit aea8497 in the main
 checkout (``make eco-layout eco-masks``, THREADS=4, on run 50's layout of
@@ -35,24 +35,24 @@ The map was then changed step by step in trial builds in the main
 checkout, each judged by the map's own estimate on placement wires and by
 the final stage's timing at 833.3 ps. The table gives them in order.
 
-============================================ ============ ============= =============
-Step                                         Map estimate SS func, final Masks beyond
-                                                                         V1 to M4
-============================================ ============ ============= =============
-deferred clear alone, gates with unchanged   -136.4 ps    -90.4 ps      V4, M5
+============================================ ============ ============== =============
+Step                                         Map estimate SS func, final  Masks beyond
+                                                                          V1 to M4
+============================================ ============ ============== =============
+deferred clear alone, gates with unchanged   -136.4 ps    -90.4 ps       V4, M5
 inputs keep their cells (d0e8d0e)
-a routed-again net keeps its M5 and V4       n/a          n/a           M1 (one pad,
-wiring as pins of the scratch route                                     0.0001 um2)
-pin vias inside the M1 pins                  n/a          n/a           none
-per-counter mask as one AOI21, no added      -120.2 ps    -73.9 ps      none
+a routed-again net keeps its M5 and V4       n/a          n/a            M1 (one pad,
+wiring as pins of the scratch route                                      0.0001 um2)
+pin vias inside the M1 pins                  n/a          n/a            none
+per-counter mask as one AOI21, no added      -120.2 ps    -73.9 ps       none
 inverter on a released path, strong cells
 for six sinks or more
-critical cells choose spares first, AND2     -84.6 ps     -63.6 ps      none
+critical cells choose spares first, AND2     -84.6 ps     -63.6 ps       none
 split into NAND2 and INVx2 beyond 8 um,
 clusters within 26 um
-a register's new loads share one buffer      -0.6 ps      -4.4 ps       none
+a register's new loads share one buffer      -0.6 ps      -4.4 ps        none
 near it (run 52)
-============================================ ============ ============= =============
+============================================ ============ ============== =============
 
 Two other steps were taken back. Placing each cell between its sinks and
 its inputs' drivers pulled the mask gates toward the ring node and gave
@@ -206,9 +206,11 @@ The frozen check counts the M1 pad of each new pin via as an M1 change
 Every connection to a cell pin of this kit needs such a via, so M1 held
 cannot pass as the check reads it. The item stands in signoff/pending with
 a 'tool:' reason, and ``make eco-masks`` stands in for it. Under
-``--release`` nothing may stay open, so a release run will fail the ECO
-configurations on it while the check reads M1 so. The release run of the
-four configurations from a clean clone has not been made. The margin on
+``--release`` nothing may stay open, and the release run of commit 008b4ef
+(run 56, release_2_2.rst section 5) failed both ECO configurations on this
+item alone, with every other check passed, the ECO rebuilt byte for byte
+and the figures of run 53. The frozen check run again alone on run 52's
+build with signoff 1.6d gave the same 53 changes. The margin on
 setup at 833.3 ps is 7.6 ps at sign-off, thin against the 43.2 ps of
 release 2.2, and rests on three clusters of spares near the registers unit.
 

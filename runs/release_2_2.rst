@@ -94,3 +94,94 @@ at the three decimals of the breakdown.
 
 The picture is the routed layout of run 50 as ``make final`` draws it
 (build/rs_encoder/layout/final.png).
+
+5 Release run of releases 2.2 and 2.2.1 (run 56)
+================================================
+
+Run 56 is the release run of commit 008b4ef. A clean clone of that commit,
+with the locked limits beside it and no build folder, ran ``make signoff
+SIGNOFF_ARGS=--release THREADS=4`` and then ``make views THREADS=4``. The
+sign-off took 2 hours 23 minutes and the views 6 minutes. Release 2.2's
+routed database came out byte for byte as in run 50 (12_final.odb, sha256
+c274ea7cbce9), and the ECO's final database byte for byte as in run 52
+(eco_5_final.odb, sha256 7111ade295c6). The mask comparison gave the same
+six layers as run 52::
+
+   pass  masks: 6 layers differ, all of them allowed (M2 V1 V2 M3 V3 M4)
+
+The verdicts, from the last line of each configuration's log:
+
+.. code-block:: text
+
+   SIGNOFF PASS rs_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rs_encoder_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF FAIL rs_encoder_eco (not signed off): 30 passed; failed: frozen;
+                not applicable: antenna, rebuilt, levels
+   SIGNOFF FAIL rs_encoder_1200_eco (not signed off): 30 passed; failed: frozen;
+                not applicable: antenna, rebuilt, levels
+   own-checks: 8 passed, 0 failed      (release 2.2, 937.5 ps)
+   own-checks: 8 passed, 0 failed      (release 2.2, 833.3 ps)
+   own-checks: 8 passed, 0 failed      (release 2.2.1, 937.5 ps)
+   own-checks: 8 passed, 0 failed      (release 2.2.1, 833.3 ps)
+   views-check: 10 passed, 0 failed    (release 2.2.1)
+
+Both ECO configurations fail on one item, which is on the pending list as
+an item of the sign-off command. Under --release an open item fails:
+
+.. code-block:: text
+
+   FAIL  frozen       17 of 18 items passed
+           fail layer/M1: 53 changes: _5102_ (VIA12 new at 252.099 77.805), _5103_ (VIA12 new
+           at 233.001 55.737), ... and 48 more [open: tool: ...]
+
+Each of the 53 is the M1 pad of a new via onto a spare's M1 pin, inside
+that pin. The M1 layers of the two GDS files, compared as merged shapes by
+``make eco-masks`` in the same run, do not differ. Before the run, the
+frozen check was run again alone on run 52's build (``signoff run
+signoff/rs_encoder_eco.toml --only frozen``, signoff 1.6d) and gave the same
+53 changes. Release 2.2.1 is therefore not signed off.
+
+The record check passed 16 of 16 items in each configuration, so every
+recorded figure equals runs/signoff.csv (runs 50 and 53). The faults
+check caught 11 of 11 faults in each base configuration and 2 of 2 in
+each ECO configuration, and the goals check passed 8 of 8 in each.
+
+=================================== ========== ========== ========== ==========
+Figure (run 56)                     2.2,       2.2,       2.2.1,     2.2.1,
+                                    937.5 ps   833.3 ps   937.5 ps   833.3 ps
+=================================== ========== ========== ========== ==========
+power at TT, workload               83.162 mW  92.288 mW  83.163 mW  92.289 mW
+setup, worst of SS and FF           +102.6 ps  +43.2 ps   +102.9 ps  +7.6 ps
+setup in shift mode at SS           +221.2 ps  +117.0 ps  +142.8 ps  +38.6 ps
+hold, worst of SS and FF            +13.4 ps   +13.4 ps   +13.4 ps   +13.4 ps
+static IR drop, VDD and VSS         1.74,      1.92,      1.74,      1.92,
+                                    1.71%      1.89%      1.71%      1.89%
+clock power                         4.519 mW   5.030 mW   4.520 mW   5.031 mW
+sequential cells                    10.771 mW  11.851 mW  10.771 mW  11.851 mW
+combinational cells                 15.444 mW  16.905 mW  15.444 mW  16.905 mW
+SRAMs, Liberty and limits           52.428 mW  58.502 mW  52.428 mW  58.502 mW
+mutants, all and control            28 of 30,  28 of 30,  28 of 30,  28 of 30,
+                                    19 of 20   19 of 20   19 of 20   19 of 20
+exceptions, excepted endpoints      15, 1,316  15, 1,316  17, 1,336  17, 1,336
+cells added, removed, moved         none       none       0, 0, 0    0, 0, 0
+nets rerouted                       none       none       54         54
+=================================== ========== ========== ========== ==========
+
+At a release the sign-off command does not count the extra bench in the
+mutants check, so the figures are those of the locked bench alone, with
+survivors 8, 26 and 94 (all three clock gates). The extra bench's gating
+test catches all three in runs without --release (mutants_and_faults.rst).
+
+The own checks of run 56 gave, for both layouts and both periods: scan
+shift through 8 chains in 3,598 cycles (for the ECO, the chains traced
+through its netlist), SLVT 4.2%, utilization 51.7% at the floorplan and
+62.7% on the layout, core_clk skew 68.0 ps at SS (bound 93.8 and 83.3 ps),
+bank read to write 5 to 6 cycles, 6,656 of 6,656 slice registers in place,
+and 812 spares in 44 clusters with every control register within 14.5 um
+of one (35 taken by the ECO map on release 2.2.1).
+
+The views of release 2.2.1 (GDS, LEF, netlist, SPEF, each grade's SS and
+FF Liberty and SDC) were built from the ECO's final database and all ten
+read-backs passed. In another clean clone, of commit 5b93689 (release
+2.1) with the same lock beside it, ``signoff lock`` gave LOCK PASS: 0 of 3
+locked files missing or changed and no pending row off the locked list.
