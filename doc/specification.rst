@@ -720,7 +720,9 @@ apart from the ways into their loads' pins, so that none can be laid long
 on M2 and M3 (long_net_range in flow/settings.tcl). The range is off in
 release 2.2's layout: with the spares it left the recovery stage under its
 setup floor, and its detailed routing took over ten times as long (run
-record "SRAM read nets on M4 to M7", run 49).
+record "SRAM read nets on M4 to M7", run 49). Neither M3 to M7 nor the
+range in global routing alone kept that floor (runs 57 and 58, section 7
+of the same record).
 
 
 7 Timing budgets

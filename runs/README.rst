@@ -118,6 +118,12 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 56  008b4ef   release run from a clean     +41.3      0.0          +12.7     457        0        24,293
               clone, sign-off of releases
               2.2 and 2.2.1 and views
+57  008b4ef   recovery stage, read nets on +6.4       0.0          +12.9     574        0        24,298
+              M3 to M7, under the 35 ps
+              floor
+58  008b4ef   recovery stage, read nets'   +9.1       0.0          +12.2     592        0        24,288
+              range in global routing
+              alone, under the floor
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -178,7 +184,9 @@ configurations after the reason comments were added (eco_2_2_1.rst).
 Run 56, the release run of releases 2.2 and 2.2.1, rebuilt run 50's
 layout and run 52's ECO byte for byte, so its flow figures are run 50's;
 its sign-off figures equal those of signoff.csv (release_2_2.rst,
-section 5).
+section 5). Runs 57 and 58 give the flow's figures after the recovery stage,
+as runs 49 and 50 do, from scratch copies of the layout scripts on run
+50's tree stage (long_nets_2_2.rst, section 7).
 
 The records are:
 
@@ -209,8 +217,8 @@ The records are:
 * run 41 and the trials on release 2.0's placement, the release 2.1 clock
   tree, hold buffers and overflow: clock_tree_2_1.rst
 * runs 46 to 48, the SRAM read nets on M4 to M7 and the one-buffer pairs
-  with and without them, and run 49, the same range with the spares:
-  long_nets_2_2.rst
+  with and without them, and runs 49, 57 and 58, three forms of the range
+  with the spares: long_nets_2_2.rst
 * run 50, release 2.2's layout with spares and its sign-off, run 54,
   its power over the stripes, and run 56, the release run of releases
   2.2 and 2.2.1: release_2_2.rst

@@ -222,3 +222,79 @@ read nets off M2 and M3 and cut the read nets' swing of worst slack from 11.5 to
 one buffer apart, but on the layout with spares it cost setup, and its
 detailed routing time is over ten times that of the flow without it.
 
+
+7 Runs 57 and 58: two more forms of the range on the layout with spares
+=======================================================================
+
+Runs 57 and 58 started from release 2.2's tree stage (9_cts.odb of run
+50, which run 56 rebuilt byte for byte) and ran the global route, detailed
+route and recovery stages from scratch copies of the layout scripts of
+commit 008b4ef, with THREADS=4, outside make. Each changes one thing
+against run 49:
+
+* run 57 keeps the read nets on M3 to M7 in all three stages, so that
+  only M2 is barred and the ways off the SRAMs' M4 pins and into the
+  loads have a layer in each direction below M4;
+* run 58 keeps the range in the global route alone, so that the read
+  nets' guides lie on M4 to M7 but the detailed router is free. A first
+  try that left out the range's call in the detailed route and recovery
+  stages gave run 49's figures after detailed routing to the tenth of a
+  picosecond (+3.36 ps setup, +4.37 ps hold), so the range is kept in the
+  database; run 58 sets the read nets back to M2 to M7 before the detailed
+  route instead.
+
+``make long-nets NETS_STAGE=11_drt`` read each build's detailed route, and
+release 2.2's (run 50) for comparison. Setup at SS and hold at FF are the
+stage logs' against the 1.2 GHz grade's constraints.
+
+==================================== ============ ============ ============ ============
+Figure                               Run 50, no   Run 49,      Run 57,      Run 58,
+                                     range        M4 to M7     M3 to M7     guides only
+==================================== ============ ============ ============ ============
+setup at SS at global route          -23.9 ps     +7.1 ps      -15.3 ps     +7.1 ps
+gcells over the reserve              606, 457     784, 592     730, 574     784, 592
+detailed route, wall                 139 s        1,879 s      1,855 s      142 s
+setup at SS after detailed routing   +37.9 ps     +3.4 ps      +5.4 ps      +10.3 ps
+hold at FF after detailed routing    +8.9 ps      +4.4 ps      +8.0 ps      +3.1 ps
+setup at SS after recovery           +41.3 ps     +5.2 ps      +6.4 ps      +9.1 ps
+read nets, wire below M4             39.7 mm      not read     19.9 mm      39.5 mm
+read nets, wire on M2                19.4 mm      not read     0.5 mm       19.5 mm
+read nets over 20 um below M4        609          not read     189          653
+read net with most below M4          141.3 um     not read     60.1 um      126.0 um
+read nets' worst setup slack         +65.5 ps     +5.0 ps      +11.9 ps     +28.5 ps
+==================================== ============ ============ ============ ============
+
+Run 49's detailed route figures are those of its stage log, its detailed
+route time that of run 58's first try, which repeated it (run 50's is run
+56's, on the same database), and its read nets were not read with ``make
+long-nets``; its worst read path is the one of section 6. Run 58's guides did not hold the read nets: the detailed
+router laid as much of them below M4 as without the range. Run 57 holds
+them off M2 (1.9 um at most on one net, the ways into pins), but leaves
+19.9 mm on M3, up to 60.1 um on one net, and it took as long to route as
+run 49.
+
+In runs 57 and 58, as in run 49, the worst paths after detailed routing
+are the ingress port paths from s_axis_tvalid and s_axis_tdata to the
+beat queue (u_ingress.data_q[769] to [803]), and in run 57 the read path
+from bank 0 to u_egress.output_data_q[217] follows at +11.9 ps. In run 50
+the same port paths keep +40.9 ps. Every form of the range raised the hold
+misses at FF before the global route's repair (-45.7 ps in run 49 and 58,
+against -38.9 ps in run 50), and those ports' paths carry the hold buffers
+that their AO32 input needs (section 6), so the port paths lose setup when
+the read nets are held high. Why the read nets' range lengthens the hold
+repair of the ingress ports was not established: the clock routes near
+the band's left end, which share M4 to M7 with the read nets, were not
+compared.
+
+None of the three forms keeps the recovery stage's floor of 35 ps on the
+layout with spares, so the range stays off in release 2.2 and the aim of
+section 2 stays open in signoff/pending (flow:sram_read_net_layers) with
+run 50's figures: setup +41.3 ps after recovery with 609 read nets over
+20 um below M4. The recovery check (scripts/check_recovery.py, read on
+each build's reports) failed both: ``FAIL  recovery: setup 6.39 ps under
+35.00`` in run 57 and ``setup 9.13 ps under 35.00`` in run 58, with hold at
+FF +12.9 and +12.2 ps. Run 57's recovery stage took 3,921 s; its first
+start was stopped after ten minutes together with run 58's first try,
+which ran in the same process group, and the stage was run again from
+its detailed route. The sign-off command was not run on any build of this
+section.
