@@ -278,8 +278,9 @@ are the ingress port paths from s_axis_tvalid and s_axis_tdata to the
 beat queue (u_ingress.data_q[769] to [803]), and in run 57 the read path
 from bank 0 to u_egress.output_data_q[217] follows at +11.9 ps. In run 50
 the same port paths keep +40.9 ps. Every form of the range raised the hold
-misses at FF before the global route's repair (-45.7 ps in run 49 and 58,
-against -38.9 ps in run 50), and those ports' paths carry the hold buffers
+misses at FF before the global route's repair (worst -45.7 ps and total
+-9,358 ps in runs 49 and 58, -52.2 and -13,127 ps in run 57, against
+-38.9 and -6,639 ps in run 50), and those ports' paths carry the hold buffers
 that their AO32 input needs (section 6), so the port paths lose setup when
 the read nets are held high. Why the read nets' range lengthens the hold
 repair of the ingress ports was not established: the clock routes near
