@@ -111,8 +111,8 @@ enters reset. A stalled sink holds up egress only, and ingress stops when
 the block has no room left for another column. No beat is lost.
 
 The block reads a parity word only while its two egress entries have room
-for every read in flight, so with m_axis_tready held at 1 it sends at most
-two parity beats in any five core_clk cycles (two in four in release 1.1). A
+for every read in flight, so it sends at most two parity beats in any five core_clk cycles in which
+m_axis_tready is 1 (two in four in release 1.1). A
 lone 32+8 column takes 119 cycles from its first data beat to its last
 parity beat, both counted, in the RTL and in the schedule model (block
 specification, section 8.1), whose release 1.1 pipeline gives 114.
@@ -146,7 +146,8 @@ Bits        Field     Values
 [45:44]     status    0 OK, 1 BUSY, 2 ERROR (requests carry 0, 3 is not used)
 [43:38]     hop       hop count, 0 to 63
 [37:32]     address   register address
-[31:0]      data      write data, or read data in a response
+[31:0]      data      write data, or read data in a response; ignored in a
+                      read request
 =========== ========= ========================================================
 
 A response has the kind of its request (read request 0 gives read
@@ -289,7 +290,8 @@ STALLS      core_clk cycle out of reset with s_axis_tvalid 1 and
 =========== ===================================================================
 
 A beat with tlast that ends the discarding after a framing error is counted
-in BEATS only, since the stripe was already counted at the error. When a
+in BEATS only, since the stripe was already counted at the error. A
+framing error on a beat with tlast is counted once in STRIPES. When a
 clear of a counter (clear_counters, or its clear_counter bit in release
 2.2.1) and a counted event of that counter fall in the same core_clk
 cycle, the clear wins and the event is not counted. A counter that a write
@@ -416,8 +418,9 @@ flit passing through the node. The core side of the register handshake is
 cleared as well, so the core performs an access only if its request reached
 the core before the reset did. In both cases no
 response is sent and the requester recovers by its time-out, after which it
-repeats the access. A read or a write of any register can be repeated
-safely, and a SKEW word can be read back to see whether its write was
+repeats the access. A read, or a write other than a CONTROL write that
+clears counters, can be repeated safely, and a repeated clear clears its
+counters again. A SKEW word can be read back to see whether its write was
 performed. Streams, registers, counters and the skew table
 are not affected.
 
