@@ -137,7 +137,7 @@ $(SIM_DIR)/sim.passed: $(SIM_DIR)/sim.sha256
 EXTRA_DIR       := $(SIM_DIR)/extra
 EXTRA_TOP       := rs_encoder_extra_tb
 EXTRA_FILES     := tests/rs_encoder_extra_tb.sv
-EXTRA_RUNS      ?= ingress:1 egress:2 hazard:3 skew:4 gating:5
+EXTRA_RUNS      ?= ingress:1 egress:2 hazard:3 skew:4 gating:5 counter_gates:6 counter_clear:7 counter_timing:8
 EXTRA_PERIOD_NS ?= 0.9375
 EXTRA_PLUSARGS  ?=
 
@@ -161,7 +161,7 @@ $(EXTRA_DIR)/sim.passed: $(EXTRA_DIR)/sim.sha256
 	  result=$$(tail -1 $(EXTRA_DIR)/$$test.log); \
 	  errors=$$(grep -c "^ERROR: " $(EXTRA_DIR)/$$test.log); \
 	  echo "$$test: $$result (exit $$status, $$errors simulator errors)"; \
-	  grep -m 3 "^ERROR: " $(EXTRA_DIR)/$$test.log; \
+	  grep -m 3 -E "^ERROR(: | at )" $(EXTRA_DIR)/$$test.log; \
 	  case "$$status $$errors $$result" in "0 0 BENCH PASS") ;; *) failed="$$failed $$test" ;; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -57,6 +57,21 @@ database-views: $(VIEW_FILES) $(VIEWS_TIMING)
 	@$(MAKE) --no-print-directory views-check
 
 # ----------------------------------------------------------------------------
+# Constraint sets
+# ----------------------------------------------------------------------------
+
+# Each grade's constraints of each mode are the files that its sign-off
+# configuration reads in that mode, joined in their order, so that the views
+# are written from the set that the layout was signed off with and read back
+# against the same set (rs_encoder_1200_func.sdc from signoff/rs_encoder_1200.toml).
+VIEWS_CONFIGS    ?= signoff
+VIEWS_SETS       := $(VIEWS_WORK)/sets
+
+$(VIEWS_SETS)/%.sdc: FORCE
+	@$(PYTHON) scripts/config_sdc.py --config $(VIEWS_CONFIGS)/$(call view_grade,$*).toml \
+	  --mode $(call view_corner,$*) --out $@
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
@@ -98,13 +113,14 @@ VIEWS_STAMPS     := $(VIEWS_MODELS:%=$(VIEWS_WORK)/liberty_%.sha256)
 VIEWS_LATENCY    := $(VIEWS_MODELS:%=$(VIEWS_WORK)/clock_latency_%.txt)
 VIEWS_SLACKS     := $(VIEWS_MODELS:%=$(VIEWS_WORK)/block_slacks_%.txt)
 
-.SECONDARY: $(VIEWS_MODEL_SDC) $(VIEWS_CHECK_SDC) $(VIEWS_STAMPS) $(VIEWS_LATENCY) $(VIEWS_SLACKS)
+.SECONDARY: $(VIEWS_MODEL_SDC) $(VIEWS_CHECK_SDC) $(VIEWS_STAMPS) $(VIEWS_LATENCY) $(VIEWS_SLACKS) \
+            $(foreach grade,$(GRADES),$(foreach mode,func shift,$(VIEWS_SETS)/$(grade)_$(mode).sdc))
 
 $(VIEWS_WORK)/%_check.sdc: $(VIEWS_WORK)/%.sdc
 	sed -e '/_registers/d' -e 's/ -ignore_clock_latency//' $< > $@
 	@if grep -nE "ignore_clock_latency|_registers" $@; then echo "$@ still ignores clock latency"; exit 1; fi
 
-$(VIEWS_WORK)/%.sdc: constraints/%.sdc
+$(VIEWS_WORK)/%.sdc: $(VIEWS_SETS)/%.sdc
 	@mkdir -p $(VIEWS_WORK)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@if grep -n set_driving_cell $@; then echo "$@ still drives its inputs"; exit 1; fi
@@ -147,19 +163,20 @@ $(VIEWS_TIMING): $(VIEWS_LATENCY) $(VIEWS_SLACKS) scripts/integration_tables.py
 # $(call sdc_rules,GRADE) writes the grade's func and shift constraints in
 # one session, and reads them back against the grade's own.
 define sdc_rules
-$(VIEWS_WORK)/sdc_$(1).sha256: $(VIEWS_DATABASE) FORCE
-	$$(call content_stamp,$$@,$(VIEWS_INPUTS) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+$(VIEWS_WORK)/sdc_$(1).sha256: $(VIEWS_DATABASE) $(VIEWS_SETS)/$(1)_func.sdc $(VIEWS_SETS)/$(1)_shift.sdc FORCE
+	$$(call content_stamp,$$@,$(VIEWS_INPUTS) $(VIEWS_SETS)/$(1)_func.sdc $(VIEWS_SETS)/$(1)_shift.sdc \
 	  flow/views_sdc.tcl,$(VIEWS_VERSIONS))
 
 $(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_DIR)/$(1)_shift.sdc &: $(VIEWS_WORK)/sdc_$(1).sha256
-	$$(call view_run,sdc_$(1),views_sdc,SDC_FILE=constraints/$(1)_func.sdc \
-	  SHIFT_SDC_FILE=constraints/$(1)_shift.sdc FUNC_SDC_VIEW=$(VIEWS_DIR)/$(1)_func.sdc \
+	$$(call view_run,sdc_$(1),views_sdc,SDC_FILE=$(VIEWS_SETS)/$(1)_func.sdc \
+	  SHIFT_SDC_FILE=$(VIEWS_SETS)/$(1)_shift.sdc FUNC_SDC_VIEW=$(VIEWS_DIR)/$(1)_func.sdc \
 	  SHIFT_SDC_VIEW=$(VIEWS_DIR)/$(1)_shift.sdc,$(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_DIR)/$(1)_shift.sdc)
 	@grep "^constraints:" $(VIEWS_WORK)/sdc_$(1).log
 
-views-check-sdc-$(1): $(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_DIR)/$(1)_shift.sdc $(VIEWS_PARASITICS)
-	$$(call check_run,sdc_$(1),views_sdc_check,SDC_FILE=constraints/$(1)_func.sdc \
-	  SHIFT_SDC_FILE=constraints/$(1)_shift.sdc FUNC_SDC_VIEW=$$(or $$(CHECK_FUNC_SDC),$(VIEWS_DIR)/$(1)_func.sdc) \
+views-check-sdc-$(1): $(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_DIR)/$(1)_shift.sdc $(VIEWS_PARASITICS) \
+                     $(VIEWS_SETS)/$(1)_func.sdc $(VIEWS_SETS)/$(1)_shift.sdc
+	$$(call check_run,sdc_$(1),views_sdc_check,SDC_FILE=$(VIEWS_SETS)/$(1)_func.sdc \
+	  SHIFT_SDC_FILE=$(VIEWS_SETS)/$(1)_shift.sdc FUNC_SDC_VIEW=$$(or $$(CHECK_FUNC_SDC),$(VIEWS_DIR)/$(1)_func.sdc) \
 	  SHIFT_SDC_VIEW=$$(or $$(CHECK_SHIFT_SDC),$(VIEWS_DIR)/$(1)_shift.sdc) SPEF_FILE=$(VIEWS_PARASITICS),sdc read-back)
 endef
 
