@@ -97,6 +97,7 @@ module rs_regs (
   logic        code_write;
   logic        skew_accept;
   logic        clear_counters;
+  logic [4:0]  clear_select;
 
   assign write_access   = access && request_write;
   assign configurable   = !enable && idle;
@@ -111,7 +112,10 @@ module rs_regs (
   assign control_write  = write_access && request_address == ADDRESS_CONTROL;
   assign code_write     = write_access && request_address == ADDRESS_CODE && configurable && code_valid;
   assign skew_accept    = write_access && request_address[5] && configurable;
-  assign clear_counters = control_write && request_data[1];
+
+  // bit 1 clears every counter, bit 2+n counter n alone
+  assign clear_select   = {5{request_data[1]}} | request_data[6:2];
+  assign clear_counters = control_write && |request_data[6:1];
 
   // --------------------------------------------------------------------------
   // Control and code registers
@@ -167,20 +171,19 @@ module rs_regs (
 
   logic [4:0]       count_event;
   logic [4:0][31:0] counter;
-  logic             clear_pending_q;
+  logic [4:0]       clear_pending_q;
 
   assign count_event = {count_stall, count_error, count_parity, count_beat, count_stripe};
 
-  // The clear comes from the request synchronizer in the cycle of the
-  // access, too late for a gate enable. A counter with no event then keeps
-  // its gate closed at the clear and is cleared one edge later by
-  // clear_pending_q, with the event of that cycle counted from zero. No
-  // access can read a counter in between.
+  // Each event reaches the counters one edge after its port, so the clear is
+  // applied one edge after the access and loads zero. That drops the events
+  // of the write's own cycle as well, and the clear wins. The register also
+  // keeps the ring_clk request data off the clock gate enables.
   always_ff @(posedge clk) begin
     if (rst) begin
-      clear_pending_q <= 1'b0;
+      clear_pending_q <= '0;
     end else begin
-      clear_pending_q <= clear_counters;
+      clear_pending_q <= clear_counters ? clear_select : '0;
     end
   end
 
@@ -194,7 +197,7 @@ module rs_regs (
     logic [15:0] high_q;
     logic        low_full_q;
 
-    assign gate_enable = count_event[n] || clear_pending_q;
+    assign gate_enable = count_event[n] || clear_pending_q[n];
 
     rs_clock_gate u_clock_gate (
       .clk         (clk),
@@ -204,11 +207,8 @@ module rs_regs (
     );
 
     always_ff @(posedge counter_clk) begin
-      if (rst || clear_counters) begin
+      if (rst || clear_pending_q[n]) begin
         low_q      <= '0;
-        low_full_q <= 1'b0;
-      end else if (clear_pending_q) begin
-        low_q      <= 16'(count_event[n]);
         low_full_q <= 1'b0;
       end else if (count_event[n]) begin
         low_q      <= low_q + 16'd1;
@@ -217,7 +217,7 @@ module rs_regs (
     end
 
     always_ff @(posedge counter_clk) begin
-      if (rst || clear_counters || clear_pending_q) begin
+      if (rst || clear_pending_q[n]) begin
         high_q <= '0;
       end else if (count_event[n] && low_full_q) begin
         high_q <= high_q + 16'd1;
@@ -229,14 +229,14 @@ module rs_regs (
     // events and the deferred clear pass the gate
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (!(count_event[n] || clear_pending_q) || gate_enable)
+        assert (!(count_event[n] || clear_pending_q[n]) || gate_enable)
           else $error("counter %0d needs an edge with its clock gate closed", n);
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // SKEW word read
+  // Late reads
   // --------------------------------------------------------------------------
 
   // The 32:1 word multiplexer of the table is registered at the access and
@@ -244,11 +244,16 @@ module rs_regs (
   // The table is written one cycle after a SKEW write is acknowledged, long
   // before the ring can bring the next request, so a read of the same word
   // returns the new value.
-  logic        skew_read;
-  logic        skew_read_q;
+  // A counter read is answered one cycle later too, so that it includes the
+  // event of the cycle before the access, which is still on its way to the
+  // counter at the access. The request stays held until the acknowledge.
+  logic        counter_read;
+  logic        late_read;
+  logic        late_read_q;
   logic [31:0] skew_word_q;
 
-  assign skew_read = access && !request_write && request_address[5];
+  assign counter_read = request_address >= ADDRESS_STRIPES && request_address <= ADDRESS_STALLS;
+  assign late_read    = access && !request_write && (request_address[5] || counter_read);
 
   always_ff @(posedge clk) begin
     if (access) begin
@@ -258,9 +263,9 @@ module rs_regs (
 
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
-      skew_read_q <= 1'b0;
+      late_read_q <= 1'b0;
     end else begin
-      skew_read_q <= skew_read;
+      late_read_q <= late_read;
     end
   end
 
@@ -308,8 +313,8 @@ module rs_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (skew_read_q) begin
-      response_data <= skew_word_q;
+    if (late_read_q) begin
+      response_data <= request_address[5] ? skew_word_q : read_value;
     end else if (access) begin
       response_data <= read_value;
     end
@@ -318,7 +323,7 @@ module rs_regs (
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
       acknowledge_toggle <= 1'b0;
-    end else if ((access && !skew_read) || skew_read_q) begin
+    end else if ((access && !late_read) || late_read_q) begin
       acknowledge_toggle <= !acknowledge_toggle;
     end
   end
@@ -326,7 +331,7 @@ module rs_regs (
   // A counter may hold its old value in the cycle after a clear
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(access && clear_pending_q))
+      assert (!(access && |clear_pending_q))
         else $error("register access in the cycle after a counter clear");
     end
   end
