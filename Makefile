@@ -653,226 +653,26 @@ integration-budgets-check-case:
 	fi
 
 # ----------------------------------------------------------------------------
-# ECO on the routed database
+# ECOs of earlier releases
 # ----------------------------------------------------------------------------
 
-# Release 2.2.1 is made as an ECO on release 2.2's routed database. The
-# patched RTL is synthesized apart, in $(ECO_DIR), as the reference of the
-# equivalence check. The layout stages (tools/eco.mk) derive the change from
-# the database by query, map it onto spare cells, and route the touched nets
-# among the held wiring of every other net. Release 1.1's ECO, which added
-# cells, is rebuilt from its own commit.
-ECO_DIR           := build/eco
-ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_LAYOUT        := $(ECO_DIR)/layout
-
-.PHONY: eco eco-synth
-
-eco:
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory eco-masks
-
-# The patched RTL goes through the synthesis of release 2.2, script and
-# settings alike, and its netlist is the reference of the ECO's equivalence.
-eco-synth: $(ECO_DIR)/sources.applied
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
-
-# The synthesis of the patched RTL runs with BUILD=$(ECO_DIR), whose layout
-# folder is the ECO's, so the ECO's recipes stay out of that run.
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
--include tools/eco.mk
-endif
-
-# ----------------------------------------------------------------------------
-# Masks of the ECO
-# ----------------------------------------------------------------------------
-
-# The ECO's GDS against the start's, layer by layer. Only the masks of the
-# route's layers (V1 to M4) may differ in a metal-only change, so any other
-# layer fails the target.
-KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
-ECO_MASK_LAYERS  := V1,M2,V2,M3,V3,M4
-ECO_MASK_CASE    := tests/cases/masks_before.gds tests/cases/masks_after_upper.gds
-
-.PHONY: eco-masks eco-masks-case
-
-define mask_compare
-	$(KLAYOUT_PYTHON) scripts/mask_compare.py --before $(1) --after $(2) \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow $(ECO_MASK_LAYERS)
-endef
-
-eco-masks: $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT)/final.gds
-	@mkdir -p $(ECO_LAYOUT)/reports
-	@$(call mask_compare,$(LAYOUT_DIR)/final.gds,$(ECO_LAYOUT)/final.gds) > $(ECO_LAYOUT)/reports/masks.rpt; \
-	status=$$?; cat $(ECO_LAYOUT)/reports/masks.rpt; exit $$status
-
-# The case moves an M5 wire and a V4 via and adds a via whose M1 pad lies
-# inside a cell's pin. It must fail on V4 and M5 and on nothing else.
-eco-masks-case:
-	@mkdir -p $(ECO_DIR)
-	@$(call mask_compare,$(word 1,$(ECO_MASK_CASE)),$(word 2,$(ECO_MASK_CASE))) > $(ECO_DIR)/masks_case.log 2>&1; \
-	status=$$?; cat $(ECO_DIR)/masks_case.log; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL  masks: 5 layers differ, 2 beyond the allowed: V4 M5$$" $(ECO_DIR)/masks_case.log; then \
-	  echo "pass  mask comparison failed the case as it must"; \
-	else \
-	  echo "FAIL  mask comparison did not fail the case on V4 and M5 (exit $$status)"; exit 1; \
-	fi
-
-# The case moves a wire of a net that the touched list does not name, next
-# to a touched net that changed its pins. It must fail on that net alone.
-ECO_UNTOUCHED_CASE := tests/cases/untouched_start.def tests/cases/untouched_moved_wire.def
-
-.PHONY: eco-untouched-case
-
-eco-untouched-case:
-	@mkdir -p $(ECO_DIR)
-	@$(PYTHON) scripts/eco_untouched.py --start $(word 1,$(ECO_UNTOUCHED_CASE)) \
-	  --final $(word 2,$(ECO_UNTOUCHED_CASE)) --nets tests/cases/untouched_nets.txt \
-	  > $(ECO_DIR)/untouched_case.log 2>&1; status=$$?; cat $(ECO_DIR)/untouched_case.log; \
-	if [ $$status -eq 1 ] && grep -q "^  untouched net net_b differs$$" $(ECO_DIR)/untouched_case.log \
-	    && grep -q "^FAIL  untouched: 1 differences" $(ECO_DIR)/untouched_case.log; then \
-	  echo "pass  untouched check failed the case as it must"; \
-	else \
-	  echo "FAIL  untouched check did not fail the case on net_b alone (exit $$status)"; exit 1; \
-	fi
-
-# ----------------------------------------------------------------------------
-# Own checks of the ECO layout
-# ----------------------------------------------------------------------------
-
-# The own checks of release 2.2.1 read the ECO's DEF and netlist, its clock
-# report, the patched RTL and the chains traced through its netlist. The
-# floorplan and slice stages are release 2.2's, which the ECO keeps. The
-# spare check holds the spares that the map took in use and every other one
-# unused.
-ECO_SCAN_CHAINS  := $(ECO_LAYOUT)/scan_chains.txt
-ECO_SPARES_USED  := $(ECO_LAYOUT)/eco_1_map_spares.txt
-ECO_CLOCK_REPORT := $(ECO_LAYOUT)/reports/eco_5_final_clocks.rpt
-ECO_CHECK_FILES  := $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_CLOCK_REPORT) $(ECO_SCAN_CHAINS) \
-                    $(ECO_SPARES_USED) $(ECO_DIR)/sources.applied
-ECO_CHECK_INPUTS  = FINAL_DEF=$(ECO_LAYOUT)/final.def FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
-                    CLOCK_REPORTS=$(ECO_CLOCK_REPORT) SCAN_CHAIN_LIST=$(ECO_SCAN_CHAINS) \
-                    SPARE_LIST=$(ECO_LAYOUT)/spares.txt SPARES_USED=$(ECO_SPARES_USED) \
-                    RTL_FILES="$(ECO_RTL_FILES)"
-
-.PHONY: eco-own-checks eco-own-checks-grades eco-scan-chains eco-spares-case eco-scan-trace-case
-
-# The chain list of the ECO is traced through its routed netlist. The clock
-# tree stage's list of release 2.2 gives each flop's clock and is compared
-# chain by chain.
-$(ECO_SCAN_CHAINS): $(ECO_LAYOUT)/final.v $(LAYOUT_DIR)/9_cts_scan_chains.txt scripts/scan_trace.py
-	$(PYTHON) scripts/scan_trace.py --netlist $(ECO_LAYOUT)/final.v --top $(DESIGN) --count $(SCAN_CHAIN_COUNT) \
-	  --reference $(LAYOUT_DIR)/9_cts_scan_chains.txt --out $@
-
-eco-scan-chains: $(ECO_SCAN_CHAINS)
-
-# The map and final stages write these beside their databases.
-$(ECO_CLOCK_REPORT) $(ECO_SPARES_USED): $(ECO_LAYOUT)/final.def
-	@test -s $@ || { echo "$@ is missing: make eco-layout again"; exit 1; }
-
-# One period, by DESIGN_FILE, into build/checks_eco unless CHECKS_DIR is given
-eco-own-checks: $(ECO_CHECK_FILES)
-	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_INPUTS) \
-	  CHECKS_DIR=$(if $(filter command line,$(origin CHECKS_DIR)),$(CHECKS_DIR),build/checks_eco)
-
-eco-own-checks-grades: $(ECO_CHECK_FILES)
-	@ok=1; \
-	echo "own checks of the ECO at 937.5 ps (design.json)"; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_INPUTS) DESIGN_FILE=design.json \
-	  CHECKS_DIR=build/checks_eco || ok=0; \
-	echo "own checks of the ECO at 833.3 ps (design_1200.json)"; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_INPUTS) DESIGN_FILE=design_1200.json \
-	  CHECKS_DIR=build/checks_eco_1200 || ok=0; \
-	[ $$ok -eq 1 ]
-
-# The spare check on a small ECO layout whose map took three spares. With
-# the map's list it must pass, and with the buffer left off the list it must
-# fail on that buffer alone.
-ECO_SPARES_CASE  := FINAL_DEF=tests/cases/eco_spares.def SPARE_LIST=tests/cases/eco_spares.txt \
-                    SPARE_SETTINGS=tests/cases/spares_settings.tcl
-
-eco-spares-case:
-	@mkdir -p $(ECO_DIR)
-	@$(MAKE) --no-print-directory check-spares $(ECO_SPARES_CASE) SPARES_USED=tests/cases/eco_spares_used.txt \
-	  > $(ECO_DIR)/spares_case_good.log 2>&1; status=$$?; grep -E "^(pass|FAIL)  " $(ECO_DIR)/spares_case_good.log; \
-	if [ $$status -ne 0 ]; then echo "FAIL  spare check refused the ECO case with its map's list"; exit 1; fi
-	@$(MAKE) --no-print-directory check-spares $(ECO_SPARES_CASE) SPARES_USED=tests/cases/eco_spares_used_short.txt \
-	  > $(ECO_DIR)/spares_case_short.log 2>&1; status=$$?; grep -E "^(FAIL|pass)  |^      " $(ECO_DIR)/spares_case_short.log; \
-	if [ $$status -ne 0 ] && grep -q "^      spare_c00_buf_0/Y drives eco_net_3, and the ECO map did not take it$$" \
-	     $(ECO_DIR)/spares_case_short.log && [ $$(grep -c "^      " $(ECO_DIR)/spares_case_short.log) -eq 2 ]; then \
-	  echo "pass  spare check failed as it must on the buffer missing from the list"; \
-	else \
-	  echo "FAIL  spare check did not fail on spare_c00_buf_0 alone (exit $$status)"; exit 1; \
-	fi
-
-# The trace on two chains, the second broken after its first flop
-eco-scan-trace-case:
-	@mkdir -p $(ECO_DIR)
-	@$(PYTHON) scripts/scan_trace.py --netlist tests/cases/scan_trace_broken.v --top $(DESIGN) --count 2 \
-	  --reference tests/cases/scan_trace_chains.txt --out $(ECO_DIR)/scan_trace_case.txt \
-	  > $(ECO_DIR)/scan_trace_case.log 2>&1; status=$$?; cat $(ECO_DIR)/scan_trace_case.log; \
-	if [ $$status -eq 1 ] && grep -q "^      chain 1 after 1 flops reaches nothing$$" $(ECO_DIR)/scan_trace_case.log; then \
-	  echo "pass  scan trace failed as it must on the broken chain"; \
-	else \
-	  echo "FAIL  scan trace did not fail on the broken chain (exit $$status)"; exit 1; \
-	fi
-
-# ----------------------------------------------------------------------------
-# Sources of release 2.2.1
-# ----------------------------------------------------------------------------
-
-# The patches in eco/ change copies of rtl/, tb/ and the extra bench in
-# $(ECO_DIR), so that rtl/ and tb/ stay as release 2.2 has them. Each patch
-# applies with patch -p1 from the project's root.
-ECO_PATCHES       := $(sort $(wildcard eco/*.patch))
-ECO_EXTRA_SOURCES := tests/rs_encoder_extra_tb.sv
-ECO_SIM_TESTS     ?= $(SIM_TESTS) counter_clear
-ECO_EXTRA_RUNS    ?= $(EXTRA_RUNS) counter_gates:6
-ECO_RTL_FILES     := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
-ECO_TB_FILES      := $(addprefix $(ECO_DIR)/,$(TB_FILES))
-ECO_EXTRA_FILES   := $(addprefix $(ECO_DIR)/,$(ECO_EXTRA_SOURCES))
-
-.PHONY: eco-sources eco-sim eco-sim-extra
-
-eco-sources: $(ECO_DIR)/sources.applied
-
-$(ECO_DIR)/sources.sha256: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(TB_FILES) $(ECO_EXTRA_SOURCES) $(ECO_PATCHES),patch --version | head -1)
-
-$(ECO_DIR)/sources.applied: $(ECO_DIR)/sources.sha256
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
-	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
-	cp $(RTL_FILES) $(ECO_DIR)/rtl/
-	cp $(TB_FILES) $(ECO_DIR)/tb/
-	cp $(ECO_EXTRA_SOURCES) $(ECO_DIR)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch -r - < $$patch || exit 1; \
-	done
-	touch $@
-
-# The benches of release 2.2.1 on its RTL, in build folders of their own
-eco-sim: $(ECO_DIR)/sources.applied
-	$(MAKE) --no-print-directory sim BUILD=$(ECO_DIR)/design RTL_FILES="$(ECO_RTL_FILES)" \
-	  TB_FILES="$(ECO_TB_FILES)" SIM_TESTS="$(ECO_SIM_TESTS)"
-
-eco-sim-extra: $(ECO_DIR)/sources.applied
-	$(MAKE) --no-print-directory sim-extra BUILD=$(ECO_DIR)/design RTL_FILES="$(ECO_RTL_FILES)" \
-	  EXTRA_FILES="$(ECO_EXTRA_FILES)" EXTRA_RUNS="$(ECO_EXTRA_RUNS)"
+# Release 2.3 is a new layout with the function of release 2.2.1 in rtl/.
+# The metal-only ECO that made release 2.2.1 on release 2.2's routed
+# database (tools/eco.mk, flow/eco_*.tcl, eco/ and the ECO configurations
+# in signoff/) runs from its own commit, as the README says, and is no part
+# of this build.
 
 # ----------------------------------------------------------------------------
 # Bench checks on bad inputs
 # ----------------------------------------------------------------------------
 
-# Each case is a patch in tests/cases applied to a copy of the RTL, rtl/ or
-# release 2.2.1's in $(ECO_DIR)/rtl. The named run must fail, and its log
-# must show the check's own message.
+# Each case is a patch in tests/cases applied to a copy of rtl/. The named
+# run must fail, and its log must show the check's own message.
 CHECK_CASE_DIR   := $(BUILD)/check_cases
 
 .PHONY: bench-check-cases
 
-bench-check-cases: $(ECO_DIR)/sources.applied
+bench-check-cases:
 	@failed=0; \
 	run_case() { \
 	  name=$$1; case_patch=$$2; sources=$$3; expected=$$4; shift 4; \
@@ -894,13 +694,10 @@ bench-check-cases: $(ECO_DIR)/sources.applied
 	  "clock gate .*u_gate.* passed no edge in reset" sim-extra EXTRA_RUNS=gating:5; \
 	run_case skew_reset_clears tests/cases/skew_reset_clears.patch rtl \
 	  "core reset: read of SKEW word [0-9]+ at the first edge out of reset" sim SIM_TESTS=skew_readback; \
-	run_case counter_gate_all_pending tests/cases/counter_gate_all_pending.patch $(ECO_DIR)/rtl \
+	run_case counter_gate_all_pending tests/cases/counter_gate_all_pending.patch rtl \
 	  "clock gate of counter [0-9] passed an edge with no event and no clear" sim-extra \
-	  EXTRA_FILES=$(ECO_EXTRA_FILES) EXTRA_RUNS=counter_gates:6; \
-	run_case request_data_unheld tests/cases/request_data_unheld.patch $(ECO_DIR)/rtl \
-	  "request data changed in the cycle after a counter clear" sim-extra \
-	  EXTRA_FILES=$(ECO_EXTRA_FILES) EXTRA_RUNS=counter_gates:6 EXTRA_PLUSARGS=+ring_period_ns=3.0; \
-	echo "bench-check-cases: $$((6 - failed)) passed, $$failed failed"; \
+	  EXTRA_RUNS=counter_gates:6; \
+	echo "bench-check-cases: $$((5 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
@@ -914,8 +711,6 @@ bench-check-cases: $(ECO_DIR)/sources.applied
 SIGNOFF          ?= signoff
 SIGNOFF_OUT      ?= build/signoff/full
 SIGNOFF_1200_OUT ?= build/signoff/full_1200
-ECO_SIGNOFF_OUT  ?= build/signoff/eco
-ECO_SIGNOFF_1200_OUT ?= build/signoff/eco_1200
 SIGNOFF_TIME_S   ?= 14400
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
@@ -932,38 +727,20 @@ define signoff_run
 	case "$$status $$verdict" in "0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; *) exit 1 ;; esac
 endef
 
-.PHONY: signoff signoff-base signoff-eco signoff-run own-checks-grades
+.PHONY: signoff signoff-base signoff-run own-checks-grades
 
-# Release 2.2 and its ECO, release 2.2.1. The base configurations run side by
-# side, each on four threads (about 22 GB together in run 32), while the ECO
-# is built from the base layout, and then the ECO's configurations. The own
-# checks of both layouts follow at both periods.
+# The two configurations run side by side, each on four threads (about 22
+# GB together in run 32), and the own checks follow at both periods.
 signoff: final
-	@ok=1; mkdir -p $(ECO_DIR); \
-	$(MAKE) --no-print-directory signoff-base & base=$$!; \
-	$(MAKE) --no-print-directory eco-synth > $(ECO_DIR)/eco_build.log 2>&1 \
-	  && $(MAKE) --no-print-directory eco-layout >> $(ECO_DIR)/eco_build.log 2>&1 || ok=0; \
-	tail -3 $(ECO_DIR)/eco_build.log; \
-	$(MAKE) --no-print-directory eco-masks || ok=0; \
-	wait $$base || ok=0; \
-	$(MAKE) --no-print-directory signoff-eco || ok=0; \
+	@ok=1; \
+	$(MAKE) --no-print-directory signoff-base || ok=0; \
 	$(MAKE) --no-print-directory own-checks-grades || ok=0; \
-	$(MAKE) --no-print-directory eco-own-checks-grades || ok=0; \
 	[ $$ok -eq 1 ]
 
 signoff-base:
 	@ok=1; \
 	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN).toml OUT=$(SIGNOFF_OUT) & first=$$!; \
 	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_1200.toml OUT=$(SIGNOFF_1200_OUT) & second=$$!; \
-	wait $$first || ok=0; \
-	wait $$second || ok=0; \
-	[ $$ok -eq 1 ]
-
-signoff-eco:
-	@ok=1; \
-	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_eco.toml OUT=$(ECO_SIGNOFF_OUT) & first=$$!; \
-	$(MAKE) --no-print-directory signoff-run CONFIGURATION=signoff/$(DESIGN)_1200_eco.toml \
-	  OUT=$(ECO_SIGNOFF_1200_OUT) & second=$$!; \
 	wait $$first || ok=0; \
 	wait $$second || ok=0; \
 	[ $$ok -eq 1 ]
@@ -1076,17 +853,8 @@ power-breakdown-cases:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Release 2.2.1's views come from the ECO's final database into
-# $(ECO_DIR)/views, and release 2.2's from its own into $(BUILD)/views.
-ECO_VIEWS        := LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_STAGE=eco_5_final VIEWS_DIR=$(ECO_DIR)/views
+# The views of the final database into $(BUILD)/views
+.PHONY: views
 
-.PHONY: views views-check-2.2.1 views-2.2
-
-views: $(ECO_LAYOUT)/eco_5_final.odb
-	$(MAKE) --no-print-directory database-views $(ECO_VIEWS)
-
-views-check-2.2.1:
-	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
-
-views-2.2:
+views: $(LAYOUT_DIR)/12_final.odb
 	$(MAKE) --no-print-directory database-views

@@ -52,10 +52,6 @@ lane_function() {
   # breakdown and hold buffer count on the cases they must refuse
   run power_tools  make stripe-configs-check power-breakdown-cases hold-buffers-case
 
-  # The ECO's mask comparison, untouched-net check, spare check and scan trace
-  # on the cases they must fail
-  run eco_checks   make eco-masks-case eco-untouched-case eco-spares-case eco-scan-trace-case
-
   # The long net report on the cases that it must refuse
   run long_nets    make long-nets-cases
 
@@ -107,7 +103,7 @@ second=$!
 wait $first $second
 cat "$LOGS/lane_function.out" "$LOGS/lane_layout.out"
 
-expected=16
+expected=15
 passed=$(cat "$LOGS/lane_function.out" "$LOGS/lane_layout.out" | grep -c '^pass  ')
 failed=$(cat "$LOGS/lane_function.out" "$LOGS/lane_layout.out" | grep -c '^FAIL  ')
 if [ $((passed + failed)) -ne $expected ]; then
