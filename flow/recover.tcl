@@ -208,10 +208,13 @@ foreach inst [$block getInsts] {
 # path with slack to spare at 833.3 ps can be the worst at 937.5 ps.
 set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
   [get_fanin -to [all_outputs] -only_cells]]
+set fixed [lsort -unique $held]
+set sized {}
 foreach cell $port_cells {
   set name [get_full_name $cell]
   if {$name ne ""} {
     lappend held [[$block findInst $name] getName]
+    lappend sized [[$block findInst $name] getName]
   }
 }
 set held [lsort -unique $held]
@@ -335,6 +338,110 @@ foreach round {1 2} {
 }
 puts "buffers removed: $unbuffered, $put_back put back"
 
+# ----------------------------------------------------------------------------
+# Hold buffers beyond their need
+# ----------------------------------------------------------------------------
+
+# Hold repair before routing can price a path for more delay than its
+# extracted wires need, and its buffers then stand in a setup path. At the
+# ingress queue they sit on the data input of each entry, behind the
+# s_axis_tvalid select (run 59: four at u_ingress.data_q[808]/D, which kept
+# 77.6 ps of hold slack at FF after routing with the path 18.2 ps from
+# setup). A buffer on a path with less setup slack than the round above
+# asks for is taken out where its loads keep the hold margin without it,
+# in func and in shift, and their setup gets no worse. Port paths are
+# included, since taking a buffer out only shortens them.
+proc hold_slack {pins} {
+  set slack {}
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach pin $pins {
+      lappend slack [get_property [get_pins [exact [list $pin]]] slack_min]
+    }
+  }
+  set_mode func
+  return [tcl::mathfunc::min {*}$slack]
+}
+
+proc setup_slack {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins [exact [list $pin]]] slack_max}]]
+}
+
+set port_set [dict create]
+foreach name $held {
+  dict set port_set $name 1
+}
+set hold_unbuffered 0
+set hold_put_back 0
+foreach round {1 2 3 4} {
+  set batch {}
+  set used [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || $name in $refused} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0
+        || [llength [$output getBTerms]] > 0 || [$output getSigType] eq "CLOCK"
+        || [string match scan_en* [$output getName]]
+        || [dict exists $used [$input getName]] || [dict exists $used [$output getName]]} {
+      continue
+    }
+    lassign [buffer_state $inst] driver loads
+    if {$driver eq "" || [llength $loads] == 0 || [merged_reach $input $output] > $recover_unbuffer_reach} {
+      continue
+    }
+    if {[get_property [get_pins [exact [list $driver]]] slack_max] <= $recover_unbuffer_setup
+        && [hold_slack [list [[$inst findITerm Y] getName]]] > $recover_unbuffer_hold} {
+      dict set batch $name [concat [buffer_state $inst] [setup_slack $loads]]
+      dict set used [$input getName] 1
+      dict set used [$output getName] 1
+    }
+  }
+  if {[dict size $batch] == 0} {
+    break
+  }
+
+  set port_names [lmap name [dict keys $batch] {expr {[dict exists $port_set $name] ? $name : [continue]}}]
+  if {[llength $port_names] > 0} {
+    unset_dont_touch [get_cells [exact $port_names]]
+  }
+  remove_buffers [get_cells [exact [dict keys $batch]]]
+  dict for {name state} $batch {
+    if {[$block findInst $name] ne "NULL"} {
+      lappend refused $name
+      dict unset batch $name
+    }
+  }
+
+  set failed {}
+  dict for {name state} $batch {
+    lassign $state driver loads master x y setup_before
+    if {[hold_slack $loads] < $recover_unbuffer_hold || [setup_slack $loads] < $setup_before
+        || [limits_broken $driver]} {
+      lappend failed $name
+    }
+  }
+  foreach name $failed {
+    lassign [dict get $batch $name] driver loads master x y
+    insert_buffer -buffer_cell $master -load_pins [get_pins [exact $loads]] -location [list $x $y] \
+      -buffer_name $name
+    lappend refused $name
+  }
+  set kept [lmap name $port_names {expr {$name in $failed ? $name : [continue]}}]
+  set kept [lmap name $kept {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+  if {[llength $kept] > 0} {
+    set_dont_touch [get_cells [exact $kept]]
+  }
+  incr hold_unbuffered [expr {[dict size $batch] - [llength $failed]}]
+  incr hold_put_back [llength $failed]
+  puts "hold buffer round $round: [dict size $batch] buffers taken out, [llength $failed] put back"
+}
+puts "hold buffers removed: $hold_unbuffered, $hold_put_back put back"
+set held [lmap name $held {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+
 # Wires of the joined nets
 set nets_routed [place_and_route $routed]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
@@ -379,10 +486,17 @@ write_db $results_dir/11_recover_resized.odb
 
 # The new wires of resized cells can take tens of ps from paths that the
 # recovery left near its margin. Those are sized up again on the extracted
-# wires.
+# wires. This repair only sizes cells up or moves them to a faster
+# threshold, which serves both grades, so the cells of the port paths are
+# free for it (run 59: the egress output m_axis_tdata[67] ended 28.6 ps
+# from setup behind a held SDFHx1 and two LVT buffers). The clock, scan
+# enable and port buffers stay as they are.
 if {[worst_slack -max -scene slow] < $recover_setup_floor} {
   set resized_states [cell_states]
+  set sized [lmap name $sized {expr {[$block findInst $name] ne "NULL" && $name ni $fixed ? $name : [continue]}}]
+  unset_dont_touch [get_cells [exact $sized]]
   repair_timing -setup -setup_margin $recover_setup_floor -skip_buffering -skip_gate_cloning
+  set_dont_touch [get_cells [exact $sized]]
   repair_timing -hold -hold_margin $recover_hold_margin
   incr nets_routed [place_and_route $resized_states]
   extract_parasitics -ext_model_file $extraction_rules -for_timing
@@ -425,7 +539,8 @@ set added [expr {[llength [$block getInsts]] - [dict size $routed] + $removed}]
 lassign $::route_violations violations antennas
 
 set report [open $reports_dir/11_recover_counts.rpt w]
-foreach line [list "buffers removed    $unbuffered" "buffers put back   $put_back" "cells removed      $removed" \
+foreach line [list "buffers removed    $unbuffered" "buffers put back   $put_back" \
+    "hold buffers out   $hold_unbuffered" "hold buffers back  $hold_put_back" "cells removed      $removed" \
     "cells resized      $resized" "threshold swaps    $swapped" "cells added        $added" \
     "nets routed again  $nets_routed" "setup margin       $recovered_margin" "router violations  $violations" \
     "antenna violations $antennas" "stage time         [expr {[clock seconds] - $start}] s"] {
