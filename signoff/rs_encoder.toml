@@ -69,7 +69,8 @@ reason = "the response is held from the acknowledge toggle until the next reques
 top      = "rs_encoder_extra_tb"
 files    = ["tests/rs_encoder_extra_tb.sv"]
 plusargs = ["+test=ingress +seed=1", "+test=egress +seed=2", "+test=hazard +seed=3",
-            "+test=skew +seed=4", "+test=gating +seed=5"]
+            "+test=skew +seed=4", "+test=gating +seed=5", "+test=counter_gates +seed=6",
+            "+test=counter_clear +seed=7", "+test=counter_timing +seed=8"]
 
 # -----------------------------------------------------------------------------
 # Faults
@@ -119,3 +120,24 @@ fails = "bench"
 patch = "tests/faults/request_unsynchronized.patch"
 build = "make synth layout-1_floorplan && cp build/rs_encoder/layout/1_floorplan.def build/rs_encoder/layout/final.def"
 fails = "crossings:synchroniser/u_regs.acknowledge_toggle"
+
+# The counter clears and reads, caught by the extra bench's counter runs
+[[fault]]
+patch   = "tests/faults/counter_clear_swapped.patch"
+command = "make sim-extra EXTRA_RUNS=counter_clear:7 EXTRA_PERIOD_NS=0.9375"
+says    = "STRIPES cleared alone: STRIPES reads"
+
+[[fault]]
+patch   = "tests/faults/counter_clear_all.patch"
+command = "make sim-extra EXTRA_RUNS=counter_clear:7 EXTRA_PERIOD_NS=0.9375"
+says    = "clock gate of counter 1 passed an edge with no event and no clear"
+
+[[fault]]
+patch   = "tests/faults/counter_clear_event_kept.patch"
+command = "make sim-extra EXTRA_RUNS=counter_timing:8 EXTRA_PERIOD_NS=0.9375"
+says    = "clear_counters and enable 0: BEATS reads 4, expected 3"
+
+[[fault]]
+patch   = "tests/faults/counter_read_early.patch"
+command = "make sim-extra EXTRA_RUNS=counter_timing:8 EXTRA_PERIOD_NS=0.9375"
+says    = "STALLS read: STALLS reads"

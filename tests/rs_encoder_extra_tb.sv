@@ -45,12 +45,28 @@ module rs_encoder_extra_tb;
   localparam int  ERROR_LIMIT         = 10;
   localparam int  GATE_LIMIT          = 64;
   localparam int  CLEAR_TAIL_CYCLES   = 4;
+  localparam int  PARITY_WAIT_CYCLES  = 2000;
+  localparam int  TIMING_ROUNDS       = 8;
+  localparam int  TIMING_READ_CYCLES  = 100;
+  localparam int  RING_PHASE_BINS     = 8;
+  localparam int  RING_PHASES_NEEDED  = 5;
+  localparam int  START_CALIBRATIONS  = 3;
+  localparam int  CALIBRATION_EDGES   = 64;
+  localparam int  EDGE_COUNT_LIMIT    = 1 << 20;
 
   localparam int SINK_FREE   = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_TOGGLE = 2;
   localparam int SINK_STALLS = 3;
   localparam int SINK_MIXED  = 4;
+  localparam int SINK_HELD   = 5;
+
+  localparam int    COUNTER_STRIPES = 0;
+  localparam int    COUNTER_BEATS   = 1;
+  localparam int    COUNTER_PARITY  = 2;
+  localparam int    COUNTER_ERRORS  = 3;
+  localparam int    COUNTER_STALLS  = 4;
+  localparam string COUNTER_NAME [5] = '{"STRIPES", "BEATS", "PARITY", "ERRORS", "STALLS"};
 
   // ==========================================================================
   // Types
@@ -142,6 +158,8 @@ module rs_encoder_extra_tb;
   real         core_period_ns = 0.9375;
   real         run_limit_ns   = RUN_LIMIT_NS;
   real         ring_half_ns   = RING_HALF_PERIOD_NS;
+  real         ring_offset_ns = 3.7;
+  real         ring_stretch_ns = 0.0;
   logic [31:0] random_state   = 32'h1;
   bit          bench_ready    = 1'b0;
   bit          checks_armed   = 1'b0;
@@ -175,6 +193,10 @@ module rs_encoder_extra_tb;
   int          sink_stall_left  = 0;
   int          sink_burst_left  = 0;
   bit          sink_toggle      = 1'b0;
+  int          sink_credit      = 0;
+  bit          sink_at_access   = 1'b0;
+  bit          source_at_access = 1'b0;
+  bit          feeder_on        = 1'b0;
 
   // Gaps of the schedule model's stall tests: the source idle in cycles
   // 0, 3, 6 and so on, the sink in cycles 0 to 2 of every five, counted so
@@ -200,7 +222,11 @@ module rs_encoder_extra_tb;
   logic [31:0]  count_stripes     = '0;
   logic [31:0]  count_beats       = '0;
   logic [31:0]  count_parity      = '0;
+  logic [31:0]  count_errors      = '0;
   logic [31:0]  count_stalls      = '0;
+  logic [31:0]  count_slack [5]   = '{default: '0};
+  int           frame_shard       = 0;
+  bit           frame_discard     = 1'b0;
   int           longest_stall     = 0;
   int           current_stall     = 0;
   int           sink_toggles      = 0;
@@ -228,7 +254,30 @@ module rs_encoder_extra_tb;
   longint       counter_edges_checked = 0;
   longint       reset_edges_checked   = 0;
 
+  // Register accesses as the core performs them, each at its edge C, with
+  // the counts of the port events through edges C-1, C and C+1. C is taken
+  // as the access_latency-th core_clk rising edge after the ring_clk edge
+  // that takes in a request for an idle node, and access_latency is
+  // measured at the ports by calibrate_access.
+  int           access_latency       = 0;
+  bit           slot_starts_access   = 1'b0;
+  real          request_rise         = 0.0;
+  int           request_edges        = EDGE_COUNT_LIMIT;
+  int           request_accept_edge  = 0;
+  real          last_core_rise       = 0.0;
+  real          core_rise_period     = 0.0;
+  bit           calibrating          = 1'b0;
+  bit           calibration_phase_seen [RING_PHASE_BINS];
+  int           access_count         = 0;
+  int           access_stage         = 0;
+  logic [31:0]  count_before_access [5];
+  logic [31:0]  count_at_access [5];
+  logic [31:0]  count_after_access [5];
+  real          last_ring_rise       = 0.0;
+  bit           ring_phase_seen [RING_PHASE_BINS];
+
   // Ring requester
+  string       access_case       = "";
   request_t    request_queue [$];
   logic [31:0] read_data_queue [$];
   bit          outstanding_valid = 1'b0;
@@ -477,11 +526,18 @@ module rs_encoder_extra_tb;
     end
   end
 
-  // Off the core grid, so that the two clocks never stay in step
+  // Off the core grid, so that the two clocks never stay in step. A test can
+  // stretch one low phase to move ring_clk against core_clk.
   initial begin : ring_clock
     wait (bench_ready);
-    #3.7;
-    forever #(ring_half_ns) ring_clk = ~ring_clk;
+    #(ring_offset_ns);
+    forever begin
+      #(ring_half_ns) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch_ns > 0.0) begin
+        #(ring_stretch_ns);
+        ring_stretch_ns = 0.0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -507,6 +563,7 @@ module rs_encoder_extra_tb;
         sink_toggle = !sink_toggle;
         return sink_toggle;
       end
+      SINK_HELD: return sink_credit > 0 || (sink_at_access && access_at_next_edge());
       SINK_STALLS: begin
         if (sink_stall_left > 0) begin
           sink_stall_left = sink_stall_left - 1;
@@ -548,8 +605,10 @@ module rs_encoder_extra_tb;
         end
         if (gap_left > 0) begin
           gap_left = gap_left - 1;
-        end else if (!(hold_last && ingress_queue[0].last) && !(pattern_gaps && pattern_cycle % 3 == 0)) begin
+        end else if (!(hold_last && ingress_queue[0].last) && !(pattern_gaps && pattern_cycle % 3 == 0)
+                     && !(source_at_access && !access_at_next_edge())) begin
           source_valid = 1'b1;
+          source_at_access = 1'b0;
           gap_loaded = 1'b0;
         end
       end
@@ -581,18 +640,38 @@ module rs_encoder_extra_tb;
   // Stream monitor and scoreboard
   // ==========================================================================
 
+  // Framing of an accepted beat as the block sees it, returning the STRIPES
+  // and ERRORS events in bits 0 and 1
+  function automatic logic [1:0] frame_beat(input logic [5:0] user, input logic last);
+    logic [1:0] events;
+    events = 2'b00;
+    if (frame_discard) begin
+      frame_discard = !last;
+    end else if (int'(user) != frame_shard || (last && frame_shard != code_k - 1)) begin
+      events = 2'b11;
+      frame_discard = !last;
+      frame_shard = 0;
+    end else begin
+      events[0] = last;
+      frame_shard = (frame_shard == code_k - 1) ? 0 : frame_shard + 1;
+    end
+    return events;
+  endfunction
+
   always @(posedge core_clk) begin : stream_monitor
-    beat_t   beat;
-    parity_t expected;
-    logic    accepted;
-    logic    sent;
-    int      idle_before;
+    beat_t      beat;
+    parity_t    expected;
+    logic       accepted;
+    logic       sent;
+    int         idle_before;
+    logic [1:0] framed;
     if (bench_ready) begin
       core_cycle = core_cycle + 1;
       core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
       core_high_edges = core_rst_n ? core_high_edges + 1 : 0;
       accepted = s_axis_tvalid && (s_axis_tready === 1'b1);
       sent = (m_axis_tvalid === 1'b1) && m_axis_tready;
+      framed = 2'b00;
 
       if (checks_armed) begin
         if ($isunknown(s_axis_tready))
@@ -643,9 +722,13 @@ module rs_encoder_extra_tb;
         if (beat.last) begin
           if (idle_before >= 0 && idle_before <= 3)
             end_phase_seen[idle_before][code_k % 2] = 1'b1;
-          count_stripes = count_stripes + 1;
           last_end_cycle = core_cycle;
         end
+        framed = frame_beat(s_axis_tuser, s_axis_tlast);
+        if (framed[0])
+          count_stripes = count_stripes + 1;
+        if (framed[1])
+          count_errors = count_errors + 1;
         if (!bench_stripe_open && stripe_start_gap == 0 && core_cycle - last_end_cycle == 1)
           back_to_back_starts = back_to_back_starts + 1;
         bench_stripe_open = !beat.last;
@@ -671,16 +754,18 @@ module rs_encoder_extra_tb;
         parity_index = parity_index + 1;
         count_parity = count_parity + 1;
         last_event_cycle = core_cycle;
+        if (sink_credit > 0)
+          sink_credit = sink_credit - 1;
       end
       if (longest_stall < current_stall)
         longest_stall = current_stall;
 
       // Events of this edge reach the counters at the next one
       counter_event_before = counter_event_now;
-      counter_event_now[0] = accepted && s_axis_tlast;
+      counter_event_now[0] = framed[0];
       counter_event_now[1] = accepted;
       counter_event_now[2] = sent;
-      counter_event_now[3] = 1'b0;
+      counter_event_now[3] = framed[1];
       counter_event_now[4] = s_axis_tvalid && s_axis_tready === 1'b0;
     end
   end
@@ -722,9 +807,9 @@ module rs_encoder_extra_tb;
       fail($sformatf("test enable of %s is %b with scan_en %b", gate_name[gate], test_enable, scan_en));
   endfunction
 
-  // Counters clear on bit 1 of a CONTROL write
+  // Bit 1 of CONTROL clears all five counters and bit 2+n counter n alone
   function automatic logic [4:0] clear_mask(input logic [31:0] data);
-    return {5{data[1]}};
+    return {5{data[1]}} | data[6:2];
   endfunction
 
   // The synchronized reset forces every gate on from the third edge after
@@ -750,6 +835,94 @@ module rs_encoder_extra_tb;
             fail($sformatf("clock gate of counter %0d passed an edge with no event and no clear", n));
         end
         gate_pulsed[gate] = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counter model and access probe
+  // ==========================================================================
+
+  function automatic logic [31:0] model_count(input int n);
+    case (n)
+      COUNTER_STRIPES: return count_stripes;
+      COUNTER_BEATS:   return count_beats;
+      COUNTER_PARITY:  return count_parity;
+      COUNTER_ERRORS:  return count_errors;
+      default:         return count_stalls;
+    endcase
+  endfunction
+
+  function automatic void set_model_count(input int n, input logic [31:0] value);
+    case (n)
+      COUNTER_STRIPES: count_stripes = value;
+      COUNTER_BEATS:   count_beats = value;
+      COUNTER_PARITY:  count_parity = value;
+      COUNTER_ERRORS:  count_errors = value;
+      default:         count_stalls = value;
+    endcase
+  endfunction
+
+  // A request for an idle node starts its access at the ring_clk edge that
+  // takes it in. Only core_clk edges after that one count, because a core_clk
+  // edge in the same time step still samples the old request toggle.
+  always @(posedge ring_clk) begin : request_edge
+    last_ring_rise = $realtime;
+    if (slot_starts_access) begin
+      request_rise = $realtime;
+      request_edges = 0;
+      request_accept_edge = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin : request_counter
+    if (bench_ready) begin
+      core_rise_period = $realtime - last_core_rise;
+      last_core_rise = $realtime;
+      if ($realtime > request_rise && request_edges < EDGE_COUNT_LIMIT) begin
+        request_edges = request_edges + 1;
+        if (request_accept_edge == 0 && s_axis_tvalid && s_axis_tready === 1'b1)
+          request_accept_edge = request_edges;
+      end
+    end
+  end
+
+  // True in the cycle that ends at edge C
+  function automatic bit access_at_next_edge();
+    return access_latency > 0 && request_edges == access_latency - 1;
+  endfunction
+
+  // Phase of a time after the core_clk rising edges, 0 to 1
+  function automatic real core_phase(input real time_ns);
+    real offset;
+    offset = time_ns - last_core_rise;
+    offset = offset - core_rise_period * $floor(offset / core_rise_period);
+    return offset / core_rise_period;
+  endfunction
+
+  // At the falling edge before C the counts run through edge C-1
+  always @(negedge core_clk) begin : access_probe
+    real offset;
+    if (bench_ready) begin
+      for (int n = 0; n < 5; n++) begin
+        if (access_stage == 1)
+          count_at_access[n] = model_count(n);
+        else if (access_stage == 2)
+          count_after_access[n] = model_count(n);
+      end
+      access_stage = (access_stage == 1) ? 2 : 0;
+
+      if (access_at_next_edge()) begin
+        access_count = access_count + 1;
+        access_stage = 1;
+        for (int n = 0; n < 5; n++)
+          count_before_access[n] = model_count(n);
+        offset = $realtime + core_period_ns / 2.0 - last_ring_rise;
+        offset = offset - core_period_ns * $floor(offset / core_period_ns);
+
+        // Calibrations place their ring_clk edges, so they do not count as coverage
+        if (!calibrating)
+          ring_phase_seen[int'($floor(offset / core_period_ns * RING_PHASE_BINS)) % RING_PHASE_BINS] = 1'b1;
       end
     end
   end
@@ -785,14 +958,16 @@ module rs_encoder_extra_tb;
 
   function automatic void complete(input logic [47:0] flit);
     logic [31:0] data;
+    string       where;
     data = flit[31:0];
+    where = (access_case == "") ? "" : {access_case, ": "};
     if (flit[45:44] != outstanding.expect_status)
-      fail($sformatf("%s answered with status %0d, expected %0d", describe_request(outstanding),
+      fail($sformatf("%s%s answered with status %0d, expected %0d", where, describe_request(outstanding),
                      flit[45:44], outstanding.expect_status));
     else if ((outstanding.write || flit[45:44] != STATUS_OK) && data != 32'd0)
-      fail($sformatf("%s answered with data 0x%08h, expected 0", describe_request(outstanding), data));
+      fail($sformatf("%s%s answered with data 0x%08h, expected 0", where, describe_request(outstanding), data));
     else if (outstanding.check_data && data !== outstanding.expect_data)
-      fail($sformatf("%s returned 0x%08h, expected 0x%08h", describe_request(outstanding), data,
+      fail($sformatf("%s%s returned 0x%08h, expected 0x%08h", where, describe_request(outstanding), data,
                      outstanding.expect_data));
     if (outstanding_slots > RESPONSE_SLOTS)
       fail($sformatf("%s answered after %0d ring cycles", describe_request(outstanding), outstanding_slots));
@@ -871,10 +1046,12 @@ module rs_encoder_extra_tb;
         ring_in_valid = 1'b1;
         ring_in_data = request_flit(request_queue[0]);
         slot_was_request = 1'b1;
+        slot_starts_access = !outstanding_valid;
       end else begin
         ring_in_valid = 1'b0;
         ring_in_data = {random_word(), random_word()};
         slot_was_request = 1'b0;
+        slot_starts_access = 1'b0;
       end
     end
   end
@@ -972,7 +1149,7 @@ module rs_encoder_extra_tb;
     expect_register(ADDRESS_STRIPES, count_stripes);
     expect_register(ADDRESS_BEATS, count_beats);
     expect_register(ADDRESS_PARITY, count_parity);
-    expect_register(ADDRESS_ERRORS, 32'd0);
+    expect_register(ADDRESS_ERRORS, count_errors);
     expect_register(ADDRESS_STALLS, count_stalls);
   endtask
 
@@ -1007,6 +1184,46 @@ module rs_encoder_extra_tb;
         ingress_queue.push_back(beat);
       end
     end
+  endfunction
+
+  // Full columns, then a framing error at shard `shard` of the next one: a
+  // wrong tuser, or tlast ahead of shard k-1 with bad_last. The block sends
+  // the cut column completed with zero words, then discards up to a tlast.
+  function automatic void queue_error_stripe(input int columns, input int shard, input bit bad_last,
+                                             input int discarded);
+    beat_t       beat;
+    column_t     column_data;
+    logic [31:0] noise;
+    if (shard == code_k - 1)
+      bad_last = 1'b0;
+    for (int column = 0; column <= columns; column++) begin
+      for (int i = 0; i < 48; i++)
+        column_data.data[i] = (i < code_k && (column < columns || i < shard)) ? random_data() : '0;
+      column_data.last = (column == columns);
+      column_queue.push_back(column_data);
+      for (int i = 0; i < ((column < columns) ? code_k : shard); i++) begin
+        beat.data = column_data.data[i];
+        beat.user = 6'(i);
+        beat.last = 1'b0;
+        beat.gap = 8'(bubble());
+        ingress_queue.push_back(beat);
+      end
+    end
+
+    beat.data = random_data();
+    beat.user = bad_last ? 6'(shard) : 6'(shard + 1);
+    beat.last = bad_last;
+    beat.gap = 8'(bubble());
+    ingress_queue.push_back(beat);
+    if (!bad_last)
+      for (int i = 0; i <= discarded; i++) begin
+        noise = random_word();
+        beat.data = random_data();
+        beat.user = noise[5:0];
+        beat.last = (i == discarded);
+        beat.gap = 8'(bubble());
+        ingress_queue.push_back(beat);
+      end
   endfunction
 
   // Parity of queued columns, well ahead of the device. Every column is
@@ -1067,6 +1284,90 @@ module rs_encoder_extra_tb;
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
+
+  // Stripes and cut stripes kept queued while feeder_on is set
+  task automatic traffic_feeder();
+    while (feeder_on) begin
+      if (ingress_queue.size() < 4 * code_k) begin
+        if (chance(40))
+          queue_error_stripe(random_below(2), random_below(code_k), chance(30), random_range(1, 4));
+        else
+          queue_stripe(random_range(1, 3), -1, -1);
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Access calibration
+  // ==========================================================================
+
+  // Stretch the low phase of ring_clk so that its next rising edge falls
+  // `phase` of a core_clk period after a core_clk rising edge
+  task automatic place_ring_edge(input real phase);
+    real offset;
+    while (ring_stretch_ns > 0.0)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+    offset = phase * core_rise_period - ($realtime + 2.0 * ring_half_ns - last_core_rise);
+    ring_stretch_ns = offset - core_rise_period * $floor(offset / core_rise_period);
+  endtask
+
+  // Disabled and idle with a beat waiting at the port, a CONTROL write that
+  // sets enable is performed at C and the beat is accepted at C+1. The first
+  // calibration sets the latency that predicts C, and every later one must
+  // measure the same.
+  task automatic calibrate_access(input real phase, input string where);
+    int  latency;
+    real placed;
+    register_write(ADDRESS_CONTROL, 32'h0);
+    wait_status_idle(1'b0);
+    queue_stripe(1, 0, 0);
+    wait_cycles(8);
+    if (s_axis_tvalid !== 1'b1 || s_axis_tready !== 1'b0)
+      fail($sformatf("%s: no beat waiting at the disabled port", where));
+
+    calibrating = 1'b1;
+    place_ring_edge(phase);
+    register_write(ADDRESS_CONTROL, 32'h1);
+    for (int cycle = 0; cycle < CALIBRATION_EDGES && request_accept_edge == 0; cycle++)
+      @(posedge core_clk);
+    calibrating = 1'b0;
+    if (request_accept_edge == 0) begin
+      fail($sformatf("%s: the waiting beat was not accepted after the CONTROL write that sets enable", where));
+      finish_run();
+    end
+
+    latency = request_accept_edge - 1;
+    placed = core_phase(request_rise);
+    calibration_phase_seen[int'($floor(placed * RING_PHASE_BINS)) % RING_PHASE_BINS] = 1'b1;
+    $display("%s: ring_clk edge %0.3f core_clk periods after a core_clk edge, access at core_clk edge %0d after it",
+             where, placed, latency);
+    if (latency < 2) begin
+      fail($sformatf("%s: the access fell at core_clk edge %0d after its ring_clk edge, too early to drive the ports for it",
+                     where, latency));
+      finish_run();
+    end
+    if (access_latency == 0)
+      access_latency = latency;
+    if (latency != access_latency) begin
+      fail($sformatf("%s: the access fell at core_clk edge %0d after its ring_clk edge, the first calibration at edge %0d",
+                     where, latency, access_latency));
+      finish_run();
+    end
+    wait_streams();
+  endtask
+
+  // Where an access shows at the ports, the waiting beat is accepted at the
+  // edge after the predicted C
+  function automatic void check_predicted_access(input string where);
+    if (request_accept_edge == 0)
+      fail($sformatf("%s: no beat accepted after the request's ring_clk edge, predicted edge C+1 is %0d", where,
+                     access_latency + 1));
+    else if (request_accept_edge != access_latency + 1)
+      fail($sformatf("%s: predicted edge C is wrong, the waiting beat was accepted at core_clk edge %0d after the request's ring_clk edge, expected %0d (C+1)",
+                     where, request_accept_edge, access_latency + 1));
+  endfunction
 
   // ==========================================================================
   // Tests
@@ -1348,6 +1649,454 @@ module rs_encoder_extra_tb;
     check_counters();
   endtask
 
+  function automatic logic [31:0] clear_word(input logic [4:0] mask, input bit all, input bit enable);
+    return {25'd0, mask, all, enable};
+  endfunction
+
+  // Mask of two to four counters
+  function automatic logic [4:0] random_mask();
+    logic [4:0] mask;
+    do
+      mask = 5'(random_word());
+    while ($countones(mask) < 2 || $countones(mask) > 4);
+    return mask;
+  endfunction
+
+  // The model's counts of the counters that a clear names, exact while quiet
+  function automatic void clear_counts(input logic [4:0] mask);
+    for (int n = 0; n < 5; n++)
+      if (mask[n]) begin
+        set_model_count(n, '0);
+        count_slack[n] = '0;
+      end
+  endfunction
+
+  // A counter cleared in traffic may have taken any of the events between
+  // the clear's request and its response, so those widen its window until
+  // its next clear
+  task automatic clear_counted(input logic [31:0] word);
+    logic [31:0] at_request [5];
+    logic [4:0]  mask;
+    mask = clear_mask(word);
+    for (int n = 0; n < 5; n++)
+      at_request[n] = model_count(n);
+    register_write(ADDRESS_CONTROL, word);
+    for (int n = 0; n < 5; n++)
+      if (mask[n]) begin
+        count_slack[n] = model_count(n) - at_request[n];
+        set_model_count(n, '0);
+      end
+  endtask
+
+  // Each counter against its window, from the count at the read's request to
+  // the count at its response and the counter's slack. A counter that reads
+  // outside it is followed from the value read, so that later checks judge
+  // only what happens after.
+  task automatic check_counter_windows(input string where);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] value;
+    for (int n = 0; n < 5; n++) begin
+      low = model_count(n);
+      register_read(ADDRESS_STRIPES + 6'(n), value);
+      high = model_count(n) + count_slack[n];
+      if ($isunknown(value) || value < low || value > high) begin
+        if (low == high)
+          fail($sformatf("%s: %s reads %0d, expected %0d", where, COUNTER_NAME[n], value, low));
+        else
+          fail($sformatf("%s: %s reads %0d, expected %0d to %0d", where, COUNTER_NAME[n], value, low, high));
+        count_slack[n] = model_count(n) - low;
+        set_model_count(n, $isunknown(value) ? low : value);
+      end
+    end
+  endtask
+
+  // Stalls while disabled with a beat waiting, then the stripe, so that
+  // every counter but ERRORS takes events
+  task automatic counter_traffic(input int columns);
+    register_write(ADDRESS_CONTROL, 32'h0);
+    queue_stripe(columns, 0, -1);
+    wait_cycles(20 + random_below(40));
+    register_write(ADDRESS_CONTROL, 32'h1);
+    wait_streams();
+  endtask
+
+  // Counters cleared one at a time. The gate check holds the gate of every
+  // counter that a clear does not name closed, unless its own event opens it.
+  task automatic test_counter_gates();
+    logic [4:0]  mask;
+    logic [31:0] word;
+    configure(13, 4);
+    bubble_percent = 10;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 70;
+    for (int round = 0; round < 12; round++) begin
+      counter_traffic(1 + random_below(3));
+      check_counters();
+      mask = (round < 5) ? 5'(1 << round) : 5'(random_word());
+      word = {25'd0, mask, 1'b0, 1'b1};
+
+      // Reads follow the clear back to back, and the first of them meets
+      // the node still busy with it
+      back_to_back = 1'b1;
+      queue_write(ADDRESS_CONTROL, word, STATUS_OK);
+      queue_read(ADDRESS_CONTROL, 32'h1);
+      queue_read(ADDRESS_STATUS, STATUS_IDLE | STATUS_ENABLE);
+      ring_wait();
+      back_to_back = 1'b0;
+      clear_counts(clear_mask(word));
+      check_counters();
+    end
+
+    // Clears while a stripe runs, each naming one counter
+    queue_stripe(16, 0, -1);
+    wait_cycles(200);
+    for (int n = 0; n < 5; n++) begin
+      register_write(ADDRESS_CONTROL, {25'd0, 5'(1 << n), 2'b01});
+      wait_cycles(random_below(200));
+    end
+    wait_streams();
+
+    // Values are not known after a clear in traffic, so all are cleared again
+    register_write(ADDRESS_CONTROL, 32'h3);
+    clear_counts(5'h1f);
+    check_counters();
+    counter_traffic(2);
+    check_counters();
+  endtask
+
+  // A framing error, then stalls while disabled with a beat waiting and a
+  // stripe, so that each of the five counters takes events
+  task automatic counter_events();
+    register_write(ADDRESS_CONTROL, 32'h0);
+    queue_error_stripe(random_below(2), random_below(code_k), chance(50), random_range(1, 3));
+    counter_traffic(1 + random_below(2));
+    for (int n = 0; n < 5; n++)
+      if (model_count(n) == 0)
+        fail($sformatf("%s took no event ahead of a clear", COUNTER_NAME[n]));
+  endtask
+
+  task automatic clear_quiet(input logic [31:0] word, input string where);
+    access_case = where;
+    register_write(ADDRESS_CONTROL, word);
+    clear_counts(clear_mask(word));
+    expect_register(ADDRESS_CONTROL, {31'd0, word[0]});
+    expect_register(ADDRESS_STATUS, STATUS_IDLE | (word[0] ? STATUS_ENABLE : 32'h0));
+    check_counter_windows(where);
+    access_case = "";
+  endtask
+
+  task automatic test_counter_clear();
+    logic [4:0]  mask;
+    logic [31:0] earlier;
+    configure(13, 4);
+    bubble_percent = 10;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 70;
+
+    // Each counter alone, then masks of two to four, with enable either way
+    for (int n = 0; n < 5; n++) begin
+      counter_events();
+      check_counter_windows("before a clear");
+      clear_quiet(clear_word(5'(1 << n), 1'b0, chance(50)), $sformatf("%s cleared alone", COUNTER_NAME[n]));
+    end
+    for (int round = 0; round < 4; round++) begin
+      counter_events();
+      mask = random_mask();
+      clear_quiet(clear_word(mask, 1'b0, round % 2 == 0), $sformatf("mask 0x%02h cleared", mask));
+    end
+
+    // Bit 1 with none, one and all of bits [6:2]
+    counter_events();
+    clear_quiet(clear_word(5'h00, 1'b1, 1'b1), "bit 1 alone");
+    counter_events();
+    clear_quiet(clear_word(5'(1 << random_below(5)), 1'b1, 1'b0), "bit 1 and one of bits [6:2]");
+    counter_events();
+    clear_quiet(clear_word(5'h1f, 1'b1, 1'b1), "bit 1 and all of bits [6:2]");
+
+    // Bits [6:1] at 0 clear nothing, whatever the bits above them
+    counter_events();
+    clear_quiet(32'hffff_ff81, "bits above 6 set");
+    clear_quiet(32'h0000_0000, "no clear, disabled");
+    clear_quiet(32'hffff_ff80, "bits above 6 set, disabled");
+    clear_quiet(32'h0000_0001, "no clear, enabled");
+
+    // STALLS alone cleared by the write that sets enable while the first beat
+    // waits. The stall of the write's own cycle falls to the clear, so STALLS
+    // holds only the stalls after C, none once the beat is accepted at C+1.
+    configure(1, 4);
+    sink_mode = SINK_FREE;
+    calibrate_access(0.5, "calibration ahead of the STALLS clears");
+    for (int round = 0; round < 4; round++) begin
+      register_write(ADDRESS_CONTROL, 32'h0);
+      queue_stripe(1 + round, 0, 0);
+      wait_cycles(30 + random_below(30));
+      access_case = $sformatf("STALLS cleared with the enable, round %0d", round);
+      register_write(ADDRESS_CONTROL, clear_word(5'b10000, 1'b0, 1'b1));
+      check_predicted_access(access_case);
+      expect_events_at_access(COUNTER_STALLS, 1);
+      wait_streams();
+      count_from_access(5'b10000);
+      check_counter_windows(access_case);
+      access_case = "";
+    end
+
+    // Each counter cleared while all five count, then a mask and bit 1. A
+    // code with more parity than data keeps egress behind, so ingress stalls.
+    configure(4, 16);
+    sink_percent = 40;
+    feeder_on = 1'b1;
+    fork
+      traffic_feeder();
+    join_none
+    for (int round = 0; round < 2; round++)
+      for (int n = 0; n < 5; n++) begin
+        earlier = model_count(n);
+        wait_cycles(300 + random_below(300));
+        for (int cycle = 0; cycle < QUIET_CYCLES && model_count(n) == earlier; cycle++)
+          @(posedge core_clk);
+        if (model_count(n) == earlier)
+          fail($sformatf("%s took no event before its clear in traffic", COUNTER_NAME[n]));
+        clear_counted(clear_word(5'(1 << n), 1'b0, 1'b1));
+        check_counter_windows($sformatf("%s cleared in traffic", COUNTER_NAME[n]));
+      end
+    wait_cycles(300);
+    mask = random_mask();
+    clear_counted(clear_word(mask, 1'b0, 1'b1));
+    check_counter_windows($sformatf("mask 0x%02h cleared in traffic", mask));
+    wait_cycles(300);
+    clear_counted(clear_word(5'(random_word()), 1'b1, 1'b1));
+    check_counter_windows("bit 1 in traffic");
+    feeder_on = 1'b0;
+    wait_streams();
+    check_counter_windows("after the traffic");
+
+    // Exact again after a clear while quiet
+    clear_quiet(32'h3, "bit 1 while quiet");
+    counter_events();
+    check_counter_windows("after the last clear");
+  endtask
+
+  // ==========================================================================
+  // Counter timing
+  // ==========================================================================
+
+  // Every beat taken, and a parity beat held at the port once the sink's
+  // credit is spent
+  task automatic wait_parity_waiting(input string where);
+    int cycles;
+    cycles = 0;
+    while (ingress_queue.size() != 0 || sink_credit != 0 || m_axis_tvalid !== 1'b1) begin
+      @(posedge core_clk);
+      cycles = cycles + 1;
+      if (cycles > PARITY_WAIT_CYCLES) begin
+        fail($sformatf("%s: no parity beat waiting at the port", where));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // One request, performed by the core at its edge C
+  task automatic timed_access(input bit write, input logic [5:0] address, input logic [31:0] data,
+                              input logic [1:0] expect_status, output logic [31:0] value);
+    int first;
+    first = access_count + 1;
+    read_data_queue.delete();
+    queue_access(write, address, data, expect_status, 1'b0, '0);
+    ring_wait();
+    value = (read_data_queue.size() != 0) ? read_data_queue.pop_front() : 'x;
+    if (access_count != first)
+      fail($sformatf("%s: %0d accesses performed for one request", access_case, access_count + 1 - first));
+    if (source_at_access) begin
+      fail($sformatf("%s: no beat was offered at edge C", access_case));
+      source_at_access = 1'b0;
+    end
+  endtask
+
+  // The port events at edge C that a case is built on
+  function automatic void expect_events_at_access(input int n, input int events);
+    logic [31:0] seen;
+    seen = count_at_access[n] - count_before_access[n];
+    if (seen != 32'(events))
+      fail($sformatf("%s: %0d %s events at edge C, the case needs %0d", access_case, seen, COUNTER_NAME[n],
+                     events));
+  endfunction
+
+  // The counters that an access at C cleared hold the events after C
+  function automatic void count_from_access(input logic [4:0] mask);
+    for (int n = 0; n < 5; n++)
+      if (mask[n]) begin
+        set_model_count(n, model_count(n) - count_at_access[n]);
+        count_slack[n] = '0;
+      end
+  endfunction
+
+  // Case 1: parity beat 0 of a waiting column transfers at C, and the first
+  // beat of the next stripe is accepted at C, in the cycle of a CONTROL write
+  // that clears and sets enable to 0. The stripe then runs to its tlast.
+  task automatic timing_clear_events(input logic [31:0] word, input string where);
+    logic [31:0] value;
+    access_case = where;
+    sink_mode = SINK_HELD;
+    sink_credit = 0;
+    queue_stripe(1, 0, 0);
+    wait_parity_waiting(where);
+
+    source_at_access = 1'b1;
+    sink_at_access = 1'b1;
+    queue_stripe(1, 0, 0);
+    timed_access(1'b1, ADDRESS_CONTROL, word, STATUS_OK, value);
+    sink_at_access = 1'b0;
+    expect_events_at_access(COUNTER_PARITY, 1);
+    expect_events_at_access(COUNTER_BEATS, 1);
+
+    wait_cycles(TIMING_READ_CYCLES);
+    if (ingress_queue.size() != 0 || bench_stripe_open)
+      fail($sformatf("%s: the stripe begun at edge C did not run to its tlast", where));
+    count_from_access(clear_mask(word));
+    check_counter_windows(where);
+    access_case = "";
+
+    sink_mode = SINK_FREE;
+    wait_streams();
+    register_write(ADDRESS_CONTROL, 32'h1);
+  endtask
+
+  // The last parity beat of a stripe transfers at C, so the block turns idle
+  // at C. A CODE write performed at C still sees idle at 0 and is refused,
+  // and a clear of PARITY performed at C drops that beat.
+  task automatic timing_last_parity(input bit clear, input string where);
+    logic [31:0] value;
+    access_case = where;
+    sink_mode = SINK_HELD;
+    sink_credit = code_m - 1;
+    queue_stripe(1, 0, 0);
+    wait_parity_waiting(where);
+    register_write(ADDRESS_CONTROL, 32'h0);
+
+    sink_at_access = 1'b1;
+    if (clear)
+      timed_access(1'b1, ADDRESS_CONTROL, clear_word(5'b00100, 1'b0, 1'b0), STATUS_OK, value);
+    else
+      timed_access(1'b1, ADDRESS_CODE, 32'h0000_0808, STATUS_ERROR, value);
+    sink_at_access = 1'b0;
+    expect_events_at_access(COUNTER_PARITY, 1);
+    if (expected_queue.size() != 0)
+      fail($sformatf("%s: %0d parity beats left after edge C, the case needs the last one at C", where,
+                     expected_queue.size()));
+
+    if (clear) begin
+      count_from_access(5'b00100);
+      check_counter_windows(where);
+    end else begin
+      expect_register(ADDRESS_CODE, 32'(code_k) | (32'(code_m) << 8));
+    end
+    expect_register(ADDRESS_STATUS, STATUS_IDLE);
+    access_case = "";
+    sink_mode = SINK_FREE;
+    register_write(ADDRESS_CONTROL, 32'h1);
+  endtask
+
+  // Case 2: disabled with a beat waiting, and one write that sets enable and
+  // clears every counter at C. The beat is accepted at C+1, so every stall
+  // cycle falls at C or before it.
+  task automatic timing_enable_clear(input string where);
+    logic [31:0] value;
+    access_case = where;
+    sink_mode = SINK_FREE;
+    register_write(ADDRESS_CONTROL, 32'h0);
+    queue_stripe(1, 0, 0);
+    wait_cycles(20 + random_below(20));
+
+    timed_access(1'b1, ADDRESS_CONTROL, 32'h3, STATUS_OK, value);
+    expect_events_at_access(COUNTER_STALLS, 1);
+    if (count_at_access[COUNTER_BEATS] != count_before_access[COUNTER_BEATS]
+        || count_after_access[COUNTER_BEATS] != count_at_access[COUNTER_BEATS] + 1)
+      fail($sformatf("%s: the waiting beat was not accepted at edge C+1", where));
+    check_predicted_access(where);
+
+    wait_streams();
+    count_from_access(5'h1f);
+    check_counter_windows(where);
+    access_case = "";
+  endtask
+
+  // Case 3: disabled with s_axis_tvalid 1 in every cycle, and a STALLS read
+  // performed at C
+  task automatic timing_stall_read(input string where);
+    logic [31:0] value;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    access_case = where;
+    sink_mode = SINK_FREE;
+    register_write(ADDRESS_CONTROL, 32'h0);
+    queue_stripe(1, 0, 0);
+    wait_cycles(20 + random_below(20));
+
+    timed_access(1'b0, ADDRESS_STALLS, 32'd0, STATUS_OK, value);
+    expect_events_at_access(COUNTER_STALLS, 1);
+    earlier = count_before_access[COUNTER_STALLS];
+    later = count_at_access[COUNTER_STALLS];
+    if (value !== earlier && value !== later)
+      fail($sformatf("%s: STALLS reads %0d, expected %0d (stalls through edge C-1) or %0d (through edge C)",
+                     where, value, earlier, later));
+    access_case = "";
+
+    register_write(ADDRESS_CONTROL, 32'h1);
+    wait_streams();
+  endtask
+
+  task automatic test_counter_timing();
+    int phases;
+    configure(4, 16);
+    bubble_percent = 0;
+    sink_mode = SINK_FREE;
+
+    // Calibrations spread over the core_clk period
+    for (int i = 0; i < START_CALIBRATIONS; i++)
+      calibrate_access((real'(i) + 0.5) / real'(START_CALIBRATIONS), $sformatf("calibration %0d", i));
+    phases = 0;
+    for (int bin = 0; bin < RING_PHASE_BINS; bin++)
+      phases = phases + int'(calibration_phase_seen[bin]);
+    if (phases < START_CALIBRATIONS)
+      fail($sformatf("%0d calibrations fell at only %0d phases of ring_clk against core_clk", START_CALIBRATIONS,
+                     phases));
+
+    register_write(ADDRESS_CONTROL, 32'h3);
+    clear_counts(5'h1f);
+    check_counter_windows("counters cleared while quiet");
+
+    for (int round = 0; round < TIMING_ROUNDS; round++) begin
+      calibrate_access((real'(round % RING_PHASE_BINS) + 0.5) / real'(RING_PHASE_BINS),
+                       $sformatf("calibration in round %0d", round));
+
+      // A stretched ring_clk cycle moves C against the ring edges
+      ring_stretch_ns = core_period_ns * real'(random_range(5, 95)) / 100.0;
+      wait_cycles(40);
+      timing_clear_events(32'h0000_0002, $sformatf("case 1, round %0d, clear_counters and enable 0", round));
+      timing_clear_events(clear_word(5'b00110, 1'b0, 1'b0),
+                          $sformatf("case 1, round %0d, BEATS and PARITY by bits 3 and 4", round));
+      timing_last_parity(1'b0, $sformatf("case 1, round %0d, CODE write at the last parity beat", round));
+      timing_last_parity(1'b1, $sformatf("case 1, round %0d, PARITY clear at the last parity beat", round));
+      timing_enable_clear($sformatf("case 2, round %0d, enable and clear_counters", round));
+      timing_stall_read($sformatf("case 3, round %0d, STALLS read", round));
+    end
+
+    phases = 0;
+    for (int bin = 0; bin < RING_PHASE_BINS; bin++)
+      phases = phases + int'(ring_phase_seen[bin]);
+    $display("edge C fell at %0d of %0d phases of core_clk after a ring_clk edge", phases, RING_PHASE_BINS);
+    if (phases < RING_PHASES_NEEDED)
+      fail($sformatf("edge C fell at only %0d of %0d phases against ring_clk", phases, RING_PHASE_BINS));
+    phases = 0;
+    for (int bin = 0; bin < RING_PHASE_BINS; bin++)
+      phases = phases + int'(calibration_phase_seen[bin]);
+    $display("access at core_clk edge %0d after its ring_clk edge, calibrated at %0d of %0d phases", access_latency,
+             phases, RING_PHASE_BINS);
+    check_counters();
+  endtask
+
   // Traffic whose schedule the model repeats: each phase starts with the
   // block idle, both ports free running, and its stripe in one piece.
   localparam int SCHEDULE_PHASES = 6;
@@ -1470,6 +2219,7 @@ module rs_encoder_extra_tb;
       core_period_ns = 0.9375;
     if ($value$plusargs("ring_period_ns=%f", ring_half_ns))
       ring_half_ns = ring_half_ns / 2.0;
+    void'($value$plusargs("ring_offset_ns=%f", ring_offset_ns));
     if (test_name == "every_code")
       run_limit_ns = CODES_LIMIT_NS;
     $timeformat(-9, 3, " ns", 12);
@@ -1499,6 +2249,9 @@ module rs_encoder_extra_tb;
       "hazard":     test_hazard();
       "skew":       test_skew();
       "gating":     test_gating();
+      "counter_gates": test_counter_gates();
+      "counter_clear": test_counter_clear();
+      "counter_timing": test_counter_timing();
       "schedule":   test_schedule();
       "every_code": test_every_code();
       default:      fail($sformatf("unknown test %s", test_name));
@@ -1537,3 +2290,41 @@ module rs_gate_probe (
 endmodule
 
 bind ICGx1_ASAP7_75t_R rs_gate_probe u_gate_probe (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+// ============================================================================
+// Request hold check, bound into the register file
+// ============================================================================
+
+// Counter and SKEW reads are answered one cycle after the access, from the
+// request address as the ring node still holds it, so no request field may
+// change in that cycle.
+module rs_request_hold_check (
+  input logic        clk,
+  input logic        rst,
+  input logic        access,
+  input logic        request_write,
+  input logic [5:0]  request_address,
+  input logic [31:0] request_data
+);
+
+  bit          access_seen = 1'b0;
+  logic [38:0] fields      = '0;
+
+  always @(posedge clk) begin
+    if (access_seen && {request_write, request_address, request_data} !== fields)
+      $error("request fields changed in the cycle after an access, from 0x%010h to 0x%010h",
+             fields, {request_write, request_address, request_data});
+    access_seen = !rst && access === 1'b1;
+    fields = {request_write, request_address, request_data};
+  end
+
+endmodule
+
+bind rs_regs rs_request_hold_check u_request_hold_check (
+  .clk             (clk),
+  .rst             (rst),
+  .access          (access),
+  .request_write   (request_write),
+  .request_address (request_address),
+  .request_data    (request_data)
+);
