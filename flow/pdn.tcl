@@ -34,6 +34,35 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 strap core M5 $m5_strap
 strap core M6 $m6_strap
 strap core M7 $m7_strap
+
+# A regular strap that crosses an SRAM keep-out stops there, so a row that
+# ends at the keep-out is fed from its other side alone. Where that row end
+# lies more than half a pitch from the nearest strap, one more M5 pair
+# stands just inside it (run 61: the rows right of the lower right
+# keep-out were fed from 8.8 um away, and VSS dropped 2.51% at 833.3 ps).
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set pitch [dict get $m5_strap pitch]
+set first [expr {$core_left + [dict get $m5_strap offset]}]
+set pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set end_straps {}
+foreach keepout [sram_keepouts] {
+  lassign $keepout x1 y1 x2 y2
+  set next [expr {$first + ceil(($x2 - $first) / $pitch) * $pitch}]
+  if {$x2 < $core_right && $next - $x2 > $pitch / 2} {
+    lappend end_straps [expr {$x2 + $row_end_strap_inset}]
+  }
+  set previous [expr {$first + floor(($x1 - $first) / $pitch) * $pitch + $pair}]
+  if {$x1 > $core_left && $x1 - $previous > $pitch / 2} {
+    lappend end_straps [expr {$x1 - $row_end_strap_inset - $pair}]
+  }
+}
+foreach x [lsort -real -unique $end_straps] {
+  add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+    -pitch $pitch -offset [format %.3f [expr {$x - $core_left}]] -number_of_straps 1
+  puts "row end strap pair at x [format %.3f $x] um"
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -486,16 +486,18 @@ write_db $results_dir/11_recover_resized.odb
 
 # The new wires of resized cells can take tens of ps from paths that the
 # recovery left near its margin. Those are sized up again on the extracted
-# wires. This repair only sizes cells up or moves them to a faster
-# threshold, which serves both grades, so the cells of the port paths are
-# free for it (run 59: the egress output m_axis_tdata[67] ended 28.6 ps
-# from setup behind a held SDFHx1 and two LVT buffers). The clock, scan
-# enable and port buffers stay as they are.
+# wires. This repair only sizes cells up, moves them to a faster threshold
+# or buffers a long net, which serves both grades, so the cells of the port
+# paths are free for it (run 60: the egress output m_axis_tdata[67] ended
+# 28.6 ps from setup behind a held SDFHx1 and two LVT buffers), and it may
+# buffer (run 62: lane products 33.6 ps from setup behind a 23.5 fF net
+# with a 158 ps slew). The clock, scan enable and port buffers stay as they
+# are.
 if {[worst_slack -max -scene slow] < $recover_setup_floor} {
   set resized_states [cell_states]
   set sized [lmap name $sized {expr {[$block findInst $name] ne "NULL" && $name ni $fixed ? $name : [continue]}}]
   unset_dont_touch [get_cells [exact $sized]]
-  repair_timing -setup -setup_margin $recover_setup_floor -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin $recover_repair_margin -skip_gate_cloning
   set_dont_touch [get_cells [exact $sized]]
   repair_timing -hold -hold_margin $recover_hold_margin
   incr nets_routed [place_and_route $resized_states]

@@ -71,6 +71,7 @@ set m5_strap               {width 0.120 spacing 0.072 pitch 10.80 offset 0.300}
 set m6_strap               {width 0.288 spacing 0.096 pitch 10.80 offset 0.513}
 set m7_strap               {width 0.544 spacing 0.160 pitch 10.80 offset 2.000}
 set sram_m5_strap          {width 0.120 spacing 0.072 pitch 2.16 offset 1.000}
+set row_end_strap_inset    0.300
 set v6_cut_pitch           0.078
 set top_supply_layer       M7
 
@@ -246,6 +247,11 @@ set recover_setup_margins  {40 50 30}
 set recover_hold_margin    9
 set recover_setup_floor    35
 set recover_hold_floor     8.6
+
+# The setup repair after the new wires ends a few ps short of its margin
+# on the lane products and egress entries (run 63: +34.8 ps at a margin of
+# 35 ps), so it aims 5 ps past the floor.
+set recover_repair_margin  40
 
 # A buffer goes where its driver keeps 60 ps of setup and its loads 20 ps
 # of hold without it, and the net that it leaves spans 10 um at most.
