@@ -1,32 +1,32 @@
 name,figure,value
 rs_encoder,bench_cycles_per_beat,1.1949
-rs_encoder,cell_area_um2,11784.5
+rs_encoder,cell_area_um2,11771.2
 rs_encoder,core_area_um2,28653.3
 rs_encoder,die_area_um2,42807.9
-rs_encoder,excepted_endpoints,1316
+rs_encoder,excepted_endpoints,672
 rs_encoder,exceptions,15
-rs_encoder,hold_slack_ns,0.013425
+rs_encoder,hold_slack_ns,0.012852
 rs_encoder,max_delays_ns,0.9375
 rs_encoder,period_ns,0.9375
-rs_encoder,power_mw,83.1622
-rs_encoder,setup_slack_ns,0.102559
-rs_encoder,synth_cells,66819
-rs_encoder,timed_endpoints,68802
-rs_encoder,wire_length_um,1.04131e+06
+rs_encoder,power_mw,83.2483
+rs_encoder,setup_slack_ns,0.08986
+rs_encoder,synth_cells,66668
+rs_encoder,timed_endpoints,68561
+rs_encoder,wire_length_um,1.04701e+06
 rs_encoder_1200,bench_cycles_per_beat,1.1949
-rs_encoder_1200,cell_area_um2,11784.5
+rs_encoder_1200,cell_area_um2,11771.2
 rs_encoder_1200,core_area_um2,28653.3
 rs_encoder_1200,die_area_um2,42807.9
-rs_encoder_1200,excepted_endpoints,1316
+rs_encoder_1200,excepted_endpoints,672
 rs_encoder_1200,exceptions,15
-rs_encoder_1200,hold_slack_ns,0.013425
+rs_encoder_1200,hold_slack_ns,0.012852
 rs_encoder_1200,max_delays_ns,0.8333
 rs_encoder_1200,period_ns,0.8333
-rs_encoder_1200,power_mw,92.2881
-rs_encoder_1200,setup_slack_ns,0.043164
-rs_encoder_1200,synth_cells,66819
-rs_encoder_1200,timed_endpoints,68802
-rs_encoder_1200,wire_length_um,1.04131e+06
+rs_encoder_1200,power_mw,92.3701
+rs_encoder_1200,setup_slack_ns,0.0338
+rs_encoder_1200,synth_cells,66668
+rs_encoder_1200,timed_endpoints,68561
+rs_encoder_1200,wire_length_um,1.04701e+06
 rs_encoder_1200_eco,bench_cycles_per_beat,1.1949
 rs_encoder_1200_eco,cell_area_um2,11784.5
 rs_encoder_1200_eco,core_area_um2,28653.3
