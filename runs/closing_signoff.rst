@@ -105,7 +105,7 @@ standard cell area, routed     11,658.9 um2              11,507.4 um2
 wire length                    1,113 mm                  1,094 mm
 die bounding box               261.63 x 163.62 um        261.63 x 163.62 um
 sustained 32+8 throughput      1.1903 cycles per beat    1.1903 cycles per beat
-mutants caught, all / control  28 of 30 / 20 of 20 *    29 of 30 / 20 of 20
+mutants caught, all / control  28 of 30 / 20 of 20 *     29 of 30 / 20 of 20
 ============================== ========================= =========================
 
 The mutants figure marked \* is that of commit 3ed6b86, on the same RTL,

@@ -59,7 +59,7 @@ Run Change                                First route After       Timing and ver
 17  routability-driven global placement   1,370       1,318       setup -229 ps at global route,
     with the router's reserve                                     rejected
 18  lane and twiddle logic of both units  20,000,     not run     placement -490 ps, -227 ps after
-    held in the band by a region          the report's            repair, rejected
+    held in the band by a region          the report              repair, rejected
                                           limit
 19  both bank rows 0.162 um right of the  497         700         +7.1 ps setup, +9.3 ps hold
     arm's centre                                                  routed, 0 violations

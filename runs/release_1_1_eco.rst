@@ -70,7 +70,7 @@ proves a copy of the ECO netlist in the ECO's own build folder, and release
 1.0 was rebuilt. Its final DEF came out byte for byte as before.
 
 3 Recorded run (run 24)
-======================
+=======================
 
 Run 24 ran ``make signoff SIGNOFF_ARGS=--record`` in the working tree. The
 release 1.0 part ran on commit 80b8bb9, and the ECO part read the Makefile
