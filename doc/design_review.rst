@@ -38,7 +38,9 @@ grades) against the measure and the budgets, with release 2.0 as its facts.
 Findings 67 to 71 come from a reading of the plan of release 2.2 (spare
 cells, and the counter clear bits of release 2.2.1 as a metal-only change)
 against the requirements, the budgets and the project of release 2.1, and
-row 72 records the change itself.
+row 72 records the change itself. Rows 73 and 74 record the ECO of release
+2.2.1, and row 75 the repair of the counter clears and reads that release
+2.3 makes in a new layout.
 
 
 1 Findings
@@ -626,10 +628,11 @@ below.
        cycle of its access, from the request synchronizer, too late for
        a gate enable.
      - medium
-     - A gate per counter on its event or clear_pending_q. A counter with
-       no event at the clear is cleared one edge later, with that cycle's
-       event counted from zero, and an assertion holds that no access falls
-       in that cycle (specification, section 4.3).
+     - A gate per counter on its event or its own bit of clear_pending_q,
+       which the clearing write loads at its access. Each selected counter
+       loads zero at the next edge, which drops the events of the write's
+       own cycle as well, and an assertion holds that no access falls in
+       that cycle (specification, section 4.3).
      - Assertion that an event or a deferred clear finds the gate open,
        seen to fire on the counter_clear_gate fault, which fails the
        registers and ring_reset runs of ``make sim`` (run). Registers run at both grades,
@@ -654,8 +657,8 @@ below.
      - high
      - Every enable is a register (skew_write, write_select_q, pair_valid)
        or registers through one gate (data_valid and output_valid_q; event
-       or clear_pending_q). s_axis_tvalid, m_axis_tready and the
-       allocation flag stay on the D side.
+       or the counter's bit of clear_pending_q). s_axis_tvalid,
+       m_axis_tready and the allocation flag stay on the D side.
      - Placed timing after the clock tree (finding 61): the worst path to
        every new ENA pin starts at a register or at the synchronized reset
        (run).
@@ -778,7 +781,8 @@ below.
        kept wiring of a touched one, is held as special wiring in a scratch
        session from the DEF; only the new connections are routed, on M2 to
        M4, and spliced back. The masks that differ are measured from the
-       two GDS files.
+       two GDS files. Release 2.3, a new layout, registers the mask at the
+       access in a pending bit for each counter (row 75).
      - The frozen check of both ECO configurations with the held masks
        listed, and the mask comparison of the two GDS files
        (``make eco-masks``). The bench assertion that the request data hold
@@ -816,9 +820,9 @@ below.
        the traffic counters at the start of a window and keeps ERRORS and
        STRIPES as running totals. A clear still wins over an event of its
        counter in the same cycle.
-     - The interface specification's counter section, and the ECO bench's
-       counter_clear run, which clears each bit in traffic with the other
-       counters checked as running totals.
+     - The interface specification's counter section, and the second
+       testbench's counter_clear run, which clears each bit in traffic with
+       the other counters checked as running totals.
    * - 71
      - Spares add about 100 um2 to 18,770 um2 of free area, which would
        move the floorplan figure out of the floorplan check's band, while
@@ -863,3 +867,22 @@ below.
      - ``make eco-masks`` on run 52: V1, M2, V2, M3, V3 and M4 alone. The
        frozen check still counts the new pin vias' pads as M1 changes,
        which stands in signoff/pending as an item of the sign-off command.
+   * - 75
+     - Every counted event is registered once in ingress or egress, so at a
+       register access the counters see the port event of the cycle
+       before. A clear at the access with a deferred clear that loads the
+       next event counted the event of the write's own cycle (PARITY 1 and
+       BEATS 4 where 0 and 3 are due), and a counter read at the access
+       missed the event still in its event register (interface
+       specification, sections 4.3 and 7).
+     - high
+     - The clear mask is registered at the access (clear_pending_q, one bit
+       for each counter) and each selected counter loads zero one edge
+       later, and counter reads are answered one cycle after the access.
+       No ring_clk register reaches a gate enable any more, so the func
+       constraints need no crossing bound. Release 2.3 lays the change out
+       anew (specification, section 14).
+     - The second testbench's counter_timing and counter_clear runs, which
+       fail on release 2.2.1's RTL and pass on release 2.3's at both
+       periods, and the faults counter_clear_event_kept and
+       counter_read_early in both configurations (runs 65 and 67).

@@ -244,7 +244,7 @@ Register    Bits    Field            Meaning
 =========== ======= ================ =====================================================
 CONTROL     0       enable           1 lets new stripes start
 CONTROL     1       clear_counters   writing 1 clears all five counters, reads 0
-CONTROL     [6:2]   clear_counter    release 2.2.1: writing 1 to bit 2+n clears
+CONTROL     [6:2]   clear_counter    from release 2.2.1: writing 1 to bit 2+n clears
                                      counter n alone (n = 0 to 4: STRIPES, BEATS,
                                      PARITY, ERRORS, STALLS), reads 0. Releases
                                      2.2 and earlier ignore these bits on write.
@@ -257,7 +257,7 @@ STATUS      2       stripe_open      a stripe has started and its tlast beat has
 =========== ======= ================ =====================================================
 
 A write of CONTROL sets enable from bit 0 every time, so a write that only
-clears counters must repeat the current enable value. In release 2.2.1 a
+clears counters must repeat the current enable value. From release 2.2.1 a
 write may set bit 1 and any of bits [6:2] together: the counters cleared
 are all five if bit 1 is set, else those whose bit is set. A write with
 bits [6:1] at 0 clears none, and one with bits [6:2] at 0 behaves as in
@@ -274,7 +274,7 @@ A valid code has 1 <= k <= 48, m in {4, 8, 16} and k + m <= 64.
 ------------
 
 Each counter is 32 bits wide, wraps, and is cleared by a core reset, by
-clear_counters and, in release 2.2.1, by its own clear_counter bit. A ring
+clear_counters and, from release 2.2.1, by its own clear_counter bit. A ring
 reset leaves the counters as they are. The events
 counted are given below.
 
@@ -292,10 +292,13 @@ STALLS      core_clk cycle out of reset with s_axis_tvalid 1 and
 A beat with tlast that ends the discarding after a framing error is counted
 in BEATS only, since the stripe was already counted at the error. A
 framing error on a beat with tlast is counted once in STRIPES. When a
-clear of a counter (clear_counters, or its clear_counter bit in release
-2.2.1) and a counted event of that counter fall in the same core_clk
-cycle, the clear wins and the event is not counted. A counter that a write
-does not clear counts on unchanged.
+clear of a counter (clear_counters, or its clear_counter bit) and a
+counted event of that counter fall in the same core_clk cycle, the clear
+wins and the event is not counted. A counter that a write does not clear
+counts on unchanged. A counter read is answered one core_clk cycle after
+the core performs it, as a SKEW read is. Its value includes every event
+up to the cycle before the one in which it is performed, and an event of
+that cycle may or may not be included (section 7).
 
 The per-counter clear of release 2.2.1 serves a driver that measures
 throughput and stalls over windows of its own choosing while it keeps
@@ -561,4 +564,22 @@ read of SKEW                        answered with every other access      answer
                                                                           the response time of section 3.3
 parity beats with m_axis_tready 1   at most two in four core_clk cycles   at most two in five (section 2.2)
 sustained 32+8 in the testbench     1.1903 cycles a beat                  1.1949 cycles a beat
+=================================== ===================================== =========================================
+
+
+10 Changes in release 2.3
+=========================
+
+Release 2.3 keeps the ports, the register map and the function of release
+2.2.1, whose CONTROL bits [6:2] clear one counter each. What a user of the
+block sees change against release 2.2.1 is listed below.
+
+=================================== ===================================== =========================================
+Item                                Release 2.2.1                         Release 2.3
+=================================== ===================================== =========================================
+event in the cycle of a clear       counted after the clear               not counted, the clear wins (section 4.3)
+counter read                        without the event of the cycle before with every event up to the cycle before
+                                    the access                            the access (section 4.3)
+response to a counter read          with every other access               one core_clk cycle later, within the
+                                                                          response time of section 3.3
 =================================== ===================================== =========================================

@@ -456,14 +456,27 @@ and a flag that is set exactly while the lower half is all ones. The upper
 half steps on the event that wraps the lower half, so the read value is
 that of a single 32-bit counter in every cycle.
 
-Each counter sits behind its own clock gate (section 4.5). A clear_counters
-write is known only in the cycle of its access, too late for a gate enable,
-so a counter with no event in that cycle keeps its gate closed and is
-cleared at the next edge (clear_pending_q), with that cycle's event counted
-from zero. The counter then holds the value that the interface
-specification gives from that edge on. The next access comes at least one
-synchronizer delay later, so no read sees the cycle in between, and the RTL
-asserts that no access falls in it.
+Every counted event is registered once in its unit (count_beat, count_stall
+and the others in rs_ingress, count_parity in rs_egress), so it reaches the
+counter one edge after the port event. A CONTROL write that clears counters
+loads clear_pending_q, one bit for each counter (bit 1 for all five, bit
+2+n for counter n), at its access, and each selected counter loads zero at
+the next edge. That edge drops the events at the ports up to and including
+the access's own cycle, so the clear wins over an event of that cycle as
+the interface specification requires, and the first event counted is that
+of the next cycle. Each counter sits behind its own clock gate (section
+4.5), whose enable is its event register or its own bit of
+clear_pending_q, both core_clk flops. The next access comes at least one
+synchronizer delay after a clear, so no read sees the cycle in between,
+and the RTL asserts that no access falls in it.
+
+A counter read is answered one core_clk cycle after its access, as a SKEW
+read is. The response register then takes the counter as the edge of the
+access left it, which holds every event at the ports up to the cycle
+before the access's own, so the read returns the value before an event of
+that cycle, as the interface specification allows. The request
+address is held by the ring node until the acknowledge, so the read
+multiplexer still selects the right counter one cycle later.
 
 Every path between the domains, and every path from a reset port, is
 bounded by a set_max_delay of 0.9375 ns with clock latency ignored and no
@@ -516,8 +529,8 @@ entry)
 pair words                     the pair register is full (pair_valid)
 egress spare entry             a parity word arrives while the output register
                                holds one (data_valid and output_valid_q)
-event counter (one per         its event, or the clear of the cycle before
-counter)                       (clear_pending_q)
+event counter (one per         its event, or its bit of the clear written in
+counter)                       the cycle before (clear_pending_q)
 ============================== ================================================
 
 Valid bits live in flops that are never gated, and the synchronized reset
@@ -691,8 +704,13 @@ apart, and M7 straps at the same pitch that also serve as the block's power
 pins. It stops at M7. Every M5 strap takes a stack of vias from each M2
 rail, whose pads close horizontal tracks on M2 to M4 along it, so the M5 and
 M6 pitch was doubled from 5.4 um to give the band's bank buses their tracks
-(run record "Detailed routing of the turned banks"). The SRAMs'
-M4 supply pins are joined by M5 straps across them. The top's M8 and M9
+(run record "Detailed routing of the turned banks"). A regular strap stops
+at an SRAM keep-out, so a row that ends at a keep-out is fed from its other
+side alone. Where such a row end lies more than half a pitch from the
+nearest strap, one more M5 pair stands 0.3 um inside it, from release 2.3
+on: at x 84.4 um, left of the keep-outs of banks 2 and 3 and of banks 6
+and 7, and at x 165.8 um, right of them. The SRAMs' M4 supply pins are joined by M5 straps
+across them. The top's M8 and M9
 mesh lands on the M7 straps, and the IR analysis feeds each rail at the
 crossings with the top's M8 straps, at the pitch assumed in the integration
 notes. The limit of 2.5% per rail covers the drop from those crossings to
@@ -954,25 +972,40 @@ every parity beat as it leaves. Both sign-off configurations run it as an
 extra bench, and ``make sim-extra`` runs it in the simulator. Its runs are
 listed below.
 
-========= =========================================================================
-Run       Content
-========= =========================================================================
-ingress   24 codes from 1+4 to 48+16, four stripes of each back to back with
-          1 to 3 idle cycles at random beats, then four with no idle cycle and
-          tlast after 0, 1, 2 and 3 idle cycles. The run fails unless every
-          such phase is seen for odd and for even k.
-egress    32+8, 5+4 and 16+16 with m_axis_tready random, toggling every cycle
-          and stalled for 20 to 300 cycles, so that ingress is held off
-hazard    m = 16 with 1 to 3 chunks, and 8+8 and 4+4, first with both ports
-          free and then under backpressure
-skew      every SKEW word written and read back in the next ring slot, all
-          words read back to back, reads during an open stripe, writes refused
-          for enable and for idle with their read-back, and the model's
-          vectors with the complement table
-gating    a lone column followed by an idle gap, a stripe waiting at the port
-          while disabled, enable cleared and set again inside a stripe,
-          enable cleared so that the next stripe waits, and counters cleared
-========= =========================================================================
+============== =========================================================================
+Run            Content
+============== =========================================================================
+ingress        24 codes from 1+4 to 48+16, four stripes of each back to back with
+               1 to 3 idle cycles at random beats, then four with no idle cycle and
+               tlast after 0, 1, 2 and 3 idle cycles. The run fails unless every
+               such phase is seen for odd and for even k.
+egress         32+8, 5+4 and 16+16 with m_axis_tready random, toggling every cycle
+               and stalled for 20 to 300 cycles, so that ingress is held off
+hazard         m = 16 with 1 to 3 chunks, and 8+8 and 4+4, first with both ports
+               free and then under backpressure
+skew           every SKEW word written and read back in the next ring slot, all
+               words read back to back, reads during an open stripe, writes refused
+               for enable and for idle with their read-back, and the model's
+               vectors with the complement table
+gating         a lone column followed by an idle gap, a stripe waiting at the port
+               while disabled, enable cleared and set again inside a stripe,
+               enable cleared so that the next stripe waits, and counters cleared
+counter_gates  each counter gate against its event and its pending clear, with
+               clears of one counter, of masks and of all five in traffic, and the
+               request fields held in the cycle after every access
+counter_clear  each counter cleared alone, random masks, bit 1 with and without
+               bits [6:2], writes with bits [6:1] at 0, STALLS cleared by the write
+               that sets enable while a beat waits, and clears in 4+16 traffic with
+               framing errors, with the other counters checked as running totals
+counter_timing port events in the very cycle of the access: a clear with enable 0
+               against a parity transfer and a first beat (bit 1, and bits 3 and
+               4), a CODE write refused while the last parity beat leaves, a PARITY
+               clear against that beat, an enable-and-clear write against a
+               waiting source, and a STALLS read against stalls, in eight phases
+               of ring_clk against core_clk. The access edge is predicted from
+               the request's ring_clk edge, with the latency measured at the
+               ports by CONTROL writes that set enable while a beat waits
+============== =========================================================================
 
 Every run also checks that the outputs hold while m_axis_tready is 0, that
 no output follows an input within a cycle, that no beat is accepted while
@@ -1055,7 +1088,9 @@ points that the integration notes give (section 6.4).
 
 The full sign-off also plants the faults of this design listed below in
 both configurations. Each is a patch in tests/faults/, applied to rtl/ in a
-copy of the project, and the named check must fail on it. The crossings
+copy of the project, and the named check must fail on it. A fault named
+for the extra bench fails its run in ``make sim-extra`` at the grade's
+period with the message given in the configuration. The crossings
 fault synthesizes the patched RTL and takes the floorplan's DEF as the
 final one, because that check reads its netlist from the DEF.
 
@@ -1079,8 +1114,14 @@ pair_gate_column_start      the pair words' gate stays closed for the first     
                             pair of a column                                    gate's check
 spare_gate_own_valid        the egress spare's gate opens on the spare's own    bench, on the spare
                             valid bit, not the output register's                gate's check
-counter_clear_gate          the counter gates leave out the deferred clear      bench, on the counter
-                            (section 4.3)                                       gates' check
+counter_clear_gate          the counter gates leave out the pending clear, so a bench, on the counter
+                            counter with no event after a clear keeps its value gates' check
+                            (section 4.3)
+counter_clear_swapped       CONTROL bits [6:2] clear the counters in reverse    extra bench, counter_clear
+                            order
+counter_clear_all           any of bits [6:2] clears all five counters          extra bench, counter_clear
+counter_clear_event_kept    the clear loads the event of the write's own cycle  extra bench, counter_timing
+counter_read_early          counter reads are answered at the access            extra bench, counter_timing
 conflict_egress_dropped     the registered read conflicts of each context leave bench, on the scheduler's
                             out the bank of the egress read chosen in the same  registered conflict check
                             cycle, so a butterfly can read that bank
@@ -1162,10 +1203,14 @@ added in synthesis (65,592 cells). Release 1.1 is rebuilt from that commit,
 and the figures of the ECO are in the run record "Release 1.1 ECO".
 
 Release 1.1's ECO stages copied the changed cones as new cells and stand
-in its commit. The ECO of release 2.2.1 adds no cell. ``make eco`` builds
-release 2.2's layout and then runs the steps below, writing its results to
-build/eco/. ``make signoff`` builds it as well, beside the sign-off of
-release 2.2, and then signs off both ECO configurations on it.
+in its commit. The ECO of release 2.2.1 adds no cell. Its stages, patches
+and configurations stay in the tree (tools/eco.mk, flow/eco_*.tcl, eco/,
+signoff/rs_encoder_eco.toml and signoff/rs_encoder_1200_eco.toml) and run
+from commit 4d8380f, where ``make eco`` builds release 2.2's layout and then
+runs the steps below, writing its results to build/eco/, and ``make
+signoff`` signs off both ECO configurations on it. From release 2.3 the
+function of release 2.2.1 is in rtl/ (section 14), and the ECO is no part
+of the build.
 
 1. It applies the patches of eco/ to copies of rtl/ and tb/ and synthesizes
    the patched RTL with release 2.2's script, as the reference of the
@@ -1192,8 +1237,8 @@ release 2.2, and then signs off both ECO configurations on it.
 The make recipes of the layout steps stand in tools/eco.mk, and the run
 record "Release 2.2.1 ECO" holds the figures.
 
-The own checks of the project run on the ECO layout at both periods with
-``make eco-own-checks-grades``. The scan chains are traced from scan_in to
+At that commit the own checks of the project run on the ECO layout at both
+periods with ``make eco-own-checks-grades``. The scan chains are traced from scan_in to
 scan_out through the ECO's netlist, and the chain list written from the
 trace gives the shift run its lengths. The reset run takes the patched RTL
 and the ECO's netlist, and the clock check the final stage's clock report.
@@ -1203,7 +1248,9 @@ every pin on a net, one input at least on a signal net and an output with
 a load, and every other spare must still be unused, with its inputs on the
 tie-low net and its output open. Counts, fixed places and reach are held as
 on release 2.2. ``make views`` writes the hand-off views of release 2.2.1
-from the ECO's final database.
+from the ECO's final database, with each grade's func constraints alone.
+Those lack the crossing bound that the ECO's sign-off read, which release
+2.3 no longer needs (section 14.1).
 
 
 11 Release 2.0
@@ -1447,51 +1494,69 @@ worst setup path of both grades is now the ingress port path from
 s_axis_tvalid to the beat queue (u_ingress.data_q[774]).
 
 
-14 Release 2.2.1
-================
+14 Release 2.3
+==============
 
-Release 2.2.1 adds CONTROL bits [6:2], each clearing one counter, as the
-interface specification gives them (sections 4.2 and 4.3), and is made in
-metal and via masks alone on release 2.2's routed database (section 10.2).
-rtl/ and tb/ stay as release 2.2 has them, and the change is kept as
-patches in eco/.
+Release 2.3 is one new layout of the block with CONTROL bits [6:2], each
+clearing one counter, as the interface specification gives them (sections
+4.2 and 4.3). That function was first made as release 2.2.1 in metal and
+via masks alone on release 2.2's routed database (section 10.2). Release
+2.3 takes it into rtl/ with the counter clears and reads of section 4.3,
+and is laid out with release 2.2's flow, spare cells included. Ports,
+outline, pins, register map, throughput and every limit are those of
+release 2.2.
 
 14.1 Logic
 ----------
 
 rs_regs forms the mask clear_select, bit 1 for every counter OR-ed with bit
-2+n for counter n, from the ring node's request data. A CONTROL write with
-any of bits [6:1] set sets clear_pending_q as before, which clears each
-selected counter one edge later (clear_pending), with that cycle's event
-counted from zero. Bit 1 also clears, in the write's own cycle, every
-counter that has an event then (clear_now), as in release 2.2. Bits [6:2]
-act through the deferred clear alone, so an event of a selected counter in
-the write's cycle is counted at that edge and dropped at the next. The
-clear still wins over that event, and no access can read a counter in
-between, which the assertion on clear_pending_q in rs_regs holds. Each
-counter's gate enable is its event or its own pending clear, so a counter
-that the write does not select keeps its gate closed.
+2+n for counter n, from the request data. A CONTROL write with any of bits
+[6:1] set loads the mask into clear_pending_q at its access, and each
+selected counter loads zero at the next edge through its own gate. Events
+reach the counters one edge after their ports, so that edge drops every
+event up to and including the write's own cycle at the ports, and the clear
+wins over an event of that cycle for bit 1 and for bits [6:2] alike. A
+write with bits [6:1] at 0 loads no bit, and a counter that the write does
+not select keeps its gate closed and counts on. Counter reads are answered
+one cycle after the access, from the counter as the access's edge left it
+(section 4.3).
 
-The write's own cycle carries the late address decode of the ring node's
-request. Leaving that term as release 2.2 has it keeps the change off the
-decode path, and the per-counter mask enters only through the pending
-register, whose output is early. The mask is read again in the cycle after
-the access: the ring node holds the request data from its request toggle
-until it has seen the acknowledge, at least two ring_clk edges after the
-access, so the data still hold the write's bits. No register is added, so
-the change needs no spare flop, no clock connection and no change to the
-scan chains. The patched benches assert that the request data do not
-change in the cycle after a clearing write (case request_data_unheld).
+The request data enter only the D side of clear_pending_q, under the same
+synchronized request as every other capture of the request fields, so
+each counter's gate enable is its event register or its own pending bit,
+both core_clk flops. No path runs from the ring node's request registers
+to a gate enable, and the func constraints of each grade need no bound
+beyond those of section 4.3. The assertion that no access meets a pending
+clear holds that no read falls between a write and its clear.
+
+The second testbench checks the function with three runs (section 8.2).
+counter_gates checks each gate against its event and pending bit,
+counter_clear clears every mask in traffic with the other counters kept as
+running totals, and counter_timing puts a port event of each counter in the
+very cycle of a clearing write or a read, in several phases of ring_clk
+against core_clk.
 
 14.2 Status
 -----------
 
-The ECO of run 52 (runs/eco_2_2_1.rst) mapped the change onto 35 spares of
-three clusters near the registers unit, routed 50 nets on M2 to M4 with no
-router violation, and changed the six masks V1, M2, V2, M3, V3 and M4
-alone. The mask puts the ring node's request data on the counters' clock
-gate enables, so the ECO's configurations add the grade's crossing bound
-for those pins (constraints/eco_gate_crossing.sdc). Runs 53 and 55 passed
-every check of both ECO configurations but the frozen check's M1 item,
-which stands open in signoff/pending as an item of the sign-off command.
-Release 2.2.1 is therefore not signed off.
+The RTL of release 2.3 is frozen at commit be92cd4. Synthesis at SS
+against the 833.3 ps grade gives 66,676 cells (66,668 standard cells and
+the eight SRAMs) and 12,550 registers, against 66,827 and 12,546 in
+release 2.2, and the floorplan reads 51.7% of the free area as before.
+The layout of run 64, built at commit c54a1e4 and byte for byte again in
+runs 65 and 67 from clean clones, keeps +35.5 ps of setup at SS and
++13.1 ps of hold at FF after the recovery stage at 833.3 ps. The release
+run 67, from a clean clone of commit 9b48448, gave SIGNOFF PASS at
+--release with both configurations, and the own checks passed at both
+periods (runs/release_2_3.rst). Its figures are listed below.
+
+=================================== ============== ==============
+Figure                              937.5 ps       833.3 ps
+=================================== ============== ==============
+power at TT, workload               83.25 mW       92.37 mW
+setup, sign-off                     +89.9 ps       +33.8 ps
+hold, sign-off                      +12.9 ps       +12.9 ps
+static IR drop, VDD and VSS         1.67%, 1.60%   1.83%, 1.75%
+core_clk skew at SS (own check)     61.5 ps        61.5 ps
+faults caught                       15 of 15       15 of 15
+=================================== ============== ==============
