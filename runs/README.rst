@@ -124,6 +124,28 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 58  008b4ef   recovery stage, read nets'   +9.1       0.0          +12.2     592        0        24,288
               range in global routing
               alone, under the floor
+59  be92cd4   recovery stage, counter      +18.4      0.0          +12.5     465        0        not read
+              repair, under the floor
+60  be92cd4   recovery stage with the hold +28.6      0.0          +11.3     465        0        not read
+              buffer round of e3bc6c3
+              alone, under the floor
+61  e3bc6c3   recovery stage, sign-off of  +36.2      0.0          +11.3     465        0        24,225
+              both grades, VSS drop over
+              at 833.3 ps
+62  c54a1e4   recovery stage with the row- +33.6      0.0          +13.1     16         0        not read
+              end M5 pairs alone, under
+              the floor
+63  c54a1e4   recovery stage, last repair  +34.8      0.0          +13.0     16         0        not read
+              buffering at 35 ps, under
+              the floor
+64  c54a1e4   release 2.3's layout         +35.5      0.0          +13.1     16         0        24,280
+65  51bd36c   release 2.3's full sign-off  +35.5      0.0          +13.1     16         0        24,280
+              from a clean clone, --record
+66  4d8380f   release 2.2.1's ECO from a   none       none         none      none       0        24,293
+              clean clone, frozen check
+67  9b48448   release 2.3's release run    +35.5      0.0          +13.1     16         0        24,280
+              from a clean clone,
+              --release, views
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -186,7 +208,13 @@ layout and run 52's ECO byte for byte, so its flow figures are run 50's;
 its sign-off figures equal those of signoff.csv (release_2_2.rst,
 section 5). Runs 57 and 58 give the flow's figures after the recovery stage,
 as runs 49 and 50 do, from scratch copies of the layout scripts on run
-50's tree stage (long_nets_2_2.rst, section 7).
+50's tree stage (long_nets_2_2.rst, section 7). Runs 59 to 64 give the
+flow's figures after the recovery stage, as runs 49 and 50 do; runs 60, 62
+and 63 ran on the named commit with the one change that the record names,
+in a build folder of their own (build/run62 for runs 62 to 64), and run 64
+is byte for byte the layout that runs 65 and 67 rebuilt from clean clones
+(12_final.odb, sha256 a132d8fbf5c7). Run 66 rebuilt releases 2.2 and 2.2.1 byte for byte
+from a clean clone of 4d8380f and ran the frozen check of the ECO alone.
 
 The records are:
 
@@ -222,7 +250,10 @@ The records are:
 * run 50, release 2.2's layout with spares and its sign-off, run 54,
   its power over the stripes, and run 56, the release run of releases
   2.2 and 2.2.1: release_2_2.rst
-* runs 51 to 53 and 55, the release 2.2.1 ECO: eco_2_2_1.rst
+* runs 51 to 53 and 55, the release 2.2.1 ECO: eco_2_2_1.rst, and run 66,
+  its frozen check again: release_2_3.rst
+* runs 59 to 65 and 67, release 2.3's counter repair, layout, sign-off
+  and release run: release_2_3.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.
