@@ -146,6 +146,8 @@ Run Commit    Stage reached                WNS (ps)   TNS (ps)     Hold (ps) Ove
 67  9b48448   release 2.3's release run    +35.5      0.0          +13.1     16         0        24,280
               from a clean clone,
               --release, views
+68  9b48448   power and drop over the      none       none         none      none       0        24,280
+              stripes on run 67's layout
 === ========= ============================ ========== ============ ========= ========== ======== ============
 
 Runs 1 and 2 give the synthesis estimate, which counts wires by fan-out and
@@ -252,8 +254,8 @@ The records are:
   2.2 and 2.2.1: release_2_2.rst
 * runs 51 to 53 and 55, the release 2.2.1 ECO: eco_2_2_1.rst, and run 66,
   its frozen check again: release_2_3.rst
-* runs 59 to 65 and 67, release 2.3's counter repair, layout, sign-off
-  and release run: release_2_3.rst
+* runs 59 to 65, 67 and 68, release 2.3's counter repair, layout,
+  sign-off, release run and power over the stripes: release_2_3.rst
 
 The record mutants_and_faults.rst follows the sign-off command's mutants
 and faults checks on the frozen RTL, which needed no layout run.

@@ -5,14 +5,15 @@
    ============================================================================
 
 =========================================================
- Release 2.3: counter clears and reads, runs 59 to 67
+ Release 2.3: counter clears and reads, runs 59 to 68
 =========================================================
 
 Release 2.3 takes release 2.2.1's CONTROL bits [6:2] into rtl/ and repairs
 the counter clears and reads (block specification, sections 4.3 and 14),
 and it is laid out anew with release 2.2's flow. Runs 59 to 64 built the
 layout with ``make final THREADS=4``, run 65 is the sign-off that wrote
-runs/signoff.csv, and run 67 is the release run. Setup at
+runs/signoff.csv, run 67 is the release run, and run 68 gives power and
+drop over the stripes. Setup at
 SS and hold at FF below are the stage logs' against the 1.2 GHz grade's
 constraints, on the flow's own extraction.
 
@@ -204,8 +205,28 @@ spare. The SRAM read nets route on any layer, as in release 2.2: on run
 64's final layout 523 of the 2,048 read nets have more than 20 um below
 M4 (most 173.0 um), against 609 in release 2.2, and their worst setup slack
 in the flow's timing at 833.3 ps is +46.2 ps (``make long-nets
-NETS_DIR=build/run62/layout``). Power and drop over the stripes were not
-run on this layout.
+NETS_DIR=build/run62/layout``).
+
+Run 68 ran the sign-off command's power and ir checks over the stripes of
+the workload run on run 67's layout, in the same clone (``make
+stripe-configs-check``, which found both stripe configurations equal to
+what the workload run gives, then ``make power-stripes THREADS=4``). Both
+checks passed in both configurations:
+
+================================== ============== ============== ============== ==============
+Over the stripes                   2.2, 937.5 ps  2.3, 937.5 ps  2.2, 833.3 ps  2.3, 833.3 ps
+================================== ============== ============== ============== ==============
+power at TT                        94.57 mW       94.80 mW       106.30 mW      106.56 mW
+static IR drop, VDD and VSS        not recorded   2.16, 2.08%    not recorded   2.43, 2.35%
+================================== ============== ============== ============== ==============
+
+Release 2.2's figures are those of run 54, whose drop figures were not
+recorded. The worst point is the core_clk leaf buffer of unit 0 that is
+worst over the whole run (clkbuf_leaf_6_u_unit_0__0273_), 17.0 mV on VDD
+at 833.3 ps, 0.07 points under the limit of 2.5%, which the stripes'
+configurations apply as well. Release
+2.1 had 1.78% and 1.74% at 937.5 ps and 2.00% and 1.96% at 833.3 ps over
+its stripes (run 44), and the cause of the rise has not been examined.
 
 5 Release 2.2.1's frozen check again (run 66)
 =============================================
